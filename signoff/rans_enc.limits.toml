@@ -1,0 +1,88 @@
+# rans_enc: the specification's limits
+kind = "block"
+kit = "sky130hd"
+
+# Planned size: twice the estimate of about 34,000 cells
+cells = 68000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power.macro_mw]
+sky130_sram_2kbyte_1rw1r_32x512_8 = 6.0
+sky130_sram_1kbyte_1rw1r_8x1024_8 = 3.0
+
+# Core clock: 75 MHz in function, 20 MHz in scan shift
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.4]
+
+# Register ring clock: 20 MHz, asynchronous to the core clock
+[[timing.clock]]
+name = "ring_clk"
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
+
+# Any other clock, such as a virtual one
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.4]
+
+# Symbol stream, west
+[[timing.port]]
+name = "s_sym_*"
+modes = ["func"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+# Record stream to the DMA, east
+[[timing.port]]
+name = "m_rec_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+# Record return from the DMA, east
+[[timing.port]]
+name = "s_ret_*"
+modes = ["func"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+
+# Coded words to the DMA, east
+[[timing.port]]
+name = "m_code_*"
+modes = ["func"]
+input_ns = [0.0, 6.7]
+output_ns = [0.0, 6.7]
+
+# Register ring, north
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Every other port, and every port in scan shift: 40% of its clock's period
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+# Sustained rate on the mixed workload
+[[goal]]
+figure = "bench_symbols_per_lane_cycle"
+min = 0.7
