@@ -1,0 +1,160 @@
+======================
+rans_enc design review
+======================
+
+The plan was reviewed against the requirements before design work started.
+The review worked concrete cases through the plan step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. Only faults that could be
+shown with a failing case were kept. Findings R1 to R10 come from the first
+review, and S1 to S5 from a second review of the fixed plan. The specification
+carries every fix. The last column names the testbench run, check or flow run
+that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In a tag-0 block that repeats A C G T, symbols 5 and 9 share a context
+       and issue two cycles apart. With a bypass from one cycle back only,
+       symbol 9's read meets symbol 5's write-back in the same cycle and
+       returns an undefined word. On the mixed workload this happens about
+       once per 1,000 cycles.
+     - serious
+     - Two bypass sources, the update of cycle *t* - 1 ahead of *t* - 2, with
+       hit flags registered in the issue cycle. A read that would meet the
+       write is not performed, and the bank wrapper asserts that none does.
+     - ``test=tandem`` (repeats of period 3 and 4), and the wrapper assertion
+       in every run
+   * - R2
+     - The pairing rule "*s[n]* equals *s[n-5]*" was applied across a block
+       end. When a block's last symbol has bank 0, it was paired with the
+       next block's first symbol, whose all-zero history also gives bank 0,
+       and both reads hit one bank port.
+     - serious
+     - A pair never straddles a block end, and the banks are compared as
+       computed from the actual contexts.
+     - ``test=short_blocks``
+   * - R3
+     - Chunks of 256 beats instead of 256 records put records 768 to 1,022 and
+       then 512 to 766 of a 1,024-record block into one buffer half, so the
+       backward read coded record 766 before 1,022. With one lane a
+       512-record chunk filled the whole buffer and the lane fell to 0.67
+       symbols per cycle.
+     - serious
+     - Chunks of 256 records aligned to the block's start. Each buffer is
+       split into regions of 256/``LANES`` records, one filling while another
+       is read.
+     - ``test=chunk_edges`` (255, 256, 257, 511, 512, 513 and 1,028 records)
+   * - R4
+     - A 32-bit reciprocal cannot divide exactly. Frequency 1 needs
+       2\ :sup:`32`, and at frequency 1005, state 4,215,275,519 and ``cum`` 3
+       the largest 32-bit value gives a quotient one too large, so the new
+       state overflows 32 bits. 98 frequencies from 741 up fail near
+       *x_max*.
+     - serious
+     - The table holds the low 32 bits of the 33-bit reciprocal, and the
+       multiply adds *x* 2\ :sup:`32`. The fill takes about 17,400 cycles.
+     - exhaustive check of the quotient for every frequency at its worst
+       states in the reference model, and ``test=extremes``
+   * - R5
+     - The read-to-update path did not close at the slow corner. A bank
+       select, a bypass select, a 10-bit subtraction, a 10-bit addition and
+       setup came to 7.4 ns against about 5.2 ns after the read.
+     - serious
+     - Each new count is one carry chain, with the shift rewritten as a shift
+       of the count and a one-bit correction. The bypass and bank selects are
+       one-hot and known a cycle ahead. About 4.3 ns, with the 0.8 ns reserve
+       for the ECO kept.
+     - placed timing in the trial-netlist run record
+   * - R6
+     - A ring reset shortly after a write request to ``SCRATCH`` cleared the
+       crossing's address and data while the core already held the
+       synchronized request, so the core wrote 0 to address 0 in place of the
+       requested write. A core
+       reset between acknowledge and capture tore a counter snapshot the
+       same way.
+     - serious
+     - Only the request, the acknowledge and the two state machines are
+       reset. A request in flight at either reset completes as sent or not
+       at all.
+     - ``test=ring_resets`` (each reset in every cycle of a ring write and of
+       a counter read)
+   * - R7
+     - A port checksum folded from the first cycle fails on a gate-level
+       netlist, which starts from random states or all ones and reseeds
+       ``$urandom``.
+     - serious
+     - The checksum is folded from reset release, every register that drives
+       an output port is reset, and the testbench draws stimulus from its own
+       seeded generator.
+     - ``test=gatesim`` rule of sign-off, on the synthesized and final
+       netlists
+   * - R8
+     - With whole-byte blocks a block of 151 symbols could not be sent, so a
+       pad record never occurred and its logic could not be tested.
+     - minor
+     - ``s_sym_tuser[2:1]`` gives the valid symbols in the last byte, so a
+       block can have any length from one.
+     - ``test=tiny_blocks`` (1 to 9 symbols, and odd lengths)
+   * - R9
+     - A test at frequency 1021 cannot be reached. With a shift of 4 a count
+       stops 15 short of its bound, so every frequency lies between 1 and
+       1006 in both revisions.
+     - minor
+     - The tests aim at the reachable ends, 1 and 1006.
+     - ``test=extremes``
+   * - R10
+     - Port 1's address bits 7 and 8 of the 512x32 macro sit on its south
+       side, not the north. The macros' address and mask pins carry a 40 ps
+       slew limit that no cell meets at the slow corner.
+     - minor
+     - Pin sides corrected in the floorplan. The pins are listed as macro
+       pins with a reason, held to the SDC's own limit, and driven by strong
+       cells placed at the pins.
+     - the electrical check of the first full sign-off run
+   * - S1
+     - The ECO's shift select costs about one mux level, which may exceed the
+       0.8 ns reserve, and nothing in the base holds that reserve.
+     - serious
+     - Open. A trial ECO on the placed base is to be run, with useful skew on
+       the bank clocks as the margin. The case stays listed until then.
+     - trial ECO on the placed base, not yet run
+   * - S2
+     - The plan had no rule for a ring request that arrives while another is
+       pending, or while the core is in reset.
+     - serious
+     - The master keeps one request on the ring and waits for its reply. A
+       request that meets a pending one is discarded, and one that arrives
+       while the core is seen in reset gets an error reply.
+     - ``test=ring_resets``
+   * - S3
+     - The order of the two words in a coded beat was not fixed. A DMA that
+       stores beats downward and a decoder that reads forward could disagree
+       on it, and an odd last word had no defined place.
+     - serious
+     - The earlier word is in bits 31:16. An odd last beat has
+       ``m_code_tkeep`` = ``1100`` with its word in the upper half.
+     - ``test=tiny_blocks`` (odd word counts)
+   * - S4
+     - A core reset in mid-block clears the block's state, but a source or
+       DMA that is not reset goes on with the rest of the block, which the
+       block then takes as a new block.
+     - serious
+     - The source and the three DMA channels must be reset with ``rst_n``
+       and restart at a block boundary, as the integration notes require.
+     - ``test=core_resets``
+   * - S5
+     - After a ring reset released in the middle of a packet, the node could
+       take a data byte as a header.
+     - serious
+     - After the release the node ignores its input until
+       ``ring_in_valid`` has been low for one cycle, so a cut packet is lost
+       whole. Packets are separated by at least one idle cycle.
+     - ``test=ring_resets``

@@ -1,0 +1,697 @@
+======================
+rans_enc specification
+======================
+
+``rans_enc`` is the adaptive interleaved rANS entropy encoder of the
+sequencing-archive compressor. It codes two-bit symbols, bases or quality
+scores binned to four levels, in blocks, and it works in two passes through the
+chip's DRAM. In the forward pass every symbol goes through an adaptive context
+model, and the block sends one record per symbol to DRAM. A record holds the
+cumulative count and frequency of the symbol. In the reverse pass the DMA
+returns the records of a block in descending chunks, and two coding lanes code
+them from the last record down with six interleaved 32-bit states. The coded
+16-bit words leave last word first. The DMA stores them downward, so a decoder
+reads the stream forward.
+
+The block is one flat hardened level in sky130 with sky130hd cells and ten
+SRAM macros, and it runs at 75 MHz. Its configuration and counters sit on the
+chip's register ring at 20 MHz. You drive it through four AXI4-Stream ports and
+the ring. Every port, format and register, and the arithmetic that links them,
+is defined in *rans_enc interface*, which this document cites for them. How to
+connect the block on the chip is in *rans_enc integration notes*.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Instance
+     - Module
+     - Job
+   * - ``u_symbol_input``
+     - ``symbol_input``
+     - Registers ``s_sym`` at the west edge, unpacks 32 symbols a beat and
+       keeps a window of the next symbols with their tag and block flags.
+   * - ``u_model``
+     - ``context_model``
+     - Issues one or two symbols a cycle, reads and updates the four banks
+       ``u_bank0`` to ``u_bank3`` (``sram_512x32``) and forms the records.
+       It also runs the clear sweep.
+   * - ``u_record_packer``
+     - ``record_packer``
+     - Packs two records a beat in symbol order onto ``m_rec``.
+   * - ``u_return_unpacker``
+     - ``return_unpacker``
+     - Takes ``s_ret`` beats and writes each lane's records into that lane's
+       reverse buffer.
+   * - ``u_lane0``, ``u_lane1``
+     - ``coding_lane``
+     - Reverse buffer ``u_reverse_buffer`` (``sram_512x32``) and the coder for
+       three states. ``u_lane1`` exists only with ``LANES`` = 2.
+   * - ``u_reciprocal``
+     - ``reciprocal_table``
+     - Four slices ``u_slice0`` to ``u_slice3`` (``sram_1024x8``) and the
+       filler ``u_filler`` (``reciprocal_filler``), a digit-serial divider.
+   * - ``u_word_merger``
+     - ``word_merger``
+     - Merges the lanes' words in coding order, packs two a beat and drives
+       ``m_code``.
+   * - ``u_ring_node``
+     - ``ring_node``
+     - The node on the register ring, in the ``ring_clk`` domain.
+   * - ``u_registers``
+     - ``register_bank``
+     - Configuration and counters in the core domain, reached over a
+       four-phase handshake.
+
+Every cell that is not inferred sits in a wrapper: ``sram_512x32``,
+``sram_1024x8``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``),
+``synchronizer`` (two flops) and ``reset_synchronizer``. The lane count is the
+parameter ``LANES``. Two lanes are planned. Trial synthesis sets the final
+count, and one lane is an accepted outcome. With one lane ``u_lane0`` carries
+all six states and the block has nine macros.
+
+
+Forward pass
+============
+
+Symbol input
+------------
+
+``u_symbol_input`` registers every ``s_sym`` beat, unpacks its 32 symbols and
+marks each with its tag and with the flags for a block's first and last symbol.
+It keeps a window of the next symbols for the model and takes a new beat before
+the window runs dry, so the model does not wait while the source keeps
+``s_sym_tvalid`` high. It reports the symbols and blocks it takes to the
+counters. The formats are in *rans_enc interface*, section Symbol stream.
+
+Context and banks
+-----------------
+
+The context of a symbol is the tag of its block and the five symbols before it
+in the block. The 2048 contexts are spread over four banks of 512 words. The
+bank is the XOR of the five previous symbols, and the address is the tag and
+the four newest of them. Bank and address together name exactly one context,
+because the oldest symbol follows from the bank and the other four. The mapping
+is given in *rans_enc interface*, section Bank conflicts.
+
+Inside a block, symbols *n* and *n* + 1 fall into one bank exactly when *s[n]*
+equals *s[n-5]*. A run of one symbol therefore conflicts on every pair, but
+pairs of equal neighbours, which are common in quality scores, do not.
+
+Issue rule
+----------
+
+The issue stage takes the pair (*n*, *n* + 1) when both are in the window, *n*
+is not the last symbol of its block, and their banks differ. Otherwise it sends
+*n* alone and pairs *n* + 1 with *n* + 2 in the next cycle, so the window slides
+by one or two symbols a cycle. The banks are compared as computed from the
+actual contexts, which also holds in a block's first five symbols. A pair never
+straddles a block end, which costs at most one cycle a block. The rule in full,
+and how it shows in ``CONFLICT_CYCLES``, is in *rans_enc interface*, section
+Bank conflicts.
+
+Read, update and bypass
+-----------------------
+
+Each bank reads on port 1 and writes on port 0, one word each a cycle. The loop
+takes one cycle. The addresses issued in cycle *t* - 1 are sampled by the banks
+at the edge that starts cycle *t*, and the read data arrives after the falling
+edge of *t*. From the word come the record (``cum`` and ``freq`` of the
+symbol) and the updated word, both registered at the end of *t*. The bank
+samples the write-back at the edge that starts *t* + 2 and writes it during that
+cycle.
+
+A read of the same word in cycle *t* + 1 would see the old value, and one in
+*t* + 2 would meet the write. The model therefore has two bypass sources. The
+update register holds the update from cycle *t* - 1 until the bank samples it,
+and a copy one cycle older holds the update from *t* - 2 while the bank writes
+it. The newer one wins when both match, which happens when one context comes up
+in three consecutive cycles. The issue stage compares each new address with the
+two previous cycles' addresses and registers the hit flags, so the word select
+is one-hot and known a cycle ahead. A read that would meet the *t* - 2 write is
+not performed at all, because the bypass supplies its data, and so the
+assertion in the wrapper never fires. The symbol is also known a cycle ahead,
+so the choice between the falling and rising form of each count is a registered
+select as well.
+
+The update rule is in *rans_enc interface*, section Context model. The two
+spare bits pass through the bypass and write-back registers unchanged.
+
+The update in one carry chain
+-----------------------------
+
+Taken literally, each new count needs a subtraction and then a shift and an
+addition, two carry chains in series. The shifted difference is rewritten so
+that each count needs one. For a falling count,
+(``C`` - k) >> 4 equals (``C`` >> 4) - *b*, where *b* is 1 when
+``C[3:0]`` < k. The new count is then::
+
+    C' = (C + b) - (C >> 4)
+
+When *b* is 1, ``C[3:0]`` is at most 2, so adding *b* changes only the two low
+bits and carries nothing. For a rising count, write ``~C`` for the 10-bit
+complement 1023 - ``C``. Then 1020 + k - ``C`` equals ``~C`` - (3 - k), and::
+
+    C' = (C - b') + (~C >> 4)
+
+where *b'* is 1 when ``C[3:0]`` >= 13 + k, and subtracting it borrows nothing.
+Each count is therefore one 10-bit addition or subtraction of a 6-bit operand,
+and the correction bits come from the low four bits in parallel with it. The
+identity needs only k < 2\ :sup:`s`, so it holds for the shifts of 2 and 3 in
+revision 2 as well.
+
+Record packing
+--------------
+
+``u_record_packer`` collects the records in symbol order, two a beat, adds the
+pad record after an odd block's last record, and drives ``m_rec``. When
+``m_rec_tready`` holds it back, the model stops at the issue stage. The packer
+keeps room for the records of the two cycles already in the bank pipeline, so
+no read is lost.
+
+
+Reverse pass
+============
+
+Chunks and reverse buffers
+--------------------------
+
+The DMA returns the records of a block in chunks of 256 records aligned to the
+start of the block, highest chunk first, as *rans_enc interface*, section
+Record return, defines. ``u_return_unpacker`` writes record 2\ *k* of each beat
+to lane 0's reverse buffer and record 2\ *k* + 1 to lane 1's. With one lane
+both records of a beat go to lane 0 in two writes, so a beat takes two cycles.
+
+Each reverse buffer is split into regions of 256/``LANES`` records, four of 128
+with two lanes and two of 256 with one, so a chunk fills exactly one region in
+each lane. The regions are used in rotation. A lane reads a filled region from
+its highest written entry down to entry 0 while the unpacker fills the others,
+so a read and a write never meet in one region. ``s_ret_tready`` is low while no
+region is free. The pad record of an odd block takes the top slot of lane 1's
+first region and passes as a bubble.
+
+Coding lanes
+------------
+
+Lane 0 holds states *X0*, *X2* and *X4*, and lane 1 holds *X1*, *X3* and *X5*.
+The lanes advance in lockstep, one record each a cycle, and all three stages of
+both lanes stall together on one registered enable. Each state goes round a
+loop of three stages:
+
+1. Renormalize. When *x* is at least ``freq`` << 22, emit ``x[15:0]`` and
+   shift *x* right by 16.
+2. Divide. Form the quotient *q* by the reciprocal multiply described below.
+3. Encode. *x* + ``cum`` + *q* (1024 - ``freq``).
+
+A lane's consecutive records use its three states in turn, so each state is
+back in stage 1 three cycles after it left. With one lane, ``u_lane0`` holds
+all six states and each comes back after six cycles. The reciprocal entry and
+*x_max* = ``freq`` << 22 are looked up and formed from the record before it
+enters the loop, so neither lies on the loop. Each state starts at
+2\ :sup:`16` when the block's last record, the first to be coded, enters. A pad
+record passes its state unchanged. After record 0 the lanes flush their states
+in the order that *rans_enc interface*, section Coding, gives.
+
+Reciprocal table
+----------------
+
+No 32-bit reciprocal divides exactly over the whole state range. Frequency 1
+needs 2\ :sup:`32`, and for 98 frequencies from 741 up the largest 32-bit
+value gives a quotient one too large near *x_max*. The table therefore holds
+the low 32 bits ``r_low`` of the 33-bit reciprocal::
+
+    s = ceil(log2 freq)             (0 for freq 1)
+    r = ceil(2^(32+s) / freq)       2^32 <= r < 2^33, top bit implied
+    q = (x * r_low + (x << 32)) >> (32 + s)
+
+The extra term costs one more row of partial products. The quotient equals
+floor(*x* / ``freq``) for every 32-bit *x*. Write *r* ``freq`` =
+2\ :sup:`32+s` + *e* with 0 <= *e* < ``freq``. Then *x* *r* / 2\ :sup:`32+s`
+exceeds *x* / ``freq`` by *x* *e* / (``freq`` 2\ :sup:`32+s`), which is less
+than *x* / 2\ :sup:`32+s` < 2\ :sup:`-s` <= 1 / ``freq``. The fractional part
+of *x* / ``freq`` is at most (``freq`` - 1) / ``freq``, so the excess never
+reaches the next integer.
+
+Entry *f* of the table, at address *f*, holds ``r_low`` of frequency *f*.
+Slice *i* holds byte *i* (bits 8\ *i* + 7 to 8\ *i*). Entry 0 holds 0 and is
+never read. Lane 0 reads port 0 of the slices and lane 1 reads port 1.
+
+Word merger
+-----------
+
+Each lane emits at most one word a cycle. ``u_word_merger`` puts lane 1's word
+ahead of lane 0's from the same cycle, because lane 1 holds the higher symbol,
+packs two words a beat and drives ``m_code`` in the format of *rans_enc
+interface*, section Coded stream. When ``m_code_tready`` holds it back, it
+stops both lanes through their common enable.
+
+
+Throughput
+==========
+
+The target is at least 0.7 symbols per cycle per lane, sustained on the mixed
+workload. That workload alternates base blocks (tag 0) and quality blocks
+(tag 1) of 1,024 to 8,192 symbols, in equal numbers of symbols. Each base
+repeats the previous one with probability 0.35 and is otherwise drawn
+uniformly. Each quality level repeats the previous one with probability 0.75
+and is otherwise drawn afresh with weights of 5, 10, 15 and 70% for levels 0
+to 3. The testbench draws the stimulus from its own seeded generator.
+
+The figure ``symbols_per_lane_cycle`` is the smaller of two rates over the
+steady part of that run. One is the symbols taken on ``s_sym`` per cycle,
+divided by ``LANES``. The other is the records coded per lane per cycle while a
+block waits to be coded. Every stall counts, whether it comes from conflicts,
+chunk turnarounds, flushes or the testbench's DMA.
+
+The forward pass is the bottleneck. Computed from the statistics of the
+workload, the issue rule gives about 1.75 symbols a cycle on bases and 1.27 on
+quality scores, which is 0.73 symbols per lane cycle with two lanes, only 5%
+above the target. The workload run measures the figure. No stall may be added
+to the forward pass beyond those counted here.
+
+
+Table fill and clear sweep
+==========================
+
+After you reset the core, two fills run at the same time. The model writes the
+uniform word (256, 512, 768, spare 0) to all 512 addresses of the four banks
+through port 0, which takes 512 cycles. It then sets ``STATUS`` bit 0, and
+``s_sym_tready`` may rise. The filler computes *r* for frequencies 1 to 1023
+with a digit-serial divider that gives two quotient bits a cycle, 17 cycles an
+entry, and writes ``r_low`` into port 0 of the four slices. This takes about
+17,400 cycles (232 µs). It then sets ``STATUS`` bit 1, ``s_ret_tready`` may
+rise, and the clock of the filler is gated off. Lane 0 takes over port 0 of the
+slices.
+
+
+Register ring
+=============
+
+You reach the registers over the register ring. ``u_ring_node`` runs on
+``ring_clk``. It takes packets from ``ring_in``, forwards every packet that is
+not a request for this node, and passes each request for this node to
+``u_registers`` in the core domain. The packet format, the node's rules and the
+register map are in *rans_enc interface*, sections Register ring and Registers,
+and the outcomes where requests meet are in its section Where requests meet.
+
+The crossing is a four-phase request and acknowledge. The ring side holds the
+type, address and data in registers, raises ``req``, and the core side
+synchronizes it, performs the access, puts the read value into a snapshot
+register and raises ``ack``. The ring side synchronizes ``ack``, takes the
+value and drops ``req``, and the core side then drops ``ack``. Only ``req``,
+``ack`` and the two state machines are reset. The address, data and snapshot
+registers have no reset, so either side can be reset alone without a toggle out
+of step, and a request in flight at either reset completes as sent or not at
+all. The ring side raises a new request only while it sees ``ack`` low, so an
+acknowledge left over from before a ring reset cannot complete the next
+request.
+
+The node learns whether the core is in reset by passing the internal core reset
+through a two-flop synchronizer on ``ring_clk``, which ``ring_rst_n`` clears
+and ``rst_n`` does not. While the node sees the core in reset, it refuses
+requests with an error reply.
+
+The counters sit in ``u_registers`` behind one clock gate. The symbol input
+reports the symbols and blocks that it takes, the model reports each cycle in
+which a conflict split an available pair, and the port handshakes of ``m_rec``,
+``s_ret`` and ``m_code`` are counted from the port signals.
+
+
+Resets
+======
+
+The block has one reset for each clock domain. Each is asserted asynchronously
+and released through a ``reset_synchronizer``, so a domain leaves reset at the
+second edge of its own clock after the pin rises. When ``test_mode`` is high,
+the pin drives the domain directly.
+
+A core reset (``rst_n``) clears the core logic: the symbol input, the model,
+the lanes, the filler, the word merger, the register bank with its
+configuration and counters, and the core side of the ring crossing. The clear
+sweep and the reciprocal fill then run again, the model starts from the
+uniform distribution, and every partial block is gone. The ring node goes on
+forwarding and refuses requests for this node while it sees the reset.
+
+A ring reset (``ring_rst_n``) clears only the ring node and the ring side of
+the crossing. The streams, the registers and the counters go on unchanged. A
+request in flight is lost or completed in the core, without a reply.
+
+A reset must last at least three cycles of every clock whose synchronizers it
+clears. One cycle lets the clock gates take the enable that the reset forces,
+since their latches pass it only while the clock is low. Two more cover the two
+stages of those synchronizers. ``rst_n`` clears synchronizers on ``clk`` only,
+so its minimum is 3 x 13.333 ns = 40 ns. ``ring_rst_n`` clears synchronizers on
+``ring_clk`` only, so its minimum is 3 x 50 ns = 150 ns. The synchronizer that
+tells the ring node of a core reset belongs to the ring side, so a core reset
+of minimum length can pass without the node seeing it. *rans_enc interface*,
+section Ring request and core reset, gives the outcome.
+
+What each reset shows at the ports is in *rans_enc interface*, section Resets
+at the ports. No port accepts a transfer while the logic behind it is in reset.
+
+
+Scan
+====
+
+You shift the block through eight scan chains, which the flow stitches after
+synthesis, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the core
+flops and are balanced in length. Chain 7 holds the ring domain and shifts on
+``ring_clk``. No chain ends on the first stage of a synchronizer. In the shift
+mode both clocks run at 50 ns.
+
+Three features make shifting safe. ``scan_en`` deselects every SRAM inside its
+wrapper, so shifting writes nothing into the banks, buffers or slices.
+``scan_en`` also drives the test enable of every clock gate, so every flop
+shifts. ``test_mode`` bypasses both reset synchronizers, so the reset pins reach
+the flops directly and the synchronizer flops can shift. The chain lengths are
+taken from the scan insertion run.
+
+
+Floorplan
+=========
+
+Macros and rows
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 22 15 15
+
+   * - Macro
+     - Count
+     - Size (µm)
+     - Area each (mm²)
+     - Area (mm²)
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512x32)
+     - 6
+     - 683.1 x 416.54
+     - 0.2845
+     - 1.7072
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (1024x8)
+     - 4
+     - 455.3 x 446.46
+     - 0.2033
+     - 0.8131
+   * - Total
+     - 10
+     -
+     -
+     - 2.5203
+
+Port 0, the read-write port, has its pins on a macro's south and west sides,
+and port 1, the read port, on the north and east sides. The exception is port
+1's address bits 7 and 8 of the 512x32 macro, which sit on its south side. Each
+macro therefore needs a channel all round. The supply pins of a macro are met4
+stripes on its west and east sides and met3 stripes along its north and south
+sides, and the macro obstructs met1 to met4 inside.
+
+The macros stand in three rows with two logic channels between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - Row
+     - West to east
+     - Orientation
+     - Macro width (µm)
+   * - top
+     - bank 0, bank 1, lane 0 reverse buffer
+     - FS, so the read ports face the upper channel
+     - 3 x 683.1 = 2049.3
+   * - middle
+     - bank 2, bank 3, lane 1 reverse buffer
+     - banks R0 with read ports up, buffer FS with read port down
+     - 3 x 683.1 = 2049.3
+   * - bottom
+     - reciprocal slices 0 to 3
+     - R0, port 1 up to lane 1
+     - 4 x 455.3 = 1821.2
+
+All four banks thus face the upper channel with their read ports, where the
+model sits. With one lane the middle row holds banks 2 and 3 only, and the core
+is computed the same way for nine macros.
+
+Core size
+---------
+
+Starting utilization is the standard-cell area over the placement-row area,
+and the placement-row area is the core less the macros and their keep-outs.
+Every macro has a keep-out of 10 µm on each side, 0.208 mm² for the ten. The
+core is sized for 48% and a width of 1.4 times its height, unless the macro
+rows need more width.
+
+.. note::
+
+   The cell area below is the first estimate, 34,000 cells of about 13 µm². The
+   first synthesis measures the standard-cell area, and the floorplan stage of
+   the flow reports it in its log. The estimate and the sizes that follow from
+   it are to be replaced by that measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value at the first estimate
+   * - standard-cell area
+     - 34,000 x 13 µm² = 0.442 mm²
+   * - placement rows at 48%
+     - 0.442 / 0.48 = 0.921 mm²
+   * - core area
+     - 2.520 + 0.208 + 0.921 = 3.649 mm²
+   * - width and height at 1.4:1
+     - 2,260 x 1,615 µm
+   * - width that the middle row needs
+     - 40 + 3 x 683.1 + 2 x 60 + 60 = 2,269 µm, and 2,276.5 µm once the
+       macros snap to the strap grid
+   * - core
+     - 2,276.5 x 1,602.1 µm (589 rows), 1.42:1
+   * - starting utilization after rounding
+     - 49.0%
+
+The middle row sets the width at this estimate, and the height follows from
+the area. The flow computes the core the same way from the measured area and
+rounds it up to whole rows and sites.
+
+Channels and units
+------------------
+
+The macros keep a channel of 40 µm to the core edge and a gap of 60 µm to
+their neighbours. The top row packs banks 0 and 1 from the west and puts the
+lane 0 reverse buffer against the east edge, which leaves the ring node a gap
+under the north pins. The middle row's banks stand under the top row's, and
+its reverse buffer follows bank 3. The slices pack from the west. The width
+left over goes into the ring node's gap and the east gaps of the middle and
+bottom rows, each of which is at least 60 µm wide. Of the height left over,
+55% goes into the upper channel and 45% into the lower. Macro positions snap
+to half the met4 strap pitch across and to a 6.9 µm grid upright. Every gap
+and channel below includes the 10 µm keep-out of each macro beside it, and the
+figures are those at the first estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Band, north to south
+     - Height (µm)
+     - Gaps west to east (µm) and contents
+   * - top margin
+     - 40.4
+     - Write data, mask and the two south-side address bits of the top row,
+       whose south pins face north after the flip, with their drivers.
+   * - top row
+     - 416.54
+     - 40.7, 63.2, 76.8, 46.5. The ring node sits in the gap between bank 1
+       and the lane 0 buffer, under the north pins.
+   * - upper channel
+     - 135.5
+     - The symbol input at the west end, the model between the read ports of
+       all four banks, and lane 0 at the east end under its buffer's read
+       port.
+   * - middle row
+     - 416.54
+     - 40.7, 63.2, 63.2, 60.0. Record packing and return unpacking sit in the
+       east gap, between the channels and beside their pins, with the first
+       pipeline registers from lane 0 to the slices.
+   * - lower channel
+     - 107.9
+     - Lane 1 under its buffer's read port and above the slices' port 1, the
+       register bank, and the word merger at the east end.
+   * - bottom row
+     - 446.46
+     - 40.7, 60.4, 60.4, 60.4, 233.6. The east gap holds lane 0's further
+       pipeline registers to port 0 of the slices, the filler, which shares
+       that port, and the word merger's output registers beside the
+       ``m_code`` pins.
+   * - bottom margin
+     - 38.8
+     - Port 0 data and low address pins of the slices, which lane 0 reads and
+       the filler writes.
+
+The reciprocal lookup lies outside the state loop, so lane 0 can reach port 0
+of the slices through pipeline registers in the east gaps. Each gap between two
+macros gets a soft placement blockage 40 µm deep at both ends, where it opens
+into a channel, so that the placer leaves the mouths for routing.
+
+The macros' address and mask pins carry a 40 ps slew limit that no cell meets
+at the slow corner. They are listed as macro pins with a reason, held to the
+SDC's own limit, and driven by strong cells placed at the pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Side
+     - Ports
+     - Pins
+     - Position
+   * - west
+     - ``s_sym_*``
+     - 78
+     - facing the upper channel
+   * - east
+     - ``m_rec_*`` (67), ``s_ret_*`` (67), ``m_code_*`` (39)
+     - 173
+     - records beside the middle row, ``m_code`` beside the lower channel
+   * - north
+     - ``ring_*``
+     - 20
+     - above the ring node
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 20
+     - in the gap between slices 1 and 2, near the middle of the edge
+
+Pins on the east and west sides are on met3, and pins on the north and south
+sides on met2.
+
+
+Clocking
+========
+
+The core clock tree has one root, the ``clk`` pin near the middle of the south
+edge. It climbs through the gaps of the bottom row into the two channels and
+branches into the gaps of the macro rows. Four clock gates sit at the roots of
+their branches, one for each lane, one for the filler and one for the counters.
+Each is a ``clock_gate`` with its test enable on ``scan_en``. The model, the
+banks and the stream ports are clocked without a gate. The registers at the
+ports are clocked near the mean arrival of their clock.
+
+The banks' clock pins may be clocked early (useful skew) to give the
+read-to-update path more of the half cycle after the read. The address path
+into the banks and the write-back have time to spare for it. The clock tree
+script uses this option only if the placed timing of that path needs it, and
+the choice is made in the base because the ECO freezes the tree.
+
+``ring_clk`` has its own small tree from its pin on the north edge to the ring
+node and the ring side of the crossing.
+
+
+Power grid
+==========
+
+``vccd1`` and ``vssd1`` run on a grid of three layers.
+
+- Met1 rails follow every standard-cell row.
+- Met4 straps run upright, 1.6 µm wide, a pair every 27.14 µm, in the
+  channels and gaps. They stop at the macro keep-outs, because the macros
+  obstruct met4.
+- Met5 straps run across the whole block, 1.6 µm wide, a pair every 27.2 µm,
+  over the macros as well, and join the met4 supply stripes of each macro.
+
+Met5 carries power only, as it is the chip's power layer, and signals use met1
+to met4. The met5 mesh of the chip feeds the grid at the block edge, at the
+west and east ends of the met5 straps of the block, and not over every strap.
+
+The limit is 2% static drop per rail, which is 32 mV at 1.60 V, the supply of
+the slow corner. The macros take 6 mW for each 512x32 and 3 mW for each 1024x8,
+48 mW in all before the logic's own power, which the power check measures on
+the workload. A met5 strap across the block is 2,277 µm long and 1.6 µm wide,
+which is 41 ohm at 0.0285 ohm per square, and each rail has 58 of them. Fed
+from both ends, a strap drops at most *I R* / 4, when its whole current *I*
+enters at its middle. Keeping met5 within half the limit allows 4 x 58 x 16 mV
+/ 41 ohm = 91 mA a rail, about 145 mW, three times the macros' share. The other
+half covers the met4 straps, the vias and the met1 rails, which carry current
+over half a strap pitch at most. The IR check at the power of the workload
+confirms the figure.
+
+
+Timing budgets at the slow corner
+=================================
+
+The slow corner is ss, 1.60 V, 100 C with 5% derate on cells and wires, 10% on
+the SRAMs, whose Liberty view is typical only, and 400 ps of setup uncertainty
+on ``core_clk``. Hold is also signed off at ff. Every captured path pays about
+0.18 ns for the scan mux. The SRAM figures rest on the typical model and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Path
+     - Budget
+   * - bank read to update register
+     - The read data arrives about 7.25 ns after the edge, which leaves
+       13.333 - 7.25 - 0.4 = 5.68 ns. After the 5% derate and the scan mux,
+       about 5.2 ns remain for logic and setup. The one-hot select among four
+       banks and two bypass registers takes about 1.5 ns, one carry chain
+       2.5 ns and setup 0.3 ns, 4.3 ns in all. Of the 0.9 ns left, 0.8 ns is
+       kept for the shift select of revision 2.
+   * - issue to bank address
+     - A whole cycle from the registered window and issue count to the
+       address pins, about 12.3 ns after clock-to-output, uncertainty and the
+       macro's setup. It carries the window shift, the five-symbol XOR, the
+       bank compare and the address select for four banks, and up to 1.4 mm of
+       wire to the farthest bank. It has several nanoseconds to spare, which
+       useful skew on the bank clocks would draw on.
+   * - lane state loop
+     - Three cycles, one a stage. Each stage has 13.333 - 0.5 - 0.3 - 0.4 -
+       0.18 = 11.95 ns, about 11.4 ns of logic after the derate. The
+       reciprocal multiply is the longest stage. The RTL may split it across
+       stage boundaries in carry-save form, as long as each state returns in
+       three cycles.
+   * - ports
+     - A register within 100 µm of each stream pin, on both sides of every
+       handshake. A backpressure input takes its interface's budget and feeds
+       only the enables of the port registers. The budgets are listed in
+       *rans_enc integration notes*, section Port timing.
+
+If the placed timing of a path misses by more than 5% of the period, the RTL
+changes before the flow does.
+
+
+ECO readiness
+=============
+
+Revision 2 of the archive format replaces the fixed shift of 4 by 2, 3 and then
+4 according to the update count in the spare bits, which saturates at 2, as
+*rans_enc interface*, section Revision 2, defines. Both revisions ship. The
+change enters after netlist freeze as a functional ECO inside the one-cycle
+loop.
+
+The base is built for it. The spare bits already travel through the bank words,
+both bypass sources and the write-back, and the clear sweep writes them 0. The
+ECO therefore changes combinational logic only: the increment of the count, the
+shifted operand and correction bit chosen by the count for the three counts of
+both update paths, and the ``REVISION`` constant. That is on the order of 100
+cells. Because the rewrite of section `The update in one carry chain`_ holds
+for every shift, each count stays one carry chain with a select in front of it.
+The select costs about one mux level, 0.8 to 1.2 ns at the slow corner, against
+the 0.9 ns left in the base. Useful skew on the bank clocks is the margin, and
+a trial ECO on the placed base decides whether it is needed. At 48% utilization
+the upper channel around the model has free sites for the new cells.
+
+The ECO keeps the floorplan, macros, pins, grid and clock tree, adds or moves at
+most 300 cells, and joins any new flop to an existing clock leaf and scan chain.
+It is a script on the signed-off base database, and its RTL change is a patch
+that the build applies to a copy, so the base RTL and scripts stay as they are.
