@@ -179,8 +179,11 @@ module register_bank (
     end
 
     // Gate the counter clock
-    // Freeze stops the clock, and a clear opens it even while frozen.
-    assign count_enable = counter_clear
+    // Freeze stops the clock, and a clear opens it even while frozen. The gate is
+    // also open during reset, so the counters see a clock edge while rst_n is low
+    // even when the reset arrives without a falling edge (a power-up start).
+    assign count_enable = !rst_n
+                          || counter_clear
                           || (!freeze && ((symbol_step != 6'd0) || block_step || conflict_step
                                           || record_out_step[1] || record_back_step[1]
                                           || (word_step != 2'd0) || stall_step));

@@ -1,0 +1,27 @@
+include = "signoff/rans_enc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rans_enc.v"
+odb = "build/route/rans_enc.odb"
+gds = "build/final/rans_enc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flop for its scan twin after the floorplan and stitches eight chains after placement, so the synthesized netlist has no scan path and scan_out is tied low in the RTL."
