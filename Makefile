@@ -1,0 +1,107 @@
+# rans_enc implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOP ?= rans_enc
+THREADS ?= 4
+BUILD ?= build
+export BUILD THREADS
+
+# RTL in the order of design.json, else every file in rtl/
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
+export RTL_FILES
+
+# Kit views, read in place
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+KIT_VIEWS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+    $(PLATFORM_DIR)/make_tracks.tcl $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+
+# Run-time SRAM Liberty without the 40 ps pin slew limit
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/lib/$(master).lib)
+$(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+COMMON := flow/settings.tcl flow/checks.tcl flow/stamp.sh $(KIT_VIEWS) $(SRAM_LIBS)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/electrical.tcl
+TOOLS := $(shell yosys -V) $(shell openroad -version 2>/dev/null | head -1)
+OPENROAD := openroad -no_init -exit
+
+.PHONY: all synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial clean FORCE
+all: detail_place
+synth: $(BUILD)/synth/$(TOP).v
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+scan: $(BUILD)/scan/$(TOP).odb
+grid: $(BUILD)/grid/$(TOP).odb
+global_place: $(BUILD)/global_place/$(TOP).odb
+detail_place: $(BUILD)/detail_place/$(TOP).odb
+
+# Each stage runs when the stamp of its inputs changes
+$(BUILD)/synth/inputs.sha: $(SRAM_LIBS) FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(RTL_FILES)" $(RTL_FILES) flow/synth.tcl $(COMMON)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	@echo "synth: $(words $(RTL_FILES)) RTL files"
+	TMPDIR=/tmp yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+	@grep -E "cells$$|Chip area" $(BUILD)/synth/$(TOP).stat.txt
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
+
+$(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/scan.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
+
+$(BUILD)/grid/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/grid.tcl $(COMMON)
+$(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
+	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/grid/grid.log
+
+$(BUILD)/global_place/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/open.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/global_place/$(TOP).odb: $(BUILD)/global_place/inputs.sha
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place/global_place.log
+
+$(BUILD)/detail_place/inputs.sha: $(BUILD)/global_place/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/detail_place.tcl flow/open.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/detail_place/$(TOP).odb: $(BUILD)/detail_place/inputs.sha
+	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place/detail_place.log
+
+# Floorplan and scan targets on the placed design
+CHECK_DB ?= $(BUILD)/global_place/$(TOP).odb
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/check_floorplan.tcl
+
+# Early sign-off checks of the constraints and taps on the placed design
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+early: $(BUILD)/global_place/$(TOP).odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
+
+# Continuous integration: sign-off's quick groups with mutants, the flow through global placement with its
+# own checks, the early checks and the floorplan targets
+ci:
+	flow/ci.sh
+
+# Layout picture of the placed design
+image: $(BUILD)/detail_place/$(TOP).png
+$(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tail -3
+
+clean:
+	rm -rf $(BUILD)/lib $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/global_place $(BUILD)/detail_place
+
+FORCE:
+
+# Placed timing, and a global route trial for congestion
+report: $(BUILD)/detail_place/$(TOP).odb
+	$(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(BUILD)/detail_place/report.log
+route-trial: $(BUILD)/detail_place/$(TOP).odb
+	ROUTE=1 $(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(BUILD)/detail_place/route_trial.log

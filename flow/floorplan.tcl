@@ -1,0 +1,107 @@
+# Floorplan
+source flow/settings.tcl
+source flow/checks.tcl
+set_thread_count $threads
+set out $build/floorplan
+file mkdir $out
+
+# Read the netlist
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_liberty $slow_lib
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+read_verilog $build/synth/$top.v
+link_design $top
+read_constraints constraints/func.sdc
+
+# Measure the standard-cell area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+puts [format "floorplan: %d standard cells of %.0f um2, %d macros" \
+    [expr {[llength [$block getInsts]] - [llength $macros]}] $cell_area [llength $macros]]
+
+# Size the core and place the macros
+source flow/macros.tcl
+
+# Cut rows and insert taps
+cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y -row_min_width 14
+
+# Drop rows from the slivers between the outer keep-outs and the core edge
+# The macro rows snap to a 6.9 um grid, so a sliver of a row or two can remain there, which no met4 strap
+# reaches and which is too thin to hold a tap.
+set core [$block getCoreArea]
+set north_limit [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(top) {[$inst getBBox] yMax}]] + round($keepout_y * $dbu)}]
+set south_limit [expr {[tcl::mathfunc::min {*}[lmap inst $row_macros(bottom) {[$inst getBBox] yMin}]] - round($keepout_y * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {([$box yMax] > $north_limit && [$core yMax] - $north_limit < 14 * $dbu)
+        || ([$box yMin] < $south_limit && $south_limit - [$core yMin] < 14 * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# Block placement in the keep-outs and slivers
+# The global placer spreads cells over the core regardless of rows, so every area without rows gets a hard
+# blockage and legalization has nothing to carry out of it.
+# The blockages ring each macro and leave the macro itself to the placer as a fixed cell.
+set halo_x [expr {round($keepout_x * $dbu)}]
+set halo_y [expr {round($keepout_y * $dbu)}]
+foreach inst $macros {
+    set box [$inst getBBox]
+    set x1 [expr {[$box xMin] - $halo_x}]
+    set y1 [expr {[$box yMin] - $halo_y}]
+    set x2 [expr {[$box xMax] + $halo_x}]
+    set y2 [expr {[$box yMax] + $halo_y}]
+    odb::dbBlockage_create $block $x1 $y1 $x2 [$box yMin]
+    odb::dbBlockage_create $block $x1 [$box yMax] $x2 $y2
+    odb::dbBlockage_create $block $x1 [$box yMin] [$box xMin] [$box yMax]
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] $x2 [$box yMax]
+}
+if {[$core yMax] > $north_limit && [$core yMax] - $north_limit < 14 * $dbu} {
+    odb::dbBlockage_create $block [$core xMin] $north_limit [$core xMax] [$core yMax]
+}
+if {$south_limit > [$core yMin] && $south_limit - [$core yMin] < 14 * $dbu} {
+    odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $south_limit
+}
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Measure the starting utilization
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+set start_utilization [expr {$cell_area / $row_area}]
+puts [format "floorplan: starting utilization %.2f%% (%.0f um2 of cells over %.0f um2 of rows)" \
+    [expr {100 * $start_utilization}] $cell_area $row_area]
+if {$start_utilization < $utilization} {
+    puts "floorplan: WARNING starting utilization is below the target of [expr {100 * $utilization}]%"
+}
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+
+# Make tracks and place pins
+source $platform_dir/make_tracks.tcl
+source flow/pins.tcl
+
+# Record the routing layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Check and save
+check_macros
+check_constrained
+write_db $out/$top.odb

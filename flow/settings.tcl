@@ -1,0 +1,96 @@
+# Flow settings
+
+# Design and build
+set top rans_enc
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# Platform views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set sram_lefs [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
+
+# The flow reads copies of the SRAM Liberty without the 40 ps pin slew limit, which no cell meets at the slow
+# corner and which would stop repair; the SDC's design limit holds those pins instead.
+set sram_libs [lmap master $sram_masters {string cat $build/lib/$master.lib}]
+
+# Cells kept out of synthesis and repair
+# Enable flops are left out because their scan twin costs 0.39 ns a path, against 0.18 ns for a mux and a
+# plain scan flop.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
+}
+
+# Synthesis
+set clock_period_ps 13333
+
+# Floorplan
+set site unithd
+set row_height 2.72
+set site_width 0.46
+# The margin between die and core holds no rows and gives the wires to the SRAMs' outer pins room to run
+# along the block edge.
+set core_margin {30.36 29.92}
+set utilization 0.48
+set aspect_ratio 1.4
+# The keep-outs fill the 60 um gaps between macros in a row, which serve as routing channels to the
+# SRAMs' side pins, so the rows go to the channels between the macro rows where the logic lies.
+set keepout_x 30.0
+set keepout_y 20.0
+set macro_gap 60.0
+set edge_channels {north 20.0 south 20.0 west 30.0 east 30.0}
+set minimum_channels {upper 90.0 lower 65.0}
+set minimum_east_gap 60.0
+set upper_channel_share 0.85
+set mouth_depth 15.0
+
+# Macro rows, north to south, west to east (MX is DEF's FS)
+set macro_rows {
+    top {
+        {*u_model*u_bank0*  MX}
+        {*u_model*u_bank1*  MX}
+        {*u_lane0*u_reverse_buffer* MX}
+    }
+    middle {
+        {*u_model*u_bank2*  R0}
+        {*u_model*u_bank3*  R0}
+        {*u_lane1*u_reverse_buffer* MX}
+    }
+    bottom {
+        {*u_reciprocal*u_slice0* R0}
+        {*u_reciprocal*u_slice1* R0}
+        {*u_reciprocal*u_slice2* R0}
+        {*u_reciprocal*u_slice3* R0}
+    }
+}
+
+# Pin sides
+set pin_sides {
+    west  {s_sym_*}
+    east  {m_rec_* s_ret_* m_code_*}
+    north {ring_*}
+    south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set horizontal_pin_layer met3
+set vertical_pin_layer met2
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met5_pitch 27.2
+set power_pin_length 4.0
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Placement
+set place_density 0.60
