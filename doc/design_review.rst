@@ -28,7 +28,7 @@ that covers the finding.
        once per 1,000 cycles.
      - serious
      - Two bypass sources, the update of cycle *t* - 1 ahead of *t* - 2, with
-       hit flags registered in the issue cycle. A read that would meet the
+       the selected bypass word registered in the issue cycle. A read that would meet the
        write is not performed, and the bank wrapper asserts that none does.
      - ``test=tandem`` (repeats of period 3 and 4), and the wrapper assertion
        in every run
@@ -40,7 +40,7 @@ that covers the finding.
      - serious
      - A pair never straddles a block end, and the banks are compared as
        computed from the actual contexts.
-     - ``test=short_blocks``
+     - ``test=short``
    * - R3
      - Chunks of 256 beats instead of 256 records put records 768 to 1,022 and
        then 512 to 766 of a 1,024-record block into one buffer half, so the
@@ -51,7 +51,7 @@ that covers the finding.
      - Chunks of 256 records aligned to the block's start. Each buffer is
        split into regions of 256/``LANES`` records, one filling while another
        is read.
-     - ``test=chunk_edges`` (255, 256, 257, 511, 512, 513 and 1,028 records)
+     - ``test=chunks`` (255, 256, 257, 511, 512, 513 and 1,028 records)
    * - R4
      - A 32-bit reciprocal cannot divide exactly. Frequency 1 needs
        2\ :sup:`32`, and at frequency 1005, state 4,215,275,519 and ``cum`` 3
@@ -84,8 +84,8 @@ that covers the finding.
      - Only the request, the acknowledge and the two state machines are
        reset. A request in flight at either reset completes as sent or not
        at all.
-     - ``test=ring_resets`` (each reset in every cycle of a ring write and of
-       a counter read)
+     - ``test=ring_reset`` and ``test=core_reset`` (each reset in every
+       cycle of a ring write and of a counter read)
    * - R7
      - A port checksum folded from the first cycle fails on a gate-level
        netlist, which starts from random states or all ones and reseeds
@@ -94,15 +94,16 @@ that covers the finding.
      - The checksum is folded from reset release, every register that drives
        an output port is reset, and the testbench draws stimulus from its own
        seeded generator.
-     - ``test=gatesim`` rule of sign-off, on the synthesized and final
-       netlists
+     - ``test=both_resets`` and the second ``test=registers`` run, both
+       from random start states; gate-level simulation in sign-off, not yet
+       run
    * - R8
      - With whole-byte blocks a block of 151 symbols could not be sent, so a
        pad record never occurred and its logic could not be tested.
      - minor
      - ``s_sym_tuser[2:1]`` gives the valid symbols in the last byte, so a
        block can have any length from one.
-     - ``test=tiny_blocks`` (1 to 9 symbols, and odd lengths)
+     - ``test=short`` (1 to 9 symbols, and odd lengths)
    * - R9
      - A test at frequency 1021 cannot be reached. With a shift of 4 a count
        stops 15 short of its bound, so every frequency lies between 1 and
@@ -133,7 +134,8 @@ that covers the finding.
      - The master keeps one request on the ring and waits for its reply. A
        request that meets a pending one is discarded, and one that arrives
        while the core is seen in reset gets an error reply.
-     - ``test=ring_resets``
+     - ``test=registers`` (two requests while the core is in reset, and a
+       read with another node's packet behind it)
    * - S3
      - The order of the two words in a coded beat was not fixed. A DMA that
        stores beats downward and a decoder that reads forward could disagree
@@ -141,7 +143,7 @@ that covers the finding.
      - serious
      - The earlier word is in bits 31:16. An odd last beat has
        ``m_code_tkeep`` = ``1100`` with its word in the upper half.
-     - ``test=tiny_blocks`` (odd word counts)
+     - ``test=short`` (odd word counts)
    * - S4
      - A core reset in mid-block clears the block's state, but a source or
        DMA that is not reset goes on with the rest of the block, which the
@@ -149,7 +151,7 @@ that covers the finding.
      - serious
      - The source and the three DMA channels must be reset with ``rst_n``
        and restart at a block boundary, as the integration notes require.
-     - ``test=core_resets``
+     - ``test=core_reset``
    * - S5
      - After a ring reset released in the middle of a packet, the node could
        take a data byte as a header.
@@ -157,4 +159,4 @@ that covers the finding.
      - After the release the node ignores its input until
        ``ring_in_valid`` has been low for one cycle, so a cut packet is lost
        whole. Packets are separated by at least one idle cycle.
-     - ``test=ring_resets``
+     - ``test=ring_reset`` (cut packets ending in a whole write)

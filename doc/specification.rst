@@ -126,17 +126,18 @@ samples the write-back at the edge that starts *t* + 2 and writes it during that
 cycle.
 
 A read of the same word in cycle *t* + 1 would see the old value, and one in
-*t* + 2 would meet the write. The model therefore has two bypass sources. The
-update register holds the update from cycle *t* - 1 until the bank samples it,
-and a copy one cycle older holds the update from *t* - 2 while the bank writes
-it. The newer one wins when both match, which happens when one context comes up
-in three consecutive cycles. The issue stage compares each new address with the
-two previous cycles' addresses and registers the hit flags, so the word select
-is one-hot and known a cycle ahead. A read that would meet the *t* - 2 write is
-not performed at all, because the bypass supplies its data, and so the
-assertion in the wrapper never fires. The symbol is also known a cycle ahead,
-so the choice between the falling and rising form of each count is a registered
-select as well.
+*t* + 2 would meet the write. The model therefore has two bypass sources, the
+update formed in the issue cycle (which the bank writes two cycles later) and
+the update register (which the bank writes in the next cycle). The newer one
+wins when both match, which happens when one context comes up in three
+consecutive cycles. The issue stage compares each new address with the two
+previous cycles' addresses and, on a hit, registers the bypass word itself
+rather than the hit flags. In the read cycle the word select is then an OR of
+the one-hot bank data and that registered word, with no late select. A read
+that would meet a pending write is not performed at all, because the bypass
+supplies its data, and so the assertion in the wrapper never fires. The symbol
+is also known a cycle ahead, so the choice between the falling and rising form
+of each count is a registered select as well.
 
 The update rule is in *rans_enc interface*, section Context model. The two
 spare bits pass through the bypass and write-back registers unchanged.
@@ -439,44 +440,47 @@ is computed the same way for nine macros.
 Core size
 ---------
 
-Starting utilization is the standard-cell area over the placement-row area,
-and the placement-row area is the core less the macros and their keep-outs.
-Every macro has a keep-out of 10 µm on each side, 0.208 mm² for the ten. The
-core is sized for 48% and a width of 1.4 times its height, unless the macro
-rows need more width.
+Starting utilization is the standard-cell area of the synthesized netlist over
+the placement-row area, and the placement-row area is the core less the macros
+and their keep-outs. Every macro has a keep-out of 30 µm on its east and west
+sides and 20 µm on its north and south sides, so the 60 µm gaps between
+macros in a row carry no rows and serve as routing channels to the macros'
+side pins. The core is sized for at least 48% and a width of about 1.4 times
+its height, unless the macro rows need more width.
 
-.. note::
-
-   The cell area below is the first estimate, 34,000 cells of about 13 µm². The
-   first synthesis measures the standard-cell area, and the floorplan stage of
-   the flow reports it in its log. The estimate and the sizes that follow from
-   it are to be replaced by that measured figure.
+The first synthesis gave 31,654 standard cells of 191,587 µm² (the trial
+synthesis record in runs/ has the figures for both lane counts).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Quantity
-     - Value at the first estimate
+     - Value
    * - standard-cell area
-     - 34,000 x 13 µm² = 0.442 mm²
-   * - placement rows at 48%
-     - 0.442 / 0.48 = 0.921 mm²
-   * - core area
-     - 2.520 + 0.208 + 0.921 = 3.649 mm²
-   * - width and height at 1.4:1
-     - 2,260 x 1,615 µm
+     - 191,587 µm²
+   * - placement rows needed at 48%
+     - 191,587 / 0.48 = 399,141 µm²
+   * - macros with their keep-outs
+     - 3,038,221 µm²
    * - width that the middle row needs
-     - 40 + 3 x 683.1 + 2 x 60 + 60 = 2,269 µm, and 2,276.5 µm once the
+     - 3 x 683.1 µm, the gaps and the edge channels, 2,276.5 µm once the
        macros snap to the strap grid
    * - core
-     - 2,276.5 x 1,602.1 µm (589 rows), 1.42:1
-   * - starting utilization after rounding
-     - 49.0%
+     - 2,276.5 x 1,523.2 µm, 1.49:1
+   * - die
+     - 2,337.3 x 1,583.0 µm
+   * - placement rows after rounding
+     - 386,472 µm²
+   * - starting utilization
+     - 49.6%
 
-The middle row sets the width at this estimate, and the height follows from
-the area. The flow computes the core the same way from the measured area and
-rounds it up to whole rows and sites.
+The middle row sets the width. The height follows from the rows that the
+channels need, and the die adds a 30 µm ring for the power straps. The flow
+computes the core the same way from the measured area, rounds it up to whole
+rows and sites, and prints each figure in its floorplan log. The channel table
+below was drawn at the plan's first estimate of 34,000 cells of 13 µm², and its
+heights differ from the built floorplan by a few micrometres.
 
 Channels and units
 ------------------
@@ -490,8 +494,7 @@ left over goes into the ring node's gap and the east gaps of the middle and
 bottom rows, each of which is at least 60 µm wide. Of the height left over,
 55% goes into the upper channel and 45% into the lower. Macro positions snap
 to half the met4 strap pitch across and to a 6.9 µm grid upright. Every gap
-and channel below includes the 10 µm keep-out of each macro beside it, and the
-figures are those at the first estimate.
+and channel below includes the keep-out of each macro beside it.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is in the
+functional mode at ss_100C_1v60 with 5% derate (10% on the SRAMs), 0.4 ns of
+setup uncertainty, ideal clocks and placement parasitics unless the row says
+otherwise. Area is the standard-cell area from the stage's report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (µm²)
+     - Record
+   * - trial synthesis, two lanes and one
+     - 9b3fae8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 191,606 and 137,764
+     - Trial synthesis and the lane count
+   * - placement 1
+     - before 9b3fae8
+     - detailed placement, global route trial
+     - -0.281 (-42.4 after global route)
+     - -5.6
+     - -0.432
+     - 40,835 over 20,000 GCells
+     - not run
+     - not recorded
+     - Trial placement
+   * - placement 2
+     - 9b3fae8 RTL, flow of the CI commit
+     - detailed placement
+     - -4.232
+     - -243.8
+     - -0.382
+     - not run
+     - not run
+     - 313,000 (design area less macros)
+     - Trial placement
