@@ -467,13 +467,13 @@ synthesis record in runs/ has the figures for both lane counts).
      - 3 x 683.1 µm, the gaps and the edge channels, 2,276.5 µm once the
        macros snap to the strap grid
    * - core
-     - 2,276.5 x 1,523.2 µm, 1.49:1
+     - 2,276.5 x 1,517.8 µm, 1.50:1
    * - die
-     - 2,337.3 x 1,583.0 µm
+     - 2,337.3 x 1,577.6 µm
    * - placement rows after rounding
-     - 386,472 µm²
+     - 380,198 µm²
    * - starting utilization
-     - 49.6%
+     - 50.4%
 
 The middle row sets the width. The height follows from the rows that the
 channels need, and the die adds a 30 µm ring for the power straps. The flow

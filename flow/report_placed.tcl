@@ -34,7 +34,7 @@ report_checks -path_delay max -through $read_data {*}$fields
 # Coding lane loops
 foreach lane {u_lane0 u_lane1} {
     puts "report: worst path into $lane registers"
-    report_checks -path_delay max -to [get_cells *${lane}.*_reg*] {*}$fields
+    report_checks -path_delay max -path_group core_clk -to [get_cells *${lane}.*_reg*] {*}$fields
 }
 
 # Global route trial

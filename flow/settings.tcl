@@ -48,7 +48,10 @@ set macro_gap 60.0
 set edge_channels {north 20.0 south 20.0 west 30.0 east 30.0}
 set minimum_channels {upper 90.0 lower 65.0}
 set minimum_east_gap 60.0
-set upper_channel_share 0.85
+# Height beyond the minimum channels, upper channel's share
+# At 0.85 the lower channel held too few rows for the record path and the lanes, and repair strung
+# minimum-size gates along the upper channel (placed WNS -4.2 ns); 0.65 placed within 0.1 ns.
+set upper_channel_share 0.65
 set mouth_depth 15.0
 
 # Macro rows, north to south, west to east (MX is DEF's FS)

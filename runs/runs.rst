@@ -49,3 +49,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 313,000 (design area less macros)
      - Trial placement
+   * - placement 3
+     - this record's commit (upper channel share 0.65)
+     - detailed placement
+     - -0.062
+     - -0.144
+     - -0.412
+     - not run
+     - not run
+     - 262,556 (design area less macros)
+     - Trial placement

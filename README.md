@@ -7,7 +7,7 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![placed layout, placement 2](runs/images/layout_small.png)
+![placed layout, placement 3](runs/images/layout_small.png)
 
 The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through detailed
 placement are in place. The clock tree, routing, GDS and the full sign-off run are not done yet.
@@ -16,13 +16,13 @@ placement are in place. The clock tree, routing, GDS and the full sign-off run a
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | placed setup WNS -4.232 ns, TNS -243.8 ns (ideal clocks) | placement 2 (runs/trial_placement.rst) |
-| Placed WNS within 5% of the period (-0.67 ns), before routing | -0.281 ns in placement 1; -4.232 ns in placement 2 | runs/trial_placement.rst |
-| Hold 50 ps at ss and ff | not measured after a clock tree | none |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | placed setup WNS -0.062 ns, TNS -0.144 ns (ideal clocks, before the tree) | placement 3 (runs/trial_placement.rst) |
+| Placed WNS within 5% of the period (-0.67 ns), before routing | -0.062 ns | placement 3 |
+| Hold 50 ps at ss and ff | -0.412 ns at ss with ideal clocks; no clock tree or hold repair yet | placement 3 |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 31,664 cells with two lanes, 21,154 with one; LANES = 2 | runs/trial_synthesis.rst |
-| Rectangle about 1.4:1 at 48% starting utilization | core 2,276.5 x 1,523.2 um (1.49:1), 49.6% | placement 2 |
+| Rectangle about 1.4:1 at 48% starting utilization | core 2,276.5 x 1,517.8 um (1.50:1, set by the middle macro row), 50.4% | placement 3 |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
 | Static IR drop at most 2% per rail | not measured | none |
@@ -41,8 +41,8 @@ detailed placement with scan stitched into eight chains.
 
 Open:
 
-- Placed timing misses the 5% target in the current flow (placement 2). Its worst paths carry weak drivers and
-  rebuffer chains on long wires along the upper channel (runs/trial_placement.rst).
+- Placed setup misses the period by 62 ps on the bank-read path (placement 3), which leaves none of the reserve that
+  the revision-2 shift select needs (second review case S1).
 - The global route trial overflows in the channels between the macro rows, so routing has not started.
 - Clock tree, routing, GDS, hand-off views, the full `signoff run` and the project's own sign-off scripts (scan shift
   simulation, four-state reset simulation, clock slew and skew) are not written or run yet.
