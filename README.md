@@ -43,7 +43,17 @@ Open:
 
 - Placed setup misses the period by 62 ps on the bank-read path (placement 3), which leaves none of the reserve that
   the revision-2 shift select needs (second review case S1).
-- The global route trial overflows in the channels between the macro rows, so routing has not started.
+- The global route trial overflows in the channels between the macro rows (placement 2 needed 139% of the routing
+  capacity), so routing has not started. The measured logic is 0.19 mm², against the plan's estimate of 0.44 mm², so
+  at 48% starting utilization the rows form narrow channels between the macro rows; the floorplan must give the
+  channels more routing room while keeping utilization at 48% or above.
+- Placed slack moves a lot with small floorplan changes (-0.06 to -4.2 ns between placements 2 and 3), so the
+  current margin is not yet robust.
+- The SRAM address and mask pins are held only to a design-wide slew limit, because the timer takes no slew limit on
+  a single pin, and no step places strong drivers at those pins yet (review finding R10).
+- The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
+  those two ports a three-cycle multicycle. Sign-off holds both ports by case analysis, so the multicycle never
+  reaches a sign-off check, but it has no proof or testbench assertion behind it.
 - Clock tree, routing, GDS, hand-off views, the full `signoff run` and the project's own sign-off scripts (scan shift
   simulation, four-state reset simulation, clock slew and skew) are not written or run yet.
 - Three mutants survive within the bars: a partial-product bit of lane 0's multiplier held at 1, bit 30 of the stall
