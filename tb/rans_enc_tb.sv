@@ -1812,6 +1812,62 @@ module rans_enc_tb;
     end
   endtask
 
+  // Compare the checksums with those stored for the run's test and seed
+  task automatic check_checksums();
+    string path;
+    string line;
+    string name;
+    int number;
+    int file;
+    longint unsigned core_line;
+    longint unsigned ring_line;
+    longint unsigned core_stored;
+    longint unsigned ring_stored;
+    int found;
+
+    // Print the entry instead when the stored file is being renewed (tests/renew_checksums.sh)
+    if ($test$plusargs("checksums_renew")) begin
+      $display("CHECKSUM_ENTRY %s %0d %016h %016h", test_name, seed, core_checksum, ring_checksum);
+      return;
+    end
+
+    if (!$value$plusargs("checksums=%s", path))
+      path = "tests/cases/checksums.txt";
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read the stored checksums from %s", path));
+      return;
+    end
+    found = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() > 0 && line[line.len() - 1] == "\n")
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "%s %d %h %h", name, number, core_line, ring_line) != 4) begin
+        $fclose(file);
+        fail($sformatf("%s has an unreadable line: %s", path, line));
+        return;
+      end
+      if (name == test_name && number == seed) begin
+        found++;
+        core_stored = core_line;
+        ring_stored = ring_line;
+      end
+    end
+    $fclose(file);
+
+    if (found > 1)
+      fail($sformatf("%s holds %0d entries for test %s seed %0d", path, found, test_name, seed));
+    else if (found == 0)
+      fail($sformatf("%s holds no checksums for test %s seed %0d (core %016h, ring %016h)", path, test_name, seed, core_checksum, ring_checksum));
+    else if (core_checksum !== core_stored || ring_checksum !== ring_stored)
+      fail($sformatf("test %s seed %0d: core checksum %016h, stored %016h; ring checksum %016h, stored %016h",
+                     test_name, seed, core_checksum, core_stored, ring_checksum, ring_stored));
+    else
+      $display("[%s] checksums match those stored in %s", test_name, path);
+  endtask
+
   // Run
   initial begin : sequencer
     longint unsigned run_seed;
@@ -1875,7 +1931,11 @@ module rans_enc_tb;
              test_name, blocks_done, symbols_done, core_resets, ring_resets, forwarded_packets);
     $display("CHECKSUM %s_core %016h", test_name, core_checksum);
     $display("CHECKSUM %s_ring %016h", test_name, ring_checksum);
-    $display("BENCH PASS");
+    check_checksums();
+
+    // Hold back the verdict after a failure, because Verilator runs on to the end of the time step after $finish
+    if (!failed)
+      $display("BENCH PASS");
     $finish;
   end
 

@@ -36,7 +36,8 @@ an estimate.
 
 Closed: the specification set in doc/, the reference model with its rate run and its proof of the 33-bit reciprocal
 (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL, the self-checking testbench (twelve runs, all
-passing, with coverage at the bar and mutants within the bars), constraints for both modes, and the flow through
+passing and each matching its port checksums in tests/cases/checksums.txt, with coverage at the bar and mutants
+within the bars), constraints for both modes, and the flow through
 detailed placement with scan stitched into eight chains.
 
 Open:
@@ -59,8 +60,6 @@ Open:
 - Three mutants survive within the bars: a partial-product bit of lane 0's multiplier held at 1, bit 30 of the stall
   counter held at 0 (no short run reaches it), and the counter clock gate's enable held open by a record step (the
   counters then add zero, so no output changes; the proof did not finish). Each still wants a better test or a proof.
-- The testbench prints each run's port checksum but does not yet compare it with stored values, so cycle-exactness
-  of later RTL drops is not yet enforced.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
 - The revision-2 ECO and its trial on the placed base (the reserve of the update path) are not done.
 
@@ -73,6 +72,7 @@ Open:
 | `make report` | placed timing in the functional mode at the slow corner |
 | `make route-trial` | placed timing and a global route trial for congestion |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `tests/renew_checksums.sh` | runs the bench and rewrites the stored port checksums, only after an intended change of the cycle behaviour |
 | `python3 model/rans_model.py selftest` | the reference model's round-trip self-test (also `rate`, `reciprocal`) |
 
 Each flow stage saves its database under build/ and runs again only when the hash of its inputs changes.
