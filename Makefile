@@ -28,12 +28,23 @@ $(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
-COMMON := flow/settings.tcl flow/checks.tcl flow/stamp.sh $(KIT_VIEWS) $(SRAM_LIBS)
+# Run-time SRAM LEF with an antenna gate area on every input pin
+# The kit's LEF states none, so the router could leave long single-layer wires on the SRAM inputs that the
+# layout rules forbid; the area of a small gate makes antenna repair protect them.
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(BUILD)/lef/$(master).lef)
+$(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+COMMON := flow/settings.tcl flow/checks.tcl flow/stamp.sh $(KIT_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/electrical.tcl
 TOOLS := $(shell yosys -V) $(shell openroad -version 2>/dev/null | head -1)
 OPENROAD := openroad -no_init -exit
 
-.PHONY: all synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial clean FORCE
+# Run-time copies of the SRAM views
+sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
+
+.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -43,7 +54,7 @@ global_place: $(BUILD)/global_place/$(TOP).odb
 detail_place: $(BUILD)/detail_place/$(TOP).odb
 
 # Each stage runs when the stamp of its inputs changes
-$(BUILD)/synth/inputs.sha: $(SRAM_LIBS) FORCE
+$(BUILD)/synth/inputs.sha: $(SRAM_LIBS) $(SRAM_LEFS) FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(RTL_FILES)" $(RTL_FILES) flow/synth.tcl $(COMMON)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@echo "synth: $(words $(RTL_FILES)) RTL files"
@@ -51,7 +62,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@grep -E "cells$$|Chip area" $(BUILD)/synth/$(TOP).stat.txt
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
 
@@ -66,12 +77,12 @@ $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/grid/grid.log
 
 $(BUILD)/global_place/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/open.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/stitch.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/global_place/$(TOP).odb: $(BUILD)/global_place/inputs.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place/global_place.log
 
 $(BUILD)/detail_place/inputs.sha: $(BUILD)/global_place/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/detail_place.tcl flow/open.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/detail_place.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/detail_place/$(TOP).odb: $(BUILD)/detail_place/inputs.sha
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place/detail_place.log
 
@@ -96,9 +107,12 @@ $(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).odb flow/image.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tail -3
 
 clean:
-	rm -rf $(BUILD)/lib $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/global_place $(BUILD)/detail_place
+	rm -rf $(BUILD)/lib $(BUILD)/lef $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/global_route
 
 FORCE:
+
+include flow/backend.mk
+include checks/checks.mk
 
 # Placed timing, and a global route trial for congestion
 report: $(BUILD)/detail_place/$(TOP).odb

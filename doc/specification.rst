@@ -442,14 +442,17 @@ Core size
 
 Starting utilization is the standard-cell area of the synthesized netlist over
 the placement-row area, and the placement-row area is the core less the macros
-and their keep-outs. Every macro has a keep-out of 30 µm on its east and west
-sides and 20 µm on its north and south sides, so the 60 µm gaps between
-macros in a row carry no rows and serve as routing channels to the macros'
-side pins. The core is sized for at least 48% and a width of about 1.4 times
-its height, unless the macro rows need more width.
+and their keep-outs. Every macro has a keep-out of 40 µm on its east and west
+sides and 35 µm on its north and south sides. The keep-outs carry no rows, so
+the 80 µm gaps between macros in a row serve as routing channels to the
+macros' side pins, and every channel keeps a band of routing tracks free of
+cell pins along each macro edge. The core is sized for at least 48% and a
+width of about 1.4 times its height, unless the macro rows need more width.
 
-The first synthesis gave 31,654 standard cells of 191,587 µm² (the trial
-synthesis record in runs/ has the figures for both lane counts).
+Synthesis keeps each unit of the top level as a module of its own, so that the
+floorplan can find a unit's cells by its instance name. It gave 33,067 standard
+cells of 200,641 µm² (the trial synthesis record in runs/ has the flat figures
+for both lane counts).
 
 .. list-table::
    :header-rows: 1
@@ -458,43 +461,49 @@ synthesis record in runs/ has the figures for both lane counts).
    * - Quantity
      - Value
    * - standard-cell area
-     - 191,587 µm²
+     - 200,641 µm²
    * - placement rows needed at 48%
-     - 191,587 / 0.48 = 399,141 µm²
+     - 200,641 / 0.48 = 418,002 µm²
    * - macros with their keep-outs
-     - 3,038,221 µm²
-   * - width that the middle row needs
-     - 3 x 683.1 µm, the gaps and the edge channels, 2,276.5 µm once the
+     - 3,333,516 µm²
+   * - width that the top row needs
+     - 3 x 683.1 µm, the gaps and the edge channels, 2,351.1 µm once the
        macros snap to the strap grid
    * - core
-     - 2,276.5 x 1,517.8 µm, 1.50:1
+     - 2,351.1 x 1,613.0 µm, 1.46:1
    * - die
-     - 2,337.3 x 1,577.6 µm
+     - 2,411.8 x 1,672.8 µm
    * - placement rows after rounding
-     - 380,198 µm²
+     - 395,698 µm²
    * - starting utilization
-     - 50.4%
+     - 50.7%
 
-The middle row sets the width. The height follows from the rows that the
-channels need, and the die adds a 30 µm ring for the power straps. The flow
-computes the core the same way from the measured area, rounds it up to whole
-rows and sites, and prints each figure in its floorplan log. The channel table
-below was drawn at the plan's first estimate of 34,000 cells of 13 µm², and its
-heights differ from the built floorplan by a few micrometres.
+The top row sets the width. The height follows from the rows that the channels
+need, and the die adds a 30 µm ring for the power straps. The flow computes
+the core the same way from the measured area, rounds it up to whole rows and
+sites, and prints each figure in its floorplan log.
+
+The keep-outs were first 30 µm and 20 µm, which gave a core of 2,276.5 x
+1,517.8 µm. Global routing of that floorplan needed 138% of the met1 to met4
+capacity, and 84% with the lanes fenced but still overflowed on met1 and met2
+beside the lanes. The wider keep-outs cost 9% of die area and leave the
+starting utilization as defined above unchanged (the run records in runs/ have
+the figures).
 
 Channels and units
 ------------------
 
-The macros keep a channel of 40 µm to the core edge and a gap of 60 µm to
-their neighbours. The top row packs banks 0 and 1 from the west and puts the
-lane 0 reverse buffer against the east edge, which leaves the ring node a gap
-under the north pins. The middle row's banks stand under the top row's, and
-its reverse buffer follows bank 3. The slices pack from the west. The width
-left over goes into the ring node's gap and the east gaps of the middle and
-bottom rows, each of which is at least 60 µm wide. Of the height left over,
-55% goes into the upper channel and 45% into the lower. Macro positions snap
-to half the met4 strap pitch across and to a 6.9 µm grid upright. Every gap
-and channel below includes the keep-out of each macro beside it.
+The macros keep a channel of 35 µm (north and south) or 40 µm (west and east)
+to the core edge and a gap of 80 µm to their neighbours. The top row packs
+banks 0 and 1 from the west and puts the lane 0 reverse buffer against the east
+edge, which leaves the ring node a gap under the north pins. The middle row's
+banks stand under the top row's, and its reverse buffer follows bank 3. The
+slices pack from the west. The width left over goes into the ring node's gap
+and the east gaps of the middle and bottom rows, each of which is at least
+80 µm wide. Of the height left over, 55% goes into the upper channel and 45%
+into the lower. Macro positions snap to half the met4 strap pitch across and
+to a 6.9 µm grid upright. Every gap and channel below includes the keep-out of
+each macro beside it.
 
 .. list-table::
    :header-rows: 1
@@ -504,41 +513,50 @@ and channel below includes the keep-out of each macro beside it.
      - Height (µm)
      - Gaps west to east (µm) and contents
    * - top margin
-     - 40.4
+     - 41.3
      - Write data, mask and the two south-side address bits of the top row,
        whose south pins face north after the flip, with their drivers.
    * - top row
      - 416.54
-     - 40.7, 63.2, 76.8, 46.5. The ring node sits in the gap between bank 1
+     - 40.7, 90.4, 117.5, 53.1. The ring node sits in the gap between bank 1
        and the lane 0 buffer, under the north pins.
    * - upper channel
-     - 135.5
+     - 142.4
      - The symbol input at the west end, the model between the read ports of
-       all four banks, and lane 0 at the east end under its buffer's read
-       port.
+       all four banks, and lane 0 in its fence at the east end under its
+       buffer's read port.
    * - middle row
      - 416.54
-     - 40.7, 63.2, 63.2, 60.0. Record packing and return unpacking sit in the
+     - 40.7, 90.4, 90.4, 80.3. Record packing and return unpacking sit in the
        east gap, between the channels and beside their pins, with the first
        pipeline registers from lane 0 to the slices.
    * - lower channel
-     - 107.9
-     - Lane 1 under its buffer's read port and above the slices' port 1, the
-       register bank, and the word merger at the east end.
+     - 114.8
+     - The register bank, the filler and the word merger, above the slices'
+       port 1.
    * - bottom row
      - 446.46
-     - 40.7, 60.4, 60.4, 60.4, 233.6. The east gap holds lane 0's further
-       pipeline registers to port 0 of the slices, the filler, which shares
-       that port, and the word merger's output registers beside the
-       ``m_code`` pins.
+     - 40.7, 87.5, 87.5, 87.5, 226.6. Lane 1 fills the east gap in its fence,
+       under its buffer's east end and beside slice 3's port 1.
    * - bottom margin
-     - 38.8
+     - 35.0
      - Port 0 data and low address pins of the slices, which lane 0 reads and
        the filler writes.
 
+Each lane holds over a quarter of the logic. Placed freely, a lane spread over
+both channels and tied them together with hundreds of nets through the gaps
+between the macros, so each lane has an exclusive placement fence. Lane 0's
+fence is the east end of the upper channel, as long as the lane needs at a
+starting utilization of 44%, since its multiplier is denser in pins than the
+rest of the logic. Lane 1's fence is the bottom row's east gap up to the middle
+row. Each fence is one rectangle, because the global placer judges a fence's
+room by its bounding box. The fences guide global placement only and are
+removed before the first legalization, because the legalizer could not place
+some of lane 0's cells inside its fence.
+
 The reciprocal lookup lies outside the state loop, so lane 0 can reach port 0
 of the slices through pipeline registers in the east gaps. Each gap between two
-macros gets a soft placement blockage 40 µm deep at both ends, where it opens
+macros gets a soft placement blockage 15 µm deep beyond the keep-outs at both ends, where it opens
 into a channel, so that the placer leaves the mouths for routing.
 
 The macros' address and mask pins carry a 40 ps slew limit that no cell meets

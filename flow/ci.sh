@@ -19,8 +19,11 @@ step() {
     fi
 }
 
-# Check the lock, the design files, the bench runs and the mutants
-step "sign-off function" signoff run "$config" --only lock,design,bench,mutants --out build/signoff/ci_function
+# Make the run-time SRAM views that the sign-off configuration names
+step "SRAM views" make sram-views
+
+# Check the lock, the design files, the bench runs, coverage and the mutants
+step "sign-off function" signoff run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Build through global placement; each stage stops on its own checks
 step "flow through global placement" make global_place

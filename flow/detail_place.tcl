@@ -5,10 +5,7 @@ set out $build/detail_place
 file mkdir $out
 
 # Legalize
-# Repair puts buffers beside the SRAMs' outer pins, where the keep-outs leave no row for up to 440 um, so
-# legalization may carry a cell that far.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement -max_displacement {2000 600}
+legalize
 optimize_mirroring
 
 # Repair setup on the legal placement
@@ -16,7 +13,7 @@ optimize_mirroring
 # worst tenth of the failing endpoints.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 10 -max_utilization 85
-detailed_placement -max_displacement {2000 600}
+legalize
 check_placement -verbose
 global_connect
 

@@ -55,30 +55,14 @@ foreach row [$block getRows] {
     }
 }
 
-# Block placement in the keep-outs and slivers
-# The global placer spreads cells over the core regardless of rows, so every area without rows gets a hard
-# blockage and legalization has nothing to carry out of it.
-# The blockages ring each macro and leave the macro itself to the placer as a fixed cell.
-set halo_x [expr {round($keepout_x * $dbu)}]
-set halo_y [expr {round($keepout_y * $dbu)}]
-foreach inst $macros {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] - $halo_x}]
-    set y1 [expr {[$box yMin] - $halo_y}]
-    set x2 [expr {[$box xMax] + $halo_x}]
-    set y2 [expr {[$box yMax] + $halo_y}]
-    odb::dbBlockage_create $block $x1 $y1 $x2 [$box yMin]
-    odb::dbBlockage_create $block $x1 [$box yMax] $x2 $y2
-    odb::dbBlockage_create $block $x1 [$box yMin] [$box xMin] [$box yMax]
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] $x2 [$box yMax]
-}
-if {[$core yMax] > $north_limit && [$core yMax] - $north_limit < 14 * $dbu} {
-    odb::dbBlockage_create $block [$core xMin] $north_limit [$core xMax] [$core yMax]
-}
-if {$south_limit > [$core yMin] && $south_limit - [$core yMin] < 14 * $dbu} {
-    odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $south_limit
-}
+# Leave the keep-outs without blockages
+# The global placer fills every area without rows with dummy cells of its own, so hardly any cell lands in a
+# keep-out. Hard blockages there would also be charged against every placement fence as fixed area, which made
+# the placer diverge.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Fence the lanes
+source flow/regions.tcl
 
 # Measure the starting utilization
 set row_area 0.0

@@ -1,6 +1,7 @@
 # Open a stage database
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/legalize.tcl
 set_thread_count $threads
 
 # Read the views and the database
@@ -26,6 +27,10 @@ unset_case_analysis [get_ports test_mode]
 # driving repair across the die.
 set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
+# The bound on paths from the core clock into the ring domain would override that multicycle at the ring
+# domain's scan flops, so the same three core cycles are given there.
+set_max_delay [expr {3 * [get_property [get_clocks core_clk] period]}] -ignore_clock_latency \
+    -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
 
 # Keep cells out of repair
 # Delay cells are left for hold repair after the clock tree, since the resizer otherwise takes them as

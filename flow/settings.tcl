@@ -14,7 +14,8 @@ set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
-set sram_lefs [lmap master $sram_masters {string cat $sram_dir/lef/$master.lef}]
+# The flow reads copies of the SRAM LEF with an antenna gate area on each input pin, which the kit's LEF lacks.
+set sram_lefs [lmap master $sram_masters {string cat $build/lef/$master.lef}]
 
 # The flow reads copies of the SRAM Liberty without the 40 ps pin slew limit, which no cell meets at the slow
 # corner and which would stop repair; the SDC's design limit holds those pins instead.
@@ -40,18 +41,23 @@ set site_width 0.46
 set core_margin {30.36 29.92}
 set utilization 0.48
 set aspect_ratio 1.4
-# The keep-outs fill the 60 um gaps between macros in a row, which serve as routing channels to the
+# The keep-outs fill the 80 um gaps between macros in a row, which serve as routing channels to the
 # SRAMs' side pins, so the rows go to the channels between the macro rows where the logic lies.
-set keepout_x 30.0
-set keepout_y 20.0
-set macro_gap 60.0
-set edge_channels {north 20.0 south 20.0 west 30.0 east 30.0}
-set minimum_channels {upper 90.0 lower 65.0}
-set minimum_east_gap 60.0
+# Each keep-out is wider than the pins need and holds no rows, so that every channel keeps a band of routing
+# tracks free of cell pins. With 20 um above and below the macros, global routing of the fenced placement
+# still needed 106% of met2 and 93% of met1, and the overflow sat at the lanes and the channel mouths.
+set keepout_x 40.0
+set keepout_y 35.0
+set macro_gap 80.0
+set edge_channels {north 35.0 south 35.0 west 40.0 east 40.0}
+set minimum_channels {upper 120.0 lower 95.0}
+set minimum_east_gap 80.0
 # Height beyond the minimum channels, upper channel's share
 # At 0.85 the lower channel held too few rows for the record path and the lanes, and repair strung
-# minimum-size gates along the upper channel (placed WNS -4.2 ns); 0.65 placed within 0.1 ns.
-set upper_channel_share 0.65
+# minimum-size gates along the upper channel (placed WNS -4.2 ns). With lane 1 fenced east of the slices, the
+# lower channel holds the register bank, the word merger and the stream ends, which need about as many rows
+# as the model and lane 0 leave over in the upper channel.
+set upper_channel_share 0.55
 set mouth_depth 15.0
 
 # Macro rows, north to south, west to east (MX is DEF's FS)

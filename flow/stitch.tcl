@@ -57,8 +57,27 @@ foreach flops $chains {
         }
     }
     set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
+
+    # Remove the port's old tie-low driver
+    # The RTL ties scan_out low, and the net left behind keeps the port's name, so a netlist written from the
+    # database would give the port a second driver.
+    if {![llength [$tie_net getBTerms]]} {
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        $input disconnect
+                    }
+                }
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $tie_net
+    }
     puts "stitch: chain $index has [llength $flops] flops"
     incr index
 }

@@ -11,8 +11,14 @@ foreach lib $sram_libs {
 }
 
 # Read the RTL
-read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
+read_slang --keep-hierarchy --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
+
+# Keep each unit of the top level as a module of its own
+# The floorplan places each unit in its own region, which it finds by the unit's instance name, so flattening
+# stops at the units' boundaries.
+setattr -set keep_hierarchy 1 $top/c:u_* $top/c:*.u_*
+setattr -unset keep_hierarchy $top/c:*reset_sync*
 
 # Map coarse logic
 # Adders get a Kogge-Stone carry tree and multipliers Booth encoding, because ripple chains of the kit's full

@@ -14,11 +14,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow reads run-time copies of the SRAM LEF with an antenna gate area on every input pin.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,103 @@
+# Clock skew and insertion delay check
+source [file join [file dirname [info script]] common.tcl]
+
+run_check clocks {
+    source flow/settings.tcl
+    set database [need_file [setting CHECK_DB $build/route/$top.odb]]
+    set corner [setting CORNER slow]
+    set mode [setting MODE func]
+    set sdc [need_file constraints/$mode.sdc]
+    set report_dir [setting CHECK_OUT $build/checks/clocks]
+    set max_skew [setting MAX_SKEW 0.5]
+    set max_insertion [setting MAX_INSERTION 3.0]
+    set max_macro_offset [setting MAX_MACRO_OFFSET 0.5]
+
+    # Read the corner's views and the database
+    set libraries [dict create slow $slow_lib fast $fast_lib]
+    if {![dict exists $libraries $corner]} {
+        error "unknown corner $corner"
+    }
+    read_liberty [need_file [dict get $libraries $corner]]
+    foreach lib $sram_libs {
+        read_liberty [need_file $lib]
+    }
+    read_db $database
+    set block [ord::get_db_block]
+
+    # Read the mode's constraints on the built tree
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+
+    # Estimate the wires, or extract them where the database is routed
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    if {$routed} {
+        set rules [dict create slow max fast min]
+        extract_parasitics -ext_model_file [need_file \
+            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre]
+        puts "clocks: parasitics extracted from the routed wires"
+    } else {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+        puts "clocks: the database is not routed, parasitics estimated from placement"
+    }
+
+    # Measure the arrival at every clock pin of every clock
+    file mkdir $report_dir
+    set table [open $report_dir/${mode}_$corner.txt w]
+    puts $table "clock kind pins min_ns max_ns mean_ns skew_ns"
+    set problems {}
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        set flops {}
+        set macros {}
+        foreach pin [all_registers -clock $clock_name -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || ![string is double $arrival]} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+                lappend macros $arrival
+            } else {
+                lappend flops $arrival
+            }
+        }
+        if {![llength $flops]} {
+            error "clock $clock_name reaches no register"
+        }
+        set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+        foreach kind {flops macros} {
+            set arrivals [set $kind]
+            if {![llength $arrivals]} continue
+            set low [tcl::mathfunc::min {*}$arrivals]
+            set high [tcl::mathfunc::max {*}$arrivals]
+            set kind_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set line [format "%s %s %d %.3f %.3f %.3f %.3f" $clock_name $kind [llength $arrivals] $low $high \
+                $kind_mean [expr {$high - $low}]]
+            puts $table $line
+            puts "clocks: $mode $corner $line"
+            if {$kind eq "flops" && $high - $low > $max_skew} {
+                lappend problems [format "%s skew %.3f ns over %d registers, limit %.3f" $clock_name \
+                    [expr {$high - $low}] [llength $arrivals] $max_skew]
+            }
+            if {$high > $max_insertion} {
+                lappend problems [format "%s insertion %.3f ns at %s, limit %.3f" $clock_name $high $kind \
+                    $max_insertion]
+            }
+            if {$kind eq "macros" && max(abs($low - $mean), abs($high - $mean)) > $max_macro_offset} {
+                lappend problems [format "%s macro clock pins %.3f to %.3f ns against the registers' mean %.3f, limit %.3f" \
+                    $clock_name $low $high $mean $max_macro_offset]
+            }
+        }
+    }
+    close $table
+    if {[llength $problems]} {
+        error "$mode $corner: [join $problems {; }]"
+    }
+}
