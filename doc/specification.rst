@@ -616,6 +616,26 @@ the choice is made in the base because the ECO freezes the tree.
 ``ring_clk`` has its own small tree from its pin on the north edge to the ring
 node and the ring side of the crossing.
 
+The tree must meet these targets at each corner and in each mode, measured from
+the clock pin over every register and every SRAM clock pin with the wires of the
+final layout. They are checked by ``make check-clocks``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Limit
+   * - skew over the registers of one clock
+     - 0.5 ns
+   * - insertion delay at any register or SRAM clock pin
+     - 3.0 ns
+   * - SRAM clock pin from the registers' mean arrival, early or late
+     - 0.5 ns
+
+The SDC sets no slew limit on clock paths, so the clock-pin slew is held only by
+sign-off's own clock check.
+
 
 Power grid
 ==========

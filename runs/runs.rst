@@ -55,7 +55,18 @@ otherwise. Area is the standard-cell area from the stage's report.
      - -0.062
      - -0.144
      - -0.412
-     - not run
+     - 147,284 (138.7% of capacity, 10.0 m of wire; route trial)
      - not run
      - 262,556 (design area less macros)
      - Trial placement
+   * - placement 4 (lanes fenced, keep-outs 30 x 20 µm)
+     - 9659011 with the keep-outs of placement 3, and fences kept through legalization
+     - global placement, quick route trial; detailed placement failed (DPL-0036)
+     - -0.52 (global placement)
+     - -12.3
+     - not run
+     - 113,558 (83.8% of capacity, 5.9 m of wire)
+     - not run
+     - 217,481 movable at global placement
+     - Floorplan for routing
+

@@ -9,57 +9,67 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 
 ![placed layout, placement 3](runs/images/layout_small.png)
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow through detailed
-placement are in place. The clock tree, routing, GDS and the full sign-off run are not done yet.
+The design is **not signed off**. The RTL, testbench, reference model, constraints, the flow through the clock tree
+and global routing, and the project's own checks are in place. Detailed routing, GDS, the hand-off views and the full
+sign-off run are not done yet, and the RTL is not frozen.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | placed setup WNS -0.062 ns, TNS -0.144 ns (ideal clocks, before the tree) | placement 3 (runs/trial_placement.rst) |
-| Placed WNS within 5% of the period (-0.67 ns), before routing | -0.062 ns | placement 3 |
-| Hold 50 ps at ss and ff | -0.412 ns at ss with ideal clocks; no clock tree or hold repair yet | placement 3 |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | placed setup WNS -5.61 ns, TNS -138.8 ns (ideal clocks, before the tree) | placement 5 (runs/floorplan_routing.rst) |
+| Placed WNS within 5% of the period (-0.67 ns), before routing | -5.61 ns in the committed flow; -0.062 ns was reached on the unroutable floorplan | placements 5 and 3 |
+| Hold 50 ps at ss and ff | not yet measured on the committed flow | none |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
-| About 34,000 cells, lane count set by trial synthesis | 31,664 cells with two lanes, 21,154 with one; LANES = 2 | runs/trial_synthesis.rst |
-| Rectangle about 1.4:1 at 48% starting utilization | core 2,276.5 x 1,517.8 um (1.50:1, set by the middle macro row), 50.4% | placement 3 |
+| About 34,000 cells, lane count set by trial synthesis | 33,077 cells with two lanes (units kept as modules); 31,664 flat, 21,154 with one lane; LANES = 2 | placement 5; runs/trial_synthesis.rst |
+| Rectangle about 1.4:1 at 48% starting utilization | core 2,351.1 x 1,613.0 um (1.46:1), 50.7% | placement 5 |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
 | Static IR drop at most 2% per rail | not measured | none |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | CI bench; runs/model_rate.rst |
-| Routing, DRC, LVS, antennas | not reached | none |
+| Routing, DRC, LVS, antennas | global routing only (see below); detailed routing not reached | placement 5 |
 
-The figures come from commit 9b3fae8's RTL. Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is
-an estimate.
+The RTL is commit 9b3fae8's. Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate.
+The design is one flat level, so its sign-off timing will be its flat timing.
 
 ## Closed and open
 
 Closed: the specification set in doc/, the reference model with its rate run and its proof of the 33-bit reciprocal
 (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL, the self-checking testbench (twelve runs, all
-passing and each matching its port checksums in tests/cases/checksums.txt, with coverage at the bar and mutants
-within the bars), constraints for both modes, and the flow through
-detailed placement with scan stitched into eight chains.
+passing and each matching its port checksums in tests/cases/checksums.txt), coverage (lines 100%, branches 99.7%,
+in CI), mutants within the bars, constraints for both modes, and the flow through detailed placement with scan
+stitched into eight chains, the clock tree and global routing stages.
 
 Open:
 
-- Placed setup misses the period by 62 ps on the bank-read path (placement 3), which leaves none of the reserve that
-  the revision-2 shift select needs (second review case S1).
-- The global route trial overflows in the channels between the macro rows (placement 2 needed 139% of the routing
-  capacity), so routing has not started. The measured logic is 0.19 mm², against the plan's estimate of 0.44 mm², so
-  at 48% starting utilization the rows form narrow channels between the macro rows; the floorplan must give the
-  channels more routing room while keeping utilization at 48% or above.
-- Placed slack moves a lot with small floorplan changes (-0.06 to -4.2 ns between placements 2 and 3), so the
-  current margin is not yet robust.
+- Routing. Placement 3 (flat synthesis) needed 139% of the met1 to met4 capacity at global routing. Fencing the lanes
+  brought that to 84% and the wire length from 10.0 m to 5.9 m, with met2 still over capacity (placement 4). Placement
+  5 adds wider keep-outs as routing bands; its global route figures are in runs/floorplan_routing.rst. Detailed
+  routing, fill, GDS and the hand-off views (LEF, Liberty, SPEF, netlist, SDC) are not written yet.
+- Timing. Placement 5 misses by 5.61 ns at detailed placement, on the word merger and the register bank's counters,
+  which the lane fences pushed apart from the lanes and the east pins. Placement 3 was within 62 ps, which left none
+  of the reserve that the revision-2 shift select needs (second review case S1).
+- The floorplan change (units kept as modules, lane fences, 40 x 35 um keep-outs) has not had the review that the
+  requirements ask for architecture changes.
+- The full `signoff run` in func and shift at both corners has not been run, since there is no routed database.
+- Own checks (`make own-checks`, rows in signoff/pending): the scan shift simulation passes on the stitched placed
+  netlist and waits for the routed one; the four-state reset simulation passes on the RTL and fails on the synthesized
+  netlist (unknown m_rec_tvalid from the seventh cycle, traced to symbol_input's unreset entry_end registers; gate
+  simulation from random and all-ones states matches every checksum); starting utilization passes (50.7%); the clock
+  skew and insertion check fails on the first tree (1.32 ns of core_clk skew and 5.3 ns of insertion at ss, limits
+  0.5 and 3.0 ns). No clock-path slew limit is set in the SDC, so no clock slew check applies.
+- The first clock tree puts the SRAM clock pins up to 0.9 ns after the registers' mean at ss; balancing them, or
+  clocking the banks early on purpose, is not done.
 - The SRAM address and mask pins are held only to a design-wide slew limit, because the timer takes no slew limit on
   a single pin, and no step places strong drivers at those pins yet (review finding R10).
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
-  those two ports a three-cycle multicycle. Sign-off holds both ports by case analysis, so the multicycle never
-  reaches a sign-off check, but it has no proof or testbench assertion behind it.
-- Clock tree, routing, GDS, hand-off views, the full `signoff run` and the project's own sign-off scripts (scan shift
-  simulation, four-state reset simulation, clock slew and skew) are not written or run yet.
+  those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
+  check, but it has no proof or testbench assertion behind it.
 - Three mutants survive within the bars: a partial-product bit of lane 0's multiplier held at 1, bit 30 of the stall
   counter held at 0 (no short run reaches it), and the counter clock gate's enable held open by a record step (the
   counters then add zero, so no output changes; the proof did not finish). Each still wants a better test or a proof.
+- RTL freeze is not declared.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
 - The revision-2 ECO and its trial on the placed base (the reserve of the update path) are not done.
 
@@ -67,8 +77,10 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` (called by `.ci/run`) | sign-off function checks with mutants, the flow through global placement, early sign-off, floorplan and scan targets |
+| `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan, scan, power grid, global and detailed placement under build/ |
+| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with repair at both corners |
+| `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
 | `make report` | placed timing in the functional mode at the slow corner |
 | `make route-trial` | placed timing and a global route trial for congestion |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
