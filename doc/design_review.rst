@@ -7,7 +7,10 @@ The review worked concrete cases through the plan step by step: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the
 clock and power plans, and the design's own hazards. Only faults that could be
 shown with a failing case were kept. Findings R1 to R10 come from the first
-review, and S1 to S5 from a second review of the fixed plan. The specification
+review, S1 to S5 from a second review of the fixed plan, and F1 to F5 from a
+review of the floorplan change that fenced the lanes and widened the keep-outs
+(placement 5 in runs/). F1 to F5 are open: their fixes are proposed, not yet
+made. The specification
 carries every fix. The last column names the testbench run, check or flow run
 that covers the finding.
 
@@ -160,3 +163,51 @@ that covers the finding.
        ``ring_in_valid`` has been low for one cycle, so a cut packet is lost
        whole. Packets are separated by at least one idle cycle.
      - ``test=ring_reset`` (cut packets ending in a whole write)
+   * - F1
+     - Lane 0's fence is sized at 44% on 72.4 µm of rows, so it runs from
+       x = 652 to 2,381 µm, over the read ports of banks 1 and 3
+       (x = 845 to 1,528 µm). The model is pushed west (median x = 409 µm),
+       and bank 1's read data crosses four repeaters to reach it, leaving
+       0.22 ns on the read-to-update path against the 0.8 ns reserve.
+     - serious
+     - Open. Give the model its own region between the read ports and start
+       lane 0's fence no farther west than about x = 1,150 µm, deepening the
+       upper channel if the lane's density must stay lower.
+     - ``make report`` through each bank's read data; the revision-2 trial
+   * - F2
+     - The middle row's east gap holds 19,376 µm² of rows, and record packing
+       and return unpacking alone need 19,209 µm² at synthesis. After
+       detailed placement the gap is 95% full and the lower channel 92%, and
+       record packing spills along the lower channel.
+     - serious
+     - Open. Size each gap and channel from the units assigned to it, at a
+       placement density of 60% or less.
+     - a per-band density check on the placed database
+   * - F3
+     - Removing the fences before legalization, with a 2,000 x 600 µm
+       displacement allowed, undoes them. Global placement stopped at 0.195
+       overflow with 958 and 889 lane cells outside their fences, and
+       legalization then moved cells up to 735 µm (wire length +23%). The
+       -3.80 ns path into the word merger starts at a lane 0 register placed
+       490 µm below its fence.
+     - serious
+     - Open. Keep the fences through detailed placement, snap the fence boxes
+       to rows and sites, and bound the displacement to 100 to 200 µm.
+     - a check of lane cells outside their fences and of displacement after
+       detailed placement
+   * - F4
+     - The claim that the wider keep-outs make the block routable has no
+       measurement. The only route trial of placement 5 stopped with
+       GRT-0228 at bank 3's south edge, above the 92%-full lower channel.
+     - serious
+     - Open. Accept the floorplan only after a global route of the legalized
+       database completes with met1 and met2 under their capacity.
+     - ``make global_route``
+   * - F5
+     - The first clock tree of placement 5 reaches 6.09 ns at lane 1's
+       reverse buffer at the slow corner, and register skew is 2.6 to
+       3.6 ns, against limits of 3.0 and 0.5 ns. The cause is not shown.
+     - serious
+     - Open. Trace the tree once F1 to F3 are fixed.
+     - ``make check-clocks``
+

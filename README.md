@@ -50,8 +50,11 @@ Open:
 - Timing. Placement 5 misses by 5.61 ns at detailed placement, on the word merger and the register bank's counters,
   which the lane fences pushed apart from the lanes and the east pins. Placement 3 was within 62 ps, which left none
   of the reserve that the revision-2 shift select needs (second review case S1).
-- The floorplan change (units kept as modules, lane fences, 40 x 35 um keep-outs) has not had the review that the
-  requirements ask for architecture changes.
+- The floorplan change (units kept as modules, lane fences, 40 x 35 um keep-outs) was reviewed, and its findings F1
+  to F5 in doc/design_review.rst are open: lane 0's fence covers banks 1 and 3's read ports and leaves 0.22 ns on
+  the read-to-update path, the middle row's east gap and the lower channel are over 90% full, removing the fences
+  before legalization undoes them (cells moved up to 735 um), routability is not yet measured, and the first tree
+  reaches 6.09 ns.
 - The full `signoff run` in func and shift at both corners has not been run, since there is no routed database.
 - Own checks (`make own-checks`, rows in signoff/pending): the scan shift simulation passes on the stitched placed
   netlist and waits for the routed one; the four-state reset simulation passes on the RTL and fails on the synthesized
