@@ -92,11 +92,57 @@ The picture is placement 4's global placement: lane 0 in the east part of the
 upper channel, lane 1 in the pocket at the lower right, and the lower channel
 full along its length.
 
+Placement 5 through the clock tree
+----------------------------------
+
+Placement 5 (the flow of commit 9659011) placed with a setup WNS of -5.61 ns
+and TNS of -138.8 ns, against -0.062 ns for placement 3. The failing paths run
+into the word merger and the register bank's counters, which now stand in the
+lower channel between the two fenced lanes, and from the ring node at the north
+edge down to the register bank. The tree stage (``make cts``) printed::
+
+   cts: before repair: slow setup WNS -19.641 ns TNS -2719.631 ns, hold WNS -0.665 ns TNS -57.153 ns
+   cts: slow core_clk mean arrival at 2609 registers 4.707 ns
+   cts: slow second_lane.u_lane1/u_reverse_buffer.u_macro/clk1  5.799 ns, +1.092 ns from the mean
+   cts: slow setup WNS -40.975 ns TNS -3442.463 ns, hold WNS 0.221 ns TNS 0.000 ns
+   cts: fast setup WNS -4.616 ns TNS -33.492 ns, hold WNS 0.062 ns TNS 0.000 ns
+
+Repair after the tree reached -3.07 ns, and the legalization after it moved
+repair's buffers out of the full lower channel and middle east gap, up to
+1,260 µm, which left -40.98 ns. The review of this floorplan (F1 to F5 in the
+design review) traces the causes: the lanes' fences were undone by
+legalization, the lower channel and the middle east gap are over 90% full,
+and lane 0's fence covers banks 1 and 3's read ports.
+
+Placement 6, fences kept through legalization
+----------------------------------------------
+
+Following review finding F3, two runs kept the fences through detailed
+placement, with each fence box shrunk to whole rows and sites, every new cell
+of a lane's hierarchy joined to its fence and every fenced cell moved inside it
+before each legalization. Lane 0's fence was sized at 55% and then at 50%
+starting utilization (F1). Snapping the boxes to rows cured DPL-0017: the
+first legalization passed in both runs. Global placement reached a WNS of
+-0.02 ns at 55% and -1.29 ns at 50%, and repair after legalization ended at
+-0.188 ns and -0.706 ns. Both runs then failed the placement check after the
+second legalization, with lane cells left outside their fences::
+
+   [WARNING DPL-0008] Region placement check failed (351).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Of the 351, 200 were lane 0's own logic cells and 71 buffers that the global
+placer had added inside lane 0. The second run left 319. These changes are
+not in the committed flow, which still releases the fences before the first
+legalization (placement 5).
+
 What was not run
 ----------------
 
 The quick route trial of placement 5's global placement stopped in the
 router with ``GRT-0228 Horizontal edge usage exceeds the maximum allowed``
 (usage 65,535 at one edge on bank 3's south side) after five congestion
-iterations, so placement 5 has no routing figures from that trial. Its
-results are in the table of runs.
+iterations, so placement 5 has no routing figures from that trial. The global
+route stage of the flow (``make global_route``, after the clock tree) was
+started on placement 5 as well and was still in its congestion iterations
+(past 15 of 50, about a minute each) when this record was written, so it gave
+no figures either.

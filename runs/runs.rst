@@ -69,4 +69,24 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 217,481 movable at global placement
      - Floorplan for routing
+   * - placement 5 (keep-outs 40 x 35 µm, fences released before legalization)
+     - 9659011
+     - clock tree; global route started, not finished before this record
+     - -5.61 placed; -3.07 after the tree's repair, -40.98 after its last legalization (propagated clocks)
+     - -138.8 placed; -3,442 after the tree
+     - +0.221 at ss and +0.062 at ff after the tree
+     - not measured
+     - not run
+     - 277,000 (design area less macros, placed)
+     - Floorplan for routing
+   * - placement 6 (two runs: fences kept and snapped to rows, lane 0 at 55% and 50%)
+     - 2c1a539 with the changes described in the record, not committed
+     - detailed placement failed its check (DPL-0008, 351 and 319 cells outside their fences)
+     - -0.02 and -1.29 at global placement; -0.188 and -0.706 after repair
+     - -5.7 and -17.5 after repair
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Floorplan for routing
 
