@@ -107,7 +107,10 @@ edge down to the register bank. The tree stage (``make cts``) printed::
    cts: slow setup WNS -40.975 ns TNS -3442.463 ns, hold WNS 0.221 ns TNS 0.000 ns
    cts: fast setup WNS -4.616 ns TNS -33.492 ns, hold WNS 0.062 ns TNS 0.000 ns
 
-Repair after the tree reached -3.07 ns, and the legalization after it moved
+.. image:: images/placement5.png
+   :width: 100%
+
+The picture is placement 5 after detailed placement. Repair after the tree reached -3.07 ns, and the legalization after it moved
 repair's buffers out of the full lower channel and middle east gap, up to
 1,260 µm, which left -40.98 ns. The review of this floorplan (F1 to F5 in the
 design review) traces the causes: the lanes' fences were undone by

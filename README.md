@@ -7,7 +7,7 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![placed layout, placement 3](runs/images/layout_small.png)
+![placed layout, placement 5](runs/images/layout_small.png)
 
 The design is **not signed off**. The RTL, testbench, reference model, constraints, the flow through the clock tree
 and global routing, and the project's own checks are in place. Detailed routing, GDS, the hand-off views and the full
@@ -19,7 +19,7 @@ sign-off run are not done yet, and the RTL is not frozen.
 |---|---|---|
 | Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | placed setup WNS -5.61 ns, TNS -138.8 ns (ideal clocks, before the tree) | placement 5 (runs/floorplan_routing.rst) |
 | Placed WNS within 5% of the period (-0.67 ns), before routing | -5.61 ns in the committed flow; -0.062 ns was reached on the unroutable floorplan | placements 5 and 3 |
-| Hold 50 ps at ss and ff | not yet measured on the committed flow | none |
+| Hold 50 ps at ss and ff | +0.221 ns at ss and +0.062 ns at ff after the clock tree's repair (placement estimates), while setup there was -40.98 ns | placement 5 |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 33,077 cells with two lanes (units kept as modules); 31,664 flat, 21,154 with one lane; LANES = 2 | placement 5; runs/trial_synthesis.rst |
