@@ -9,8 +9,8 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 
 ![placed layout, placement 5](runs/images/layout_small.png)
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints, the flow through the clock tree
-and global routing, and the project's own checks are in place. Detailed routing, GDS, the hand-off views and the full
+The design is **not signed off**. The RTL, testbench, reference model, constraints, the flow through the clock tree,
+and the project's own checks are in place. Detailed routing, GDS, the hand-off views and the full
 sign-off run are not done yet, and the RTL is not frozen.
 
 ## Targets and results
@@ -38,8 +38,9 @@ The design is one flat level, so its sign-off timing will be its flat timing.
 Closed: the specification set in doc/, the reference model with its rate run and its proof of the 33-bit reciprocal
 (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL, the self-checking testbench (twelve runs, all
 passing and each matching its port checksums in tests/cases/checksums.txt), coverage (lines 100%, branches 99.7%,
-in CI), mutants within the bars, constraints for both modes, and the flow through detailed placement with scan
-stitched into eight chains, the clock tree and global routing stages.
+in CI), mutants within the bars, constraints for both modes, the flow through detailed placement with scan
+stitched into eight chains, and the clock tree stage (run on placement 5). The global routing stage is written, but
+its first run had not finished when these figures were recorded.
 
 Open:
 
