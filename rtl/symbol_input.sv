@@ -70,6 +70,19 @@ module symbol_input (
     always_ff @(posedge clk) begin
         if (beat_accept) begin
             entry_symbols[write_entry] <= s_sym_tdata;
+        end
+    end
+
+    // Reset the entry flags, which select the fetch and its last flag even while the entry is empty
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < 2; entry++) begin
+                entry_end[entry] <= 5'd0;
+                entry_first[entry] <= 1'b0;
+                entry_last[entry] <= 1'b0;
+                entry_tag[entry] <= 1'b0;
+            end
+        end else if (beat_accept) begin
             entry_end[write_entry] <= beat_end;
             entry_first[write_entry] <= ~block_open;
             entry_last[write_entry] <= s_sym_tlast;
