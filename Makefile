@@ -44,7 +44,7 @@ OPENROAD := openroad -no_init -exit
 # Run-time copies of the SRAM views
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial clean FORCE
+.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial power-sources clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -85,6 +85,10 @@ $(BUILD)/detail_place/inputs.sha: $(BUILD)/global_place/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/detail_place.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/detail_place/$(TOP).odb: $(BUILD)/detail_place/inputs.sha
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(BUILD)/detail_place/detail_place.log
+
+# Feed points of the supplies for the sign-off configuration, renewed after a floorplan change
+power-sources: $(BUILD)/grid/$(TOP).odb
+	$(OPENROAD) flow/power_sources.tcl
 
 # Floorplan and scan targets on the placed design
 CHECK_DB ?= $(BUILD)/global_place/$(TOP).odb

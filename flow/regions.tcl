@@ -5,6 +5,20 @@
 # read port. Lane 1 takes the pocket east of the reciprocal slices, under its buffer's east end. Lane 0 takes
 # the east part of the upper channel, under its buffer. The other units
 # place freely around them.
+# Shrink a box to whole sites and rows
+# The legalizer cannot use a row that a fence covers only in part.
+proc snap_to_rows {box} {
+    set core [[ord::get_db_block] getCoreArea]
+    set site [expr {round($::site_width * $::dbu)}]
+    set row [expr {round($::row_height * $::dbu)}]
+    lassign [lmap value $box {expr {int($value)}}] x1 y1 x2 y2
+    set x1 [expr {[$core xMin] + ($x1 - [$core xMin] + $site - 1) / $site * $site}]
+    set y1 [expr {[$core yMin] + ($y1 - [$core yMin] + $row - 1) / $row * $row}]
+    set x2 [expr {[$core xMin] + ($x2 - [$core xMin]) / $site * $site}]
+    set y2 [expr {[$core yMin] + ($y2 - [$core yMin]) / $row * $row}]
+    list $x1 $y1 $x2 $y2
+}
+
 proc box_of {inst} {
     set box [$inst getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -14,7 +28,7 @@ proc fence {name pattern boxes} {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     foreach box $boxes {
-        odb::dbBox_create $region {*}[lmap value $box {expr {int($value)}}]
+        odb::dbBox_create $region {*}[snap_to_rows $box]
     }
     set group [odb::dbGroup_create $region $name]
     set count 0
@@ -29,11 +43,23 @@ proc fence {name pattern boxes} {
         error "regions: $pattern matches no cells"
     }
     set area 0.0
-    foreach box $boxes {
+    foreach box [lmap box $boxes {snap_to_rows $box}] {
         lassign $box x1 y1 x2 y2
         set area [expr {$area + ($x2 - $x1) * ($y2 - $y1) / double($::dbu * $::dbu)}]
     }
     puts [format "regions: %s holds %d cells in %.0f um2" $name $count $area]
+}
+
+# Sum the standard-cell area of the cells whose names match
+proc cell_area_of {pattern} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [string match $pattern [$inst getName]]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+        }
+    }
+    return $area
 }
 
 # Find the channel edges from the macro rows
@@ -43,26 +69,31 @@ set halo_y [expr {round($keepout_y * $dbu)}]
 set top_floor [expr {[tcl::mathfunc::min {*}[lmap inst $row_macros(top) {lindex [box_of $inst] 1}]] - $halo_y}]
 set middle_floor [expr {[tcl::mathfunc::min {*}[lmap inst $row_macros(middle) {lindex [box_of $inst] 1}]] - $halo_y}]
 set middle_roof [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(middle) {lindex [box_of $inst] 3}]] + $halo_y}]
+set middle_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(middle) {lindex [box_of $inst] 2}]] + $halo_x}]
+set bottom_roof [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 3}]] + $halo_y}]
 set bottom_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 2}]] + $halo_x}]
+set channel_height [expr {($top_floor - $middle_roof) / double($dbu)}]
+
+# Keep the east end of the upper channel for the record path
+# Record packing and return unpacking stand in the middle row's east gap, under their east pins. What the gap's
+# rows cannot hold at the fence utilization is kept free at the east end of the upper channel, so that those
+# units are not pushed west of lane 0.
+set record_area [expr {[cell_area_of *u_record_packer/*] + [cell_area_of *u_return_unpacker/*]}]
+set gap_area [expr {($middle_roof - $middle_floor) * ([$core xMax] - $middle_east) / double($dbu * $dbu)}]
+set record_width [expr {max(0.0, $record_area / $lane_utilization - $gap_area) / $channel_height}]
+set lane0_east [expr {[$core xMax] - round($record_width * $dbu)}]
 
 # Size lane 0's share of the upper channel
-# A lane's multiplier is denser in pins than the rest of the logic and grows more in repair, so the fence is
-# sized for a lower starting utilization than the block's. It starts as far west as that needs, counted from
-# the east edge.
-set lane_area 0.0
-foreach inst [$block getInsts] {
-    if {[string match *u_lane0* [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        set master [$inst getMaster]
-        set lane_area [expr {$lane_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-}
-set channel_height [expr {($top_floor - $middle_roof) / double($dbu)}]
-set lane_utilization 0.44
-set lane0_width [expr {$lane_area / $lane_utilization / $channel_height}]
-set lane0_west [expr {[$core xMax] - round($lane0_width * $dbu)}]
+# The fence starts as far west as the lane needs at the fence utilization, counted from the record path's
+# share. A lane's multiplier is denser in pins than the rest of the logic and grows more in repair.
+set lane0_width [expr {[cell_area_of *u_lane0/*] / $lane_utilization / $channel_height}]
+set lane0_west [expr {$lane0_east - round($lane0_width * $dbu)}]
 
 # Fence the lanes
-fence lane0 *u_lane0* [list [list $lane0_west $middle_roof [$core xMax] $top_floor]]
+fence lane0 *u_lane0* [list [list $lane0_west $middle_roof $lane0_east $top_floor]]
 # Each fence is one rectangle, since the global placer judges a fence's room by its bounding box and diverged
-# on an L-shaped fence whose box took in a slice.
-fence lane1 *u_lane1* [list [list $bottom_east [$core yMin] [$core xMax] $middle_floor]]
+# on an L-shaped fence whose box took in a slice. Lane 1 takes the pocket east of the slices up to the top of
+# the slices' keep-out, and leaves the east end of the lower channel to the word merger beside its pins.
+fence lane1 *u_lane1* [list [list $bottom_east [$core yMin] [$core xMax] $bottom_roof]]
+puts [format "regions: lane 0 from x %.1f to %.1f um, %.1f um kept east of it for the record path" \
+    [expr {$lane0_west / double($dbu)}] [expr {$lane0_east / double($dbu)}] $record_width]

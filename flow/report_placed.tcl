@@ -33,8 +33,14 @@ report_checks -path_delay max -through $read_data {*}$fields
 
 # Coding lane loops
 foreach lane {u_lane0 u_lane1} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        if {[string match "*${lane}/*" [get_full_name $cell]]} {
+            lappend registers $cell
+        }
+    }
     puts "report: worst path into $lane registers"
-    report_checks -path_delay max -path_group core_clk -to [get_cells *${lane}.*_reg*] {*}$fields
+    report_checks -path_delay max -path_group core_clk -to $registers {*}$fields
 }
 
 # Global route trial

@@ -59,6 +59,9 @@ set minimum_east_gap 80.0
 # as the model and lane 0 leave over in the upper channel.
 set upper_channel_share 0.55
 set mouth_depth 15.0
+# Starting utilization inside the lane fences and of the record path's rows at the east edge
+# At 0.44 lane 0's fence covered the read ports of banks 1 and 3 and pushed the model west of them.
+set lane_utilization 0.60
 
 # Macro rows, north to south, west to east (MX is DEF's FS)
 set macro_rows {

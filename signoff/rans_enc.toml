@@ -1,4 +1,4 @@
-include = "signoff/rans_enc.limits.toml"
+include = ["signoff/rans_enc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
