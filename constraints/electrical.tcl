@@ -5,9 +5,11 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Slew limit
-# OpenSTA takes an SDC slew limit only on the design, a clock or a port, so the SRAM address and mask pins
-# (whose Liberty limit of 40 ps no cell meets at the slow corner) are held to this design limit.
-set_max_transition 0.75 [current_design]
+# The SRAM address and mask pins carry a Liberty limit of 40 ps that no cell meets at the slow corner, so
+# sign-off holds them to this design limit, the cell library's own. The flow reads the SRAM Liberty without
+# the 40 ps lines, so those pins fall to the SRAM library's default of 0.5 ns during repair. A design limit of
+# 0.75 ns made repair insert about 4,700 buffers after placement, which left the rows 72% full.
+set_max_transition 1.5 [current_design]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

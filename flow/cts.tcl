@@ -29,7 +29,14 @@ report_corners "cts: before repair"
 repair_timing -setup -max_utilization 85
 repair_hold 0.1
 
-# Legalize
+# Legalize, then repair what legalization moved
+# Repair's buffers go where the rows are already full beside the SRAM pins and at the east edge, and
+# legalization carries some of them and their neighbours hundreds of microns, so their drivers see long
+# wires that only a second round of repair sizes for.
+legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -max_utilization 85
 legalize
 optimize_mirroring
 check_placement -verbose

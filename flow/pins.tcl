@@ -67,7 +67,6 @@ proc extent {insts axis side} {
 set upper_low [extent $row_macros(middle) y Max]
 set upper_high [extent $row_macros(top) y Min]
 set lower_low [extent $row_macros(bottom) y Max]
-set lower_high [extent $row_macros(middle) y Min]
 set middle_low [extent $row_macros(middle) y Min]
 set middle_high [extent $row_macros(middle) y Max]
 
@@ -77,8 +76,8 @@ place_side west [ports_of {s_sym_*}] $upper_low $upper_high
 # Record streams, east, facing record packing and return unpacking in the middle row's east gap
 place_side east [ports_of {m_rec_* s_ret_*}] $middle_low $middle_high
 
-# Coded words, east, facing the word merger at the east end of the lower channel
-place_side east [ports_of {m_code_*}] $lower_low $lower_high
+# Coded words, east, facing the word merger in the pocket east of the slices
+place_side east [ports_of {m_code_*}] [extent $row_macros(bottom) y Min] $lower_low
 
 # Register ring, north, over the ring node in the gap west of the lane 0 reverse buffer
 set ring_low [extent [lrange $row_macros(top) end-1 end-1] x Max]

@@ -89,11 +89,20 @@ set lane0_east [expr {[$core xMax] - round($record_width * $dbu)}]
 set lane0_width [expr {[cell_area_of *u_lane0/*] / $lane_utilization / $channel_height}]
 set lane0_west [expr {$lane0_east - round($lane0_width * $dbu)}]
 
+# Size lane 1's share of the lower channel
+# Lane 1 runs along the lower channel from the east edge, over the slices' port 1 pins and under its reverse
+# buffer's read port. In the pocket east of the slices its multiplier overflowed global routing (placement 7),
+# because the pocket has routing bands on two sides only, while a channel has them above and below.
+set lower_height [expr {($middle_floor - $bottom_roof) / double($dbu)}]
+set lane1_width [expr {[cell_area_of *u_lane1/*] / $lane_utilization / $lower_height}]
+set lane1_west [expr {[$core xMax] - round($lane1_width * $dbu)}]
+
 # Fence the lanes
-fence lane0 *u_lane0* [list [list $lane0_west $middle_roof $lane0_east $top_floor]]
 # Each fence is one rectangle, since the global placer judges a fence's room by its bounding box and diverged
-# on an L-shaped fence whose box took in a slice. Lane 1 takes the pocket east of the slices up to the top of
-# the slices' keep-out, and leaves the east end of the lower channel to the word merger beside its pins.
-fence lane1 *u_lane1* [list [list $bottom_east [$core yMin] [$core xMax] $bottom_roof]]
+# on an L-shaped fence whose box took in a slice. The pocket east of the slices is left to the word merger,
+# the register bank and the filler, beside the m_code pins.
+fence lane0 *u_lane0* [list [list $lane0_west $middle_roof $lane0_east $top_floor]]
+fence lane1 *u_lane1* [list [list $lane1_west $bottom_roof [$core xMax] $middle_floor]]
 puts [format "regions: lane 0 from x %.1f to %.1f um, %.1f um kept east of it for the record path" \
     [expr {$lane0_west / double($dbu)}] [expr {$lane0_east / double($dbu)}] $record_width]
+puts [format "regions: lane 1 from x %.1f um to the east edge" [expr {$lane1_west / double($dbu)}]]

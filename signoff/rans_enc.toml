@@ -28,3 +28,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps every flop for its scan twin after the floorplan and stitches eight chains after placement, so the synthesized netlist has no scan path and scan_out is tied low in the RTL."
+
+# The SRAMs' Liberty limits these pins to 40 ps, which no cell meets at the slow corner.
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "The SRAM Liberty's 40 ps slew limit on the address and mask pins is met by no cell at the slow corner; the pins are held to the SDC's design limit and driven by repair's buffers placed at the pins."
