@@ -13,3 +13,83 @@ $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/global_route/$(TOP).odb: $(BUILD)/global_route/inputs.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route/global_route.log
+
+# Detailed routing, fill, GDS and the hand-off views
+
+.PHONY: detail_route finish gds views signoff signoff-run
+detail_route: $(BUILD)/detail_route/$(TOP).odb
+finish: $(BUILD)/route/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+
+RCX_RULES := $(foreach side,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(side).calibre)
+
+# A trial with DETAIL_ROUTE_ITERATIONS set changes the stamp, so that the full route runs again after it
+$(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/detail_route/$(TOP).odb: $(BUILD)/detail_route/inputs.sha
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
+
+# The finish stage writes its database last, after the DEF and the netlists
+$(BUILD)/route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/finish.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/route/finish.log
+$(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP)_power.v: $(BUILD)/route/$(TOP).odb ;
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts
+PYTHON_EXE ?= python3
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+KLAYOUT_VERSION = $(shell $(PYTHON_EXE) -c 'import klayout.db; print("klayout", klayout.db.__version__)' 2>/dev/null)
+$(BUILD)/final/gds.sha: $(BUILD)/route/$(TOP).def FORCE
+	@flow/stamp.sh $@ "$(KLAYOUT_VERSION)" $< flow/stream.py $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/gds.sha
+	$(PYTHON_EXE) flow/stream.py --def $(BUILD)/route/$(TOP).def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(STREAM_LEFS) --cell-gds $(CELL_GDS) --macro-gds $(SRAM_GDS) --out $@ 2>&1 | tee $(BUILD)/final/stream.log
+
+# Abstract view
+$(BUILD)/final/abstract.sha: $(BUILD)/route/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/abstract.tcl $(COMMON)
+$(BUILD)/final/$(TOP).lef: $(BUILD)/final/abstract.sha
+	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/final/abstract.log
+
+# Liberty and SPEF of each corner, each in a session of its own; the SPEF is written before the Liberty
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).sha)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).lib)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef)
+$(VIEW_STAMPS): $(BUILD)/final/$(TOP)_%.sha: $(BUILD)/route/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $*" $< flow/views.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(VIEW_LIBS): $(BUILD)/final/$(TOP)_%.lib: $(BUILD)/final/$(TOP)_%.sha
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/final/views_$*.log
+$(VIEW_SPEFS): $(BUILD)/final/$(TOP)_%.spef: $(BUILD)/final/$(TOP)_%.lib ;
+
+# Netlists and constraints
+# The SDC files source electrical.tcl beside them, so it is copied with them.
+FINAL_NETLISTS := $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP)_power.v
+FINAL_CONSTRAINTS := $(BUILD)/final/func.sdc $(BUILD)/final/shift.sdc $(BUILD)/final/electrical.tcl
+$(FINAL_NETLISTS): $(BUILD)/final/%: $(BUILD)/route/%
+	mkdir -p $(@D)
+	cp $< $@
+$(FINAL_CONSTRAINTS): $(BUILD)/final/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+VIEWS := $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(FINAL_NETLISTS) $(FINAL_CONSTRAINTS)
+views: $(VIEWS)
+
+# Sign-off of the finished block, and the project's own checks
+# The second make runs both with -k, so that the checks run even when sign-off fails and the target fails if
+# either does. Under make -n it only prints them. The configuration names files under build/, so another
+# build folder is refused rather than judged by stale files.
+signoff: $(VIEWS)
+	@if [ "$(abspath $(BUILD))" != "$(CURDIR)/build" ]; then \
+	    echo "signoff: $(SIGNOFF_CONFIG) reads build/, not $(BUILD)"; \
+	    exit 1; \
+	fi
+	$(MAKE) --no-print-directory -k signoff-run own-checks
+
+# Sign-off alone, on the files as they are
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
