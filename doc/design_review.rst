@@ -9,8 +9,8 @@ clock and power plans, and the design's own hazards. Only faults that could be
 shown with a failing case were kept. Findings R1 to R10 come from the first
 review, S1 to S5 from a second review of the fixed plan, and F1 to F5 from a
 review of the floorplan change that fenced the lanes and widened the keep-outs
-(placement 5 in runs/). F1 to F5 are open: their fixes are proposed, not yet
-made. The specification
+(placement 5 in runs/). F1 to F5 are open. Placement 9 carries part of the
+fixes for F1 and F2. The specification
 carries every fix. The last column names the testbench run, check or flow run
 that covers the finding.
 
@@ -170,9 +170,12 @@ that covers the finding.
        and bank 1's read data crosses four repeaters to reach it, leaving
        0.22 ns on the read-to-update path against the 0.8 ns reserve.
      - serious
-     - Open. Give the model its own region between the read ports and start
-       lane 0's fence no farther west than about x = 1,150 µm, deepening the
-       upper channel if the lane's density must stay lower.
+     - Partly fixed in placement 9. Lane 0's fence is sized at 60% and starts
+       at x = 978 µm, and the model's cells lie between x = 293 and 881 µm
+       (10th to 90th percentile). Starting the fence at 1,154 µm (run 9a)
+       overflowed global routing by 64,966 against 14,632. The read-to-update
+       path has +0.44 ns placed, still short of the 0.8 ns reserve, so the
+       finding stays open.
      - ``make report`` through each bank's read data; the revision-2 trial
    * - F2
      - The middle row's east gap holds 19,376 µm² of rows, and record packing
@@ -180,8 +183,10 @@ that covers the finding.
        detailed placement the gap is 95% full and the lower channel 92%, and
        record packing spills along the lower channel.
      - serious
-     - Open. Size each gap and channel from the units assigned to it, at a
-       placement density of 60% or less.
+     - Partly fixed in placement 9. The fences are sized at 60%, 176 µm of
+       the upper channel east of lane 0 is kept for the record path, and
+       lane 1 moved out of the pocket into the lower channel. The per-band
+       density check is not written.
      - a per-band density check on the placed database
    * - F3
      - Removing the fences before legalization, with a 2,000 x 600 µm
@@ -200,14 +205,18 @@ that covers the finding.
        measurement. The only route trial of placement 5 stopped with
        GRT-0228 at bank 3's south edge, above the 92%-full lower channel.
      - serious
-     - Open. Accept the floorplan only after a global route of the legalized
-       database completes with met1 and met2 under their capacity.
+     - Open. Placement 9's global route trial left 14,632 of overflow, and
+       the flow's stage 11,122 after ten rounds; met1 and met2 are under their
+       capacity on the whole (62% and 75%) but over it at the east end.
      - ``make global_route``
    * - F5
      - The first clock tree of placement 5 reaches 6.09 ns at lane 1's
        reverse buffer at the slow corner, and register skew is 2.6 to
        3.6 ns, against limits of 3.0 and 0.5 ns. The cause is not shown.
      - serious
-     - Open. Trace the tree once F1 to F3 are fixed.
+     - Open. Placement 9's tree meets setup and hold before routing, but
+       ``make check-clocks`` still finds 1.54 ns of skew and 5.6 ns of
+       insertion at ss, from the delay buffers that balance the gated
+       branches.
      - ``make check-clocks``
 

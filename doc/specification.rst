@@ -523,21 +523,20 @@ each macro beside it.
    * - upper channel
      - 142.4
      - The symbol input at the west end, the model between the read ports of
-       all four banks, and lane 0 in its fence at the east end under its
-       buffer's read port.
+       all four banks, lane 0 in its fence under its buffer's read port, and
+       176 µm of rows east of the fence for the record path.
    * - middle row
      - 416.54
      - 40.7, 90.4, 90.4, 80.3. Record packing and return unpacking sit in the
-       east gap, between the channels and beside their pins, with the first
-       pipeline registers from lane 0 to the slices.
+       east gap and the east end of the upper channel, beside their pins.
    * - lower channel
      - 114.8
-     - The register bank, the filler and the word merger, above the slices'
-       port 1.
+     - Lane 1 in its fence from the east edge, above the slices' port 1 and
+       under its buffer's read port.
    * - bottom row
      - 446.46
-     - 40.7, 87.5, 87.5, 87.5, 226.6. Lane 1 fills the east gap in its fence,
-       under its buffer's east end and beside slice 3's port 1.
+     - 40.7, 87.5, 87.5, 87.5, 226.6. The word merger, the register bank and
+       the filler fill the east gap (the pocket), beside the ``m_code`` pins.
    * - bottom margin
      - 35.0
      - Port 0 data and low address pins of the slices, which lane 0 reads and
@@ -545,23 +544,32 @@ each macro beside it.
 
 Each lane holds over a quarter of the logic. Placed freely, a lane spread over
 both channels and tied them together with hundreds of nets through the gaps
-between the macros, so each lane has an exclusive placement fence. Lane 0's
-fence is the east end of the upper channel, as long as the lane needs at a
-starting utilization of 44%, since its multiplier is denser in pins than the
-rest of the logic. Lane 1's fence is the bottom row's east gap up to the middle
-row. Each fence is one rectangle, because the global placer judges a fence's
-room by its bounding box. The fences guide global placement only and are
-removed before the first legalization, because the legalizer could not place
-some of lane 0's cells inside its fence.
+between the macros, so each lane has an exclusive placement fence, as long as
+the lane needs at 60% starting utilization. A lane's multiplier is denser in
+pins than the rest of the logic, and a thin fence in a channel keeps a 35 µm
+routing band above and below it. Lane 0's fence lies in the upper channel and
+ends 176 µm short of the east edge, which is what record packing and return
+unpacking need at 60% beyond the rows of the middle row's east gap. Lane 1's
+fence runs along the lower channel from the east edge. In the pocket east of
+the slices, which has routing bands on two sides only, lane 1's own nets
+overflowed global routing. Each fence is one rectangle, because the global
+placer judges a fence's room by its bounding box, and a third fence for the
+pocket made it diverge. The fences guide global placement only and are removed
+before the first legalization, because the legalizer could not place some of
+lane 0's cells inside its fence.
 
-The reciprocal lookup lies outside the state loop, so lane 0 can reach port 0
-of the slices through pipeline registers in the east gaps. Each gap between two
+The reciprocal lookup lies outside the state loop, so lane 0 reaches port 0 of
+the slices through pipeline registers. Each gap between two
 macros gets a soft placement blockage 15 µm deep beyond the keep-outs at both ends, where it opens
 into a channel, so that the placer leaves the mouths for routing.
 
 The macros' address and mask pins carry a 40 ps slew limit that no cell meets
-at the slow corner. They are listed as macro pins with a reason, held to the
-SDC's own limit, and driven by strong cells placed at the pins.
+at the slow corner. They are listed as macro pins with a reason and held to the
+SDC's design limit of 1.5 ns, the cell library's own, at sign-off. The flow
+reads the SRAM Liberty without the 40 ps lines, so during repair those pins
+fall to the SRAM library's default limit of 0.5 ns and get buffers at the
+pins. A design limit of 0.75 ns made repair after placement insert about 4,700
+buffers and left the rows 72% full.
 
 Pins
 ----
@@ -581,7 +589,8 @@ Pins
    * - east
      - ``m_rec_*`` (67), ``s_ret_*`` (67), ``m_code_*`` (39)
      - 173
-     - records beside the middle row, ``m_code`` beside the lower channel
+     - records beside the middle row, ``m_code`` beside the pocket east of
+       the slices
    * - north
      - ``ring_*``
      - 20
@@ -652,15 +661,20 @@ Power grid
 Met5 carries power only, as it is the chip's power layer, and signals use met1
 to met4. The met5 mesh of the chip feeds the grid at the block edge, at the
 west and east ends of the met5 straps of the block, and not over every strap.
+Each strap end carries a 4 µm supply pin, and the centres of those pins are the
+feed points that the sign-off configuration gives as its power sources: 118 a
+rail (59 straps, both ends). ``make power-sources`` writes them from the grid
+database into signoff/power_sources.toml, which must be renewed after any
+change of the floorplan.
 
 The limit is 2% static drop per rail, which is 32 mV at 1.60 V, the supply of
 the slow corner. The macros take 6 mW for each 512x32 and 3 mW for each 1024x8,
 48 mW in all before the logic's own power, which the power check measures on
-the workload. A met5 strap across the block is 2,277 µm long and 1.6 µm wide,
-which is 41 ohm at 0.0285 ohm per square, and each rail has 58 of them. Fed
+the workload. A met5 strap across the block is 2,412 µm long and 1.6 µm wide,
+which is 43 ohm at 0.0285 ohm per square, and each rail has 59 of them. Fed
 from both ends, a strap drops at most *I R* / 4, when its whole current *I*
-enters at its middle. Keeping met5 within half the limit allows 4 x 58 x 16 mV
-/ 41 ohm = 91 mA a rail, about 145 mW, three times the macros' share. The other
+enters at its middle. Keeping met5 within half the limit allows 4 x 59 x 16 mV
+/ 43 ohm = 88 mA a rail, about 140 mW, nearly three times the macros' share. The other
 half covers the met4 straps, the vias and the met1 rails, which carry current
 over half a strap pitch at most. The IR check at the power of the workload
 confirms the figure.

@@ -22,7 +22,9 @@ report_corners global_route
 # Repair antennas
 # Timing is not repaired on global-route parasitics here: on placement 9 repair_design made no progress in
 # 45 minutes. Setup and hold are repaired after detailed routing on extracted parasitics instead.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+# Two rounds only: on placement 9 they put in 8,897 diodes for 1,414 nets, and the third round no longer
+# found room to legalize them (DPL-0036). What remains is repaired on the routed wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect
