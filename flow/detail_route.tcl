@@ -20,9 +20,12 @@ puts "detail_route: the router left [drt::detailed_route_num_drvs] violations"
 
 # Repair the antennas that the routed wires still break, and route the changed nets again
 # Each round costs another pass of the router, so it runs only while violations remain, three rounds at most.
-# On routed wires repair_antennas takes a single iteration (GRT-0121), so the rounds stand in for more.
+# On routed wires repair_antennas takes a single iteration (GRT-0121), so the rounds stand in for more. A
+# trial run ends with the router's own violations, which antenna repair cannot clear, and on a scratch route the
+# first round was still routing after eleven minutes, so a trial only reports the antennas.
 set antenna_rounds 0
-while {[set antenna_nets [check_antennas]] && $antenna_rounds < 3} {
+set antenna_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne "" ? 0 : 3}]
+while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
     incr antenna_rounds
     puts "detail_route: antenna round $antenna_rounds on $antenna_nets nets"
     if {![repair_antennas sky130_fd_sc_hd__diode_2]} {

@@ -89,4 +89,73 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - Floorplan for routing
-
+   * - placement 7 (fences sized at 60%, record path kept east of lane 0, lane 1 in the pocket)
+     - c7c52db
+     - detailed placement, route trial; clock tree
+     - +0.01 placed; -5.61 after the tree
+     - 0.00 placed; -177.3 after the tree
+     - +0.247 at ss, +0.092 at ff after the tree
+     - 104,213 (75.0%, trial)
+     - not run
+     - 282,800
+     - Lane regions and the east end
+   * - placement 7a (as 7, lane 0's fence against the east edge)
+     - c7c52db with the reserve set to zero
+     - detailed placement, route trial
+     - +0.19
+     - 0.00
+     - not run
+     - 68,309 (68.9%, trial)
+     - not run
+     - 275,800
+     - Lane regions and the east end
+   * - placement 8 (as 7, the placer's own buffering dropped)
+     - c7c52db with keep_resize_below_overflow 0
+     - detailed placement
+     - -4.05
+     - -120.2
+     - not run
+     - not run
+     - not run
+     - 319,500
+     - Lane regions and the east end
+   * - placement 9 (lane 1 along the lower channel, design slew limit 1.5 ns)
+     - dee93d5
+     - clock tree; route trial
+     - +0.44 placed; +0.013 after the tree
+     - 0.00
+     - +0.266 at ss, +0.088 at ff after the tree
+     - 14,632 (57.2%, trial)
+     - not run
+     - 248,700
+     - Lane regions and the east end
+   * - placement 9a (as 9, lane 0's fence against the east edge)
+     - dee93d5 with the reserve set to zero
+     - clock tree; route trial
+     - +0.03 placed; -0.188 after the tree
+     - -0.685 after the tree
+     - +0.226 at ss, +0.086 at ff after the tree
+     - 64,966 (65.4%, trial)
+     - not run
+     - 256,200
+     - Lane regions and the east end
+   * - placement 10 (as 9, word merger, register bank and reciprocal logic fenced into the pocket)
+     - dee93d5 with a third fence, not committed
+     - detailed placement (global placement diverged at the default density step)
+     - -29.59
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 292,500
+     - Lane regions and the east end
+   * - first full pass (placement 9, one detailed-route iteration, fill, GDS, full sign-off)
+     - the commit that adds First full pass
+     - full sign-off run: SIGNOFF FAIL, 22 checks passed, 7 failed
+     - -8.84 (sign-off, ss, extracted)
+     - 2,477 (sign-off, ss)
+     - -0.370 at ss, -0.097 at ff (sign-off)
+     - 11,122 (51.3%, global route stage)
+     - 110,055 router violations; kit deck m1.2 7,039, m2.2 4,606 and more
+     - 281,649 (sign-off)
+     - First full pass
