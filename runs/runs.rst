@@ -150,7 +150,7 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 292,500
      - Lane regions and the east end
    * - first full pass (placement 9, one detailed-route iteration, fill, GDS, full sign-off)
-     - the commit that adds First full pass
+     - cac7f98
      - full sign-off run: SIGNOFF FAIL, 22 checks passed, 7 failed
      - -8.84 (sign-off, ss, extracted)
      - 2,477 (sign-off, ss)

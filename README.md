@@ -12,7 +12,7 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The flow runs from
 synthesis to GDS and the hand-off views, but its placement still overflows global routing at the east end, and the
 first detailed route (placement 9) was bounded to one router iteration for this pass and ends with violations.
-The figures below come from commit COMMIT_HERE's flow, run as the first full pass.
+The figures below come from the flow of commit cac7f98, run as the first full pass.
 
 ## Targets and results
 
