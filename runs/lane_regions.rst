@@ -78,6 +78,12 @@ more after legalizing repair's buffers.
      - 104,213 (75.0%)
      - 14,632 (57.2%)
 
+``make report`` on placement 9's detailed placement (func, ss, ideal clocks,
+placement parasitics) gives +0.443 ns on the worst path from bank read data
+(bank 3 into the update registers), which is short of the 0.8 ns reserve that
+the revision-2 shift select needs, +1.636 ns into lane 0's registers and
++1.260 ns into lane 1's.
+
 The remaining overflow of placement 9 lies at the east end: over lane 1's
 reverse buffer, in the middle row's east gap and in the upper channel east of
 lane 0. Its sources are nets between the units (17,107 entries), the register
