@@ -91,6 +91,11 @@ The misses, each listed in signoff/pending:
 * lvs: 1,204 shorts, and wires touching the SRAMs' inner met1 at their edges
   (27,205 places at the 512x32 macros).
 
+With those rows in signoff/pending, a third full run of the same database gave
+``SIGNOFF OPEN rans_enc (not signed off): 23 passed; open: routing, antenna,
+drc, lvs, slack, clocks, electrical``, the record check now passing against
+runs/signoff.csv.
+
 Power came to 133.8 mW on the workload and the static IR drop check passed with
 the 118 feed points a rail; both rest on the SRAMs' stated 6 mW and 3 mW and are
 estimates.

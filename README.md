@@ -60,7 +60,8 @@ Open:
 - Sign-off. The full `signoff run` of the first pass (func and shift, ss, tt and ff) gives SIGNOFF FAIL with 22
   checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
   macros, grid, power, ir, corners, parasitics, constrained, exceptions, sdc, goals) and routing, antenna, drc, lvs,
-  slack, clocks and electrical failed, each now a row in signoff/pending with its figure. Setup is -8.84 ns and hold
+  slack, clocks and electrical failed, each now a row in signoff/pending with its figure; run again with those rows it gives SIGNOFF OPEN (23 passed,
+  7 open). Setup is -8.84 ns and hold
   -0.370 ns at ss on the unfinished route, with no repair after global routing (runs/first_full_pass.rst).
 - Own checks (`make own-checks`) on that database: four-state reset, starting utilization and the scan shift through
   all eight chains pass; the clock check fails (1.28 ns of core_clk skew at ss, limit 0.5 ns).
