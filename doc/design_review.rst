@@ -9,8 +9,10 @@ clock and power plans, and the design's own hazards. Only faults that could be
 shown with a failing case were kept. Findings R1 to R10 come from the first
 review, S1 to S5 from a second review of the fixed plan, and F1 to F5 from a
 review of the floorplan change that fenced the lanes and widened the keep-outs
-(placement 5 in runs/). F1 to F5 are open. Placement 9 carries part of the
-fixes for F1 and F2. The specification
+(placement 5 in runs/), and F6 to F9 from a review of placements 9 to 13 (lane
+1 along the lower channel, the reverse buffers turned half round, every macro
+row ending in an east gap). F1 to F9 are open. Placements 9 and 13 carry part
+of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
 that covers the finding.
 
@@ -205,9 +207,11 @@ that covers the finding.
        measurement. The only route trial of placement 5 stopped with
        GRT-0228 at bank 3's south edge, above the 92%-full lower channel.
      - serious
-     - Open. Placement 9's global route trial left 14,632 of overflow, and
-       the flow's stage 11,122 after ten rounds; met1 and met2 are under their
-       capacity on the whole (62% and 75%) but over it at the east end.
+     - Partly fixed in placement 13. The reverse buffers face their write
+       pins east, the top row ends in an east gap, and the ring node and
+       register bank stand there. The global route stage left 1,586 of
+       overflow (placement 9: 11,122), now in the lanes' fences rather than
+       the east gap.
      - ``make global_route``
    * - F5
      - The first clock tree of placement 5 reaches 6.09 ns at lane 1's
@@ -219,4 +223,50 @@ that covers the finding.
        insertion at ss, from the delay buffers that balance the gated
        branches.
      - ``make check-clocks``
-
+   * - F6
+     - Lane 1's fence runs 1,982 µm along the lower channel with 43.5 µm of
+       rows, so its three-cycle loop spans the die. On placement 12 its 202
+       divider-row registers lie between x = 37 and 2,374 µm (median 481 µm)
+       and its state registers at x = 2,202 to 2,316 µm. The path from
+       ``flush_state[26]`` to ``divide_rows[25]`` runs 1,960 µm through four
+       repeaters (4.26 ns): +1.17 ns placed, -1.68 ns on global-route
+       parasitics, with 170 of lane 1's endpoints failing.
+     - serious
+     - Open. The loop needs a region about 1 mm long, which at 60% needs
+       about 86 µm of rows, twice the lower channel's.
+     - global-route timing of each lane's loop; the bounding box of each
+       lane's loop registers
+   * - F7
+     - The record packer stands in the pocket east of the slices, so the
+       path from the model's record registers (x = 365 µm in the upper
+       channel) to the packer's queue runs 3,666 µm down the west edge and
+       along the lower channel: -1.06 ns on global-route parasitics, 37
+       endpoints, and more nets in the lower channel where the overflow sits.
+     - serious
+     - Open. The packer needs rows beside the middle row or at the upper
+       channel's east end, held there through legalization.
+     - model-to-packer timing on global-route parasitics
+   * - F8
+     - The reserve east of lane 0 does not hold the register bank. On
+       placement 12 its box held 6,414 µm² of lane 0 and 440 µm² of the
+       register bank, which spread from y = 475 to 1,342 µm over both east
+       gaps and the pocket. The ring node also stands in the top row's east
+       gap, which the reserve leaves out. Lane 0's fence still covers 95% of
+       the read data pins of banks 1 and 3, and the read-to-update path has
+       +0.30 ns placed and -1.19 ns on global-route parasitics, against the
+       0.8 ns reserve.
+     - serious
+     - Open. Keep the ring node and the crossing in the top row's east gap and
+       give the freed length of the upper channel to the model.
+     - ``make report`` on global-route parasitics; a per-band occupancy check
+   * - F9
+     - Several stream ports have no register within 100 µm. On placement 12
+       ``s_ret_tready_reg`` is 437 µm from its pin, 26 of the 38 ``m_code``
+       output registers are farther than 100 µm, and ``s_sym_tready_reg``
+       stands in the lower channel 529 µm from its pin. The backpressure
+       inputs ``m_code_tready`` and ``m_rec_tready`` also reach the counters
+       of the register bank through logic.
+     - serious
+     - Open. Hold the port registers beside their pins through legalization
+       and check the distance in the floorplan targets.
+     - a port-distance check on the placed database

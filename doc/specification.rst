@@ -422,11 +422,13 @@ The macros stand in three rows with two logic channels between them.
      - Macro width (µm)
    * - top
      - bank 0, bank 1, lane 0 reverse buffer
-     - FS, so the read ports face the upper channel
+     - banks FS, so the read ports face the upper channel, and the buffer
+       R180, read port down and write port's side pins east
      - 3 x 683.1 = 2049.3
    * - middle
      - bank 2, bank 3, lane 1 reverse buffer
-     - banks R0 with read ports up, buffer FS with read port down
+     - banks R0 with read ports up, buffer R180 with read port down and
+       write port's side pins east
      - 3 x 683.1 = 2049.3
    * - bottom
      - reciprocal slices 0 to 3
@@ -434,7 +436,13 @@ The macros stand in three rows with two logic channels between them.
      - 4 x 455.3 = 1821.2
 
 All four banks thus face the upper channel with their read ports, where the
-model sits. With one lane the middle row holds banks 2 and 3 only, and the core
+model sits. The reverse buffers are turned half round rather than flipped, so
+their read data still faces the lane's channel while the side pins of the
+write port (address, select and write enable) face the east edge, where the
+return unpacker writes them, and the read address pins face the gap west of
+each buffer, inside the lane's span. Flipped, the write address pins lay
+683 µm west of the unpacker, and global routing crossed lane 1's buffer to
+reach them. With one lane the middle row holds banks 2 and 3 only, and the core
 is computed the same way for nine macros.
 
 Core size
@@ -470,18 +478,21 @@ for both lane counts).
      - 3 x 683.1 µm, the gaps and the edge channels, 2,351.1 µm once the
        macros snap to the strap grid
    * - core
-     - 2,351.1 x 1,613.0 µm, 1.46:1
+     - 2,351.1 x 1,610.2 µm, 1.46:1
    * - die
-     - 2,411.8 x 1,672.8 µm
+     - 2,411.8 x 1,670.1 µm
    * - placement rows after rounding
-     - 395,698 µm²
+     - 397,042 µm²
    * - starting utilization
-     - 50.7%
+     - 50.1%
 
 The top row sets the width. The height follows from the rows that the channels
-need, and the die adds a 30 µm ring for the power straps. The flow computes
-the core the same way from the measured area, rounds it up to whole rows and
-sites, and prints each figure in its floorplan log.
+need, and the die adds a 30 µm ring for the power straps. The row area jumps
+with the height, because the macro rows snap to the strap grid and thin
+slivers lose their rows: 397,042 µm² at a core height of 1,610.2 µm and
+416,227 µm² (47.8%) one row higher. The flow therefore tries every height at
+the top row's width and takes the one whose rows come nearest 48% from above.
+It prints each figure in its floorplan log.
 
 The keep-outs were first 30 µm and 20 µm, which gave a core of 2,276.5 x
 1,517.8 µm. Global routing of that floorplan needed 138% of the met1 to met4
@@ -494,13 +505,11 @@ Channels and units
 ------------------
 
 The macros keep a channel of 35 µm (north and south) or 40 µm (west and east)
-to the core edge and a gap of 80 µm to their neighbours. The top row packs
-banks 0 and 1 from the west and puts the lane 0 reverse buffer against the east
-edge, which leaves the ring node a gap under the north pins. The middle row's
-banks stand under the top row's, and its reverse buffer follows bank 3. The
-slices pack from the west. The width left over goes into the ring node's gap
-and the east gaps of the middle and bottom rows, each of which is at least
-80 µm wide. Of the height left over, 55% goes into the upper channel and 45%
+to the core edge and a gap of about 80 µm to their neighbours. The top and
+middle rows pack from the west, so the banks stand in columns and lane 0's
+reverse buffer stands over lane 1's. The slices pack from the west too. Every
+row ends in an east gap, which gives the units at the east edge rows beside
+their pins. Of the height left over, 55% goes into the upper channel and 45%
 into the lower. Macro positions snap to half the met4 strap pitch across and
 to a 6.9 µm grid upright. Every gap and channel below includes the keep-out of
 each macro beside it.
@@ -513,30 +522,33 @@ each macro beside it.
      - Height (µm)
      - Gaps west to east (µm) and contents
    * - top margin
-     - 41.3
+     - 38.6
      - Write data, mask and the two south-side address bits of the top row,
-       whose south pins face north after the flip, with their drivers.
+       whose south pins face north after the flip or the half turn.
    * - top row
      - 416.54
-     - 40.7, 90.4, 117.5, 53.1. The ring node sits in the gap between bank 1
-       and the lane 0 buffer, under the north pins.
+     - 40.7, 90.4, 90.4, 80.3. The ring node and the register bank stand in
+       the east gap, under the ring pins, beside lane 0's buffer's write
+       port.
    * - upper channel
      - 142.4
      - The symbol input at the west end, the model between the read ports of
        all four banks, lane 0 in its fence under its buffer's read port, and
-       176 µm of rows east of the fence for the record path.
+       144 µm of rows east of the fence, for what the top row's east gap
+       cannot hold of the register bank.
    * - middle row
      - 416.54
-     - 40.7, 90.4, 90.4, 80.3. Record packing and return unpacking sit in the
-       east gap and the east end of the upper channel, beside their pins.
+     - 40.7, 90.4, 90.4, 80.3. Return unpacking sits in the east gap beside
+       the ``s_ret`` pins and both reverse buffers' write port pins.
    * - lower channel
      - 114.8
      - Lane 1 in its fence from the east edge, above the slices' port 1 and
        under its buffer's read port.
    * - bottom row
      - 446.46
-     - 40.7, 87.5, 87.5, 87.5, 226.6. The word merger, the register bank and
-       the filler fill the east gap (the pocket), beside the ``m_code`` pins.
+     - 40.7, 87.5, 87.5, 87.5, 226.6. The record packer, the word merger and
+       the filler fill the east gap (the pocket), beside the ``m_rec`` and
+       ``m_code`` pins.
    * - bottom margin
      - 35.0
      - Port 0 data and low address pins of the slices, which lane 0 reads and
@@ -548,8 +560,8 @@ between the macros, so each lane has an exclusive placement fence, as long as
 the lane needs at 60% starting utilization. A lane's multiplier is denser in
 pins than the rest of the logic, and a thin fence in a channel keeps a 35 µm
 routing band above and below it. Lane 0's fence lies in the upper channel and
-ends 176 µm short of the east edge, which is what record packing and return
-unpacking need at 60% beyond the rows of the middle row's east gap. Lane 1's
+ends 144 µm short of the east edge, which is what the register bank needs at
+60% beyond the rows of the top row's east gap. Lane 1's
 fence runs along the lower channel from the east edge. In the pocket east of
 the slices, which has routing bands on two sides only, lane 1's own nets
 overflowed global routing. Each fence is one rectangle, because the global
@@ -589,12 +601,12 @@ Pins
    * - east
      - ``m_rec_*`` (67), ``s_ret_*`` (67), ``m_code_*`` (39)
      - 173
-     - records beside the middle row, ``m_code`` beside the pocket east of
-       the slices
+     - ``s_ret`` beside the middle row, ``m_rec`` and ``m_code`` beside the
+       pocket east of the slices
    * - north
      - ``ring_*``
      - 20
-     - above the ring node
+     - above the top row's east gap and the ring node
    * - south
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``

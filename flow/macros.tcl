@@ -61,10 +61,11 @@ proc snap_y {y height low high} {
 }
 
 # Lay out the rows in a core of the given size
-# The top row packs both banks from the west and puts the lane 0 reverse buffer against the east edge, leaving
-# the ring node a gap under the north pins. The middle row's banks stand under the top row's, so all four read
-# ports face the upper channel, and its reverse buffer follows bank 3. The slices pack from the west. The middle
-# and bottom rows end in east gaps for record packing and the lane 0 pipeline to the slices.
+# The top and middle rows pack from the west, so the banks stand in columns with all four read ports facing
+# the upper channel, and the lane 0 reverse buffer stands over lane 1's. The slices pack from the west too.
+# Every row ends in an east gap: the top row's holds the record packer and the ring node under their pins,
+# the middle row's the return unpacker beside both reverse buffers' write pins, and the bottom row's the word
+# merger and the lane 0 pipeline to the slices.
 proc lay_out {core_width core_height} {
     global row_macros macro_gap edge_channels minimum_channels keepout_y minimum_east_gap upper_channel_share
     set top $row_macros(top)
@@ -98,17 +99,15 @@ proc lay_out {core_width core_height} {
 
     # Top row
     set x [snap_x [dict get $edge_channels west] up]
-    foreach inst [lrange $top 0 end-1] {
+    foreach inst $top {
         dict set layout $inst [list $x $top_y]
         set column([lsearch $top $inst]) $x
-        set x [snap_x [expr {$x + [width $inst] + $macro_gap}] up]
+        set east_edge [expr {$x + [width $inst]}]
+        set x [snap_x [expr {$east_edge + $macro_gap}] up]
     }
-    set last [lindex $top end]
-    set east_x [snap_x [expr {$core_width - [dict get $edge_channels east] - [width $last]}] down]
-    if {$east_x < $x} {
+    if {$east_edge + $minimum_east_gap > $core_width} {
         return {}
     }
-    dict set layout $last [list $east_x $top_y]
 
     # Middle row
     set x $column(0)
@@ -191,16 +190,27 @@ set minimum_height [expr {ceil(([row_height_of $row_macros(top)] + [row_height_o
 while {![llength [lay_out 1e5 $minimum_height]]} {
     set minimum_height [expr {$minimum_height + $row_height}]
 }
-# Rows lost to rounding at the keep-outs are given back until the utilization lands just above the target.
-for {set attempt 0} {$attempt < 6} {incr attempt} {
-    set core_width [expr {max($minimum_width, ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width)}]
-    set core_height [expr {max($minimum_height, ceil($core_area / $core_width / $row_height) * $row_height)}]
-    set layout [lay_out $core_width $core_height]
-    set rows [row_area_of $layout $core_width $core_height]
-    set shortfall [expr {$cell_area / ($utilization + 0.002) - $rows}]
-    if {abs($shortfall) < 0.002 * $rows || $core_width == $minimum_width && $core_height == $minimum_height} break
-    set core_area [expr {$core_area + $shortfall}]
+# Take the height whose rows come nearest the target utilization from above
+# The row area jumps with the height, since the macro rows snap to the strap grid and thin slivers lose their
+# rows, so every height up to 80 rows above the smallest is tried at the chosen width.
+set core_width [expr {max($minimum_width, ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width)}]
+set row_limit [expr {$cell_area / ($utilization + 0.002)}]
+set core_height ""
+set best_rows 0.0
+for {set step 0} {$step <= 80} {incr step} {
+    set height [expr {$minimum_height + $step * $row_height}]
+    set layout [lay_out $core_width $height]
+    if {![llength $layout]} continue
+    set rows [row_area_of $layout $core_width $height]
+    if {$rows <= $row_limit && $rows > $best_rows} {
+        set best_rows $rows
+        set core_height $height
+    }
 }
+if {$core_height eq ""} {
+    error "macros: no core height of width $core_width gives rows for [expr {100 * $utilization}]% utilization"
+}
+set layout [lay_out $core_width $core_height]
 puts [format "floorplan: rows need %.0f um2, macros with keep-outs %.0f um2, smallest core %.2f x %.2f um" \
     [expr {$cell_area / $utilization}] $keepout_area $minimum_width $minimum_height]
 lassign $core_margin margin_x margin_y

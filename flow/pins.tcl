@@ -73,15 +73,17 @@ set middle_high [extent $row_macros(middle) y Max]
 # Symbol stream, west, facing the symbol input at the west end of the upper channel
 place_side west [ports_of {s_sym_*}] $upper_low $upper_high
 
-# Record streams, east, facing record packing and return unpacking in the middle row's east gap
-place_side east [ports_of {m_rec_* s_ret_*}] $middle_low $middle_high
+# Record return, east, facing the return unpacker in the middle row's east gap beside both reverse buffers'
+# write pins
+place_side east [ports_of {s_ret_*}] $middle_low $middle_high
 
-# Coded words, east, facing the word merger in the pocket east of the slices
-place_side east [ports_of {m_code_*}] [extent $row_macros(bottom) y Min] $lower_low
+# Records out and coded words, east, facing the record packer and the word merger in the pocket east of the
+# slices
+place_side east [ports_of {m_rec_* m_code_*}] [extent $row_macros(bottom) y Min] $lower_low
 
-# Register ring, north, over the ring node in the gap west of the lane 0 reverse buffer
-set ring_low [extent [lrange $row_macros(top) end-1 end-1] x Max]
-set ring_high [extent [lrange $row_macros(top) end end] x Min]
+# Register ring, north, over the ring node in the top row's east gap
+set ring_low [extent $row_macros(top) x Max]
+set ring_high [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 place_side north [ports_of {ring_clk ring_rst_n ring_in_* ring_out_*}] $ring_low $ring_high
 
 # Clock, reset and test, south, in the slice gap nearest the middle so that the clock root is central

@@ -74,17 +74,18 @@ set bottom_roof [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {li
 set bottom_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 2}]] + $halo_x}]
 set channel_height [expr {($top_floor - $middle_roof) / double($dbu)}]
 
-# Keep the east end of the upper channel for the record path
-# Record packing and return unpacking stand in the middle row's east gap, under their east pins. What the gap's
-# rows cannot hold at the fence utilization is kept free at the east end of the upper channel, so that those
-# units are not pushed west of lane 0.
-set record_area [expr {[cell_area_of *u_record_packer/*] + [cell_area_of *u_return_unpacker/*]}]
-set gap_area [expr {($middle_roof - $middle_floor) * ([$core xMax] - $middle_east) / double($dbu * $dbu)}]
-set record_width [expr {max(0.0, $record_area / $lane_utilization - $gap_area) / $channel_height}]
-set lane0_east [expr {[$core xMax] - round($record_width * $dbu)}]
+# Keep the east end of the upper channel for the register bank
+# The ring node and the register bank stand in the top row's east gap under the ring pins, the return unpacker
+# in the middle row's east gap under the s_ret pins. What the top gap's rows cannot hold of the register bank at
+# the fence utilization is kept free at the east end of the upper channel, east of lane 0.
+set top_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(top) {lindex [box_of $inst] 2}]] + $halo_x}]
+set top_gap_area [expr {max(0, [$core xMax] - $top_east) * ([$core yMax] - $top_floor) / double($dbu * $dbu)}]
+set register_area [cell_area_of *u_registers/*]
+set reserve_width [expr {max(0.0, $register_area / $lane_utilization - $top_gap_area) / $channel_height}]
+set lane0_east [expr {[$core xMax] - round($reserve_width * $dbu)}]
 
 # Size lane 0's share of the upper channel
-# The fence starts as far west as the lane needs at the fence utilization, counted from the record path's
+# The fence starts as far west as the lane needs at the fence utilization, counted from the register bank's
 # share. A lane's multiplier is denser in pins than the rest of the logic and grows more in repair.
 set lane0_width [expr {[cell_area_of *u_lane0/*] / $lane_utilization / $channel_height}]
 set lane0_west [expr {$lane0_east - round($lane0_width * $dbu)}]
@@ -103,6 +104,6 @@ set lane1_west [expr {[$core xMax] - round($lane1_width * $dbu)}]
 # the register bank and the filler, beside the m_code pins.
 fence lane0 *u_lane0* [list [list $lane0_west $middle_roof $lane0_east $top_floor]]
 fence lane1 *u_lane1* [list [list $lane1_west $bottom_roof [$core xMax] $middle_floor]]
-puts [format "regions: lane 0 from x %.1f to %.1f um, %.1f um kept east of it for the record path" \
-    [expr {$lane0_west / double($dbu)}] [expr {$lane0_east / double($dbu)}] $record_width]
+puts [format "regions: lane 0 from x %.1f to %.1f um, %.1f um kept east of it for the register bank" \
+    [expr {$lane0_west / double($dbu)}] [expr {$lane0_east / double($dbu)}] $reserve_width]
 puts [format "regions: lane 1 from x %.1f um to the east edge" [expr {$lane1_west / double($dbu)}]]

@@ -63,17 +63,20 @@ set mouth_depth 15.0
 # At 0.44 lane 0's fence covered the read ports of banks 1 and 3 and pushed the model west of them.
 set lane_utilization 0.60
 
-# Macro rows, north to south, west to east (MX is DEF's FS)
+# Macro rows, north to south, west to east (MX is DEF's FS, R180 is DEF's S)
+# The reverse buffers are turned half round, so that their read ports still face the lanes' channels while
+# the write port's side pins (address, select and write enable) face the east edge, where the return
+# unpacker writes them, and the read address pins face the gap west of each buffer, inside the lane's span.
 set macro_rows {
     top {
         {*u_model*u_bank0*  MX}
         {*u_model*u_bank1*  MX}
-        {*u_lane0*u_reverse_buffer* MX}
+        {*u_lane0*u_reverse_buffer* R180}
     }
     middle {
         {*u_model*u_bank2*  R0}
         {*u_model*u_bank3*  R0}
-        {*u_lane1*u_reverse_buffer* MX}
+        {*u_lane1*u_reverse_buffer* R180}
     }
     bottom {
         {*u_reciprocal*u_slice0* R0}

@@ -159,3 +159,33 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 110,055 router violations; kit deck m1.2 7,039, m2.2 4,606 and more
      - 281,649 (sign-off)
      - First full pass
+   * - placement 11 (reverse buffers R180, ``m_rec`` beside the upper channel, reserve for the record packer)
+     - 1121984 netlist, flow not committed
+     - detailed placement; route trial
+     - -0.362 placed
+     - -0.42
+     - not run
+     - 7,819 (51.3%, trial)
+     - not run
+     - 248,761
+     - The east end
+   * - placement 12 (as 11, top row packed from the west, ring node in the top row's east gap)
+     - 1121984 netlist, flow not committed
+     - global route
+     - +0.299 placed; +0.022 after the tree; -5.71 on global-route parasitics
+     - 0.00 placed; -2,077 at global route
+     - +0.343 at ss, +0.078 at ff after the tree
+     - 1,406 (trial); 2,682 (47.0%, global route stage)
+     - not run
+     - 245,062
+     - The east end
+   * - placement 13 (as 12, ``m_rec`` beside the pocket, reserve for the register bank)
+     - this record's commit
+     - global route
+     - +0.261 placed; +0.027 after the tree; -7.32 on global-route parasitics
+     - 0.00 placed; -1,592 at global route
+     - +0.356 at ss, +0.095 at ff after the tree; -0.439 at ss on global-route parasitics
+     - 1,586 (45.9%, global route stage)
+     - not run
+     - 243,836
+     - The east end
