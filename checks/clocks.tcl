@@ -11,6 +11,9 @@ run_check clocks {
     set max_skew [setting MAX_SKEW 0.5]
     set max_insertion [setting MAX_INSERTION 3.0]
     set max_macro_offset [setting MAX_MACRO_OFFSET 0.5]
+    if {![info exists bank_clock_advance] || ![dict exists $bank_clock_advance $corner]} {
+        error "flow/settings.tcl plans no bank clock advance for the $corner corner"
+    }
 
     # Read the corner's views and the database
     set libraries [dict create slow $slow_lib fast $fast_lib]
@@ -44,6 +47,7 @@ run_check clocks {
         puts "clocks: parasitics extracted from the routed wires"
     } else {
         source $platform_dir/setRC.tcl
+        set_wire_rc -clock -layers $clock_wire_layers
         estimate_parasitics -placement
         puts "clocks: the database is not routed, parasitics estimated from placement"
     }
@@ -53,10 +57,12 @@ run_check clocks {
     set table [open $report_dir/${mode}_$corner.txt w]
     puts $table "clock kind pins min_ns max_ns mean_ns skew_ns"
     set problems {}
+    set banks 0
     foreach clock [all_clocks] {
         set clock_name [get_name $clock]
         set flops {}
         set macros {}
+        set planned {}
         foreach pin [all_registers -clock $clock_name -clock_pins] {
             set arrival [get_property $pin arrival_max_rise]
             if {$arrival eq "" || ![string is double $arrival]} {
@@ -64,6 +70,12 @@ run_check clocks {
             }
             if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
                 lappend macros $arrival
+                set offset 0.0
+                if {[string match $bank_instances [get_full_name [$pin instance]]]} {
+                    set offset [expr {0.0 - [dict get $bank_clock_advance $corner]}]
+                    incr banks
+                }
+                lappend planned [list [get_full_name $pin] $arrival $offset]
             } else {
                 lappend flops $arrival
             }
@@ -90,13 +102,25 @@ run_check clocks {
                 lappend problems [format "%s insertion %.3f ns at %s, limit %.3f" $clock_name $high $kind \
                     $max_insertion]
             }
-            if {$kind eq "macros" && max(abs($low - $mean), abs($high - $mean)) > $max_macro_offset} {
-                lappend problems [format "%s macro clock pins %.3f to %.3f ns against the registers' mean %.3f, limit %.3f" \
-                    $clock_name $low $high $mean $max_macro_offset]
+            if {$kind eq "macros"} {
+                foreach item $planned {
+                    lassign $item name arrival offset
+                    set off [expr {$arrival - $mean - $offset}]
+                    puts $table [format "%s pin %s %.3f %.3f %.3f" $clock_name $name $arrival $offset $off]
+                    puts [format "clocks: %s %s %s %s at %.3f ns, planned %+.3f from the mean, off by %+.3f" $mode \
+                        $corner $clock_name $name $arrival $offset $off]
+                    if {abs($off) > $max_macro_offset} {
+                        lappend problems [format "%s %s %+.3f ns from the registers' mean %.3f, planned %+.3f, limit %.3f" \
+                            $clock_name $name [expr {$arrival - $mean}] $mean $offset $max_macro_offset]
+                    }
+                }
             }
         }
     }
     close $table
+    if {!$banks} {
+        error "no SRAM clock pin matches the bank instances $bank_instances"
+    }
     if {[llength $problems]} {
         error "$mode $corner: [join $problems {; }]"
     }

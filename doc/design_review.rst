@@ -218,10 +218,14 @@ that covers the finding.
        reverse buffer at the slow corner, and register skew is 2.6 to
        3.6 ns, against limits of 3.0 and 0.5 ns. The cause is not shown.
      - serious
-     - Open. Placement 9's tree meets setup and hold before routing, but
-       ``make check-clocks`` still finds 1.54 ns of skew and 5.6 ns of
-       insertion at ss, from the delay buffers that balance the gated
-       branches.
+     - Partly fixed. The tree is now built by the flow's own script: the
+       clock gates stand beside one root and every register lies three cells
+       below it, with the SRAM pins padded to the registers' mean and the
+       banks 0.60 ns early. On placement 13 the tree stage has 0.25 ns of
+       skew and 2.97 ns of insertion at ss, and ``make check-clocks``
+       passes. On global-route parasitics the skew grows to 1.06 ns
+       (placement 9), so the finding stays open until the routed tree
+       passes.
      - ``make check-clocks``
    * - F6
      - Lane 1's fence runs 1,982 µm along the lower channel with 43.5 µm of

@@ -624,15 +624,20 @@ The core clock tree has one root, the ``clk`` pin near the middle of the south
 edge. It climbs through the gaps of the bottom row into the two channels and
 branches into the gaps of the macro rows. Four clock gates sit at the roots of
 their branches, one for each lane, one for the filler and one for the counters.
+They stand beside the root buffer, so that gated and free registers lie the same
+number of buffers below it.
 Each is a ``clock_gate`` with its test enable on ``scan_en``. The model, the
 banks and the stream ports are clocked without a gate. The registers at the
 ports are clocked near the mean arrival of their clock.
 
-The banks' clock pins may be clocked early (useful skew) to give the
-read-to-update path more of the half cycle after the read. The address path
-into the banks and the write-back have time to spare for it. The clock tree
-script uses this option only if the placed timing of that path needs it, and
-the choice is made in the base because the ECO freezes the tree.
+The four banks' clock pins are clocked 0.60 ns before the registers' mean
+arrival at ss, which is 0.25 ns at ff (useful skew). The bank's read data
+comes half a cycle after its clock, and the placed read-to-update path had
+only 0.44 ns of the 0.8 ns that the shift select of revision 2 needs, while
+the address path into the banks and the write-back had more than 5 ns to
+spare. The amount is ``bank_clock_advance`` in flow/settings.tcl, and the
+choice is made in the base because the ECO freezes the tree. The other six
+SRAMs are clocked at the registers' mean arrival.
 
 ``ring_clk`` has its own small tree from its pin on the north edge to the ring
 node and the ring side of the crossing.
@@ -651,7 +656,8 @@ final layout. They are checked by ``make check-clocks``.
      - 0.5 ns
    * - insertion delay at any register or SRAM clock pin
      - 3.0 ns
-   * - SRAM clock pin from the registers' mean arrival, early or late
+   * - SRAM clock pin from the registers' mean arrival plus its planned
+       offset, early or late
      - 0.5 ns
 
 The SDC sets no slew limit on clock paths, so the clock-pin slew is held only by

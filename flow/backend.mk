@@ -5,7 +5,7 @@ cts: $(BUILD)/cts/$(TOP).odb
 global_route: $(BUILD)/global_route/$(TOP).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/detail_place/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/cts.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/cts.tcl flow/clock_tree.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/cts.log
 

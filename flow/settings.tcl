@@ -106,6 +106,13 @@ set power_pin_length 4.0
 # Routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+set clock_wire_layers {met3 met4}
+
+# Bank clock advance, ns before the registers' mean arrival
+# The model banks are clocked early so that their read data, which comes half a cycle after the clock, keeps
+# the 0.8 ns reserve on its way into the update registers. The fast value is the same cells' delay at ff.
+set bank_instances u_model/u_bank*
+set bank_clock_advance {slow 0.60 fast 0.25}
 
 # Placement
 set place_density 0.60

@@ -189,3 +189,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 243,836
      - The east end
+   * - clock tree built by the flow's script, on placement 13
+     - this record's commit
+     - clock tree
+     - +0.040 after the tree (propagated clocks, placement parasitics)
+     - 0.00
+     - +0.449 at ss, +0.093 at ff
+     - not run
+     - not run
+     - not recorded
+     - Clock tree of placement 9, built by hand

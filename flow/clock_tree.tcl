@@ -1,0 +1,239 @@
+# Clock tree construction
+
+# Find the bands of rows
+# A band is a run of abutting rows of equal extent, such as a channel between macro rows or a strip beside
+# them. Buffers stay inside the band of their loads, so that no clock net is estimated across a macro.
+proc row_bands {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set bands {}
+    foreach row [lsort -integer -index 1 $rows] {
+        lassign $row x0 y0 x1 y1
+        set joined 0
+        for {set i 0} {$i < [llength $bands]} {incr i} {
+            lassign [lindex $bands $i] bx0 by0 bx1 by1
+            if {$bx0 == $x0 && $bx1 == $x1 && $by1 == $y0} {
+                lset bands $i 3 $y1
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} {
+            lappend bands $row
+        }
+    }
+    return $bands
+}
+
+# Find the nearest point inside a band
+# Returns the band's index and the point in dbu, kept 20 um from the band's ends and a row below its top.
+proc band_point {x y {only ""}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {20 * $dbu}]
+    set row [expr {round($::row_height * $dbu)}]
+    set best {}
+    set index 0
+    foreach band $::clock_bands {
+        lassign $band x0 y0 x1 y1
+        if {$only eq "" || $only == $index} {
+            set px [expr {min(max($x, $x0 + $margin), $x1 - $margin)}]
+            set py [expr {min(max($y, $y0), $y1 - $row)}]
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $index $px $py]
+            }
+        }
+        incr index
+    }
+    return [lrange $best 1 end]
+}
+
+# Split points into groups
+# Each group holds at most size points within a half-perimeter of span dbu. A group is cut across its longer
+# side, so that the parts hold whole multiples of size where the count decides.
+proc split_points {points size span} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set parts [expr {max(2, ($count + $size - 1) / $size)}]
+    set cut [expr {max(1, $count * ($parts / 2) / $parts)}]
+    concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+        [split_points [lrange $sorted $cut end] $size $span]
+}
+
+# Find the timing pin of a database pin
+proc timing_pin {iterm} {
+    sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Insert a clock buffer ahead of some loads of a net
+# Returns the new instance, whose output net is marked as a clock net.
+proc insert_clock_buffer {net loads cell x y name} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pins [lmap iterm $loads {timing_pin $iterm}]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $name -net_name $name]]
+    [[$inst findITerm X] getNet] setSigType CLOCK
+    return $inst
+}
+
+# Drive groups of loads from buffers
+# The loads of each band are split into groups, and each group gets a buffer at its centre, or at the point
+# given. Returns the inputs of the new buffers, which take the loads' place on the net.
+proc buffer_level {net loads size span cell name {at ""}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set by_band {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend by_band [lindex [band_point $x $y] 0] [list $x $y $iterm]
+    }
+    set inputs {}
+    dict for {band points} $by_band {
+        foreach group [split_points $points $size [expr {$span * $dbu}]] {
+            set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+            if {[llength $at]} {
+                lassign $at x y
+            } else {
+                lassign [band_point $x $y $band] band x y
+            }
+            set inst [insert_clock_buffer $net [lmap point $group {lindex $point 2}] $cell $x $y $name]
+            lappend inputs [$inst findITerm A]
+        }
+    }
+    return $inputs
+}
+
+# List the loads of a net
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || ![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Strip the hierarchy from a cell's name
+# A buffer put ahead of a single pin takes the hierarchy of that pin's instance into its name.
+proc local_name {inst} {
+    lindex [split [$inst getName] /] end
+}
+
+# Tell the clock cells built here
+proc tree_cell {inst} {
+    string match clock_* [local_name $inst]
+}
+
+# Measure the late rising clock arrival at a pin at one corner, in ns
+proc clock_arrival {pin corner} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+            set arrival [sta::time_sta_ui [$path arrival]]
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    $paths finish
+    if {$latest eq ""} {
+        error "no clock arrival at [get_full_name $pin] at the $corner corner"
+    }
+    return $latest
+}
+
+# Find the latest clock arrival under a tree cell, or at a sink, at the slow corner
+proc latest_arrival {iterm} {
+    set inst [$iterm getInst]
+    if {![tree_cell $inst]} {
+        return [clock_arrival [timing_pin $iterm] slow]
+    }
+    set latest 0.0
+    foreach load [net_loads [[$inst findITerm X] getNet]] {
+        set latest [expr {max($latest, [latest_arrival $load])}]
+    }
+    return $latest
+}
+
+# Find the padding cell ahead of a pin, if any
+proc pad_ahead {iterm} {
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match clock_pad* [local_name [$driver getInst]]]} {
+            return [$driver getInst]
+        }
+    }
+    return ""
+}
+
+# Pad an early subtree, or shorten the padding of a late one
+# Padding cells go ahead of the tree cell or sink, the slowest that does not overshoot the missing delay by
+# more than 30 ps, down to the smallest one for 70% of its delay. A late subtree's padding cell is swapped
+# for the next faster one. Returns the number of cells added or swapped.
+proc pad_subtree {iterm missing} {
+    set chosen ""
+    foreach {cell delay} $::clock_padding {
+        if {$delay <= $missing + 0.03 || ($chosen eq "" && $missing >= 0.7 * $delay)} {
+            set chosen $cell
+        }
+    }
+    if {$chosen ne ""} {
+        lassign [$iterm getAvgXY] found x y
+        lassign [band_point $x $y] band x y
+        unset_dont_use $::delay_cells
+        set pad [insert_clock_buffer [$iterm getNet] [list $iterm] $chosen $x $y clock_pad]
+        set_dont_use $::delay_cells
+        return [expr {1 + [pad_subtree [$pad findITerm A] [expr {$missing - [dict get $::clock_padding $chosen]}]]}]
+    }
+    set pad [pad_ahead $iterm]
+    if {$missing < -0.06 && $pad ne ""} {
+        set cells [dict keys $::clock_padding]
+        set index [lsearch $cells [[$pad getMaster] getName]]
+        if {$index > 0} {
+            unset_dont_use $::delay_cells
+            replace_cell [get_cells [$pad getName]] [lindex $cells [expr {$index - 1}]]
+            set_dont_use $::delay_cells
+            return 1
+        }
+    }
+    return 0
+}
+
+# List the inputs of one level's tree cells
+proc level_inputs {level} {
+    set inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${level}\\d+\$" [local_name $inst]]} {
+            lappend inputs [$inst findITerm A]
+        }
+    }
+    return $inputs
+}
+
+# Balance one level of the tree
+# Pads each subtree below the level's cells towards the target arrival at the slow corner. Returns the
+# earliest and latest arrival under the level before padding, and the number of cells added or swapped.
+proc balance_level {level target} {
+    set inputs [level_inputs $level]
+    sta::worst_slack_cmd max
+    set latest [lmap iterm $inputs {latest_arrival $iterm}]
+    set changes 0
+    foreach iterm $inputs arrival $latest {
+        incr changes [pad_subtree $iterm [expr {$target - $arrival}]]
+    }
+    estimate_parasitics -placement
+    list [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest] $changes
+}
