@@ -14,10 +14,11 @@ $(BUILD)/global_route/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 $(BUILD)/global_route/$(TOP).odb: $(BUILD)/global_route/inputs.sha
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route/global_route.log
 
-# Detailed routing, fill, GDS and the hand-off views
+# Detailed routing, repair, fill, GDS and the hand-off views
 
-.PHONY: detail_route finish gds views signoff signoff-run
+.PHONY: detail_route repair_route finish gds views signoff signoff-run
 detail_route: $(BUILD)/detail_route/$(TOP).odb
+repair_route: $(BUILD)/repair_route/$(TOP).odb
 finish: $(BUILD)/route/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -28,9 +29,17 @@ $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/detail_route/$(TOP).odb: $(BUILD)/detail_route/inputs.sha
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
+$(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef: $(BUILD)/detail_route/$(TOP).odb ;
+
+# Repair on the routed database reads the SPEF files of detail_route and counts DETAIL_ROUTE_ITERATIONS as
+# detail_route does
+$(BUILD)/repair_route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $< $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef flow/repair_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
+	$(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 
 # The finish stage writes its database last, after the DEF and the netlists
-$(BUILD)/route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/repair_route/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/finish.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/route/finish.log

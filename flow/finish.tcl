@@ -1,5 +1,5 @@
 # Fill and final database
-set previous_stage detail_route
+set previous_stage repair_route
 source flow/open.tcl
 set out $build/route
 file mkdir $out

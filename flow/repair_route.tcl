@@ -1,0 +1,371 @@
+# Post-route repair
+set ::clock_tree_built 1
+set previous_stage detail_route
+source flow/open_corners.tcl
+set out $build/repair_route
+file mkdir $out
+set start [clock seconds]
+
+# Time since the stage began
+proc elapsed {} {
+    format "%.1f min" [expr {([clock seconds] - $::start) / 60.0}]
+}
+
+# Count the slew, capacitance and fanout violations
+# The fanout count crashes this build's STA (CheckFanouts), so fanout violators are counted from the report.
+proc report_violations {label report} {
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set file $::out/$report
+    report_check_types -max_fanout -violators > $file
+    set channel [open $file]
+    set fanout [regexp -all {VIOLATED} [read $channel]]
+    close $channel
+    puts "repair_route: $label, $slew slew, $capacitance capacitance and $fanout fanout violations"
+}
+
+# List the pins of a net
+proc net_terminals {net} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        lappend terminals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals [$bterm getName]
+    }
+    lsort $terminals
+}
+
+# Tell signal nets from supplies
+proc signal_net {net} {
+    expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+# List the cells that fail the placement checks
+proc placement_failures {} {
+    set failed [catch {tee -quiet -variable report {check_placement -verbose}} message]
+    if {$failed && $message ne "DPL-0033"} {
+        error $message
+    }
+    set cells {}
+    foreach line [split $report \n] {
+        if {[regexp {^ (\S+)$} $line -> name]} {
+            lappend cells $name
+        }
+    }
+    if {$failed && ![llength $cells]} {
+        error "repair_route: check_placement failed without naming a cell"
+    }
+    lsort -unique $cells
+}
+
+# Stop on cells that fail the placement checks and did not before
+proc check_placement_against_input {step} {
+    set cells {}
+    foreach cell [placement_failures] {
+        if {$cell ni $::input_failures} {
+            lappend cells $cell
+        }
+    }
+    if {[llength $cells]} {
+        error "repair_route: [llength $cells] cells fail the placement checks after $step: [lrange $cells 0 9]"
+    }
+    puts "repair_route: the placement checks name no new cell after $step"
+}
+
+# Route, and route again past DRT-1231
+# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that the repair did
+# not touch. The wires of the nets that the message names are destroyed too and the router runs again, twice at
+# most.
+proc route_changes {options} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable log [list detailed_route {*}$options]} message]} {
+            return
+        }
+        if {$message ne "DRT-1231" || $attempt > 2} {
+            error $message
+        }
+        set nets [dict create]
+        foreach line [split $log \n] {
+            if {![string match *DRT-1231* $line]} continue
+            foreach word [string map {( { } ) { } , { }} $line] {
+                set net [$block findNet $word]
+                if {$net eq "NULL"} {
+                    set iterm [$block findITerm $word]
+                    if {$iterm ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        if {![dict size $nets]} {
+            error "repair_route: DRT-1231 names no routed net"
+        }
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "repair_route: DRT-1231 on [dict keys $nets], their wires destroyed, routing again"
+    }
+}
+
+# Read the parasitics of the routed database
+# These are the SPEF files that detail_route extracted with OpenRCX from this database. Extraction rewrites
+# every wire and drops the router's patches (7,290 on placement 9), so it is not run again before the ECO.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/detail_route/$corner.spef
+}
+report_parasitic_annotation
+report_corners "repair_route: before repair"
+report_violations "before repair" fanout_before_repair.rpt
+
+# Remove the fill
+# The decap cells are class CORE, which remove_fillers leaves in place, so fill goes by master.
+set fill 0
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]] ||
+        [string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fill
+    }
+}
+puts "repair_route: $fill fill cells removed"
+
+# Check the placement with the legalizer's padding
+# The routed database may already break the conb_1 padding, and those cells stay locked, so later checks fail
+# only on cells that this one did not name.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set input_failures [placement_failures]
+if {[llength $input_failures]} {
+    puts "repair_route: [llength $input_failures] cells already fail the placement checks: $input_failures"
+}
+
+# Record the cells and the routed nets
+set cells [dict create]
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set routed_nets [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        dict set routed_nets [$net getName] [net_terminals $net]
+    }
+}
+puts "repair_route: [dict size $cells] cells and [dict size $routed_nets] routed nets recorded ([elapsed])"
+
+# Open incremental global routing
+# The layer adjustments and the ten rounds of rip-up and reroute are those of global_route. The router takes the
+# rounds when incremental routing opens: with the default fifty, the 2,000 changed nets of placement 9 took
+# 16 minutes to route against one minute with ten, and came out longer.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental -congestion_iterations 10
+
+# Estimate the nets that repair changes from the placement
+# The other nets keep their SPEF values. The source is set directly, since estimate_parasitics -placement would
+# replace every net's values, and the global-routing source fails on the routed guides (RSZ-0074).
+est::set_parasitics_src placement
+
+# Repair slew, capacitance and fanout
+repair_design
+puts "repair_route: design repaired ([elapsed])"
+
+# Repair setup
+# Buffer removal stops incremental global routing (GRT-0703), so it is skipped.
+repair_timing -setup -skip_buffer_removal -max_utilization 85
+puts "repair_route: setup repaired ([elapsed])"
+
+# Repair hold at both corners
+repair_hold 0.05
+puts "repair_route: hold repaired ([elapsed])"
+report_corners "repair_route: after repair, before routing"
+report_violations "after repair, before routing" fanout_after_repair.rpt
+
+# Lock the cells that repair left alone
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "repair_route: [llength $locked] unchanged cells locked"
+
+# Legalize the new and resized cells
+legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Count the changed cells
+set inserted 0
+set resized 0
+set moved 0
+set far 0
+set farthest 0.0
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr inserted
+        lappend changed_cells $inst
+        continue
+    }
+    lassign [dict get $cells $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        lappend changed_cells $inst
+        lassign [$inst getLocation] new_x new_y
+        set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+        if {$distance > 20} {
+            incr far
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        incr moved
+        lappend changed_cells $inst
+        if {$moved <= 10} {
+            puts "repair_route: [$inst getName] moved from $x $y $orient to [$inst getLocation] [$inst getOrient]"
+        }
+    }
+}
+set removed [expr {[dict size $cells] + $inserted - [llength [$block getInsts]]}]
+puts "repair_route: $inserted cells inserted, $resized resized, $removed removed, $moved unchanged cells moved"
+puts [format "repair_route: %d resized cells moved over 20 um, the farthest %.1f um" $far $farthest]
+if {$moved} {
+    error "repair_route: legalization moved $moved cells that repair did not change"
+}
+check_placement_against_input legalization
+
+# Destroy the wires of every net whose pins changed or moved
+set touched_nets [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+dict for {name terminals} $routed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [net_terminals $net] ne $terminals} {
+        dict set touched_nets $name $net
+    }
+}
+set destroyed 0
+set clock_nets 0
+dict for {name net} $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_nets
+        }
+    }
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[signal_net $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 &&
+        [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "repair_route: wires of $destroyed nets destroyed ($clock_nets clock nets), $unrouted nets to route ([elapsed])"
+
+# Close incremental global routing
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+puts "repair_route: global routing closed ([elapsed])"
+
+# Route the changed nets
+# DETAIL_ROUTE_ITERATIONS ends the router at that iteration, counted from 0, for a trial run only. Make counts
+# it in the stage's stamp.
+set route_options [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
+if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""} {
+    lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    puts "repair_route: trial run, the router ends at iteration $::env(DETAIL_ROUTE_ITERATIONS)"
+}
+puts "repair_route: routing on $signal_layers with $threads threads"
+route_changes $route_options
+puts "repair_route: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
+
+# Repair the antennas that the rerouted wires break, and route the changed nets again
+# As in detail_route, three rounds at most and only while violations remain; a trial only reports them.
+set antenna_rounds 0
+set antenna_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne "" ? 0 : 3}]
+while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
+    incr antenna_rounds
+    puts "repair_route: antenna round $antenna_rounds on $antenna_nets nets"
+    if {![repair_antennas sky130_fd_sc_hd__diode_2]} {
+        puts "repair_route: antenna repair found nothing to change"
+        break
+    }
+    route_changes $route_options
+    puts "repair_route: the router left [drt::detailed_route_num_drvs] violations after antenna round $antenna_rounds"
+}
+set antenna_nets [check_antennas -report_file $out/antennas.rpt]
+puts "repair_route: $antenna_nets nets break the antenna rules after $antenna_rounds repair rounds ([elapsed])"
+
+# Connect the new cells
+global_connect
+check_placement_against_input routing
+
+# Stop on a signal net without wires
+set unrouted 0
+foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        if {$unrouted < 10} {
+            puts "repair_route: [$net getName] has no wires"
+        }
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "repair_route: $unrouted nets are not routed"
+}
+puts "repair_route: every signal net is routed"
+
+# Report the result
+set violations [drt::detailed_route_num_drvs]
+puts "repair_route: ROUTER VIOLATIONS $violations, antenna nets $antenna_nets (reports $out/drc.rpt and $out/antennas.rpt)"
+report_wire_length -summary -detailed_route
+report_design_area
+
+# Check and save
+# The database is written before extraction, which drops the router's patches from the wires.
+check_macros
+check_supplies
+check_constrained
+write_db $out/$top.odb
+
+# Report timing on extracted parasitics
+# OpenRCX extracts one rule file at a time, so each corner is extracted and written in turn and both are read
+# back.
+set rule_files [dict create slow max fast min]
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file \
+        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_files $corner].calibre
+    write_spef $out/$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/$corner.spef
+}
+report_parasitic_annotation
+report_corners "repair_route: after routing"
+report_violations "after routing" fanout_after_routing.rpt
+foreach corner {slow fast} {
+    puts "repair_route: worst setup and hold paths at the $corner corner"
+    report_checks -scenes $corner -path_delay max -format end -group_path_count 5 -digits 3
+    report_checks -scenes $corner -path_delay min -format end -group_path_count 5 -digits 3
+}
+puts "repair_route: done ([elapsed])"
