@@ -15,16 +15,44 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -allow_congestion -congestion_iterations 10 -verbose -congestion_report_file $out/congestion.rpt
-estimate_parasitics -global_routing
-report_corners global_route
+proc route_globally {} {
+    global_route -allow_congestion -congestion_iterations 10 -verbose \
+        -congestion_report_file $::out/congestion.rpt
+    estimate_parasitics -global_routing
+}
+source flow/clock_tree.tcl
+route_globally
+report_corners "global_route: first route"
+
+# Repair on global-route parasitics, then route again
+# The placement estimate misses the detours around the lanes' fences, so weak gates are left driving long
+# routed wires (a nor2_1 into 0.32 pF on placement 13). Repair runs without incremental routing: with it,
+# repair_design made no progress in 45 minutes on placement 9, and without it took three minutes on
+# placement 13. One round only: on placement 13 with the new tree a second round, with hold repair, no
+# longer found room to legalize (DPL-0036), and each round raised the overflow (1,595, 3,690, 5,695). Hold
+# is repaired after detailed routing. The clock tree stays locked while the cells around it are legalized.
+foreach round {1} {
+    repair_design
+    repair_timing -setup -max_utilization 85 -repair_tns 20
+    set tree_cells {}
+    foreach inst [$block getInsts] {
+        if {[tree_cell $inst] || [string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+            lappend tree_cells $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    legalize
+    foreach inst $tree_cells {
+        $inst setPlacementStatus PLACED
+    }
+    route_globally
+    report_corners "global_route: repair round $round"
+}
 
 # Repair antennas
-# Timing is not repaired on global-route parasitics here: on placement 9 repair_design made no progress in
-# 45 minutes. Setup and hold are repaired after detailed routing on extracted parasitics instead.
-# Two rounds only: on placement 9 they put in 8,897 diodes for 1,414 nets, and the third round no longer
-# found room to legalize them (DPL-0036). What remains is repaired on the routed wires.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 30 -allow_congestion
+# One round only: on placement 9 the third round no longer found room to legalize its diodes (DPL-0036), and
+# after the repair round on placement 13 the second did not. What remains is repaired on the routed wires.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect

@@ -123,3 +123,68 @@ rows high, so its three-cycle loop spans the die; the record packer stands in
 the pocket, 3.7 mm of route from the model's record registers; the reserve
 east of lane 0 does not hold the register bank, which spreads over both east
 gaps and the pocket; and several stream ports have no register within 100 µm.
+
+Repair on global-route parasitics
+---------------------------------
+
+Placement 13's setup on global-route parasitics (-7.78 ns before antenna
+repair) came mostly from weak gates left driving long routed wires: the
+worst path, into lane 1's divider rows, ran through a ``nor2_1`` driving
+0.32 pF with 9 ns of slew. The placement estimate had not seen the detours.
+Repair on global-route parasitics was tried in two ways on placement 13's
+tree-stage database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at ss (ns)
+     - Overflow
+   * - first route (old tree)
+     - -7.78 / -1,637
+     - 1,586
+   * - repair_design with incremental routing open
+     - no progress in 40 minutes, stopped
+     -
+   * - repair_design without incremental routing (3 minutes)
+     - -3.66 / -660
+     -
+   * - repair_timing (2 minutes)
+     - -1.81 / -91
+     -
+   * - legalize and route again
+     - -4.63 / -593
+     - not recorded
+
+The stage now repairs once on global-route parasitics without incremental
+routing, legalizes with the clock tree locked and routes again. With the new
+clock tree (runs/clock_tree.rst) on placement 13 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS at ss (ns)
+     - Hold WNS ss / ff (ns)
+     - Overflow
+   * - first route
+     - -5.08 / -1,290
+     - +0.320 / +0.008
+     - 1,595
+   * - one repair round, routed again
+     - -4.43 / -237
+     - +0.032 / -0.107
+     - 3,690
+   * - after one antenna round (stage result)
+     - -3.65 / -368
+     - +0.076 / -0.090
+     - 3,690
+
+Cell area rose to 284,700 µm². A second repair round (with hold repair)
+reached -3.39 / -220 ns but raised the overflow to 5,695 and then could not
+legalize (DPL-0036), and a second antenna round after the repair could not
+legalize its diodes either, so the stage keeps one of each; 1,091 antenna
+violations are left for the routed wires. Each repair round adds cells to the
+lanes' fences, which are already where the overflow lies, so repair trades
+overflow for slack here. The worst paths after repair are lane 1's divider
+rows (review F6).

@@ -199,3 +199,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - Clock tree of placement 9, built by hand
+   * - placement 13 with the new clock tree, global route stage with one repair round
+     - this record's commit
+     - global route
+     - -3.65 on global-route parasitics (-5.08 before repair)
+     - -368 (-1,290 before repair)
+     - +0.076 at ss, -0.090 at ff on global-route parasitics
+     - 3,690 (48.0%, global route stage; 1,595 before repair)
+     - not run
+     - 284,700
+     - The east end
