@@ -10,26 +10,31 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 ![routed layout, first full pass](runs/images/layout_small.png)
 
 The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The flow runs from
-synthesis to GDS and the hand-off views, but its placement still overflows global routing at the east end, and the
-first detailed route (placement 9) was bounded to one router iteration for this pass and ends with violations.
-The figures below come from the flow of commit cac7f98, run as the first full pass.
+synthesis to GDS and the hand-off views, and the first full pass (placement 9) went through `signoff run` on an
+unfinished route. Since then the floorplan's east end was reworked (placement 13, runs/east_end.rst), the clock tree
+is built by the flow's own script (runs/clock_tree.rst), and repair stages follow global and detailed routing
+(runs/repair_route.rst). Placement 13 still overflows global routing and misses setup on global-route
+parasitics, so it has not been routed in detail. The figures below name the run that gave each; placement 13's come
+from the flow of commit def9ecf, whose placement stages are those of dc5687d.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | +0.44 ns placed, +0.013 ns after the clock tree (placement parasitics), -5.97 ns on global-route parasitics, -8.84 ns at sign-off on the unfinished route | placement 9 (runs/lane_regions.rst); first full pass |
-| Placed WNS within 5% of the period (-0.67 ns), before routing | +0.44 ns | placement 9 |
-| Hold 50 ps at ss and ff | +0.266 ns at ss and +0.088 ns at ff after the tree; -0.370 ns at ss and -0.097 ns at ff at sign-off on the unfinished route | placement 9; first full pass |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | +0.26 ns placed; +0.040 ns after the clock tree (placement parasitics); -3.65 ns on global-route parasitics after one repair round; -8.84 ns at sign-off on the first full pass's unfinished route | placement 13 (runs/east_end.rst); first full pass |
+| Placed WNS within 5% of the period (-0.67 ns), before routing | +0.26 ns | placement 13 |
+| Read-to-update path keeps 0.8 ns for the revision-2 shift select | +1.20 ns after the tree, with the banks clocked 0.60 ns early (placement parasitics); not measured on global-route parasitics with the new tree | placement 13 with the new tree |
+| Hold 50 ps at ss and ff | +0.449 ns at ss and +0.093 ns at ff after the tree; -0.370 ns at ss and -0.097 ns at ff at sign-off on the first full pass | placement 13; first full pass |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | 0.25 ns and 2.97 ns at ss after the tree, `make check-clocks` passes in both modes at ss and ff; not yet checked on a route | placement 13 with the new tree |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 32,640 cells with two lanes (units kept as modules); LANES = 2 | RTL freeze; runs/trial_synthesis.rst |
-| Rectangle about 1.4:1 at 48% starting utilization | core 2,351.1 x 1,613.0 um (1.46:1), 50.28% | placement 9 |
+| Rectangle about 1.4:1 at 48% starting utilization | core 2,351.1 x 1,610.2 um (1.46:1), 50.11% | placement 13 |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
 | Static IR drop at most 2% per rail | 0.79% (14.3 mV) static at the workload's 133.8 mW, fed at the 118 edge points of each rail; an estimate, since the SRAMs' power is their stated 6 and 3 mW | first full pass (runs/first_full_pass.rst) |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | CI bench; runs/model_rate.rst |
-| Routing, DRC, LVS, antennas | not met: one bounded detailed-route pass left 110,055 router violations, 342 antenna nets, and DRC and LVS faults (1,204 shorts) | first full pass (runs/first_full_pass.rst) |
+| Routing, DRC, LVS, antennas | not met: global routing overflows by 3,690 after repair (1,595 before); the only detailed route (first full pass) left 110,055 router violations, 342 antenna nets, and DRC and LVS faults (1,204 shorts) | placement 13; first full pass |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing.
@@ -40,31 +45,34 @@ Closed: the specification set in doc/, the reference model with its rate run and
 (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL (frozen), the self-checking testbench (twelve runs,
 all passing and each matching its port checksums in tests/cases/checksums.txt), coverage (lines 100%, branches
 99.7%, in CI), mutants within the bars, constraints for both modes, the flow from synthesis through detailed
-routing, fill, GDS and the hand-off views (`make views`), `make signoff`, the supply feed points given to sign-off,
+routing, repair on the routed database, fill, GDS and the hand-off views (`make views`), `make signoff`, the supply
+feed points given to sign-off, the clock tree built by the flow's own script with the banks clocked 0.60 ns early,
 and the four-state reset check, which now passes on the synthesized netlist.
 
 Open:
 
-- Routing. Placement 9 needs 51% of the met1 to met4 capacity at global routing but still overflows by 11,122 at the
-  east end (over lane 1's reverse buffer, in the middle row's east gap and east of lane 0), which review finding F4
-  does not accept. The first detailed route of it was bounded to one router iteration
-  (`DETAIL_ROUTE_ITERATIONS=0`) so that this pass could reach sign-off, and it left 110,055 router violations; an
-  unbounded route stood at 87,455 after three iterations when it was stopped. The post-route timing repair stage is not written.
-- Timing after routing. Setup is met before routing and lost on global-route parasitics (-5.97 ns), through the
-  detours around the overflow.
-- Clock tree. `make check-clocks` fails: 1.54 ns of core_clk skew and 5.6 ns of insertion at ss against the
-  specification's 0.5 and 3.0 ns, from the delay buffers that balance the gated branches (review F5).
-- Review findings F1 to F5 stay open in doc/design_review.rst. The read-to-update path has +0.44 ns placed, short of
-  the 0.8 ns reserve that the revision-2 ECO needs (F1). The move of lane 1 into the lower channel and of the word
-  merger and register bank into the pocket east of the slices has not been reviewed.
-- Sign-off. The full `signoff run` of the first pass (func and shift, ss, tt and ff) gives SIGNOFF FAIL with 22
-  checks passed (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement,
-  macros, grid, power, ir, corners, parasitics, constrained, exceptions, sdc, goals) and routing, antenna, drc, lvs,
-  slack, clocks and electrical failed, each now a row in signoff/pending with its figure; run again with those rows it gives SIGNOFF OPEN (23 passed,
-  7 open). Setup is -8.84 ns and hold
-  -0.370 ns at ss on the unfinished route, with no repair after global routing (runs/first_full_pass.rst).
-- Own checks (`make own-checks`) on that database: four-state reset, starting utilization and the scan shift through
-  all eight chains pass; the clock check fails (1.28 ns of core_clk skew at ss, limit 0.5 ns).
+- Routing and routed timing. Placement 13 turned the reverse buffers half round and gave every macro row an east gap,
+  which took the global route stage's overflow from 11,122 to 1,586. What remains lies in the lanes' own fences, and
+  setup on global-route parasitics is -5.08 ns before repair and -3.65 ns after one round of repair on those
+  parasitics, which raised the overflow to 3,690. Detailed routing waits for a placement that routes. The review of
+  placements 9 to 13 traced the misses to the floorplan (doc/design_review.rst, F6 to F9): lane 1's fence runs
+  1,982 um along the lower channel with 43.5 um of rows, so its three-cycle loop spans the die; the record packer
+  stands in the pocket, 3.7 mm of route from the model; the register bank spreads over both east gaps; and several
+  stream ports have no register within 100 um. With the macros in three rows and at least 48% starting
+  utilization, the channels hold only about 111 um of rows in height between them, so the next floorplan must give
+  each lane a compact region.
+- Clock tree. The tree stage passes `make check-clocks` (placement 13), but a global route trial of the new tree on
+  placement 9 gave 1.06 ns of skew at ss, from detours of the long spoke wires (review F5).
+- Review findings F1 to F9 stay open in doc/design_review.rst.
+- Sign-off. The last full `signoff run` is the first full pass's (func and shift, ss, tt and ff): SIGNOFF FAIL with 22
+  checks passed and routing, antenna, drc, lvs, slack, clocks and electrical failed, each a row in signoff/pending
+  with its figure; with those rows it gives SIGNOFF OPEN (23 passed, 7 open). No later database has been through
+  sign-off, and `make signoff` has not run end to end from a clean checkout.
+- Own checks (`make own-checks`) on the first full pass's database: four-state reset, starting utilization and the
+  scan shift through all eight chains pass; the clock check failed there (1.28 ns of core_clk skew at ss) and
+  passes on placement 13's tree stage.
+- The repair stage after detailed routing was tested only on the first full pass's unfinished route, where its
+  estimate of -0.02 ns became -6.38 ns once the changed nets were rerouted (runs/repair_route.rst).
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check, but it has no proof or testbench assertion behind it.
@@ -80,7 +88,7 @@ Open:
 |---|---|
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan, scan, power grid, global and detailed placement under build/ |
-| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with antenna repair |
+| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with one round of repair on its parasitics and antenna repair |
 | `make detail_route`, `make repair_route`, `make finish`, `make gds`, `make views` | detailed routing, repair of slew, setup and hold on the routed database with rerouting of the changed nets, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlists, SDC) under build/final |
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
