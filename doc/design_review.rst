@@ -176,8 +176,11 @@ that covers the finding.
        at x = 978 µm, and the model's cells lie between x = 293 and 881 µm
        (10th to 90th percentile). Starting the fence at 1,154 µm (run 9a)
        overflowed global routing by 64,966 against 14,632. The read-to-update
-       path has +0.44 ns placed, still short of the 0.8 ns reserve, so the
-       finding stays open.
+       path has +0.26 ns placed with ideal clocks on placement 13. The banks
+       are now clocked 0.60 ns early, which gives it +1.20 ns after the tree
+       (placement parasitics), above the 0.8 ns reserve. It is not yet
+       measured on routed parasitics, and the fence still covers banks 1 and
+       3's read data (F8), so the finding stays open.
      - ``make report`` through each bank's read data; the revision-2 trial
    * - F2
      - The middle row's east gap holds 19,376 µm² of rows, and record packing
