@@ -124,6 +124,28 @@ the pocket, 3.7 mm of route from the model's record registers; the reserve
 east of lane 0 does not hold the register bank, which spreads over both east
 gaps and the pocket; and several stream ports have no register within 100 µm.
 
+Placement 16, lane 1 in the pocket
+----------------------------------
+
+To shorten lane 1's loop (review F6), placement 16 fenced lane 1 into one
+rectangle over the pocket and the lower channel above it, 186.6 x 561 µm
+with 104,388 µm² of rows (51% of them for lane 1's cells), and moved the
+``m_rec`` and ``m_code`` pins beside the middle row with ``s_ret``, so that
+the record packer and the word merger would stand in the middle row's east
+gap. Placed timing was -0.99 ns (the filler's write data into slice 3, which
+lost its place in the pocket), with +0.29, +0.67 and +1.33 ns on the bank read
+path, lane 0 and lane 1. The route trial failed badly::
+
+   Total          1020140        669414           65.62%            26 / 23 / 47103
+   worst slack max -15.763
+
+Of that overflow 11,303 lay over lane 1's reverse buffer and 4,525 in the
+lower channel, where the word merger had spread, and only 1,083 in the pocket
+itself; the rest lay around the east gaps. The run moved two things at once
+(lane 1 and the stream units' pins), so it does not show whether a compact
+lane 1 routes in the pocket alone. Placement 7 had overflowed there too. The
+change was dropped and placement 13 stands.
+
 Repair on global-route parasitics
 ---------------------------------
 

@@ -209,3 +209,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 284,700
      - The east end
+   * - placement 16 (as 13, lane 1 fenced in the pocket, stream pins beside the middle row)
+     - def9ecf with two changes, not committed
+     - detailed placement; route trial
+     - -0.987 placed; -15.76 on trial global-route parasitics
+     - -1.30 placed
+     - not run
+     - 47,103 (65.6%, trial)
+     - not run
+     - not recorded
+     - The east end
