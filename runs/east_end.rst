@@ -210,3 +210,30 @@ violations are left for the routed wires. Each repair round adds cells to the
 lanes' fences, which are already where the overflow lies, so repair trades
 overflow for slack here. The worst paths after repair are lane 1's divider
 rows (review F6).
+
+A clean-clone ``make global_route`` of commit 69c4090 (eight threads, 17
+minutes from synthesis) reproduced these figures exactly: +0.26 ns placed,
++0.040 ns after the tree, -3.648 ns and 3,690 of overflow at global
+routing. Routing that database again with path counts by unit gave -3.26 ns
+(TNS -424 ns) and these failing endpoints at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints
+     - Worst (ns)
+   * - lane 1, lane 1 (divider rows)
+     - 177
+     - -3.26
+   * - model, record packer
+     - 105
+     - -3.09
+   * - lane 0, lane 0
+     - 59
+     - not listed
+   * - reciprocal table, lane 0
+     - 53
+     - not listed
+
+Lane 1's loop (F6) and the record path (F7) remain the causes.
