@@ -82,7 +82,7 @@ proc insert_clock_buffer {net loads cell x y name} {
     set pins [lmap iterm $loads {timing_pin $iterm}]
     set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
         -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $name -net_name $name]]
+        -buffer_name $name -net_name ${name}_net]]
     [[$inst findITerm X] getNet] setSigType CLOCK
     return $inst
 }
