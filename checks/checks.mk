@@ -1,6 +1,6 @@
 # Project checks outside sign-off
 
-.PHONY: own-checks check-scan check-xreset check-utilization check-clocks
+.PHONY: own-checks check-scan check-xreset check-utilization check-clocks check-proofs
 CHECK_RESULTS := $(BUILD)/checks
 
 # Scan shift through every chain of the final netlist
@@ -26,6 +26,10 @@ check-clocks:
 	    done; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Proofs for the surviving mutants of sign-off's mutant check, on the RTL (runs/mutant_proofs.rst)
+check-proofs:
+	OUT=$(abspath $(CHECK_RESULTS))/proofs tests/formal/run.sh
 
 # Every check, each run even when another fails
 own-checks:

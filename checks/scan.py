@@ -207,6 +207,9 @@ def check():
     results = re.findall(r"CHAIN (\d+) measured=(-?\d+) expected=(\d+) wrong=(\d+) unknown=(\d+)", output)
     if len(results) != CHAINS or "RESULT failures=" not in output:
         raise CheckFailure(f"the testbench reported {len(results)} of {CHAINS} chains")
+    violations = re.findall(r"^scan: PROTOCOL .*$", output, re.M)
+    if violations or not re.search(r"RESULT failures=\d+ protocol=0$", output, re.M):
+        problems.append(f"{len(violations)} capture edges within three core periods of a change of scan_en or test_mode")
     for chain, measured, expected, wrong, unknown in results:
         if measured != expected or wrong != "0" or unknown != "0":
             problems.append(f"chain {chain}: shifted length {measured} for {expected} flops, "

@@ -8,6 +8,8 @@ module scan_tb;
     localparam int DEPTH = 16384;
 
     logic       clk = 1'b0;
+    logic       scan_en = 1'b1;
+    logic       test_mode = 1'b1;
     logic       rst_n = 1'b0;
     logic       ring_rst_n = 1'b0;
     logic [7:0] scan_in = 8'h00;
@@ -16,8 +18,8 @@ module scan_tb;
     rans_enc dut (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_en        (1'b1),
-        .test_mode      (1'b1),
+        .scan_en        (scan_en),
+        .test_mode      (test_mode),
         .scan_in        (scan_in),
         .scan_out       (scan_out),
         .s_sym_tdata    (64'd0),
@@ -59,6 +61,27 @@ module scan_tb;
     int   total;
     int   longest = 0;
     int   failures = 0;
+
+    // Test protocol: the flow times paths from scan_en and test_mode over three core cycles (flow/open.tcl and
+    // flow/open_corners.tcl), so no clock edge that captures functional data, a rising edge with scan_en low,
+    // may come within three core periods of a change of either
+    localparam real CORE_PERIOD = 13.333;
+    realtime control_changed = -1.0e9;
+    int      protocol_violations = 0;
+
+    always @(scan_en, test_mode)
+        control_changed = $realtime;
+
+    always @(posedge clk) begin
+        if (scan_en === 1'b0) begin
+            assert ($realtime - control_changed >= 3 * CORE_PERIOD)
+            else begin
+                protocol_violations++;
+                $display("scan: PROTOCOL capture edge at %0.3f ns, %0.3f ns after scan_en or test_mode changed, within three core periods (%0.3f ns)",
+                         $realtime, $realtime - control_changed, 3 * CORE_PERIOD);
+            end
+        end
+    end
 
     // Read the traced chain lengths and polarities
     initial begin
@@ -120,9 +143,25 @@ module scan_tb;
                 $display("scan: %0d of %0d cycles shifted", cycle + 1, total);
         end
         judge();
-        $display("scan: RESULT failures=%0d", failures);
+        capture();
+        $display("scan: RESULT failures=%0d protocol=%0d", failures, protocol_violations);
         $finish;
     end
+
+    // One capture after the shift, as a tester gives it: scan_en falls just after a rising edge, so the capture
+    // edge comes a whole shift period later, and rises again just after the capture edge
+    task automatic capture();
+        realtime fell;
+        @(posedge clk);
+        #1;
+        scan_en = 1'b0;
+        fell = $realtime;
+        @(posedge clk);
+        $display("scan: capture edge %0.1f ns after scan_en fell", $realtime - fell);
+        #1;
+        scan_en = 1'b1;
+        @(posedge clk);
+    endtask
 
     // Measure each chain from the marker and compare the pattern bit by bit
     task automatic judge();

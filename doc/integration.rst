@@ -141,6 +141,11 @@ chain 7 on ``ring_clk``, so time ``scan_in[7]`` and ``scan_out[7]`` against
 During shift the SRAMs are deselected and every clock gate is open. The chain
 lengths are reported by the scan insertion run.
 
+The tester must keep ``scan_en`` and ``test_mode`` steady for at least three
+``clk`` periods (3 x 13.333 ns = 40 ns) before every capture edge, because the
+flow gives the paths from these ports three core cycles. The scan check's
+testbench (checks/scan_tb.sv) fails on a capture edge closer to a change.
+
 
 Power
 =====
