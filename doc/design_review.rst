@@ -240,7 +240,11 @@ that covers the finding.
        parasitics, with 170 of lane 1's endpoints failing.
      - serious
      - Open. The loop needs a region about 1 mm long, which at 60% needs
-       about 86 µm of rows, twice the lower channel's.
+       about 86 µm of rows, twice the lower channel's. Placement 21 fenced
+       lane 1 in a 268 x 327 µm block in the widened pocket, which took its
+       worst path on global-route parasitics from -3.65 to -0.93 ns, but
+       routing overflow at the east end grew from 3,690 to 14,462
+       (runs/compact_lanes.rst).
      - global-route timing of each lane's loop; the bounding box of each
        lane's loop registers
    * - F7

@@ -219,3 +219,83 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - The east end
+   * - placement 13, detailed routing (clean-clone ``make signoff``)
+     - f7a6acb
+     - detailed routing, stopped during iteration 4 after 70 minutes
+     - -3.65 at global route
+     - -368 at global route
+     - +0.076 at ss, -0.090 at ff at global route
+     - 3,690 (global route stage)
+     - 39,134 router violations after iteration 3 (20,652 met1 shorts)
+     - 284,700
+     - Compact lane fences
+   * - wire estimate at the routed capacitance (as 13, 0.25 fF/µm)
+     - f7a6acb with the estimate changed, not committed
+     - clock tree, stopped
+     - -17.40 placed; -39.73 before the tree's repair
+     - -1,273 placed
+     - not run
+     - not run
+     - not run
+     - 297,376 at global placement (+20.2% timing-driven inflation)
+     - Compact lane fences
+   * - placement 18 (slice 3 in the middle row, lane 1's buffer in the bottom row, both lanes in the east block)
+     - f7a6acb with the changes described in the record, not committed
+     - global route, first route only
+     - -12.06 placed; -28.40 at the first global route
+     - -508 placed
+     - -2.387 at ss at the first global route
+     - not recorded
+     - not run
+     - not recorded
+     - Compact lane fences
+   * - placement 19 (as 18, every east pin in the top row's east gap)
+     - f7a6acb with the changes described in the record, not committed
+     - global route; legalization after repair failed (DPL-0036)
+     - +0.32 placed; -1.25 after the tree; -7.06 at the first global route; -0.96 after repair, before legalization
+     - -754 at the first global route
+     - +0.107 at ss, +0.091 at ff after the tree
+     - 13,107 (43.6%, first global route)
+     - not run
+     - 263,200 after the tree
+     - Compact lane fences
+   * - placement 20 (as 19, ``s_ret`` and ``m_code`` beside the lanes)
+     - f7a6acb with the changes described in the record, not committed
+     - clock tree, stopped
+     - -13.25 placed; -4.51 after the tree
+     - -105.6 after the tree
+     - +0.159 at ss after the tree
+     - not run
+     - not run
+     - not recorded
+     - Compact lane fences
+   * - placement 21 (as 13, slices 60 µm apart, lane 1 fenced in the widened pocket)
+     - f7a6acb with the changes described in the record, not committed
+     - global route
+     - -0.00 placed; +0.10 after the tree; -3.51 at the first global route; -1.88 after one repair round
+     - -524 at the first global route; -146 after repair
+     - -0.002 at ss, -0.092 at ff on global-route parasitics
+     - 14,232 first route; 14,462 final (48.1%)
+     - not run
+     - 288,900
+     - Compact lane fences
+   * - placement 22 (as 21, ring pins over banks 0 and 1, ``m_rec`` beside the top row, lane 0 to the east edge)
+     - f7a6acb with the changes described in the record, not committed
+     - global placement; stopped in detailed placement
+     - -29.13 placed (30,821 repair buffers)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 1,052,000 (95% of the core)
+     - Compact lane fences
+   * - placement 23 (as 21, every macro gap 60 µm and every side keep-out 30 µm)
+     - f7a6acb with the changes described in the record, not committed
+     - global route, first route only
+     - -0.06 placed; -0.02 after the tree; -10.11 at the first global route
+     - -2,381 at the first global route
+     - +0.187 at ss at the first global route
+     - 58,016 (59.8%, first global route)
+     - not run
+     - not recorded
+     - Compact lane fences

@@ -14,7 +14,9 @@ synthesis to GDS and the hand-off views, and the first full pass (placement 9) w
 unfinished route. Since then the floorplan's east end was reworked (placement 13, runs/east_end.rst), the clock tree
 is built by the flow's own script (runs/clock_tree.rst), and repair stages follow global and detailed routing
 (runs/repair_route.rst). Placement 13 still overflows global routing and misses setup on global-route
-parasitics, so it has not been routed in detail. The figures below name the run that gave each; placement 13's come
+parasitics. A `make signoff` from a clean clone took it into detailed routing, where the router did not converge
+(39,134 violations after four iterations, mostly met1 shorts in the lane fences) and the run was stopped
+(runs/compact_lanes.rst). The figures below name the run that gave each; placement 13's come
 from the flow of commit def9ecf, whose placement stages are those of dc5687d.
 
 ## Targets and results
@@ -34,7 +36,7 @@ from the flow of commit def9ecf, whose placement stages are those of dc5687d.
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
 | Static IR drop at most 2% per rail | 0.79% (14.3 mV) static at the workload's 133.8 mW, fed at the 118 edge points of each rail; an estimate, since the SRAMs' power is their stated 6 and 3 mW | first full pass (runs/first_full_pass.rst) |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | CI bench; runs/model_rate.rst |
-| Routing, DRC, LVS, antennas | not met: global routing overflows by 3,690 after repair (1,595 before); the only detailed route (first full pass) left 110,055 router violations, 342 antenna nets, and DRC and LVS faults (1,204 shorts) | placement 13; first full pass |
+| Routing, DRC, LVS, antennas | not met: global routing overflows by 3,690 after repair (1,595 before); detailed routing of placement 13 stopped with 39,134 router violations after four iterations; the only finished pass (first full pass) left 110,055 router violations, 342 antenna nets, and DRC and LVS faults (1,204 shorts) | placement 13 (runs/compact_lanes.rst); first full pass |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing.
@@ -60,25 +62,35 @@ Open:
   stands in the pocket, 3.7 mm of route from the model; the register bank spreads over both east gaps; and several
   stream ports have no register within 100 um. With the macros in three rows and at least 48% starting
   utilization, the channels hold only about 111 um of rows in height between them, so the next floorplan must give
-  each lane a compact region.
+  each lane a compact region. Placements 18 to 23 tried compact lane fences and narrower keep-outs
+  (runs/compact_lanes.rst). Lane 1 in a 268 x 327 um block in the widened pocket (placement 21) took setup on
+  global-route parasitics after repair from -3.65 to -1.88 ns, but the east end, where the streams' pins, both
+  reverse buffers' write ports and the lanes meet, then overflowed by 14,462. No compact arrangement has routed yet.
 - Clock tree. The tree stage passes `make check-clocks` (placement 13), but a global route trial of the new tree on
   placement 9 gave 1.06 ns of skew at ss, from detours of the long spoke wires (review F5).
 - Review findings F1 to F9 stay open in doc/design_review.rst.
 - Sign-off. The last full `signoff run` is the first full pass's (func and shift, ss, tt and ff): SIGNOFF FAIL with 22
   checks passed and routing, antenna, drc, lvs, slack, clocks and electrical failed, each a row in signoff/pending
   with its figure; with those rows it gives SIGNOFF OPEN (23 passed, 7 open). No later database has been through
-  sign-off, and `make signoff` has not run end to end from a clean checkout.
+  sign-off. `make signoff` from a clean clone of commit f7a6acb reproduced the global route stage exactly and was
+  stopped in detailed routing, so it has not run end to end.
 - Own checks (`make own-checks`) on the first full pass's database: four-state reset, starting utilization and the
   scan shift through all eight chains pass; the clock check failed there (1.28 ns of core_clk skew at ss) and
-  passes on placement 13's tree stage.
+  passes on placement 13's tree stage. The scan check failed on databases built with the flow's own tree until its
+  nets were named apart from its buffers (commit 06e98e7); it passes on placement 13's tree stage since.
 - The repair stage after detailed routing was tested only on the first full pass's unfinished route, where its
   estimate of -0.02 ns became -6.38 ns once the changed nets were rerouted (runs/repair_route.rst).
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
-  check, but it has no proof or testbench assertion behind it.
-- Three mutants survive within the bars: a partial-product bit of lane 0's multiplier held at 1, bit 30 of the stall
-  counter held at 0 (no short run reaches it), and the counter clock gate's enable held open by a record step (the
-  counters then add zero, so no output changes; the proof did not finish). Each still wants a better test or a proof.
+  check. The scan check's testbench now asserts the test protocol behind it: no capture edge within three core
+  periods of a change of either port (doc/integration.rst). It passes on placement 13's database and fails on a
+  capture 25 ns after scan_en falls.
+- Three mutants survive sign-off's mutant check within the bars: a partial-product bit of lane 0's multiplier held
+  at 1, bit 30 of the stall counter held at 0, and the counter clock gate's enable held open by a record step. No
+  bench run can catch any of them, and runs/mutant_proofs.rst gives the proofs (`make check-proofs`). The gate's enable
+  changes no output under any inputs. The multiplier bit changes no output in any state reached after a reset in
+  functional operation, given the filled reciprocal table. The counter bit shows in a read only after 2^30 stall
+  cycles. Sign-off still lists all three, since it judges only bench runs and its own bounded proof.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
 - The revision-2 ECO and its trial on the placed base are not done.
 
@@ -93,6 +105,7 @@ Open:
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI) |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
+| `make check-proofs` | the proofs for the surviving mutants (tests/formal, SymbiYosys with z3 and ABC), about 2.5 minutes |
 | `make report` | placed timing in the functional mode at the slow corner |
 | `make route-trial` | placed timing and a global route trial for congestion |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
