@@ -145,6 +145,14 @@ but the first global route gave -10.11 ns with 58,016 of overflow (59.8% of the
 resources), so the 40 µm keep-outs are worth their routing tracks. It was
 stopped.
 
+Placement 24 is placement 21 with the lower channel cut to its keep-outs and
+15 µm of rows and every further row given to the upper channel, since lane 1 no
+longer needs the lower channel, so that lane 0's strip shortens from 1,357 to
+1,031 µm. With only the keep-outs (70 µm) the grid failed (PDN-0179, a 4 µm
+channel left between the straps). At 85 µm global placement raised lane 0's
+target density to 0.76 and lane 1's to 0.71 (GPL-0302), repair then inserted
+34,862 buffers and placed timing was -31.31 ns. It was stopped.
+
 Result
 ------
 
@@ -155,5 +163,5 @@ ports and the lanes meet. Neither is routable. Narrower keep-outs (placement 23)
 overflowed the whole block. Placement 13 stays the flow's floorplan, and no
 trial was committed. The next floorplan must give the east end routing room as
 well as compact lanes. Not tried yet: lane 1 in the widened pocket with the
-record packer and the word merger moved out of it, and a pocket fence for
-lane 1 together with a shorter lane 0 strip.
+record packer and the word merger moved out of it on its own. The failures of
+placements 22 and 24 in global placement are not yet understood.

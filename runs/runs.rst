@@ -299,3 +299,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - Compact lane fences
+   * - placement 24 (as 21, the lower channel cut to 85 µm and its rows given to the upper channel)
+     - f7a6acb with the changes described in the record, not committed
+     - global placement; stopped in detailed placement
+     - -31.31 placed (34,862 repair buffers)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 1,155,500 (98% of the core)
+     - Compact lane fences

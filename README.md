@@ -62,7 +62,7 @@ Open:
   stands in the pocket, 3.7 mm of route from the model; the register bank spreads over both east gaps; and several
   stream ports have no register within 100 um. With the macros in three rows and at least 48% starting
   utilization, the channels hold only about 111 um of rows in height between them, so the next floorplan must give
-  each lane a compact region. Placements 18 to 23 tried compact lane fences and narrower keep-outs
+  each lane a compact region. Placements 18 to 24 tried compact lane fences and narrower keep-outs
   (runs/compact_lanes.rst). Lane 1 in a 268 x 327 um block in the widened pocket (placement 21) took setup on
   global-route parasitics after repair from -3.65 to -1.88 ns, but the east end, where the streams' pins, both
   reverse buffers' write ports and the lanes meet, then overflowed by 14,462. No compact arrangement has routed yet.
