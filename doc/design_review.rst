@@ -11,7 +11,8 @@ review, S1 to S5 from a second review of the fixed plan, and F1 to F5 from a
 review of the floorplan change that fenced the lanes and widened the keep-outs
 (placement 5 in runs/), and F6 to F9 from a review of placements 9 to 13 (lane
 1 along the lower channel, the reverse buffers turned half round, every macro
-row ending in an east gap). F1 to F9 are open. Placements 9 and 13 carry part
+row ending in an east gap), and F10 from the trials of compact lane fences
+(runs/compact_lanes.rst). F1 to F10 are open. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
 that covers the finding.
@@ -281,3 +282,17 @@ that covers the finding.
      - Open. Hold the port registers beside their pins through legalization
        and check the distance in the floorplan targets.
      - a port-distance check on the placed database
+   * - F10
+     - The scan swap builds every scan flop as a new instance, and the new
+       instance is not in its lane's fence. On placement 13 about 509 flops
+       of each lane were placed freely, which is why placement 12's divider
+       registers spread from x = 37 to 2,374 µm. Kept in the fence
+       (placement 25), they take the global placer's count of lane 0's
+       movable area from 54,370 to 66,507 µm², and with the 14,385 µm² of
+       fixed cells that the placer charges to each region the fences stand
+       at 96% and 92%. Placement then failed (-26.84 ns).
+     - serious
+     - Open. The swap must keep each flop's group, and the fences must be
+       sized on the scan netlist with the placer's charge for fixed cells.
+     - the fence membership of every lane flop after scan; the region
+       utilization that global placement reports

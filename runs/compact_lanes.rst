@@ -153,6 +153,22 @@ channel left between the straps). At 85 µm global placement raised lane 0's
 target density to 0.76 and lane 1's to 0.71 (GPL-0302), repair then inserted
 34,862 buffers and placed timing was -31.31 ns. It was stopped.
 
+Flops outside the fences
+------------------------
+
+The scan stage swaps every flop for its scan twin by building a new instance,
+and the new instance does not join its lane's fence. In every placement so far
+about 509 flops of each lane were therefore placed freely. Global placement of
+placement 13 counts 54,370 µm² of movable cells in lane 0's fence of
+83,424 µm², and it charges 14,385 µm² of fixed cells to each region (the taps
+of the whole core, where lane 0's fence holds 1,486 µm²), so it reports 78.8%
+and raises the fence's target density to 0.79.
+
+Placement 25 keeps each scan flop in its group. Lane 0's movable area rose to
+66,507 µm², the fences stood at 96.3% and 92.1%, and detailed placement ended
+at -26.84 ns. It was stopped, and the swap was left as it is until the fences
+are sized for the scan netlist (review finding F10).
+
 Result
 ------
 

@@ -309,3 +309,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 1,155,500 (98% of the core)
      - Compact lane fences
+   * - placement 25 (as 13, each scan flop kept in its lane's fence)
+     - 56d0a0d with the scan stage changed, not committed
+     - detailed placement, stopped
+     - -26.84 placed
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Compact lane fences

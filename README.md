@@ -66,9 +66,12 @@ Open:
   (runs/compact_lanes.rst). Lane 1 in a 268 x 327 um block in the widened pocket (placement 21) took setup on
   global-route parasitics after repair from -3.65 to -1.88 ns, but the east end, where the streams' pins, both
   reverse buffers' write ports and the lanes meet, then overflowed by 14,462. No compact arrangement has routed yet.
+  The same trials showed that the scan swap leaves about 509 flops of each lane outside its fence in every placement
+  so far; kept inside, the fences stand at 96% and 92% in global placement (placement 25), so they must be sized on
+  the scan netlist (review F10).
 - Clock tree. The tree stage passes `make check-clocks` (placement 13), but a global route trial of the new tree on
   placement 9 gave 1.06 ns of skew at ss, from detours of the long spoke wires (review F5).
-- Review findings F1 to F9 stay open in doc/design_review.rst.
+- Review findings F1 to F10 stay open in doc/design_review.rst.
 - Sign-off. The last full `signoff run` is the first full pass's (func and shift, ss, tt and ff): SIGNOFF FAIL with 22
   checks passed and routing, antenna, drc, lvs, slack, clocks and electrical failed, each a row in signoff/pending
   with its figure; with those rows it gives SIGNOFF OPEN (23 passed, 7 open). No later database has been through
