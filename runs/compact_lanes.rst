@@ -169,6 +169,16 @@ Placement 25 keeps each scan flop in its group. Lane 0's movable area rose to
 at -26.84 ns. It was stopped, and the swap was left as it is until the fences
 are sized for the scan netlist (review finding F10).
 
+Placement 26 is placement 21 with the flops kept in their groups and the fences
+sized on the scan twins' area at 55%, so that global placement reports about
+the same fence utilization as for placement 13 (78.0% and 74.9%). Lane 0's
+strip grew to 1,569 µm. Global placement ran to its iteration limit with the
+overflow near 0.88 and stopped with a step length of Inf or NaN (GPL-0305).
+Placements 22, 24 and 26 show the same run-away, while placements 13 and 21
+diverged near iteration 385 and were taken back to their best snapshot at an
+overflow of 0.195, so global placement never reaches its overflow target on
+this floorplan.
+
 Result
 ------
 

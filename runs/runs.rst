@@ -319,3 +319,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - Compact lane fences
+   * - placement 26 (as 21, flops kept in their fences, fences sized on the scan twins at 55%)
+     - 6827a94 with the changes described in the record, not committed
+     - global placement failed (GPL-0305)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 254,945 at global placement
+     - Compact lane fences
