@@ -329,3 +329,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 254,945 at global placement
      - Compact lane fences
+   * - second full pass (placement 13, detailed route bounded to three iterations, repair_route, fill, GDS, full sign-off)
+     - 462d04f, ``make signoff`` on a clean clone with ``DETAIL_ROUTE_ITERATIONS=2``
+     - full sign-off run: SIGNOFF OPEN, 21 checks passed, 7 open; own checks: clock skew fails at ss
+     - -10.55 (sign-off, ss, extracted); -6.65 after the bounded route, -10.50 after repair_route
+     - 989 over the failing endpoints (sign-off, ss)
+     - +0.217 at ss, +0.113 at tt, +0.041 at ff (sign-off)
+     - 3,690 (global route stage)
+     - 18,364 router violations and 19,074 shorts at sign-off; kit deck m1.2 7,431, m2.2 3,847 and more
+     - 282,522 (sign-off)
+     - Second full pass

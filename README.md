@@ -7,36 +7,35 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![routed layout, first full pass](runs/images/layout_small.png)
+![routed layout, second full pass](runs/images/route13.png)
 
 The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The flow runs from
-synthesis to GDS and the hand-off views, and the first full pass (placement 9) went through `signoff run` on an
-unfinished route. Since then the floorplan's east end was reworked (placement 13, runs/east_end.rst), the clock tree
-is built by the flow's own script (runs/clock_tree.rst), and repair stages follow global and detailed routing
-(runs/repair_route.rst). Placement 13 still overflows global routing and misses setup on global-route
-parasitics. A `make signoff` from a clean clone took it into detailed routing, where the router did not converge
-(39,134 violations after four iterations, mostly met1 shorts in the lane fences) and the run was stopped
-(runs/compact_lanes.rst). The figures below name the run that gave each; placement 13's come
-from the flow of commit def9ecf, whose placement stages are those of dc5687d.
+synthesis to GDS and the hand-off views. The second full pass (placement 13, runs/second_full_pass.rst) went
+through `make signoff` from a clean clone of commit 462d04f with the detailed route bounded to three iterations,
+since the unbounded route of that placement did not converge (39,134 violations after four iterations, mostly met1
+shorts in the lane fences, runs/compact_lanes.rst). Its `signoff run` in func and shift at ss, tt and ff gives 21
+checks passed and routing, antenna, drc, lvs, slack, clocks and electrical open, each a row in signoff/pending.
+Placement 13 overflows global routing and misses setup on global-route parasitics, so the floorplan is the next
+work (review findings F6 and F10). The figures below name the run that gave each.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | +0.26 ns placed; +0.040 ns after the clock tree (placement parasitics); -3.65 ns on global-route parasitics after one repair round; -8.84 ns at sign-off on the first full pass's unfinished route | placement 13 (runs/east_end.rst); first full pass |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | not met: -10.55 ns at sign-off (469 of 5,820 endpoints, lane 1's divider rows) on the bounded route; -3.65 ns on global-route parasitics after one repair round; +0.26 ns placed | second full pass; placement 13 (runs/east_end.rst) |
 | Placed WNS within 5% of the period (-0.67 ns), before routing | +0.26 ns | placement 13 |
 | Read-to-update path keeps 0.8 ns for the revision-2 shift select | +1.20 ns after the tree, with the banks clocked 0.60 ns early (placement parasitics); not measured on global-route parasitics with the new tree | placement 13 with the new tree |
-| Hold 50 ps at ss and ff | +0.449 ns at ss and +0.093 ns at ff after the tree; -0.370 ns at ss and -0.097 ns at ff at sign-off on the first full pass | placement 13; first full pass |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | 0.25 ns and 2.97 ns at ss after the tree, `make check-clocks` passes in both modes at ss and ff; not yet checked on a route | placement 13 with the new tree |
+| Hold 50 ps at ss and ff | met at sign-off: +0.217 ns at ss, +0.113 ns at tt, +0.041 ns at ff beyond the 50 ps | second full pass |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met at ss: 0.574 ns of core_clk skew over 2,609 registers on the routed tree (insertion 1.46 to 2.03 ns), 0.267 ns at ff; 0.25 ns at ss before routing; sign-off's port-register skew 1.175 ns at ss on one of 335 port registers | second full pass; placement 13 with the new tree |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 32,640 cells with two lanes (units kept as modules); LANES = 2 | RTL freeze; runs/trial_synthesis.rst |
 | Rectangle about 1.4:1 at 48% starting utilization | core 2,351.1 x 1,610.2 um (1.46:1), 50.11% | placement 13 |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
-| Static IR drop at most 2% per rail | 0.79% (14.3 mV) static at the workload's 133.8 mW, fed at the 118 edge points of each rail; an estimate, since the SRAMs' power is their stated 6 and 3 mW | first full pass (runs/first_full_pass.rst) |
+| Static IR drop at most 2% per rail | 0.75% on VDD and 1.22% on VSS at the workload's 135.3 mW, fed at the edge points of each rail; an estimate, since the SRAMs' power is their stated 6 and 3 mW | second full pass |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | CI bench; runs/model_rate.rst |
-| Routing, DRC, LVS, antennas | not met: global routing overflows by 3,690 after repair (1,595 before); detailed routing of placement 13 stopped with 39,134 router violations after four iterations; the only finished pass (first full pass) left 110,055 router violations, 342 antenna nets, and DRC and LVS faults (1,204 shorts) | placement 13 (runs/compact_lanes.rst); first full pass |
+| Routing, DRC, LVS, antennas | not met: global routing overflows by 3,690 after repair; the unbounded route stopped at 39,134 violations; on the bounded route sign-off counts 18,364 router violations and 19,074 shorts, 350 antenna nets, 7,431 m1.2 and 3,847 m2.2 faults and 1,299 LVS shorts | second full pass; placement 13 (runs/compact_lanes.rst) |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing.
@@ -69,20 +68,21 @@ Open:
   The same trials showed that the scan swap leaves about 509 flops of each lane outside its fence in every placement
   so far; kept inside, the fences stand at 96% and 92% in global placement (placement 25), so they must be sized on
   the scan netlist (review F10).
-- Clock tree. The tree stage passes `make check-clocks` (placement 13), but a global route trial of the new tree on
-  placement 9 gave 1.06 ns of skew at ss, from detours of the long spoke wires (review F5).
+- Clock tree. The tree stage passes `make check-clocks` (placement 13), but on the second full pass's routed tree
+  core_clk skew is 0.574 ns at ss against 0.5 ns (0.267 ns at ff), from detours of the long spoke wires (review F5).
 - Review findings F1 to F10 stay open in doc/design_review.rst.
-- Sign-off. The last full `signoff run` is the first full pass's (func and shift, ss, tt and ff): SIGNOFF FAIL with 22
-  checks passed and routing, antenna, drc, lvs, slack, clocks and electrical failed, each a row in signoff/pending
-  with its figure; with those rows it gives SIGNOFF OPEN (23 passed, 7 open). No later database has been through
-  sign-off. `make signoff` from a clean clone of commit f7a6acb reproduced the global route stage exactly and was
-  stopped in detailed routing, so it has not run end to end.
-- Own checks (`make own-checks`) on the first full pass's database: four-state reset, starting utilization and the
-  scan shift through all eight chains pass; the clock check failed there (1.28 ns of core_clk skew at ss) and
-  passes on placement 13's tree stage. The scan check failed on databases built with the flow's own tree until its
-  nets were named apart from its buffers (commit 06e98e7); it passes on placement 13's tree stage since.
-- The repair stage after detailed routing was tested only on the first full pass's unfinished route, where its
-  estimate of -0.02 ns became -6.38 ns once the changed nets were rerouted (runs/repair_route.rst).
+- Sign-off. The last full `signoff run` is the second full pass's (func and shift, ss, tt and ff) on a route bounded
+  to three iterations: 21 checks passed, and routing, antenna, drc, lvs, slack, clocks and electrical open, each a
+  row in signoff/pending with its figure. `make signoff` ran end to end from a clean clone with that bound and
+  failed, as it must while these misses and the clock check stand. It has not run with an unbounded route, which
+  does not converge on placement 13.
+- Own checks (`make own-checks`) on the second full pass's routed database: four-state reset, starting utilization
+  and the scan shift through all eight chains pass; the clock check fails at ss with 0.574 ns of core_clk skew and
+  passes at ff. The scan check failed on databases built with the flow's own tree until its nets were named apart
+  from its buffers (commit 06e98e7).
+- The repair stage after detailed routing loses on the routed database what it gains on its estimate: on the second
+  full pass -1.76 ns before rerouting became -10.50 ns after it, and on the first full pass -0.02 ns became -6.38 ns
+  (runs/repair_route.rst, runs/second_full_pass.rst). Both routes were unfinished.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check. The scan check's testbench now asserts the test protocol behind it: no capture edge within three core
