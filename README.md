@@ -105,7 +105,7 @@ Open:
 | `make detail_place` | synthesis, floorplan, scan, power grid, global and detailed placement under build/ |
 | `make global_route` | the flow on to the clock tree (`make cts`) and global routing with one round of repair on its parasitics and antenna repair |
 | `make detail_route`, `make repair_route`, `make finish`, `make gds`, `make views` | detailed routing, repair of slew, setup and hold on the routed database with rerouting of the changed nets, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlists, SDC) under build/final |
-| `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI) |
+| `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N, as on the second full pass |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
 | `make check-proofs` | the proofs for the surviving mutants (tests/formal, SymbiYosys with z3 and ABC), about 2.5 minutes |
