@@ -179,6 +179,13 @@ diverged near iteration 385 and were taken back to their best snapshot at an
 overflow of 0.195, so global placement never reaches its overflow target on
 this floorplan.
 
+To find whether the fences hold global placement back, placement 13 was placed
+once more without them (commit 0e38883 with the two fence calls left out).
+Global placement then reached its overflow target of 0.10 at iteration 490
+without diverging, at 65.4% utilization, and the stage ended at -3.28 ns
+(+0.35 ns with the fences), since the lanes spread. The fences, at the density
+that global placement charges them, are what stops it short of its target.
+
 Result
 ------
 
@@ -189,5 +196,5 @@ ports and the lanes meet. Neither is routable. Narrower keep-outs (placement 23)
 overflowed the whole block. Placement 13 stays the flow's floorplan, and no
 trial was committed. The next floorplan must give the east end routing room as
 well as compact lanes. Not tried yet: lane 1 in the widened pocket with the
-record packer and the word merger moved out of it on its own. The failures of
-placements 22 and 24 in global placement are not yet understood.
+record packer and the word merger moved out of it on its own. Why placements 22 and 24
+ran away where placements 13 and 21 reverted is not yet understood.

@@ -339,3 +339,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 18,364 router violations and 19,074 shorts at sign-off; kit deck m1.2 7,431, m2.2 3,847 and more
      - 282,522 (sign-off)
      - Second full pass
+   * - placement 13 without lane fences (global placement only, a diagnostic)
+     - 0e38883 with the fence calls left out, not committed
+     - global placement
+     - -3.28 (global placement stage)
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 264,102 at global placement (overflow target 0.10 reached at iteration 490)
+     - Compact lane fences
