@@ -86,3 +86,11 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbols_per_lane_cycle"
 min = 0.7
+
+# Outline at RTL freeze: 198,940 um2 of cells at 48% starting utilization need 414,458 um2 of rows; with the
+# ten macros and their keep-outs (3,333,516 um2), 1.4:1 and the 30 um supply margin the die is about 4.0 mm2.
+# The bound adds a tenth of that for routing channels where the streams and the reverse buffers' write ports
+# meet at the east edge.
+[[goal]]
+figure = "die_area_um2"
+max = 4400000
