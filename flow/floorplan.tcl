@@ -55,14 +55,14 @@ foreach row [$block getRows] {
     }
 }
 
-# Leave the keep-outs without blockages
+# Fence the lanes and cut the channels' rows to their bands
+source flow/regions.tcl
+
+# Insert taps, and leave the keep-outs without blockages
 # The global placer fills every area without rows with dummy cells of its own, so hardly any cell lands in a
 # keep-out. Hard blockages there would also be charged against every placement fence as fixed area, which made
 # the placer diverge.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
-
-# Fence the lanes
-source flow/regions.tcl
 
 # Measure the starting utilization
 set row_area 0.0

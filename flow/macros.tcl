@@ -60,164 +60,44 @@ proc snap_y {y height low high} {
     return -1
 }
 
-# Lay out the rows in a core of the given size
-# The top and middle rows pack from the west, so the banks stand in columns with all four read ports facing
-# the upper channel, and the lane 0 reverse buffer stands over lane 1's. The slices pack from the west too.
-# Every row ends in an east gap: the top row's holds the record packer and the ring node under their pins,
-# the middle row's the return unpacker beside both reverse buffers' write pins, and the bottom row's the word
-# merger and the lane 0 pipeline to the slices.
-proc lay_out {core_width core_height} {
-    global row_macros macro_gap edge_channels minimum_channels keepout_y minimum_east_gap upper_channel_share
-    set top $row_macros(top)
-    set middle $row_macros(middle)
-    set bottom $row_macros(bottom)
+# Lay out the rows
+# Every row packs from the west edge, so that macros of equal width in two rows stand in columns. The rows
+# stand at the planned channel heights, edge to edge, and each macro's top edge is snapped to the SRAMs'
+# routing offset.
+proc lay_out {} {
+    global row_macros macro_gap edge_channels channel_heights
     set layout {}
-
-    # Rows from south to north
-    set north [dict get $edge_channels north]
-    set south [dict get $edge_channels south]
-    set vertical_space [expr {$core_height - $north - $south - [row_height_of $top] - [row_height_of $middle] \
-        - [row_height_of $bottom]}]
-    set upper_minimum [dict get $minimum_channels upper]
-    set lower_minimum [dict get $minimum_channels lower]
-    set extra [expr {$vertical_space - $upper_minimum - $lower_minimum}]
-    if {$extra < 0} {
-        return {}
-    }
-    set bottom_y [snap_y $south [row_height_of $bottom] $keepout_y [expr {$core_height - $keepout_y}]]
-    set middle_y [expr {$bottom_y + [row_height_of $bottom] + $lower_minimum + (1 - $upper_channel_share) * $extra}]
-    set middle_y [snap_y $middle_y [row_height_of $middle] 0 $core_height]
-    set top_y [expr {$core_height - $north - [row_height_of $top]}]
-    set top_y [snap_y $top_y [row_height_of $top] 0 [expr {$core_height - $keepout_y}]]
-    if {$bottom_y < 0 || $middle_y < 0 || $top_y < 0} {
-        return {}
-    }
-    if {$middle_y - $bottom_y - [row_height_of $bottom] < $lower_minimum - 3.5
-        || $top_y - $middle_y - [row_height_of $middle] < $upper_minimum - 3.5} {
-        return {}
-    }
-
-    # Top row
-    set x [snap_x [dict get $edge_channels west] up]
-    foreach inst $top {
-        dict set layout $inst [list $x $top_y]
-        set column([lsearch $top $inst]) $x
-        set east_edge [expr {$x + [width $inst]}]
-        set x [snap_x [expr {$east_edge + $macro_gap}] up]
-    }
-    if {$east_edge + $minimum_east_gap > $core_width} {
-        return {}
-    }
-
-    # Middle row
-    set x $column(0)
-    foreach inst $middle {
-        set index [lsearch $middle $inst]
-        if {[info exists column($index)]} {
-            set x $column($index)
+    set y [dict get $edge_channels south]
+    set widest 0.0
+    foreach row {bottom middle top} channel {lower upper {}} {
+        set height [row_height_of $row_macros($row)]
+        set row_y [snap_y $y $height $y 1e5]
+        set x [snap_x [dict get $edge_channels west] up]
+        foreach inst $row_macros($row) {
+            dict set layout $inst [list $x $row_y]
+            set east_edge [expr {$x + [width $inst]}]
+            set x [snap_x [expr {$east_edge + $macro_gap}] up]
         }
-        dict set layout $inst [list $x $middle_y]
-        set east_edge [expr {$x + [width $inst]}]
-        set x [snap_x [expr {$east_edge + $macro_gap}] up]
-    }
-    if {$east_edge + $minimum_east_gap > $core_width} {
-        return {}
-    }
-
-    # Bottom row
-    set x [snap_x [dict get $edge_channels west] up]
-    foreach inst $bottom {
-        dict set layout $inst [list $x $bottom_y]
-        set east_edge [expr {$x + [width $inst]}]
-        set x [snap_x [expr {$east_edge + $macro_gap}] up]
-    }
-    if {$east_edge + $minimum_east_gap > $core_width} {
-        return {}
-    }
-    return $layout
-}
-
-# Count the row area that a layout leaves
-# Rows are lost in the keep-outs, in strips under 14 um between them and in the slivers at the core edge.
-proc row_area_of {layout core_width core_height} {
-    global row_height site_width keepout_x keepout_y
-    set area [expr {floor($core_width / $site_width) * $site_width * floor($core_height / $row_height) * $row_height}]
-    set boxes {}
-    dict for {inst origin} $layout {
-        lassign $origin x y
-        set x1 [expr {floor(($x - $keepout_x) / $site_width) * $site_width}]
-        set x2 [expr {ceil(($x + [width $inst] + $keepout_x) / $site_width) * $site_width}]
-        set y1 [expr {floor(($y - $keepout_y) / $row_height) * $row_height}]
-        set y2 [expr {ceil(($y + [height $inst] + $keepout_y) / $row_height) * $row_height}]
-        set area [expr {$area - ($x2 - $x1) * ($y2 - $y1)}]
-        lappend boxes [list $x1 $y1 $x2 $y2]
-    }
-    foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        foreach other $boxes {
-            lassign $other ox1 oy1 ox2 oy2
-            if {$ox1 > $x2 && $ox1 - $x2 < 14 && $oy1 < $y2 && $y1 < $oy2} {
-                set area [expr {$area - ($ox1 - $x2) * (min($y2, $oy2) - max($y1, $oy1))}]
-            }
+        set widest [expr {max($widest, $east_edge)}]
+        if {$channel ne ""} {
+            set y [expr {$row_y + $height + [dict get $channel_heights $channel]}]
         }
     }
-    set lowest [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
-    set highest [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-    if {$lowest < 14} {
-        set area [expr {$area - $lowest * $core_width}]
-    }
-    if {$core_height - $highest < 14} {
-        set area [expr {$area - ($core_height - $highest) * $core_width}]
-    }
-    return $area
+    set core_width [expr {ceil(($widest + $::east_gap) / $::site_width) * $::site_width}]
+    set core_height [expr {ceil(($row_y + $height + [dict get $edge_channels north]) / $::row_height) * $::row_height}]
+    list $layout $core_width $core_height
 }
 
-# Size the core
-# The core holds the macros with their keep-outs plus the rows that the cells need at the starting utilization,
-# as a rectangle of the planned aspect ratio, or the narrowest and lowest one that the macro rows allow.
+# Size the core from the macro rows
 set core_origin $core_margin
-set keepout_area 0.0
-foreach inst $macros {
-    set keepout_area [expr {$keepout_area + ([width $inst] + 2 * $keepout_x) * ([height $inst] + 2 * $keepout_y)}]
-}
-set core_area [expr {$keepout_area + $cell_area / ($utilization + 0.002)}]
-set minimum_width [expr {ceil([packed_width $row_macros(top) $macro_gap] / $site_width) * $site_width}]
-while {![llength [lay_out $minimum_width 1e5]]} {
-    set minimum_width [expr {$minimum_width + $site_width}]
-}
-set minimum_height [expr {ceil(([row_height_of $row_macros(top)] + [row_height_of $row_macros(middle)] \
-    + [row_height_of $row_macros(bottom)]) / $row_height) * $row_height}]
-while {![llength [lay_out 1e5 $minimum_height]]} {
-    set minimum_height [expr {$minimum_height + $row_height}]
-}
-# Take the height whose rows come nearest the target utilization from above
-# The row area jumps with the height, since the macro rows snap to the strap grid and thin slivers lose their
-# rows, so every height up to 80 rows above the smallest is tried at the chosen width.
-set core_width [expr {max($minimum_width, ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width)}]
-set row_limit [expr {$cell_area / ($utilization + 0.002)}]
-set core_height ""
-set best_rows 0.0
-for {set step 0} {$step <= 80} {incr step} {
-    set height [expr {$minimum_height + $step * $row_height}]
-    set layout [lay_out $core_width $height]
-    if {![llength $layout]} continue
-    set rows [row_area_of $layout $core_width $height]
-    if {$rows <= $row_limit && $rows > $best_rows} {
-        set best_rows $rows
-        set core_height $height
-    }
-}
-if {$core_height eq ""} {
-    error "macros: no core height of width $core_width gives rows for [expr {100 * $utilization}]% utilization"
-}
-set layout [lay_out $core_width $core_height]
-puts [format "floorplan: rows need %.0f um2, macros with keep-outs %.0f um2, smallest core %.2f x %.2f um" \
-    [expr {$cell_area / $utilization}] $keepout_area $minimum_width $minimum_height]
+lassign [lay_out] layout core_width core_height
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: core %.2f x %.2f um (aspect %.2f), die %.2f x %.2f um" \
-    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
+puts [format "floorplan: rows need %.0f um2 at %.0f%% starting utilization" \
+    [expr {$cell_area / $utilization}] [expr {100 * $utilization}]]
+puts [format "floorplan: core %.2f x %.2f um (aspect %.2f), die %.2f x %.2f um (%.0f um2)" \
+    $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height [expr {$die_width * $die_height}]]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 

@@ -1,10 +1,11 @@
-# Placement regions of the coding lanes
+# Placement regions and row bands
 
-# Each lane holds over a quarter of the logic, and a lane spread over both channels ties them together with
-# hundreds of nets through the gaps between macros. Each lane is therefore fenced next to its reverse buffer's
-# read port. Lane 1 takes the pocket east of the reciprocal slices, under its buffer's east end. Lane 0 takes
-# the east part of the upper channel, under its buffer. The other units
-# place freely around them.
+# Each coding lane holds over a quarter of the logic, and a lane spread over both channels ties them together
+# with hundreds of nets through the gaps between macros. Each lane is therefore fenced at full channel height
+# in the east part of the channel that its reverse buffer's read port faces. West of the lanes the channels
+# keep only a band of rows in their middle, so that the rows add up to the starting utilization and the
+# banks' pins keep wide routing bands on both sides.
+
 # Shrink a box to whole sites and rows
 # The legalizer cannot use a row that a fence covers only in part.
 proc snap_to_rows {box} {
@@ -23,6 +24,7 @@ proc box_of {inst} {
     set box [$inst getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
 proc fence {name pattern boxes} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -50,60 +52,176 @@ proc fence {name pattern boxes} {
     puts [format "regions: %s holds %d cells in %.0f um2" $name $count $area]
 }
 
-# Sum the standard-cell area of the cells whose names match
-proc cell_area_of {pattern} {
+# Sum the standard-cell area of the cells whose names match, with every flop as its scan twin
+# The scan stage swaps each flop for its twin, which is larger, so the rows are sized for the twins.
+proc scan_area_of {pattern} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock] && [string match $pattern [$inst getName]]} {
-            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+        if {[$master isBlock] || ![string match $pattern [$inst getName]]} continue
+        if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_\d+)$} [$master getName] -> kind]} {
+            set master [[ord::get_db] findMaster sky130_fd_sc_hd__s$kind]
+        }
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+    }
+    return $area
+}
+
+# Sum the area of the rows that a box holds
+proc row_area_in {x1 y1 x2 y2} {
+    set area 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set dx [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+        set dy [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area + $dx * double($dy) / ($::dbu * $::dbu)}]
         }
     }
     return $area
 }
 
-# Find the channel edges from the macro rows
+# Cut the part of every row inside a box out of it
+proc clear_rows {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+        set site [$row getSite]
+        set step [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set count [$row getSiteCount]
+        odb::dbRow_destroy $row
+        set west_sites [expr {max(0, ($x1 - $origin_x) / $step)}]
+        set east_start [expr {$origin_x + (($x2 - $origin_x + $step - 1) / $step) * $step}]
+        set east_sites [expr {max(0, ($origin_x + $count * $step - $east_start) / $step)}]
+        if {$west_sites * $step >= 14 * $::dbu} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites * $step >= 14 * $::dbu} {
+            odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+
+# Find the channels from the macro rows
 set core [$block getCoreArea]
 set halo_x [expr {round($keepout_x * $dbu)}]
 set halo_y [expr {round($keepout_y * $dbu)}]
-set top_floor [expr {[tcl::mathfunc::min {*}[lmap inst $row_macros(top) {lindex [box_of $inst] 1}]] - $halo_y}]
-set middle_floor [expr {[tcl::mathfunc::min {*}[lmap inst $row_macros(middle) {lindex [box_of $inst] 1}]] - $halo_y}]
-set middle_roof [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(middle) {lindex [box_of $inst] 3}]] + $halo_y}]
-set middle_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(middle) {lindex [box_of $inst] 2}]] + $halo_x}]
-set bottom_roof [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 3}]] + $halo_y}]
-set bottom_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 2}]] + $halo_x}]
-set channel_height [expr {($top_floor - $middle_roof) / double($dbu)}]
+proc row_extent {row side} {
+    set values [lmap inst $::row_macros($row) {lindex [box_of $inst] [expr {$side eq "floor" ? 1 : 3}]}]
+    expr {$side eq "floor" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}
+}
+dict set channel upper floor [expr {[row_extent middle roof] + $halo_y}]
+dict set channel upper roof [expr {[row_extent top floor] - $halo_y}]
+dict set channel lower floor [expr {[row_extent bottom roof] + $halo_y}]
+dict set channel lower roof [expr {[row_extent middle floor] - $halo_y}]
+foreach name {upper lower} {
+    dict set channel $name height [expr {([dict get $channel $name roof] - [dict get $channel $name floor]) / double($dbu)}]
+}
+
+# Find the average density of the rows at the starting utilization
+# Fences and free rows are sized alike, so that global placement sees no region denser than the rest.
+set scan_area [scan_area_of *]
+set row_target [expr {$cell_area / ($utilization + 0.002)}]
+set row_density [expr {$scan_area / $row_target}]
+puts [format "regions: %.0f um2 of cells with scan twins over %.0f um2 of rows, density %.3f" \
+    $scan_area $row_target $row_density]
 
 # Keep the east end of the upper channel for the register bank
-# The ring node and the register bank stand in the top row's east gap under the ring pins, the return unpacker
-# in the middle row's east gap under the s_ret pins. What the top gap's rows cannot hold of the register bank at
-# the fence utilization is kept free at the east end of the upper channel, east of lane 0.
+# The ring node and the register bank stand in the top row's east gap under the ring pins. What the gap's rows
+# cannot hold of them is kept free at the east end of the upper channel, east of the lane there.
 set top_east [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(top) {lindex [box_of $inst] 2}]] + $halo_x}]
-set top_gap_area [expr {max(0, [$core xMax] - $top_east) * ([$core yMax] - $top_floor) / double($dbu * $dbu)}]
-set register_area [cell_area_of *u_registers/*]
-set reserve_width [expr {max(0.0, $register_area / $lane_utilization - $top_gap_area) / $channel_height}]
-set lane0_east [expr {[$core xMax] - round($reserve_width * $dbu)}]
+set top_gap_rows [row_area_in $top_east [dict get $channel upper roof] [$core xMax] [$core yMax]]
+set register_area [expr {[scan_area_of *u_registers/*] + [scan_area_of *u_ring_node/*]}]
+set reserve_width [expr {max(0.0, $register_area / $row_density - $top_gap_rows) / [dict get $channel upper height]}]
 
-# Size lane 0's share of the upper channel
-# The fence starts as far west as the lane needs at the fence utilization, counted from the register bank's
-# share. A lane's multiplier is denser in pins than the rest of the logic and grows more in repair.
-set lane0_width [expr {[cell_area_of *u_lane0/*] / $lane_utilization / $channel_height}]
-set lane0_west [expr {$lane0_east - round($lane0_width * $dbu)}]
+# Fence each lane at the east end of its channel
+set lane_west {}
+foreach {lane name} $lane_channels {
+    set floor [dict get $channel $name floor]
+    set roof [dict get $channel $name roof]
+    set east [$core xMax]
+    if {$name eq "upper"} {
+        set east [expr {$east - round($reserve_width * $dbu)}]
+    }
+    set length [expr {[scan_area_of *u_$lane/*] / $row_density / [dict get $channel $name height]}]
+    set west [expr {$east - round($length * $dbu)}]
+    dict set lane_west $name $west
+    fence $lane *u_$lane/* [list [list $west $floor $east $roof]]
+    puts [format "regions: %s in the %s channel from x %.1f to %.1f um, %.1f um tall" $lane $name \
+        [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [dict get $channel $name height]]
+}
 
-# Size lane 1's share of the lower channel
-# Lane 1 runs along the lower channel from the east edge, over the slices' port 1 pins and under its reverse
-# buffer's read port. In the pocket east of the slices its multiplier overflowed global routing (placement 7),
-# because the pocket has routing bands on two sides only, while a channel has them above and below.
-set lower_height [expr {($middle_floor - $bottom_roof) / double($dbu)}]
-set lane1_width [expr {[cell_area_of *u_lane1/*] / $lane_utilization / $lower_height}]
-set lane1_west [expr {[$core xMax] - round($lane1_width * $dbu)}]
+# Keep the rows of the pocket east of the bottom row at the east edge
+# The pocket holds the record packer and the word merger beside their pins at the average density. Its west
+# part is left to routing along the bottom row's east side.
+set pocket_west [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 2}]] + $halo_x}]
+set pocket_roof [dict get $channel lower floor]
+set pocket_height [expr {($pocket_roof - [$core yMin]) / double($dbu)}]
+set area 0.0
+foreach pattern $pocket_units {
+    set area [expr {$area + [scan_area_of $pattern]}]
+}
+set pocket_width [expr {$area / $row_density / $pocket_height}]
+set pocket_edge [expr {[$core xMax] - round($pocket_width * $dbu)}]
+if {$pocket_edge > $pocket_west} {
+    clear_rows $pocket_west [$core yMin] $pocket_edge $pocket_roof
+}
+puts [format "regions: the pocket east of the bottom row keeps %.1f um of rows at the east edge" $pocket_width]
 
-# Fence the lanes
-# Each fence is one rectangle, since the global placer judges a fence's room by its bounding box and diverged
-# on an L-shaped fence whose box took in a slice. The pocket east of the slices is left to the word merger,
-# the register bank and the filler, beside the m_code pins.
-fence lane0 *u_lane0* [list [list $lane0_west $middle_roof $lane0_east $top_floor]]
-fence lane1 *u_lane1* [list [list $lane1_west $bottom_roof [$core xMax] $middle_floor]]
-puts [format "regions: lane 0 from x %.1f to %.1f um, %.1f um kept east of it for the register bank" \
-    [expr {$lane0_west / double($dbu)}] [expr {$lane0_east / double($dbu)}] $reserve_width]
-puts [format "regions: lane 1 from x %.1f um to the east edge" [expr {$lane1_west / double($dbu)}]]
+# Size the row bands west of the lanes
+# A channel's band holds the units named for it at the average density. A channel without units named takes
+# what the rows then lack of the target, or no band where that is under four rows.
+set band_area 0.0
+set west_length 0.0
+foreach name {upper lower} {
+    set west_length [expr {$west_length + ([dict get $lane_west $name] - [$core xMin]) / double($dbu)}]
+}
+set rows_now [row_area_in [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set west_rows 0.0
+foreach name {upper lower} {
+    set west_rows [expr {$west_rows + [row_area_in [$core xMin] [dict get $channel $name floor] \
+        [dict get $lane_west $name] [dict get $channel $name roof]]}]
+}
+set band_rows [expr {$row_target - ($rows_now - $west_rows)}]
+set band_height {}
+set rest_length 0.0
+foreach name {upper lower} {
+    set length [expr {([dict get $lane_west $name] - [$core xMin]) / double($dbu)}]
+    if {[dict exists $band_units $name]} {
+        set area 0.0
+        foreach pattern [dict get $band_units $name] {
+            set area [expr {$area + [scan_area_of $pattern]}]
+        }
+        dict set band_height $name [expr {$area / $row_density / $length}]
+        set band_rows [expr {$band_rows - $area / $row_density}]
+    } else {
+        set rest_length [expr {$rest_length + $length}]
+    }
+}
+foreach name {upper lower} {
+    if {![dict exists $band_height $name]} {
+        dict set band_height $name [expr {$band_rows / $rest_length}]
+    }
+}
+
+# Cut the rows outside the bands
+foreach name {upper lower} {
+    set height [dict get $band_height $name]
+    set west [dict get $lane_west $name]
+    if {$height < 4 * $row_height} {
+        clear_rows [$core xMin] [dict get $channel $name floor] $west [dict get $channel $name roof]
+        puts [format "regions: the %s channel keeps no rows west of x %.1f um, since its band of %.1f um would hold under four" \
+            $name [expr {$west / double($dbu)}] $height]
+        continue
+    }
+    set middle [expr {([dict get $channel $name floor] + [dict get $channel $name roof]) / 2}]
+    set half [expr {round($height / 2 * $dbu)}]
+    clear_rows [$core xMin] [dict get $channel $name floor] $west [expr {$middle - $half}]
+    clear_rows [$core xMin] [expr {$middle + $half}] $west [dict get $channel $name roof]
+    puts [format "regions: the %s channel keeps a band of %.1f um west of x %.1f um" $name $height \
+        [expr {$west / double($dbu)}]]
+}

@@ -7,7 +7,7 @@ file mkdir $out
 # Swap every flop for its scan twin
 # OpenROAD's scan_replace takes the twin with an inverted output as well (sdfrbp for dfrtp), so the swap is
 # done here to keep each flop's own footprint and pins. The scan enable joins scan_en at once; the scan inputs
-# stay open until the chains are stitched.
+# stay open until the chains are stitched. A twin joins its flop's fence.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set libraries [[ord::get_db] getLibs]
 set swapped 0
@@ -25,8 +25,12 @@ foreach inst [$block getInsts] {
         error "scan: [$master getName] of [$inst getName] has no scan twin"
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     $inst rename "${name}.unscanned"
     set scan_inst [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue

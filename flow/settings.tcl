@@ -50,18 +50,19 @@ set keepout_x 40.0
 set keepout_y 35.0
 set macro_gap 80.0
 set edge_channels {north 35.0 south 35.0 west 40.0 east 40.0}
-set minimum_channels {upper 120.0 lower 95.0}
-set minimum_east_gap 80.0
-# Height beyond the minimum channels, upper channel's share
-# At 0.85 the lower channel held too few rows for the record path and the lanes, and repair strung
-# minimum-size gates along the upper channel (placed WNS -4.2 ns). With lane 1 fenced east of the slices, the
-# lower channel holds the register bank, the word merger and the stream ends, which need about as many rows
-# as the model and lane 0 leave over in the upper channel.
-set upper_channel_share 0.55
+# Channels between the macro rows, from macro edge to macro edge
+# Each coding lane takes the east part of one channel at full height, so the channel height sets the lane's
+# shape. Placement 13's channels of 142 and 115 um left 72 and 45 um of rows, and lane 1 ran 1,982 um along
+# the lower one. At 180 um a lane of about 113,000 um2 of rows is about 1,000 um long, and the outline stays
+# under its bound.
+set channel_heights {upper 180.0 lower 180.0}
+# Core width beyond the widest macro row, with its keep-out
+set east_gap 75.0
 set mouth_depth 15.0
-# Starting utilization inside the lane fences and of the record path's rows at the east edge
-# At 0.44 lane 0's fence covered the read ports of banks 1 and 3 and pushed the model west of them.
-set lane_utilization 0.60
+# Channel of each lane, and the units that size the band of rows west of the lanes
+set lane_channels {lane0 upper lane1 lower}
+set band_units {upper {*u_model/* *u_symbol_input/*}}
+set pocket_units {*u_word_merger/* *u_record_packer/*}
 
 # Macro rows, north to south, west to east (MX is DEF's FS, R180 is DEF's S)
 # The reverse buffers are turned half round, so that their read ports still face the lanes' channels while
