@@ -73,13 +73,10 @@ set middle_high [extent $row_macros(middle) y Max]
 # Symbol stream, west, facing the symbol input at the west end of the upper channel
 place_side west [ports_of {s_sym_*}] $upper_low $upper_high
 
-# Record return, east, facing the return unpacker in the middle row's east gap beside both reverse buffers'
-# write pins
-place_side east [ports_of {s_ret_*}] $middle_low $middle_high
-
-# Records out and coded words, east, facing the record packer and the word merger in the pocket east of the
-# slices
-place_side east [ports_of {m_rec_* m_code_*}] [extent $row_macros(bottom) y Min] $lower_low
+# Streams, east, each facing the east gap of the macro row whose units serve it
+foreach {row patterns} $east_pins {
+    place_side east [ports_of $patterns] [extent $row_macros($row) y Min] [extent $row_macros($row) y Max]
+}
 
 # Register ring, north, over the ring node in the top row's east gap
 set ring_low [extent $row_macros(top) x Max]

@@ -155,22 +155,25 @@ foreach {lane name} $lane_channels {
         [expr {$west / double($dbu)}] [expr {$east / double($dbu)}] [dict get $channel $name height]]
 }
 
-# Keep the rows of the pocket east of the bottom row at the east edge
-# The pocket holds the record packer and the word merger beside their pins at the average density. Its west
-# part is left to routing along the bottom row's east side.
-set pocket_west [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros(bottom) {lindex [box_of $inst] 2}]] + $halo_x}]
-set pocket_roof [dict get $channel lower floor]
-set pocket_height [expr {($pocket_roof - [$core yMin]) / double($dbu)}]
-set area 0.0
-foreach pattern $pocket_units {
-    set area [expr {$area + [scan_area_of $pattern]}]
+# Keep the rows of each east gap named for units at the east edge
+# Such a gap holds the units beside their pins at the average density. Its west part is left to routing along
+# the macro row's east side.
+foreach {row patterns} $gap_units {
+    set gap_west [expr {[tcl::mathfunc::max {*}[lmap inst $row_macros($row) {lindex [box_of $inst] 2}]] + $halo_x}]
+    set gap_floor [expr {$row eq "bottom" ? [$core yMin] : [row_extent $row floor] - $halo_y}]
+    set gap_roof [expr {$row eq "top" ? [$core yMax] : [row_extent $row roof] + $halo_y}]
+    set area 0.0
+    foreach pattern $patterns {
+        set area [expr {$area + [scan_area_of $pattern]}]
+    }
+    set gap_width [expr {$area / $row_density / (($gap_roof - $gap_floor) / double($dbu))}]
+    set gap_edge [expr {[$core xMax] - round($gap_width * $dbu)}]
+    if {$gap_edge > $gap_west} {
+        clear_rows $gap_west $gap_floor $gap_edge $gap_roof
+    }
+    puts [format "regions: the %s row's east gap keeps %.1f um of rows at the east edge" $row \
+        [expr {min($gap_width, ([$core xMax] - $gap_west) / double($dbu))}]]
 }
-set pocket_width [expr {$area / $row_density / $pocket_height}]
-set pocket_edge [expr {[$core xMax] - round($pocket_width * $dbu)}]
-if {$pocket_edge > $pocket_west} {
-    clear_rows $pocket_west [$core yMin] $pocket_edge $pocket_roof
-}
-puts [format "regions: the pocket east of the bottom row keeps %.1f um of rows at the east edge" $pocket_width]
 
 # Size the row bands west of the lanes
 # A channel's band holds the units named for it at the average density. A channel without units named takes

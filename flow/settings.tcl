@@ -62,7 +62,7 @@ set mouth_depth 15.0
 # Channel of each lane, and the units that size the band of rows west of the lanes
 set lane_channels {lane0 upper lane1 lower}
 set band_units {upper {*u_model/* *u_symbol_input/*}}
-set pocket_units {*u_word_merger/* *u_record_packer/*}
+set gap_units {bottom {*u_word_merger/* *u_record_packer/*}}
 
 # Macro rows, north to south, west to east (MX is DEF's FS, R180 is DEF's S)
 # The reverse buffers are turned half round, so that their read ports still face the lanes' channels while
@@ -94,6 +94,8 @@ set pin_sides {
     north {ring_*}
     south {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
+# Stream pins on the east edge by the macro row whose east gap serves them
+set east_pins {middle {s_ret_*} bottom {m_rec_* m_code_*}}
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
 
