@@ -212,19 +212,34 @@ foreach name {upper lower} {
 }
 
 # Cut the rows outside the bands
+# A band is a whole number of rows in the middle of the channel, rounded down, so that the rows stay within
+# the target.
 foreach name {upper lower} {
     set height [dict get $band_height $name]
     set west [dict get $lane_west $name]
-    if {$height < 4 * $row_height} {
-        clear_rows [$core xMin] [dict get $channel $name floor] $west [dict get $channel $name roof]
+    set floor [dict get $channel $name floor]
+    set roof [dict get $channel $name roof]
+    set levels {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $floor && [$box yMax] <= $roof && [$box xMin] < $west} {
+            lappend levels [$box yMin]
+        }
+    }
+    set levels [lsort -integer -unique $levels]
+    set count [expr {int(floor($height / $row_height))}]
+    if {$count < 4} {
+        clear_rows [$core xMin] $floor $west $roof
         puts [format "regions: the %s channel keeps no rows west of x %.1f um, since its band of %.1f um would hold under four" \
             $name [expr {$west / double($dbu)}] $height]
         continue
     }
-    set middle [expr {([dict get $channel $name floor] + [dict get $channel $name roof]) / 2}]
-    set half [expr {round($height / 2 * $dbu)}]
-    clear_rows [$core xMin] [dict get $channel $name floor] $west [expr {$middle - $half}]
-    clear_rows [$core xMin] [expr {$middle + $half}] $west [dict get $channel $name roof]
-    puts [format "regions: the %s channel keeps a band of %.1f um west of x %.1f um" $name $height \
+    set first [expr {max(0, ([llength $levels] - $count) / 2)}]
+    set kept [lrange $levels $first [expr {$first + $count - 1}]]
+    set low [lindex $kept 0]
+    set high [expr {[lindex $kept end] + round($row_height * $dbu)}]
+    clear_rows [$core xMin] $floor $west $low
+    clear_rows [$core xMin] $high $west $roof
+    puts [format "regions: the %s channel keeps a band of %d rows west of x %.1f um" $name [llength $kept] \
         [expr {$west / double($dbu)}]]
 }
