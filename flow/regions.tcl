@@ -139,7 +139,8 @@ set register_area [expr {[scan_area_of *u_registers/*] + [scan_area_of *u_ring_n
 set reserve_width [expr {max(0.0, $register_area / $row_density - $top_gap_rows) / [dict get $channel upper height]}]
 
 # Fence each lane at the east end of its channel
-set lane_west {}
+# A channel without a lane keeps its band along its whole length.
+set lane_west [dict create upper [$core xMax] lower [$core xMax]]
 foreach {lane name} $lane_channels {
     set floor [dict get $channel $name floor]
     set roof [dict get $channel $name roof]
