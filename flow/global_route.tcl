@@ -29,9 +29,10 @@ report_corners "global_route: first route"
 # routed wires (a nor2_1 into 0.32 pF on placement 13). Repair runs without incremental routing: with it,
 # repair_design made no progress in 45 minutes on placement 9, and without it took three minutes on
 # placement 13. One round only: on placement 13 with the new tree a second round, with hold repair, no
-# longer found room to legalize (DPL-0036), and each round raised the overflow (1,595, 3,690, 5,695). Hold
-# is repaired after detailed routing. The clock tree stays locked while the cells around it are legalized.
-foreach round {1} {
+# longer found room to legalize (DPL-0036), and each round raised the overflow (1,595, 3,690, 5,695). Placement
+# 30 used 35% of the routing capacity after its first round, so it takes a second. Hold is repaired after
+# detailed routing. The clock tree stays locked while the cells around it are legalized.
+foreach round {1 2} {
     repair_design
     repair_timing -setup -max_utilization 85 -repair_tns 20
     set tree_cells {}
@@ -49,10 +50,10 @@ foreach round {1} {
     report_corners "global_route: repair round $round"
 }
 
-# Repair antennas
-# One round only: on placement 9 the third round no longer found room to legalize its diodes (DPL-0036), and
-# after the repair round on placement 13 the second did not. What remains is repaired on the routed wires.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+# Report antennas
+# Antennas are repaired on the routed wires only. On placement 30 the estimate of the global route found
+# 1,135 violations and its repair inserted 4,408 diodes (11,000 um2, 4% of the cells), which cost 1.2 ns of
+# setup on the model's read paths, while most of those wires change in detailed routing.
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect

@@ -40,7 +40,6 @@ set site_width 0.46
 # along the block edge.
 set core_margin {30.36 29.92}
 set utilization 0.48
-set aspect_ratio 1.4
 # The keep-outs fill the 80 um gaps between macros in a row, which serve as routing channels to the
 # SRAMs' side pins, so the rows go to the channels between the macro rows where the logic lies.
 # Each keep-out is wider than the pins need and holds no rows, so that every channel keeps a band of routing
@@ -51,39 +50,49 @@ set keepout_y 35.0
 set macro_gap 80.0
 set edge_channels {north 35.0 south 35.0 west 40.0 east 40.0}
 # Channels between the macro rows, from macro edge to macro edge
-# Each coding lane takes the east part of one channel at full height, so the channel height sets the lane's
-# shape. Placement 13's channels of 142 and 115 um left 72 and 45 um of rows, and lane 1 ran 1,982 um along
-# the lower one. At 180 um a lane of about 113,000 um2 of rows is about 1,000 um long, and the outline stays
-# under its bound.
-set channel_heights {upper 180.0 lower 180.0}
+# Each channel keeps a band of rows in its middle and routing bands along the macros' read ports.
+set channel_heights {upper 150.0 lower 150.0}
 # Core width beyond the widest macro row, with its keep-out
-set east_gap 75.0
+# The east column carries the 173 stream pins, both reverse buffers' write ports and the lanes' coded words
+# from north to south. At 62 um it overflowed global routing in every placement up to 26, so it is widened
+# here and holds only the rows of the units beside the pins.
+set east_gap 170.0
 set mouth_depth 15.0
-# Channel of each lane, and the units that size the band of rows west of the lanes
-set lane_channels {lane0 upper lane1 lower}
-set band_units {upper {*u_model/* *u_symbol_input/*}}
-set gap_units {bottom {*u_word_merger/* *u_record_packer/*}}
+# Fences, bands and east-gap rows
+# The lanes are not fenced: each lane's pins lie on both sides of its channel (its reverse buffer's read port
+# and one port of every slice), so global placement keeps it there, and fences stalled global placement in
+# placements 13 to 28. The bands of the two channels share the rows equally. Each east gap keeps rows at the
+# east edge for the units beside its pins.
+set lane_channels {}
+set band_units {}
+set gap_units {
+    top {*u_registers/* *u_ring_node/*}
+    middle {*u_word_merger/* *u_return_unpacker/*}
+    bottom {*u_record_packer/*}
+}
 
-# Macro rows, north to south, west to east (MX is DEF's FS, R180 is DEF's S)
-# The reverse buffers are turned half round, so that their read ports still face the lanes' channels while
-# the write port's side pins (address, select and write enable) face the east edge, where the return
-# unpacker writes them, and the read address pins face the gap west of each buffer, inside the lane's span.
+# Macro rows, north to south, west to east (MX is DEF's FS, R180 is DEF's S, MY is DEF's FN)
+# The slices stand in the middle row between the two lanes: port 1 faces the upper channel, where lane 1
+# reads it, and port 0 the lower channel, where lane 0 reads it. Each lane's reverse buffer stands at the east
+# end of the row across the channel, read port facing the lane and the write port's side pins facing the east
+# edge, where the return unpacker writes them. The banks stand in two columns at the west, read ports facing
+# the channels, so the model lies between their four read ports.
 set macro_rows {
     top {
         {*u_model*u_bank0*  MX}
         {*u_model*u_bank1*  MX}
-        {*u_lane0*u_reverse_buffer* R180}
-    }
-    middle {
-        {*u_model*u_bank2*  R0}
-        {*u_model*u_bank3*  R0}
         {*u_lane1*u_reverse_buffer* R180}
     }
-    bottom {
+    middle {
         {*u_reciprocal*u_slice0* R0}
         {*u_reciprocal*u_slice1* R0}
         {*u_reciprocal*u_slice2* R0}
         {*u_reciprocal*u_slice3* R0}
+    }
+    bottom {
+        {*u_model*u_bank2*  R0}
+        {*u_model*u_bank3*  R0}
+        {*u_lane0*u_reverse_buffer* MY}
     }
 }
 
@@ -95,7 +104,7 @@ set pin_sides {
     south {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
 # Stream pins on the east edge by the macro row whose east gap serves them
-set east_pins {middle {s_ret_*} bottom {m_rec_* m_code_*}}
+set east_pins {middle {s_ret_* m_code_*} bottom {m_rec_*}}
 set horizontal_pin_layer met3
 set vertical_pin_layer met2
 
