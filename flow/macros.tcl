@@ -61,7 +61,8 @@ proc snap_y {y height low high} {
 }
 
 # Lay out the rows
-# Every row packs from the west edge, so that macros of equal width in two rows stand in columns. The rows
+# Every row packs from the west edge, so that macros of equal width in two rows stand in columns, unless it is
+# named to pack from the east, where it ends with the widest row and leaves its room at the west. The rows
 # stand at the planned channel heights, edge to edge, and each macro's top edge is snapped to the SRAMs'
 # routing offset.
 proc lay_out {} {
@@ -79,8 +80,18 @@ proc lay_out {} {
             set x [snap_x [expr {$east_edge + $macro_gap}] up]
         }
         set widest [expr {max($widest, $east_edge)}]
+        set row_east($row) $east_edge
         if {$channel ne ""} {
             set y [expr {$row_y + $height + [dict get $channel_heights $channel]}]
+        }
+    }
+
+    # Move the rows packed from the east so that they end with the widest row
+    foreach row $::east_packed_rows {
+        set shift [expr {[snap_x [expr {$widest - $row_east($row)}] down]}]
+        foreach inst $row_macros($row) {
+            lassign [dict get $layout $inst] x row_y
+            dict set layout $inst [list [expr {$x + $shift}] $row_y]
         }
     }
     set core_width [expr {ceil(($widest + $::east_gap) / $::site_width) * $::site_width}]

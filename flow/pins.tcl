@@ -70,8 +70,13 @@ set lower_low [extent $row_macros(bottom) y Max]
 set middle_low [extent $row_macros(middle) y Min]
 set middle_high [extent $row_macros(middle) y Max]
 
-# Symbol stream, west, facing the symbol input at the west end of the upper channel
-place_side west [ports_of {s_sym_*}] $upper_low $upper_high
+# Symbol stream, west, facing the symbol input in the upper channel or in a row's west pocket
+if {$symbol_pin_span eq "upper"} {
+    place_side west [ports_of {s_sym_*}] $upper_low $upper_high
+} else {
+    place_side west [ports_of {s_sym_*}] [extent $row_macros($symbol_pin_span) y Min] \
+        [extent $row_macros($symbol_pin_span) y Max]
+}
 
 # Streams, east, each facing the east gap of the macro row whose units serve it
 foreach {row patterns} $east_pins {

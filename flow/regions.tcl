@@ -176,6 +176,26 @@ foreach {row patterns} $gap_units {
         [expr {min($gap_width, ([$core xMax] - $gap_west) / double($dbu))}]]
 }
 
+# Keep rows for the units named for the west pocket of a row packed from the east
+# The rows form one box in the middle of the pocket, sized at the average density.
+set pocket_rows 0.0
+foreach {row patterns} $pocket_units {
+    set pocket_east [expr {[tcl::mathfunc::min {*}[lmap inst $row_macros($row) {lindex [box_of $inst] 0}]] - $halo_x}]
+    set pocket_floor [expr {[row_extent $row floor] - $halo_y}]
+    set pocket_roof [expr {[row_extent $row roof] + $halo_y}]
+    set area 0.0
+    foreach pattern $patterns {
+        set area [expr {$area + [scan_area_of $pattern]}]
+    }
+    set width [expr {($pocket_east - [$core xMin]) / double($dbu)}]
+    set height [expr {min(($pocket_roof - $pocket_floor) / double($dbu), $area / $row_density / $width)}]
+    set middle [expr {($pocket_floor + $pocket_roof) / 2}]
+    set half [expr {round($height / 2 * $dbu)}]
+    clear_rows [$core xMin] $pocket_floor $pocket_east [expr {$middle - $half}]
+    clear_rows [$core xMin] [expr {$middle + $half}] $pocket_east $pocket_roof
+    puts [format "regions: the %s row's west pocket keeps %.1f x %.1f um of rows" $row $width $height]
+}
+
 # Size the row bands west of the lanes
 # A channel's band holds the units named for it at the average density. A channel without units named takes
 # what the rows then lack of the target, or no band where that is under four rows.

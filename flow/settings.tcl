@@ -65,6 +65,7 @@ set mouth_depth 15.0
 # east edge for the units beside its pins.
 set lane_channels {}
 set band_units {}
+set pocket_units {}
 set gap_units {
     top {*u_registers/* *u_ring_node/*}
     middle {*u_word_merger/* *u_return_unpacker/*}
@@ -77,6 +78,7 @@ set gap_units {
 # end of the row across the channel, read port facing the lane and the write port's side pins facing the east
 # edge, where the return unpacker writes them. The banks stand in two columns at the west, read ports facing
 # the channels, so the model lies between their four read ports.
+set east_packed_rows {}
 set macro_rows {
     top {
         {*u_model*u_bank0*  MX}
@@ -103,6 +105,8 @@ set pin_sides {
     north {ring_*}
     south {clk rst_n scan_en test_mode scan_in* scan_out*}
 }
+# Symbol pins on the west edge facing the upper channel, or the span of a macro row
+set symbol_pin_span upper
 # Stream pins on the east edge by the macro row whose east gap serves them
 set east_pins {middle {s_ret_* m_code_*} bottom {m_rec_*}}
 set horizontal_pin_layer met3
