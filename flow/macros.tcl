@@ -90,8 +90,8 @@ proc lay_out {} {
     foreach row $::east_packed_rows {
         set shift [expr {[snap_x [expr {$widest - $row_east($row)}] down]}]
         foreach inst $row_macros($row) {
-            lassign [dict get $layout $inst] x row_y
-            dict set layout $inst [list [expr {$x + $shift}] $row_y]
+            lassign [dict get $layout $inst] macro_x macro_y
+            dict set layout $inst [list [expr {$macro_x + $shift}] $macro_y]
         }
     }
     set core_width [expr {ceil(($widest + $::east_gap) / $::site_width) * $::site_width}]
