@@ -39,5 +39,5 @@ set_dont_use [concat $dont_use sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dl
 
 # Estimate wires
 source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer met2
+set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer met3

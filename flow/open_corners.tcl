@@ -47,7 +47,7 @@ set_dont_use [concat $dont_use $delay_cells]
 # Clock wires are estimated on met3 across and met4 upright, the layers they are routed on. With met3 for
 # both, the 550 um from the clock pin up to the first row counted 45% more capacitance than on met4.
 source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer met2
+set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layers $clock_wire_layers
 
 # Repair hold at both corners with the delay cells freed

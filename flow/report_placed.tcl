@@ -11,7 +11,7 @@ read_db $build/$stage/$top.odb
 set out $build/$stage
 read_constraints constraints/func.sdc
 source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer met2
+set_wire_rc -signal -layer $signal_wire_layer
 set_wire_rc -clock -layer met3
 estimate_parasitics -placement
 
