@@ -126,8 +126,8 @@ set clock_wire_layers {met3 met4}
 # Layer whose resistance and capacitance stand for every signal wire before global routing
 # Global routing of placement 13 gave 1.84 times the wire capacitance that met2 estimated, so repair before
 # routing left weak gates on long wires and the first global route lost 4 to 8 ns. With met3 (0.215 against
-# 0.136 fF/um), placement 32 lost 0.9 ns at its first global route and met setup within 0.05 ns after repair,
-# with 34% less cell growth from the tree stage on.
+# 0.136 fF/um), placement 32 lost 0.9 ns at its first global route and came within 0.05 ns of setup after
+# repair.
 set signal_wire_layer met3
 
 # Bank clock advance, ns before the registers' mean arrival
