@@ -349,3 +349,63 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 264,102 at global placement (overflow target 0.10 reached at iteration 490)
      - Compact lane fences
+   * - placement 27 (arrangement of placement 13, lanes fenced in 180 µm channels, flops kept in the fences)
+     - the floorplan study's commit with the settings in the record
+     - global route
+     - -1.52 after the tree; -18.95 at the first global route; -25.35 after repair
+     - -3,676 at the first global route
+     - +0.183 at ss after repair
+     - 16,514 first route; 31,195 after repair (45.4% and more)
+     - not run
+     - 300,740
+     - Floorplan study
+   * - placement 28 (slices in the middle row, lanes fenced)
+     - the floorplan study's commit with the settings in the record
+     - global placement failed to converge (GPL-1010)
+     - -28.37 placed
+     - -10,913
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Floorplan study
+   * - placement 29 (arrangement of placement 13, no fences, 170 µm east column)
+     - the floorplan study's commit with the settings in the record
+     - global route, first route only
+     - +0.009 after the tree; -8.31 at the first global route
+     - -2,192 at the first global route
+     - +0.012 at ss
+     - 23,619 (53.0%, first route)
+     - not run
+     - not recorded
+     - Floorplan study
+   * - placement 30 (slices in the middle row, no fences, 170 µm east column)
+     - the floorplan study's commit with the settings in the record
+     - global route
+     - +0.115 after the tree; -4.27 first route; -1.10 after repair; -2.34 after antenna repair
+     - -65.0
+     - +0.383 at ss, +0.062 at ff
+     - 867 first route; 932 (35.2%) after repair
+     - not run
+     - 280,531
+     - Floorplan study
+   * - placement 31 (as 30, two repair rounds, no antenna repair at global route)
+     - the floorplan study's commit with the settings in the record
+     - global route
+     - -1.94 after the second repair round
+     - -17.3
+     - +0.425 at ss, +0.074 at ff
+     - 961 (35.3%)
+     - not run
+     - not recorded
+     - Floorplan study
+   * - placement 32 (as 31, signal wires estimated on met3)
+     - the floorplan study's commit
+     - global route; detailed routing started
+     - +0.054 after the tree; -0.92 first route; -0.046 after two repair rounds
+     - -0.090
+     - +0.420 at ss, +0.040 at ff
+     - 104 first route; 136 (28.4%) after repair
+     - see its route record
+     - 267,516
+     - Floorplan study

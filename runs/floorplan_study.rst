@@ -1,0 +1,187 @@
+Floorplan study
+===============
+
+The floorplan of rans_enc now stands the reciprocal slices in the middle macro
+row, between the two lanes, and the banks in two columns at the west of the top
+and bottom rows. No cell is fenced. Each channel keeps a band of rows in its
+middle, and a 170 µm east column carries the stream pins and both reverse
+buffers' write ports. Signal wires are estimated on met3 before global routing.
+Placement 32 of this floorplan meets setup within 0.05 ns on global-route
+parasitics, with 136 of overflow, and went into detailed routing.
+
+Every candidate below starts from the frozen netlist (32,630 cells, 198,940 µm²)
+with the scan swap keeping each flop in its lane's fence where a fence exists
+(review finding F10). All ran at four threads, the flow's stage scripts run one
+after another on a build folder of their own. Slack is the functional mode at
+ss, on placement parasitics up to the tree and on global-route parasitics after.
+Overflow is the global router's total after its rip-up rounds.
+
+Candidates
+----------
+
+**Placement 27: lanes fenced in taller channels (arrangement of placement 13).**
+The top row holds banks 0 and 1 and lane 0's reverse buffer, the middle row
+banks 2 and 3 and lane 1's buffer, the bottom row the four slices. The channels
+grow to 180 µm, and each lane is fenced at full channel height in the east part
+of its channel (about 950 x 114 µm, sized on the scan netlist at the rows'
+average density of 0.523). West of the lanes the upper channel keeps a band of
+19 rows for the model and the lower channel none. Global placement converged
+(the placer counted the fences at 73% and 74%) and the tree left -1.52 ns, and
+the first global route overflowed by 16,514 and lost 19 ns. The overflow sits at
+lane 1's west end, where the gaps between bank 3 and lane 1's buffer and between
+slices 2 and 3 meet the lower channel, and all along the east column. Lane 0
+still reads port 0 of the slices from across the die: the cell growth record
+(runs/cell_growth.rst) puts the largest buffer trees of placement 13 on exactly
+those 32 nets.
+
+**Placement 28: slices in the middle row, lanes fenced.** The slices move
+between the lanes so that each lane lies between its reverse buffer's read port
+and its own port of every slice. Global placement did not converge: the top
+level's overflow rose from 0.23 to 0.86 after its first virtual repair and stood
+there until the 5,000-iteration limit (GPL-1010), with timing-driven placement
+(-28.37 ns after repair) and without it (0.58 at the limit).
+
+**Placement 29: arrangement of placement 13, no fences, wide east column.** The
+channels are 150 µm, the east column 170 µm, and each channel keeps an equal
+band of 21 rows. Placement converged (-3.14 ns), the tree met +0.009 ns, and the
+first global route overflowed by 23,619 (-8.31 ns). The run was stopped there.
+
+**Placement 30: slices in the middle row, no fences, wide east column.** The
+arrangement of placement 28 with the rows of placement 29. Placement converged
+at iteration 472 (-0.97 ns), detailed placement gave -0.04 ns and the tree
++0.115 ns. The first global route used 34.7% of the capacity with 867 of
+overflow, and lost 4.27 ns. After one repair round the route had 932 of overflow
+and -1.10 ns. Antenna repair on the global route then inserted 4,408 diodes and
+left -2.34 ns, all on the model's read paths from bank 0 across the slice row.
+
+**Placement 31: placement 30 with two repair rounds and no antenna repair at
+global route.** From placement 30's tree database. The second round took the
+worst slack from -1.10 to -1.94 ns: repair at the estimate of one route loses on
+the next route what it gained, on the same paths.
+
+**Placement 32: placement 31 with every signal wire estimated on met3.** Global
+routing of placement 13 gave 1.84 times the capacitance that met2 estimated, so
+repair before routing left weak gates on wires that global routing then made
+long. With met3's capacitance (0.215 against 0.136 fF/µm) timing-driven
+placement converged at iteration 462 (-1.53 ns), the tree met +0.054 ns, and the
+first global route lost only 0.92 ns, with 104 of overflow at 28.1% usage.
+After two repair rounds: -0.046 ns, 136 of overflow, hold met at ss and ff.
+
+::
+
+    [INFO GRT-0096] Final congestion report:
+    Total          1220310        345937           28.35%             2 /  6 / 136
+    global_route: repair round 2: slow setup WNS -0.046 ns TNS -0.090 ns, hold WNS 0.420 ns TNS 0.000 ns
+    global_route: repair round 2: fast setup WNS 3.928 ns TNS 0.000 ns, hold WNS 0.040 ns TNS 0.000 ns
+
+The overflow left lies in single GCells along the top edge of banks 2 and 3,
+where their read data leaves the macro (``u_bank3.port1_read_data[23]``,
+``[24]``).
+
+.. list-table:: The candidates at global route
+   :header-rows: 1
+
+   * - Placement
+     - 27
+     - 28
+     - 29
+     - 30
+     - 32
+   * - Slices
+     - bottom row
+     - middle row
+     - bottom row
+     - middle row
+     - middle row
+   * - Lane fences
+     - yes
+     - yes
+     - no
+     - no
+     - no
+   * - Die (µm)
+     - 2,406.7 x 1,778.9
+     - 2,406.7 x 1,778.9
+     - 2,501.9 x 1,721.8
+     - 2,501.9 x 1,721.8
+     - 2,501.9 x 1,721.8
+   * - Starting utilization
+     - 48.74%
+     - 48.22%
+     - 49.04%
+     - 48.98%
+     - 48.98%
+   * - Global placement
+     - converged
+     - limit reached
+     - converged
+     - converged
+     - converged
+   * - Setup after the tree (ns)
+     - -1.52
+     - not reached
+     - +0.009
+     - +0.115
+     - +0.054
+   * - First global route: overflow, setup (ns)
+     - 16,514, -18.95
+     - not reached
+     - 23,619, -8.31
+     - 867, -4.27
+     - 104, -0.92
+   * - After repair: overflow, setup (ns)
+     - 31,195, -25.35
+     - not reached
+     - not run
+     - 932, -1.10 (-2.34 after antenna repair)
+     - 136, -0.046
+   * - Read to update (ns)
+     - -3.82
+     - not reached
+     - not measured
+     - -2.34
+     - +0.338
+   * - Cell area at global route (µm²)
+     - 300,740
+     - not reached
+     - not reached
+     - 280,531 (with 4,408 diodes)
+     - 267,516
+   * - Lane 0 and lane 1 flops, 5% to 95% span (µm)
+     - 910 x 103, 887 x 104
+     - not reached
+     - not measured
+     - 1,431 x 639, 2,062 x 55
+     - 1,408 x 338, 2,051 x 74
+
+Cell area is the design area less the macros (2,520,323 µm²). Placement 32 has
+grown 34.5% over the synthesized netlist at global route, without antenna
+diodes, which detailed routing adds.
+
+What decided it
+---------------
+
+Fences failed in both arrangements: with the slices at the bottom they put
+lane 1's densest part where the gaps cross the lower channel, and with the
+slices in the middle global placement never converged. Without fences the
+arrangement decides, and with the slices between the lanes the first global
+route used a third less capacity than with the slices at the bottom (34.7%
+against 53.0%), at the same outline and rows. The lanes still spread along
+their channels, since every lane reads all four slices, and lane 1's flops span
+2 mm of the upper channel; their paths met on global-route parasitics all the
+same. The banks' read paths are now the slowest in the block: bank 0's data
+crosses the slice row through the west edge channel.
+
+Placement 33, not finished, moved the slices east to open a pocket at the west
+end of the middle row for the model; it was stopped in global placement when
+placement 32 met setup.
+
+Not yet checked: the bank-read-to-update slack with the revision-2 update
+applied (the trial ECO), hold at tt, the shift mode on global-route parasitics,
+and the clock tree's skew on routed wires.
+
+.. image:: images/placement32.png
+   :width: 900
+
+.. image:: images/placement27.png
+   :width: 700
