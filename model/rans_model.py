@@ -12,6 +12,9 @@ STATE_LOW = 1 << 16
 STATE_COUNT = 6
 RENORM_SHIFT = 22
 UPDATE_SHIFT = 4
+WARMUP_SHIFTS = (2, 3, 4)
+UPDATE_COUNT_MAX = 2
+REVISIONS = (1, 2)
 CHUNK_RECORDS = 256
 BANK_WORDS = 512
 BANK_COUNT = 4
@@ -125,15 +128,32 @@ def join_word(counts, spare):
     return counts[1] | (counts[2] << 10) | (counts[3] << 20) | (spare << 30)
 
 
-def update_word(word, symbol):
-    """Apply the revision-1 update (fixed shift 4) for symbol; spare bits pass."""
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ModelError(f"format revision {revision} is not one of {REVISIONS}")
+    return revision
+
+
+def update_word(word, symbol, revision=1):
+    """Move the counts toward symbol.
+
+    Revision 1 shifts by 4 and keeps the spare bits. Revision 2 shifts by
+    2, 3 or 4 as the spare bits count 0, 1 or 2 earlier updates, and counts
+    this one, saturating at 2.
+    """
     counts, spare = split_word(word)
+    shift = UPDATE_SHIFT
+    if revision == 2:
+        if spare > UPDATE_COUNT_MAX:
+            raise ModelError(f"update count {spare} in word {word:#010x}")
+        shift = WARMUP_SHIFTS[spare]
+        spare = min(spare + 1, UPDATE_COUNT_MAX)
     for k in (1, 2, 3):
         count = counts[k]
         if k <= symbol:
-            counts[k] = count - ((count - k) >> UPDATE_SHIFT)
+            counts[k] = count - ((count - k) >> shift)
         else:
-            counts[k] = count + ((TOTAL - 4 + k - count) >> UPDATE_SHIFT)
+            counts[k] = count + ((TOTAL - 4 + k - count) >> shift)
     return join_word(counts, spare)
 
 
@@ -155,7 +175,8 @@ def split_record(record):
 class ContextModel:
     """The four banks, cleared to the uniform word as after the clear sweep."""
 
-    def __init__(self):
+    def __init__(self, revision=1):
+        self.revision = check_revision(revision)
         self.banks = [[UNIFORM_WORD] * BANK_WORDS for _ in range(BANK_COUNT)]
 
     def forward_block(self, tag, symbols):
@@ -168,7 +189,7 @@ class ContextModel:
             if not FREQUENCY_MIN <= freq <= FREQUENCY_MAX:
                 raise ModelError(f"frequency {freq} outside {FREQUENCY_MIN}..{FREQUENCY_MAX}")
             records.append(make_record(cum, freq, int(n == 0), int(n == last_index)))
-            self.banks[bank][address] = update_word(word, symbol)
+            self.banks[bank][address] = update_word(word, symbol, self.revision)
         return records
 
 
@@ -391,8 +412,8 @@ def dma_store(beats, top_address):
 class Decoder:
     """Reference decoder, with its own copy of the adaptive model."""
 
-    def __init__(self):
-        self.model = ContextModel()
+    def __init__(self, revision=1):
+        self.model = ContextModel(revision)
 
     def decode_block(self, tag, count, words):
         if len(words) < 2 * STATE_COUNT:
@@ -416,7 +437,7 @@ class Decoder:
                 x = (x << 16) | words[position]
                 position += 1
             states[n % 6] = x
-            self.model.banks[bank][address] = update_word(word, symbol)
+            self.model.banks[bank][address] = update_word(word, symbol, self.model.revision)
             symbols.append(symbol)
             history = [symbol] + history[:4]
         if position != len(words):
@@ -429,14 +450,14 @@ class Decoder:
 # Library entry
 
 
-def encode_blocks(blocks, lanes=2, rng=None):
-    """Encode [(tag, symbols)] from a cleared model.
+def encode_blocks(blocks, lanes=2, rng=None, revision=1):
+    """Encode [(tag, symbols)] from a cleared model of the given format revision.
 
     Returns a dict of per-block lists: symbol_beats, records, record_beats,
     return_beats, reads (per lane, as the lanes read them), words and
     code_beats.
     """
-    model = ContextModel()
+    model = ContextModel(revision)
     coder = Coder(lanes)
     result = {key: [] for key in
               ("symbol_beats", "records", "record_beats", "return_beats", "reads", "words", "code_beats")}
@@ -492,12 +513,13 @@ def issue_schedule(banks, lasts, straddle=False):
     return cycle, issue, conflicts
 
 
-def check_bank_pipeline(blocks, sources=2):
+def check_bank_pipeline(blocks, sources=2, revision=1, bypass_mask=0xFFFF_FFFF):
     """Replay the bank pipeline cycle by cycle and compare with sequential order.
 
     A symbol issued in cycle i reads in i+1, its update is registered at the
     end of i+1 and written to the bank during i+3. sources=1 drops the t-2
-    bypass to show the hazard. Returns (cycles, hits1, hits2, errors).
+    bypass and bypass_mask clears bits of the bypassed words, both to show
+    the hazard. Returns (cycles, hits1, hits2, errors).
     """
     banks = []
     lasts = []
@@ -514,14 +536,14 @@ def check_bank_pipeline(blocks, sources=2):
     for n, cycle in enumerate(issue):
         by_cycle[cycle].append(n)
 
-    reference = ContextModel()
+    reference = ContextModel(revision)
     expected = []
     for n, (bank, address) in enumerate(contexts):
         word = reference.banks[bank][address]
         expected.append(word)
-        reference.banks[bank][address] = update_word(word, symbols[n])
+        reference.banks[bank][address] = update_word(word, symbols[n], revision)
 
-    memory = ContextModel().banks
+    memory = ContextModel(revision).banks
     update1 = {}
     update2 = {}
     hits1 = hits2 = errors = 0
@@ -531,10 +553,10 @@ def check_bank_pipeline(blocks, sources=2):
         for n in (by_cycle[t - 1] if 1 <= t <= cycles else []):
             context = contexts[n]
             if context in update1:
-                word = update1[context]
+                word = update1[context] & bypass_mask
                 hits1 += 1
             elif context in update2 and sources == 2:
-                word = update2[context]
+                word = update2[context] & bypass_mask
                 hits2 += 1
             else:
                 if context in writes:
@@ -542,7 +564,7 @@ def check_bank_pipeline(blocks, sources=2):
                 word = memory[context[0]][context[1]]
             if word != expected[n]:
                 errors += 1
-            updates[context] = update_word(word, symbols[n])
+            updates[context] = update_word(word, symbols[n], revision)
         for (bank, address), word in writes.items():
             memory[bank][address] = word
         update2 = update1
@@ -730,11 +752,71 @@ def check_block_streams(index, length, records, record_beats, returned, words, c
         raise ModelError(f"block {index}: m_code last beat")
 
 
+def check_warmup(blocks, result):
+    """Check revision 2's words against the worked example, the update counts and revision 1."""
+    failures = 0
+
+    # Follow the all-zero context through three updates
+    word = UNIFORM_WORD
+    seen = []
+    for _ in range(3):
+        word = update_word(word, 0, 2)
+        counts, count = split_word(word)
+        seen.append((counts[1], counts[2], counts[3], count))
+    example = [(447, 639, 831, 1), (518, 686, 855, 2), (549, 707, 865, 2)]
+    print(f"  symbol 0 three times from the cleared word: (C1, C2, C3, count) = {seen}")
+    if seen != example:
+        print(f"FAIL: the worked example gives {example}")
+        failures += 1
+
+    # Count every context's updates at every block end
+    model = ContextModel(2)
+    uses = {}
+    histogram = [0] * (UPDATE_COUNT_MAX + 1)
+    wrong = 0
+    for tag, symbols in blocks:
+        model.forward_block(tag, symbols)
+        for context in block_contexts(tag, symbols):
+            uses[context] = uses.get(context, 0) + 1
+        for bank in range(BANK_COUNT):
+            for address in range(BANK_WORDS):
+                count = split_word(model.banks[bank][address])[1]
+                if count == min(uses.get((bank, address), 0), UPDATE_COUNT_MAX):
+                    histogram[count] += 1
+                else:
+                    wrong += 1
+    if model.banks != result["model"].banks:
+        wrong += 1
+    print(f"  update counts at {len(blocks)} block ends: {histogram[0]} words at 0, {histogram[1]} at 1, "
+          f"{histogram[2]} at 2, {wrong} differ from min(updates, 2)")
+    if wrong or not all(histogram):
+        print("FAIL: update counts")
+        failures += 1
+
+    # Compare the records with revision 1
+    base = ContextModel(1)
+    differ = 0
+    for index, (tag, symbols) in enumerate(blocks):
+        records = base.forward_block(tag, symbols)
+        differ += sum(a != b for a, b in zip(records, result["records"][index]))
+    print(f"  {differ} of {sum(len(s) for _, s in blocks)} records differ from revision 1")
+    if differ == 0:
+        print("FAIL: revision 2 gives the records of revision 1")
+        failures += 1
+
+    # Prove the frequency range
+    print("  frequency range of revision 2:")
+    failures += check_frequency_bounds(2)
+    return failures
+
+
 def command_selftest(arguments):
     rng = random.Random(arguments.seed)
     blocks = selftest_blocks(rng)
     total = sum(len(s) for _, s in blocks)
-    print(f"selftest: {len(blocks)} blocks, {total} symbols, seed {arguments.seed}")
+    revision = arguments.revision
+    named = f", revision {revision}" if revision != 1 else ""
+    print(f"selftest: {len(blocks)} blocks, {total} symbols, seed {arguments.seed}{named}")
     failures = 0
 
     # Unpack the symbol stream
@@ -750,7 +832,7 @@ def command_selftest(arguments):
     results = {}
     for lanes in (2, 1):
         try:
-            results[lanes] = encode_blocks(blocks, lanes, random.Random(arguments.seed + 2))
+            results[lanes] = encode_blocks(blocks, lanes, random.Random(arguments.seed + 2), revision)
         except ModelError as error:
             print(f"FAIL: encode with LANES={lanes}: {error}")
             return 1
@@ -791,9 +873,13 @@ def command_selftest(arguments):
         print("FAIL: frequency extremes not covered")
         failures += 1
 
+    # Check the warm-up of revision 2
+    if revision == 2:
+        failures += check_warmup(blocks, result)
+
     # Decode every block from the stored stream
-    decoder = Decoder()
-    tracker = ContextModel()
+    decoder = Decoder(revision)
+    tracker = ContextModel(revision)
     top_address = 0x4000_0000
     for index, (tag, symbols) in enumerate(blocks):
         stored = dma_store(result["code_beats"][index], top_address)
@@ -823,8 +909,8 @@ def command_selftest(arguments):
 
     # Flip one bit in every block and expect the decoder to object
     flip_rng = random.Random(arguments.seed + 3)
-    decoder = Decoder()
-    tracker = ContextModel()
+    decoder = Decoder(revision)
+    tracker = ContextModel(revision)
     own_checks = by_comparison = missed = 0
     for index, (tag, symbols) in enumerate(blocks):
         stored = dma_store(result["code_beats"][index], 0x1000_0000)
@@ -845,16 +931,22 @@ def command_selftest(arguments):
         failures += 1
 
     # Replay the bank pipeline
-    cycles, hits1, hits2, errors = check_bank_pipeline(blocks)
+    cycles, hits1, hits2, errors = check_bank_pipeline(blocks, revision=revision)
     print(f"  bank pipeline: {cycles} cycles, {hits1} t-1 bypass hits, {hits2} t-2 hits, {errors} errors")
     if errors or hits2 == 0:
         print("FAIL: bank pipeline with two bypass sources")
         failures += 1
-    _, _, _, errors = check_bank_pipeline(blocks, sources=1)
+    _, _, _, errors = check_bank_pipeline(blocks, sources=1, revision=revision)
     print(f"  bank pipeline without the t-2 source: {errors} errors (must be nonzero)")
     if errors == 0:
         print("FAIL: the one-source pipeline was not caught")
         failures += 1
+    if revision == 2:
+        _, _, _, errors = check_bank_pipeline(blocks, revision=revision, bypass_mask=0x3FFF_FFFF)
+        print(f"  bank pipeline with the update count cleared in the bypass: {errors} errors (must be nonzero)")
+        if errors == 0:
+            print("FAIL: a bypass that drops the update count was not caught")
+            failures += 1
 
     print("selftest " + ("FAILED, %d failures" % failures if failures else "passed"))
     return 1 if failures else 0
@@ -862,7 +954,8 @@ def command_selftest(arguments):
 
 def command_rate(arguments):
     seeds = list(range(arguments.seed, arguments.seed + arguments.seeds))
-    print(f"rate: mixed workload, {arguments.pairs} base/quality block pairs per seed, seeds {seeds}")
+    named = f", revision {arguments.revision}" if arguments.revision != 1 else ""
+    print(f"rate: mixed workload, {arguments.pairs} base/quality block pairs per seed, seeds {seeds}{named}")
     rows = []
     lengths = []
     for seed in seeds:
@@ -877,7 +970,7 @@ def command_rate(arguments):
     print(f"  independent uniform symbols (seed {seeds[0]}): {forward_rates(uniform)['mixed']:.4f} symbols a cycle")
     if arguments.bypass:
         blocks = workload(seeds[0], min(arguments.pairs, 40))
-        cycles, hits1, hits2, errors = check_bank_pipeline(blocks)
+        cycles, hits1, hits2, errors = check_bank_pipeline(blocks, revision=arguments.revision)
         print(f"  bank pipeline (seed {seeds[0]}, {len(blocks)} blocks): {cycles} cycles, "
               f"t-1 hits {1000 * hits1 / cycles:.2f} and t-2 hits {1000 * hits2 / cycles:.2f} "
               f"per 1000 cycles, {errors} errors")
@@ -918,7 +1011,7 @@ def command_rate(arguments):
     return 0 if figures[2] >= TARGET_RATE else 1
 
 
-def command_reciprocal(_arguments):
+def command_reciprocal(arguments):
     failures = 0
     table = reciprocal_table()
     print("reciprocal: r = ceil(2^(32+s)/f), s = ceil(log2 f), q = (x*r_low + x*2^32) >> (32+s)")
@@ -1006,13 +1099,42 @@ def command_reciprocal(_arguments):
           f"{steps} steps for the fill")
 
     # Prove the frequency bounds under the update
-    failures += check_frequency_bounds()
+    failures += check_frequency_bounds(arguments.revision)
 
     print("reciprocal " + ("FAILED, %d failures" % failures if failures else "passed"))
     return 1 if failures else 0
 
 
-def check_frequency_bounds():
+def warmup_words():
+    """Return every word that revision 2 can hold before a context's third update."""
+    words = {UNIFORM_WORD}
+    level = {UNIFORM_WORD}
+    for _ in range(UPDATE_COUNT_MAX):
+        level = {update_word(word, symbol, 2) for word in level for symbol in range(4)}
+        words |= level
+    return sorted(words)
+
+
+def end_blocks(revision, longest=200):
+    """Find the shortest blocks, sent after a reset, whose last record has freq 1006 or 1.
+
+    Each block is a run of 0 or 3, alone or followed by one 2 or 1. Returns
+    [(symbols, freq)], with symbols None where no run up to longest works.
+    """
+    found = []
+    for run, probe in ((0, 2), (3, 1)):
+        for tail, expected in (([], FREQUENCY_MAX), ([probe], FREQUENCY_MIN)):
+            symbols = None
+            for length in range(1, longest + 1):
+                block = [run] * length + tail
+                if split_record(ContextModel(revision).forward_block(0, block)[-1])[1] == expected:
+                    symbols = block
+                    break
+            found.append((symbols, expected))
+    return found
+
+
+def check_frequency_bounds(revision=1):
     """Show that the count box is closed under the update, and reach both ends."""
     failures = 0
     lows = {k: k + 15 for k in (1, 2, 3)}
@@ -1045,6 +1167,23 @@ def check_frequency_bounds():
                     failures += 1
     print(f"  checked {pairs} ordered neighbour pairs under fall/fall, rise/rise and fall/rise: "
           f"{'order kept' if not failures else 'ORDER LOST'}")
+
+    # Enumerate the warm-up words of revision 2
+    if revision == 2:
+        words = warmup_words()
+        outside = []
+        for word in words:
+            counts, _ = split_word(word)
+            if not (all(lows[k] <= counts[k] <= highs[k] for k in (1, 2, 3))
+                    and counts[1] < counts[2] < counts[3]):
+                outside.append(word)
+        leaving = sum(split_word(word)[1] == UPDATE_COUNT_MAX for word in words)
+        print(f"  revision 2: {len(words)} words before a context's third update, {leaving} of them "
+              f"with count 2, {len(outside)} outside the box; from count 2 on the shift is 4")
+        if outside:
+            print(f"FAIL: warm-up words {', '.join(f'{word:#010x}' for word in outside[:4])} leave the box")
+            failures += 1
+
     bound_high = max(highs[1], TOTAL - lows[3], highs[2] - lows[1], highs[3] - lows[2])
     print(f"  so every frequency lies in 1..{bound_high}")
     if bound_high != FREQUENCY_MAX:
@@ -1054,8 +1193,8 @@ def check_frequency_bounds():
     for symbol in (0, 3):
         word = UNIFORM_WORD
         updates = 0
-        while update_word(word, symbol) != word:
-            word = update_word(word, symbol)
+        while update_word(word, symbol, revision) != word:
+            word = update_word(word, symbol, revision)
             updates += 1
         counts, _ = split_word(word)
         frequencies = [counts[i + 1] - counts[i] for i in range(4)]
@@ -1063,6 +1202,22 @@ def check_frequency_bounds():
               f"frequencies {frequencies}")
         if max(frequencies) != FREQUENCY_MAX or min(frequencies) != FREQUENCY_MIN:
             failures += 1
+
+    # Reach both ends with short blocks
+    if revision == 2:
+        try:
+            ends = end_blocks(revision)
+        except ModelError as error:
+            print(f"FAIL: a run of one symbol: {error}")
+            return failures + 1
+        for symbols, expected in ends:
+            if symbols is None:
+                print(f"FAIL: no short run reaches freq {expected}")
+                failures += 1
+                continue
+            run = symbols.count(symbols[0])
+            tail = f" and one {symbols[-1]}" if run < len(symbols) else ""
+            print(f"  block of {run} symbols {symbols[0]}{tail} after a reset: last record has freq {expected}")
     return failures
 
 
@@ -1073,6 +1228,7 @@ def main():
     selftest.add_argument("--seed", type=int, default=1)
     selftest.add_argument("--corrupt-word", type=int, default=-1, metavar="BLOCK",
                           help="flip one stored word of this block; the decoder must report it")
+    selftest.add_argument("--revision", type=int, choices=REVISIONS, default=1, help="format revision")
     rate = commands.add_parser("rate", help="forward and reverse pass rates on the mixed workload")
     rate.add_argument("--seed", type=int, default=1, help="first seed")
     rate.add_argument("--seeds", type=int, default=5)
@@ -1081,7 +1237,9 @@ def main():
     rate.add_argument("--flush", type=int, default=9, help="reverse pass cycles lost per block")
     rate.add_argument("--no-bypass", dest="bypass", action="store_false",
                       help="skip the bank pipeline replay")
-    commands.add_parser("reciprocal", help="prove the reciprocal quotient and the frequency bounds")
+    rate.add_argument("--revision", type=int, choices=REVISIONS, default=1, help="format revision")
+    reciprocal = commands.add_parser("reciprocal", help="prove the reciprocal quotient and the frequency bounds")
+    reciprocal.add_argument("--revision", type=int, choices=REVISIONS, default=1, help="format revision")
     arguments = parser.parse_args()
     handlers = {"selftest": command_selftest, "rate": command_rate, "reciprocal": command_reciprocal}
     sys.exit(handlers[arguments.command](arguments))
