@@ -246,7 +246,7 @@ three cumulative counts and two spare bits.
    * - 29:20
      - ``C3``
    * - 31:30
-     - spare, the update count of revision 2 (0 in revision 1)
+     - spare, 0 in revision 1 and the update count *u* in revision 2
 
 ``C0`` = 0 and ``C4`` = 1024 are implied. After a core reset every word holds
 ``C1`` = 256, ``C2`` = 512, ``C3`` = 768 and spare 0.
@@ -257,8 +257,8 @@ symbol 0 counts as 0. Blocks of the same tag share contexts, and the words are
 carried from block to block until the next core reset.
 
 For symbol *s* whose context word holds ``C1`` to ``C3``, the record carries
-``cum`` = ``C[s]`` and ``freq`` = ``C[s+1] - C[s]``. The word is then updated
-for k = 1, 2, 3 and the spare bits are kept::
+``cum`` = ``C[s]`` and ``freq`` = ``C[s+1] - C[s]``. In revision 1 the word is
+then updated for k = 1, 2, 3 and the spare bits are kept, so they stay 0::
 
     if k <= s:  C[k] = C[k] - ((C[k] - k) >> 4)           falls toward k
     else:       C[k] = C[k] + ((1020 + k - C[k]) >> 4)    rises toward 1020 + k
@@ -271,11 +271,93 @@ ends can occur.
 Revision 2
 ----------
 
-Revision 2 of the archive format, built by the ECO, changes the update only.
-The spare bits hold the context's update count *u*, 0 after reset. The update
-shifts by 2 when *u* = 0, by 3 when *u* = 1 and by 4 when *u* = 2, in both
-lines above, and then sets *u* to min(*u* + 1, 2). Register ``REVISION`` tells
-the two revisions apart.
+Revision 2 of the archive format adds warm-up to the update, so that a new
+context moves quickly toward its first symbols. It is built as an ECO of the
+revision-1 block and changes nothing else at the ports. Register ``REVISION``
+reads 2 in a revision-2 block and 1 in a revision-1 block.
+
+Bits 31:30 of each context word hold the update count *u*, the number of
+updates of that context since the last core reset, saturated at 2. The clear
+sweep after a core reset writes *u* = 0 together with the uniform counts, and
+the value 3 never occurs. The record is formed from the word before its update,
+as in revision 1, and *u* does not enter ``cum`` or ``freq``. The update uses
+the two lines of section `Context model`_ with the shift of 4 replaced by the
+shift that *u* selects, for all three counts and in both directions, and it
+writes the new counts back together with the new count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - *u* read
+     - Shift
+     - *u* written
+   * - 0
+     - 2
+     - 1
+   * - 1
+     - 3
+     - 2
+   * - 2
+     - 4
+     - 2
+
+A context's first update therefore shifts by 2, its second by 3 and every later
+one by 4. The count is carried from block to block with the counts until the
+next core reset. It travels through both bypass sources and the write-back
+exactly as the counts do (section `A word and its own update`_), so a context
+that comes up again one or two cycles after an update sees the incremented
+count and the new counts together. The records are again exactly those of
+taking the symbols one at a time.
+
+For example, after a core reset a block of tag 0 that holds symbol 0 four times
+uses the all-zero context for every symbol. Its banks conflict on every pair,
+so each symbol reads the update of the one before it through the bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 16 12 12
+
+   * - Symbol
+     - Word read (``C1``, ``C2``, ``C3``, *u*)
+     - Word read (hex)
+     - Record ``freq``
+     - Shift
+     - Revision 1 ``freq``
+   * - 0
+     - 256, 512, 768, 0
+     - ``30080100``
+     - 256
+     - 2
+     - 256
+   * - 1
+     - 447, 639, 831, 1
+     - ``73F9FDBF``
+     - 447
+     - 3
+     - 303
+   * - 2
+     - 518, 686, 855, 2
+     - ``B57ABA06``
+     - 518
+     - 4
+     - 347
+   * - 3
+     - 549, 707, 865, 2
+     - ``B61B0E25``
+     - 549
+     - 4
+     - 389
+
+Every ``cum`` of that block is 0. Every frequency of revision 2 lies between 1
+and 1006, as in revision 1, and both ends can occur. After a core reset, a
+block of 66 symbols 0 carries ``freq`` = 1006 in its last record, and a block
+of 59 symbols 0 followed by one symbol 2 carries ``freq`` = 1 in its last
+record. Runs of symbol 3 reach the same ends after 71 symbols, or 64 symbols
+followed by one symbol 1.
+
+The coded stream does not say which revision made it. A decoder must apply the
+update of that revision, which software can learn from ``REVISION``.
 
 
 Record stream
@@ -469,8 +551,8 @@ changes no register.
    * - 0x01
      - ``REVISION``
      - RO
-     - 1
-     - Format revision: 1 for the base, 2 for the ECO.
+     - 1 or 2
+     - Format revision, as section `Revision 2`_ gives.
    * - 0x02
      - ``SCRATCH``
      - RW
