@@ -139,31 +139,36 @@ supplies its data, and so the assertion in the wrapper never fires. The symbol
 is also known a cycle ahead, so the choice between the falling and rising form
 of each count is a registered select as well.
 
-The update rule is in *rans_enc interface*, section Context model. The two
-spare bits pass through the bypass and write-back registers unchanged.
+The update rule is in *rans_enc interface*, sections Context model and
+Revision 2. The two spare bits travel with the counts through both bypass
+sources and the write-back. Revision 1 passes them unchanged, and revision 2
+keeps its update count in them.
 
 The update in one carry chain
 -----------------------------
 
 Taken literally, each new count needs a subtraction and then a shift and an
 addition, two carry chains in series. The shifted difference is rewritten so
-that each count needs one. For a falling count,
-(``C`` - k) >> 4 equals (``C`` >> 4) - *b*, where *b* is 1 when
-``C[3:0]`` < k. The new count is then::
+that each count needs one. Write *d* for the shift and ``C mod 2^d`` for the low
+*d* bits of ``C``. For a falling count, (``C`` - k) >> *d* equals
+(``C`` >> *d*) - *b*, where *b* is 1 when ``C mod 2^d`` < k. The new count is
+then::
 
-    C' = (C + b) - (C >> 4)
+    C' = (C + b) - (C >> d)
 
-When *b* is 1, ``C[3:0]`` is at most 2, so adding *b* changes only the two low
-bits and carries nothing. For a rising count, write ``~C`` for the 10-bit
+When *b* is 1, ``C mod 2^d`` is at most 2, so adding *b* changes only the two
+low bits and carries nothing. For a rising count, write ``~C`` for the 10-bit
 complement 1023 - ``C``. Then 1020 + k - ``C`` equals ``~C`` - (3 - k), and::
 
-    C' = (C - b') + (~C >> 4)
+    C' = (C - b') + (~C >> d)
 
-where *b'* is 1 when ``C[3:0]`` >= 13 + k, and subtracting it borrows nothing.
-Each count is therefore one 10-bit addition or subtraction of a 6-bit operand,
-and the correction bits come from the low four bits in parallel with it. The
-identity needs only k < 2\ :sup:`s`, so it holds for the shifts of 2 and 3 in
-revision 2 as well.
+where *b'* is 1 when ``C mod 2^d`` >= 2\ :sup:`d` - 3 + k, and subtracting it
+borrows nothing. Each count is therefore one 10-bit addition or subtraction of
+an operand of 10 - *d* bits, and the correction bits come from the low *d* bits
+in parallel with it. Revision 1 has *d* = 4, so *b'* is 1 when ``C[3:0]`` >=
+13 + k. The identity needs only 3 - k < 2\ :sup:`d`, so it holds for the shifts
+of 2 and 3 in revision 2 as well, where *b'* is 1 when ``C[1:0]`` >= 1 + k or
+``C[2:0]`` >= 5 + k.
 
 Record packing
 --------------
@@ -241,6 +246,11 @@ Entry *f* of the table, at address *f*, holds ``r_low`` of frequency *f*.
 Slice *i* holds byte *i* (bits 8\ *i* + 7 to 8\ *i*). Entry 0 holds 0 and is
 never read. Lane 0 reads port 0 of the slices and lane 1 reads port 1.
 
+Both revisions keep every frequency between 1 and 1006 (*rans_enc interface*,
+sections Context model and Revision 2), so the table and the proof above cover
+every frequency that reaches a lane. Entries 1007 to 1023 are filled but never
+read.
+
 Word merger
 -----------
 
@@ -273,6 +283,11 @@ workload, the issue rule gives about 1.75 symbols a cycle on bases and 1.27 on
 quality scores, which is 0.73 symbols per lane cycle with two lanes, only 5%
 above the target. The workload run measures the figure. No stall may be added
 to the forward pass beyond those counted here.
+
+The issue rule depends on the symbols only, never on the counts, and each lane
+takes one record a cycle whatever its frequency. Revision 2 therefore has the
+same rate as revision 1. It changes only the number of coded words, and the two
+words that the lanes can emit in a cycle always fit into one ``m_code`` beat.
 
 
 Table fill and clear sweep
@@ -746,11 +761,11 @@ changes before the flow does.
 ECO readiness
 =============
 
-Revision 2 of the archive format replaces the fixed shift of 4 by 2, 3 and then
-4 according to the update count in the spare bits, which saturates at 2, as
-*rans_enc interface*, section Revision 2, defines. Both revisions ship. The
-change enters after netlist freeze as a functional ECO inside the one-cycle
-loop.
+Revision 2 of the archive format adds warm-up to the update, as *rans_enc
+interface*, section Revision 2, defines. Both revisions ship. The change enters
+after netlist freeze as a functional ECO inside the one-cycle loop. It keeps
+the frequency range of revision 1, so the reciprocal table, its fill and the
+lanes stay as they are.
 
 The base is built for it. The spare bits already travel through the bank words,
 both bypass sources and the write-back, and the clear sweep writes them 0. The
