@@ -92,6 +92,74 @@ LANES  forward, symbols  reverse, records   reverse at four     figure          
 The figure is the smaller of the two rates. With two lanes the forward pass sets
 it, and with one lane the reverse pass does.
 
+Revision 2
+----------
+
+Format revision 2 was run with::
+
+   python3 model/rans_model.py rate --revision 2
+   python3 model/rans_model.py selftest --revision 2
+
+The rate run prints the figures of the revision-1 run above in every line
+except its title. The pair rule looks at the contexts, which are the symbols,
+and never at the counts, and a lane takes one record slot a cycle whatever the
+frequency. Only the bank pipeline replay depends on the revision, because the
+words that it carries now hold the update count. With both bypass sources none
+of the words used differs from the sequential revision-2 model.
+
+========  =====================  ====================  ====================  ==============
+revision  command                LANES=2 figure        LANES=1 figure        replay errors
+========  =====================  ====================  ====================  ==============
+1         ``rate``               0.7301 (+4.3%)        0.9900 (+41.4%)       0
+2         ``rate --revision 2``  0.7301 (+4.3%)        0.9900 (+41.4%)       0
+========  =====================  ====================  ====================  ==============
+
+The target of 0.7 symbols per lane cycle therefore holds for both revisions,
+with the same stall allowance of 136 cycles a block.
+
+The round-trip self-test sends the same 112 blocks (96,878 symbols) through a
+revision-2 model and decoder in about 4 seconds, and it passes.
+
+=============================================  ===========================  ===========================
+check                                          ``selftest``                 ``selftest --revision 2``
+=============================================  ===========================  ===========================
+quotients equal to true division               96,878                       96,878
+renormalizations                               6,831                        6,925
+``m_code`` beats with LANES=1 and LANES=2      identical                    identical
+frequencies in the records                     1..1006, 327 at 1,           1..1006, 328 at 1,
+                                               10,474 at 1006               10,478 at 1006
+blocks decoded as sent                         112 of 112                   112 of 112
+one flipped bit a block: decoder's own         108, 4, 0                    109, 3, 0
+checks, comparison only, missed
+bank pipeline errors, both bypass sources      0                            0
+without the t-2 source (must be nonzero)       955                          892
+update count cleared in the bypass             not run                      42,893
+(must be nonzero)
+=============================================  ===========================  ===========================
+
+Four checks run in revision 2 only. The all-zero context follows the worked
+example of *rans_enc interface*, section Revision 2, through three updates. At
+each of the 112 block ends every word's update count equals the smaller of 2
+and that context's updates so far (93,885 words at 0, 19,069 at 1 and 116,422
+at 2 over all block ends). 44,410 of the 96,878 records differ from those of
+revision 1. The frequency range is proved to be 1..1006, as the reciprocal
+record describes.
+
+Each of these checks was seen to fail on a copy of the model with a fault put
+in by hand. With the shifts 3, 2, 4 the worked example fails. With a count that
+steps by 2 the worked example and the update counts fail (19,069 words differ).
+With a count that does not saturate the encoder stops at ``update count 3 in
+word 0xf22a1116``. With the shift held at 4 and the count kept, the worked
+example fails and so does the comparison with revision 1. With a first shift of
+0, ``reciprocal --revision 2`` finds 18 of the 21 warm-up words outside the
+proved set and stops at a frequency of 1021. ``selftest --revision 2
+--corrupt-word 40`` fails with ``code stream exhausted at symbol 247``.
+
+Revision 1 is unchanged. The output of ``selftest``, ``selftest --corrupt-word
+40``, ``rate`` and ``reciprocal`` is byte for byte the same before and after
+the revision became a parameter, and so is every record, beat and word of the
+self-test's blocks and 20 workload blocks with either lane count.
+
 Not modelled
 ------------
 

@@ -96,6 +96,20 @@ updates at counts (1006, 1007, 1008), with frequencies 1006, 1, 1 and 16.
 Repeating symbol 3 fixes it at (16, 17, 18), with frequencies 16, 1, 1 and 1006.
 The round-trip self-test also meets frequencies 1 and 1006 in its records.
 
+In revision 2 the first two updates of a context shift by 2 and 3, so the
+argument above does not cover them directly. ``python3 model/rans_model.py
+reciprocal --revision 2``, which ``selftest --revision 2`` repeats, therefore
+enumerates every word that a context can hold before its third update. These
+are the cleared word, the 4 words after one update and the 16 after two, 21 in
+all, and every one lies in the set above. From the third update on the shift is
+4 and the update is that of revision 1, under which the set is closed. Every
+word of revision 2 therefore stays in the set, and every frequency lies in
+1..1006 as in revision 1, inside the range that the quotient proof covers.
+Repeating symbol 0 or 3 fixes the word after 65 updates at the same counts as
+above. After a reset, 66 symbols 0 end on a record with frequency 1006, and 59
+symbols 0 followed by a 2 end on frequency 1 (71 symbols 3, and 64 followed by
+a 1, for the other side).
+
 Round-trip self-test
 --------------------
 

@@ -113,7 +113,7 @@ Open:
 | `make route-trial` | placed timing and a global route trial for congestion |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `tests/renew_checksums.sh` | runs the bench and rewrites the stored port checksums, only after an intended change of the cycle behaviour |
-| `python3 model/rans_model.py selftest` | the reference model's round-trip self-test (also `rate`, `reciprocal`) |
+| `python3 model/rans_model.py selftest` | the reference model's round-trip self-test (also `rate`, `reciprocal`); each takes `--revision 2` for format revision 2 |
 
 Each flow stage saves its database under build/ and runs again only when the hash of its inputs changes.
 
