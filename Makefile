@@ -44,7 +44,7 @@ OPENROAD := openroad -no_init -exit
 # Run-time copies of the SRAM views
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial power-sources clean FORCE
+.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial report-growth power-sources clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -123,3 +123,12 @@ report: $(BUILD)/detail_place/$(TOP).odb
 	$(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(BUILD)/detail_place/report.log
 route-trial: $(BUILD)/detail_place/$(TOP).odb
 	ROUTE=1 $(OPENROAD) flow/report_placed.tcl 2>&1 | tee $(BUILD)/detail_place/route_trial.log
+
+# Cell growth of a stage database against the synthesized netlist, by kind and by unit
+# The target builds nothing, so that it can read another run's databases. CHECK_DB names the stage database
+# (the global route's unless given), and the netlist and fences are taken from the same build folder.
+ifeq ($(filter command line environment,$(origin CHECK_DB)),)
+report-growth: CHECK_DB = $(BUILD)/global_route/$(TOP).odb
+endif
+report-growth:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/report_growth.tcl
