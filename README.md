@@ -111,6 +111,7 @@ Open:
 | `make check-proofs` | the proofs for the surviving mutants (tests/formal, SymbiYosys with z3 and ABC), about 2.5 minutes |
 | `make report` | placed timing in the functional mode at the slow corner |
 | `make route-trial` | placed timing and a global route trial for congestion |
+| `make report-growth` | standard-cell area of a stage database (`CHECK_DB`, the global route's by default) against the synthesized netlist, by kind and by unit, with the density of the lane fences (runs/cell_growth.rst) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `tests/renew_checksums.sh` | runs the bench and rewrites the stored port checksums, only after an intended change of the cycle behaviour |
 | `python3 model/rans_model.py selftest` | the reference model's round-trip self-test (also `rate`, `reciprocal`) |
