@@ -33,6 +33,9 @@ run_check clocks {
     set_propagated_clock [all_clocks]
 
     # Estimate the wires, or extract them where the database is routed
+    # extract_parasitics fills only the database, so the extracted wires are written out and read back
+    # into the timer. Without that step every clock net was timed with its pin loads alone.
+    file mkdir $report_dir
     set routed 0
     foreach net [$block getNets] {
         if {[$net getWire] ne "NULL"} {
@@ -44,7 +47,48 @@ run_check clocks {
         set rules [dict create slow max fast min]
         extract_parasitics -ext_model_file [need_file \
             $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre]
-        puts "clocks: parasitics extracted from the routed wires"
+        set spef $report_dir/${mode}_$corner.spef
+        write_spef $spef
+        read_spef $spef
+
+        # Stop on a routed net without parasitics
+        # Drivers of nets without wires, such as tie cells and the SRAMs' unused outputs, are left out.
+        sta::redirect_string_begin
+        report_parasitic_annotation -report_unannotated
+        set annotation [sta::redirect_string_end]
+        if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+            error "the parasitic annotation report could not be read"
+        }
+        set missing {}
+        set wireless 0
+        set section ""
+        foreach line [split $annotation \n] {
+            if {[string match "Found *" $line]} {
+                set section $line
+                continue
+            }
+            set name [string trim $line]
+            if {$name eq "" || ![string match "Found * unannotated drivers*" $section]} continue
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                error "unannotated driver $name is not in the design"
+            }
+            if {[$pin is_top_level_port]} {
+                set term [$block findBTerm [get_full_name $pin]]
+            } else {
+                set term [sta::sta_to_db_pin $pin]
+            }
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                lappend missing [$net getName]
+            } else {
+                incr wireless
+            }
+        }
+        if {[llength $missing] || $partial} {
+            error "[llength $missing] routed nets without parasitics (first [lindex $missing 0]) and $partial with part of them"
+        }
+        puts "clocks: parasitics extracted from the routed wires and read back, $wireless drivers without wires"
     } else {
         source $platform_dir/setRC.tcl
         set_wire_rc -clock -layers $clock_wire_layers
@@ -53,7 +97,6 @@ run_check clocks {
     }
 
     # Measure the arrival at every clock pin of every clock
-    file mkdir $report_dir
     set table [open $report_dir/${mode}_$corner.txt w]
     puts $table "clock kind pins min_ns max_ns mean_ns skew_ns"
     set problems {}
