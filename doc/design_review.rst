@@ -229,8 +229,8 @@ that covers the finding.
        skew and 2.97 ns of insertion at ss, and ``make check-clocks``
        passes. On global-route parasitics the skew grows to 1.06 ns
        (placement 9), and on the routed tree of the second full pass it is
-       0.574 ns at ss and 0.267 ns at ff, so the finding stays open until
-       the routed tree passes.
+       1.672 ns at ss and 0.595 ns at ff, with 4.87 ns of insertion at ss,
+       so the finding stays open until the routed tree passes.
      - ``make check-clocks``
    * - F6
      - Lane 1's fence runs 1,982 µm along the lower channel with 43.5 µm of

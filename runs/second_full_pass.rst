@@ -96,8 +96,11 @@ Own checks
      - fail at ss: core_clk skew 0.574 ns over 2,609 registers (1.459 to
        2.032 ns); pass at ff (0.267 ns)
 
-The routed clock tree holds its skew at ff but not at ss, where the long spoke
-wires detour on the unfinished route (review finding F5). ``make signoff``
+The clock check of this pass timed the routed tree without its wires, so the
+figures above are too low. Measured again with them (runs/clock_figures.rst),
+the skew is 1.672 ns at ss and 0.595 ns at ff, and the check fails at both
+corners, mostly because the long spoke wires detour on the unfinished route
+(review finding F5). ``make signoff``
 therefore failed, as it must while any of these misses stands. Not run on this
 database: an unbounded route with antenna rounds, and the check-proofs target,
 which runs on the RTL.

@@ -26,7 +26,7 @@ work (review findings F6 and F10). The figures below name the run that gave each
 | Placed WNS within 5% of the period (-0.67 ns), before routing | +0.26 ns | placement 13 |
 | Read-to-update path keeps 0.8 ns for the revision-2 shift select | +1.20 ns after the tree, with the banks clocked 0.60 ns early (placement parasitics); not measured on global-route parasitics with the new tree | placement 13 with the new tree |
 | Hold 50 ps at ss and ff | met at sign-off: +0.217 ns at ss, +0.113 ns at tt, +0.041 ns at ff beyond the 50 ps | second full pass |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met at ss: 0.574 ns of core_clk skew over 2,609 registers on the routed tree (insertion 1.46 to 2.03 ns), 0.267 ns at ff; 0.25 ns at ss before routing; sign-off's port-register skew 1.175 ns at ss on one of 335 port registers | second full pass; placement 13 with the new tree |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 1.672 ns of core_clk skew over 2,609 registers at ss on the routed tree (insertion 3.19 to 4.87 ns), 0.595 ns at ff; 0.25 ns at ss before routing; sign-off's port-register skew 1.175 ns at ss on one of 335 port registers | second full pass (runs/clock_figures.rst); placement 13 with the new tree |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 32,640 cells with two lanes (units kept as modules); LANES = 2 | RTL freeze; runs/trial_synthesis.rst |
@@ -69,7 +69,10 @@ Open:
   so far; kept inside, the fences stand at 96% and 92% in global placement (placement 25), so they must be sized on
   the scan netlist (review F10).
 - Clock tree. The tree stage passes `make check-clocks` (placement 13), but on the second full pass's routed tree
-  core_clk skew is 0.574 ns at ss against 0.5 ns (0.267 ns at ff), from detours of the long spoke wires (review F5).
+  core_clk skew is 1.672 ns at ss and 0.595 ns at ff against 0.5 ns, and insertion 4.87 ns at ss against 3.0 ns
+  (review F5). The spoke wires route up to three times their half-perimeter, and weak padding cells at their ends
+  take their slow slew. Earlier figures of 0.574 and 0.267 ns came from a clock check that timed the routed tree
+  without its wires (runs/clock_figures.rst, which also lists what the next tree needs).
 - Review findings F1 to F10 stay open in doc/design_review.rst.
 - Sign-off. The last full `signoff run` is the second full pass's (func and shift, ss, tt and ff) on a route bounded
   to three iterations: 21 checks passed, and routing, antenna, drc, lvs, slack, clocks and electrical open, each a
@@ -77,8 +80,8 @@ Open:
   failed, as it must while these misses and the clock check stand. It has not run with an unbounded route, which
   does not converge on placement 13.
 - Own checks (`make own-checks`) on the second full pass's routed database: four-state reset, starting utilization
-  and the scan shift through all eight chains pass; the clock check fails at ss with 0.574 ns of core_clk skew and
-  passes at ff. The scan check failed on databases built with the flow's own tree until its nets were named apart
+  and the scan shift through all eight chains pass; the clock check fails at ss with 1.672 ns of core_clk skew and
+  at ff with 0.595 ns. The scan check failed on databases built with the flow's own tree until its nets were named apart
   from its buffers (commit 06e98e7).
 - The repair stage after detailed routing loses on the routed database what it gains on its estimate: on the second
   full pass -1.76 ns before rerouting became -10.50 ns after it, and on the first full pass -0.02 ns became -6.38 ns
