@@ -33,8 +33,8 @@ run_check clocks {
     set_propagated_clock [all_clocks]
 
     # Estimate the wires, or extract them where the database is routed
-    # extract_parasitics fills only the database, so the extracted wires are written out and read back
-    # into the timer. Without that step every clock net was timed with its pin loads alone.
+    # Extraction fills only the database, so the wires are written as SPEF and read back into the timer,
+    # which would otherwise time every net on its pin loads alone.
     file mkdir $report_dir
     set routed 0
     foreach net [$block getNets] {
