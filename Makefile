@@ -117,6 +117,7 @@ FORCE:
 
 include flow/backend.mk
 include checks/checks.mk
+include eco/eco.mk
 
 # Placed timing, and a global route trial for congestion
 report: $(BUILD)/detail_place/$(TOP).odb
