@@ -1,10 +1,10 @@
-include = ["signoff/rans_enc.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+include = ["signoff/rans_enc.limits.toml", "signoff/power_sources.toml", "signoff/$revision.toml"]
 
-[files]
-synth = "build/synth/rans_enc.v"
-odb = "build/route/rans_enc.odb"
-gds = "build/final/rans_enc.gds"
+# Revision base is the frozen design, revision eco the patched tree that make eco-tree builds
+# (signoff run ... -D revision=eco, with -D eco_build=BUILD/eco for another build folder).
+[vars]
+revision = "base"
+eco_build = "build/eco"
 
 [[mode]]
 name = "func"
