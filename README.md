@@ -95,7 +95,8 @@ Open:
   functional operation, given the filled reciprocal table. The counter bit shows in a read only after 2^30 stall
   cycles. Sign-off still lists all three, since it judges only bench runs and its own bounded proof.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
-- The revision-2 ECO and its trial on the placed base are not done.
+- Revision 2 is an RTL patch (eco/rtl.patch) that synthesizes, but its testbench, the ECO script on the placed base
+  and its sign-off are not done. The base bench fails on the patched RTL, as it must, since the records change.
 
 ## Using the repository
 
@@ -108,6 +109,8 @@ Open:
 | `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N, as on the second full pass |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
+| `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
+| `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
 | `make check-proofs` | the proofs for the surviving mutants (tests/formal, SymbiYosys with z3 and ABC), about 2.5 minutes |
 | `make report` | placed timing in the functional mode at the slow corner |
 | `make route-trial` | placed timing and a global route trial for congestion |
