@@ -349,3 +349,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 264,102 at global placement (overflow target 0.10 reached at iteration 490)
      - Compact lane fences
+   * - revision-2 RTL synthesis (eco/rtl.patch)
+     - 612a0a7
+     - synthesis
+     - +1.879 on the bank read path (unplaced, no derate or wires; base +2.307)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 199,633 (base 198,940)
+     - Revision-2 RTL synthesis
