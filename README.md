@@ -95,8 +95,9 @@ Open:
   functional operation, given the filled reciprocal table. The counter bit shows in a read only after 2^30 stall
   cycles. Sign-off still lists all three, since it judges only bench runs and its own bounded proof.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
-- Revision 2 is an RTL patch (eco/rtl.patch) that synthesizes (runs/eco_rtl_synthesis.rst), but its testbench, the ECO script on the placed base
-  and its sign-off are not done. The base bench fails on the patched RTL, as it must, since the records change.
+- Revision 2 is an RTL patch (eco/rtl.patch) that synthesizes (runs/eco_rtl_synthesis.rst), but its testbench,
+  the ECO script on the placed base and its sign-off are not done. The base bench fails on the patched RTL, as it
+  must, since the records change.
 
 ## Using the repository
 
