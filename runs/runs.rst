@@ -349,6 +349,16 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 264,102 at global placement (overflow target 0.10 reached at iteration 490)
      - Compact lane fences
+   * - revision-2 RTL synthesis (eco/rtl.patch)
+     - 612a0a7
+     - synthesis
+     - +1.879 on the bank read path (unplaced, no derate or wires; base +2.307)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 199,633 (base 198,940)
+     - Revision-2 RTL synthesis
    * - placement 27 (arrangement of placement 13, lanes fenced in 180 µm channels, flops kept in the fences)
      - the floorplan study's commit with the settings in the record
      - global route
