@@ -297,3 +297,78 @@ that covers the finding.
        sized on the scan netlist with the placer's charge for fixed cells.
      - the fence membership of every lane flop after scan; the region
        utilization that global placement reports
+   * - C1
+     - The rows end too full to route on met1 to met4. Sign-off's cell area of
+       the second full pass is 282,522 µm², 42% over the 198,940 µm²
+       synthesized, so the rows end 71% full on average. By kind
+       (runs/cell_growth.rst), repair buffers on wires longer than 300 µm
+       are the largest part, then the scan twins, the placer's buffers,
+       antenna diodes and the clock tree.
+     - serious
+     - Partly fixed. Placement 32 estimates wires on met3, so repair before
+       routing sizes for the wires that global routing gives, and leaves
+       antennas to the routed wires. It has grown 34.5% at global route
+       (267,516 µm², 65.9% of its rows), against 43.1% for placement 13.
+       The figure after detailed routing, with its diodes, is still to come.
+     - ``make report-growth`` on each stage; runs/floorplan_study.rst
+   * - C2
+     - The fences neither hold the lanes nor match the placer's count (F10).
+       A fence denser than its surroundings stopped global placement short of
+       its overflow target.
+     - serious
+     - Fixed by removing the fences. The scan swap keeps each flop's group,
+       and fences sized on the scan netlist at the rows' average density were
+       tried twice: with the slices at the bottom (placement 27) the first
+       global route overflowed by 16,514, and with the slices in the middle
+       (placement 28) global placement never converged. Placement 32 has no
+       fence and converged at iteration 462.
+     - the global placement log (GPL-1001); runs/floorplan_study.rst
+   * - C3
+     - The macro rows leave room for one compact lane region, and the lanes
+       need most of the rows. Placements 18, 19 and 21 overflowed the east end
+       where the lanes shared rows with the stream units.
+     - serious
+     - Fixed in placement 32 by another arrangement: the slices stand in the
+       middle row between the lanes, each lane's reverse buffer across its
+       channel from the slices, both write ports and the stream units in a
+       170 µm east column that holds rows only at its east edge. The lanes
+       still run along their channels (lane 1's flops span 2,051 µm), since
+       each reads all four slices, and their paths meet setup on global-route
+       parasitics.
+     - runs/floorplan_study.rst
+   * - C4
+     - No channel width was derived from the nets that cross it.
+     - serious
+     - Open: the count of crossing nets against tracks for each channel is
+       being added to the specification's floorplan section.
+     - ``make report-channels``
+   * - C5
+     - The routed tree misses skew, and the project's clock check and
+       sign-off's port-register skew disagreed (0.574 ns against 1.175 ns at
+       one register).
+     - serious
+     - The disagreement is found: the clock check timed the routed tree
+       without its wires (runs/clock_figures.rst), and now gives 1.672 ns at
+       ss on the second full pass. The skew is open: the tree's spokes route
+       1.6 times their half-perimeter and its padding sits at their far ends.
+     - ``make check-clocks`` on the routed database
+   * - C6
+     - The banks' ``web0`` reaches a 10.7 ns slew and slice 2's ``dout0``
+       drives 296 fF on the second full pass.
+     - serious
+     - Open until placement 32 is routed and checked.
+     - sign-off's electrical check
+   * - C7
+     - Repair on an unfinished route loses what it gains (-1.76 to -10.50 ns,
+       -0.02 to -6.38 ns).
+     - minor
+     - Open: repair on the routed database is to run only on a converged
+       route, the last violations by a scripted ECO stage.
+     - the repair_route stage's log
+   * - C8
+     - The ECO reserve has no measurement on a route of the current floorplan.
+     - serious
+     - Open. On placement 32's global route the bank read to update paths
+       have +0.338 ns before the revision-2 update, below the 0.8 ns reserve.
+       The trial ECO on that database is to measure what the update takes.
+     - the trial ECO (runs/eco_trial.rst)

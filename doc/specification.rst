@@ -436,46 +436,49 @@ The macros stand in three rows with two logic channels between them.
      - Orientation
      - Macro width (µm)
    * - top
-     - bank 0, bank 1, lane 0 reverse buffer
+     - bank 0, bank 1, lane 1 reverse buffer
      - banks FS, so the read ports face the upper channel, and the buffer
        R180, read port down and write port's side pins east
      - 3 x 683.1 = 2049.3
    * - middle
-     - bank 2, bank 3, lane 1 reverse buffer
-     - banks R0 with read ports up, buffer R180 with read port down and
-       write port's side pins east
-     - 3 x 683.1 = 2049.3
-   * - bottom
      - reciprocal slices 0 to 3
-     - R0, port 1 up to lane 1
+     - R0, port 1 up to lane 1 and port 0 down to lane 0
      - 4 x 455.3 = 1821.2
+   * - bottom
+     - bank 2, bank 3, lane 0 reverse buffer
+     - banks R0 with read ports up, buffer FN (mirrored east to west) with
+       read port up and write port's side pins east
+     - 3 x 683.1 = 2049.3
 
-All four banks thus face the upper channel with their read ports, where the
-model sits. The reverse buffers are turned half round rather than flipped, so
-their read data still faces the lane's channel while the side pins of the
-write port (address, select and write enable) face the east edge, where the
-return unpacker writes them, and the read address pins face the gap west of
-each buffer, inside the lane's span. Flipped, the write address pins lay
-683 µm west of the unpacker, and global routing crossed lane 1's buffer to
-reach them. With one lane the middle row holds banks 2 and 3 only, and the core
-is computed the same way for nine macros.
+Every lane reads one port of all four slices and the read port of its own
+reverse buffer. With the slices in the middle row, lane 1 lies in the upper
+channel between the slices' port 1 and its buffer's read port, and lane 0 in
+the lower channel between port 0 and its buffer. The banks stand in two
+columns at the west, bank 0 over bank 2 and bank 1 over bank 3, read ports
+facing the channels, and the model lies in the lower channel between banks 2
+and 3 and takes the data of banks 0 and 1 through the west edge channel and
+the gap between slices 0 and 1. Both reverse buffers turn their write port's
+side pins (address, select and write enable) to the east column, where the
+return unpacker writes them. With one lane the bottom row holds banks 2 and 3
+only.
+
+With the slices at the bottom (placements 9 to 29) lane 0 read port 0 from
+across the die, and the buffer trees of those 32 nets were the largest single
+part of the cells' growth. Lane fences were tried in both arrangements and
+failed (runs/floorplan_study.rst), so no cell is fenced. The scan swap keeps a
+flop in its unit's fence should a fence be set.
 
 Core size
 ---------
 
 Starting utilization is the standard-cell area of the synthesized netlist over
-the placement-row area, and the placement-row area is the core less the macros
-and their keep-outs. Every macro has a keep-out of 40 µm on its east and west
-sides and 35 µm on its north and south sides. The keep-outs carry no rows, so
-the 80 µm gaps between macros in a row serve as routing channels to the
-macros' side pins, and every channel keeps a band of routing tracks free of
-cell pins along each macro edge. The core is sized for at least 48% and a
-width of about 1.4 times its height, unless the macro rows need more width.
-
-Synthesis keeps each unit of the top level as a module of its own, so that the
-floorplan can find a unit's cells by its instance name. It gave 33,067 standard
-cells of 200,641 µm² (the trial synthesis record in runs/ has the flat figures
-for both lane counts).
+the placement-row area. Every macro has a keep-out of 40 µm on its east and
+west sides and 35 µm on its north and south sides. The keep-outs carry no rows,
+so the 80 µm gaps between macros in a row serve as routing channels to the
+macros' side pins. The core is sized from the macro rows, the channels and the
+east column, and the rows are then cut to the target utilization: each channel
+keeps a band of rows in its middle, and each east gap keeps rows at the east
+edge for the units beside its pins.
 
 .. list-table::
    :header-rows: 1
@@ -483,112 +486,85 @@ for both lane counts).
 
    * - Quantity
      - Value
-   * - standard-cell area
-     - 200,641 µm²
-   * - placement rows needed at 48%
-     - 200,641 / 0.48 = 418,002 µm²
-   * - macros with their keep-outs
-     - 3,333,516 µm²
-   * - width that the top row needs
-     - 3 x 683.1 µm, the gaps and the edge channels, 2,351.1 µm once the
+   * - standard-cell area of the synthesized netlist
+     - 198,940 µm² (32,630 cells)
+   * - with every flop as its scan twin
+     - 215,779 µm²
+   * - placement rows for 48% (with 0.2 points of margin)
+     - 198,940 / 0.482 = 412,738 µm²
+   * - average density of the rows at the start, with the scan twins
+     - 215,779 / 412,738 = 0.523
+   * - width that the top and bottom rows need
+     - 3 x 683.1 µm, two gaps and the west edge channel, 2,301.2 µm once the
        macros snap to the strap grid
    * - core
-     - 2,351.1 x 1,610.2 µm, 1.46:1
+     - 2,301.2 µm and the 170 µm east column: 2,441.2 x 1,661.9 µm
    * - die
-     - 2,411.8 x 1,670.1 µm
-   * - placement rows after rounding
-     - 397,042 µm²
+     - 2,501.9 x 1,721.8 µm, 4,307,740 µm², 1.45:1
+   * - placement rows
+     - 406,152 µm²
    * - starting utilization
-     - 50.1%
+     - 48.98%
 
-The top row sets the width. The height follows from the rows that the channels
-need, and the die adds a 30 µm ring for the power straps. The row area jumps
-with the height, because the macro rows snap to the strap grid and thin
-slivers lose their rows: 397,042 µm² at a core height of 1,610.2 µm and
-416,227 µm² (47.8%) one row higher. The flow therefore tries every height at
-the top row's width and takes the one whose rows come nearest 48% from above.
-It prints each figure in its floorplan log.
+The height is the three macro rows, two channels of 150 µm from macro edge to
+macro edge and the 35 µm edge channels. The die adds a 30 µm ring for the power
+straps. The outline's bound of 4,400,000 µm² leaves 92,000 µm² of it unused.
+The flow prints each figure in its floorplan log.
 
-The keep-outs were first 30 µm and 20 µm, which gave a core of 2,276.5 x
-1,517.8 µm. Global routing of that floorplan needed 138% of the met1 to met4
-capacity, and 84% with the lanes fenced but still overflowed on met1 and met2
-beside the lanes. The wider keep-outs cost 9% of die area and leave the
-starting utilization as defined above unchanged (the run records in runs/ have
-the figures).
-
-Channels and units
-------------------
-
-The macros keep a channel of 35 µm (north and south) or 40 µm (west and east)
-to the core edge and a gap of about 80 µm to their neighbours. The top and
-middle rows pack from the west, so the banks stand in columns and lane 0's
-reverse buffer stands over lane 1's. The slices pack from the west too. Every
-row ends in an east gap, which gives the units at the east edge rows beside
-their pins. Of the height left over, 55% goes into the upper channel and 45%
-into the lower. Macro positions snap to half the met4 strap pitch across and
-to a 6.9 µm grid upright. Every gap and channel below includes the keep-out of
-each macro beside it.
+Channels, bands and the east column
+-----------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 68
+   :widths: 20 14 66
 
    * - Band, north to south
      - Height (µm)
-     - Gaps west to east (µm) and contents
-   * - top margin
-     - 38.6
-     - Write data, mask and the two south-side address bits of the top row,
-       whose south pins face north after the flip or the half turn.
+     - Rows and contents
    * - top row
      - 416.54
-     - 40.7, 90.4, 90.4, 80.3. The ring node and the register bank stand in
-       the east gap, under the ring pins, beside lane 0's buffer's write
-       port.
+     - The east gap keeps 95 µm of rows at the east edge for the register bank
+       and the ring node, under the ring pins.
    * - upper channel
-     - 142.4
-     - The symbol input at the west end, the model between the read ports of
-       all four banks, lane 0 in its fence under its buffer's read port, and
-       144 µm of rows east of the fence, for what the top row's east gap
-       cannot hold of the register bank.
+     - 150
+     - A band of 21 rows (57 µm) in the middle: the symbol input at the west
+       end, lane 1 along its length from slice 0's port 1 to its buffer's
+       read port. 46 µm of routing above and below the band, beyond the
+       keep-outs.
    * - middle row
-     - 416.54
-     - 40.7, 90.4, 90.4, 80.3. Return unpacking sits in the east gap beside
-       the ``s_ret`` pins and both reverse buffers' write port pins.
-   * - lower channel
-     - 114.8
-     - Lane 1 in its fence from the east edge, above the slices' port 1 and
-       under its buffer's read port.
-   * - bottom row
      - 446.46
-     - 40.7, 87.5, 87.5, 87.5, 226.6. The record packer, the word merger and
-       the filler fill the east gap (the pocket), beside the ``m_rec`` and
-       ``m_code`` pins.
-   * - bottom margin
-     - 35.0
-     - Port 0 data and low address pins of the slices, which lane 0 reads and
-       the filler writes.
+     - The east gap keeps 95 µm of rows at the east edge for the word merger
+       and the return unpacker, beside the ``s_ret`` and ``m_code`` pins.
+   * - lower channel
+     - 150
+     - A band of 21 rows: the model at the west end, between the read ports
+       of banks 2 and 3, and lane 0 from the slices' port 0 to its buffer.
+   * - bottom row
+     - 416.54
+     - The east gap keeps 64 µm of rows at the east edge for the record
+       packer, beside the ``m_rec`` pins.
 
-Each lane holds over a quarter of the logic. Placed freely, a lane spread over
-both channels and tied them together with hundreds of nets through the gaps
-between the macros, so each lane has an exclusive placement fence, as long as
-the lane needs at 60% starting utilization. A lane's multiplier is denser in
-pins than the rest of the logic, and a thin fence in a channel keeps a 35 µm
-routing band above and below it. Lane 0's fence lies in the upper channel and
-ends 144 µm short of the east edge, which is what the register bank needs at
-60% beyond the rows of the top row's east gap. Lane 1's
-fence runs along the lower channel from the east edge. In the pocket east of
-the slices, which has routing bands on two sides only, lane 1's own nets
-overflowed global routing. Each fence is one rectangle, because the global
-placer judges a fence's room by its bounding box, and a third fence for the
-pocket made it diverge. The fences guide global placement only and are removed
-before the first legalization, because the legalizer could not place some of
-lane 0's cells inside its fence.
+Each band is a whole number of rows, rounded down, so the rows stay within the
+target. The east column is 170 µm wide beyond the macros' east edges. It
+carries the 173 stream pins, both reverse buffers' write ports and the lanes'
+words from north to south; at 62 µm it overflowed global routing in every
+placement up to placement 26. Each gap between two macros gets a soft placement
+blockage 15 µm deep beyond the keep-outs at both ends, where it opens into a
+channel, so that the placer leaves the mouths for routing.
 
-The reciprocal lookup lies outside the state loop, so lane 0 reaches port 0 of
-the slices through pipeline registers. Each gap between two
-macros gets a soft placement blockage 15 µm deep beyond the keep-outs at both ends, where it opens
-into a channel, so that the placer leaves the mouths for routing.
+Cell growth and final density
+-----------------------------
+
+The rows start at a density of 0.523 with the scan twins. Taps, the clock tree,
+repair and antenna diodes add to that. On met1 to met4, rows that end about 65%
+full route, and rows at 71% to 85% did not (the second full pass), so the
+growth from the synthesized netlist must stay near 35%. Signal wires are
+estimated on met3 before global routing, because global routing gave 1.84 times
+the capacitance that met2 estimated, and repair sized for met2 then left weak
+gates on long wires. Placement 32 grew 34.5% to global route (267,516 µm²,
+65.9% of the rows); the figure after detailed routing, with its antenna
+diodes, is in its route record. ``make report-growth`` gives the growth of any
+stage by kind and unit.
 
 The macros' address and mask pins carry a 40 ps slew limit that no cell meets
 at the slow corner. They are listed as macro pins with a reason and held to the
@@ -616,8 +592,8 @@ Pins
    * - east
      - ``m_rec_*`` (67), ``s_ret_*`` (67), ``m_code_*`` (39)
      - 173
-     - ``s_ret`` beside the middle row, ``m_rec`` and ``m_code`` beside the
-       pocket east of the slices
+     - ``s_ret`` and ``m_code`` beside the middle row, ``m_rec`` beside the
+       bottom row
    * - north
      - ``ring_*``
      - 20
@@ -626,7 +602,8 @@ Pins
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out``
      - 20
-     - in the gap between slices 1 and 2, near the middle of the edge
+     - in the gap of the bottom row nearest the middle of the edge, between
+       bank 3 and lane 0's buffer
 
 Pins on the east and west sides are on met3, and pins on the north and south
 sides on met2.
@@ -775,9 +752,10 @@ both update paths, and the ``REVISION`` constant. That is on the order of 100
 cells. Because the rewrite of section `The update in one carry chain`_ holds
 for every shift, each count stays one carry chain with a select in front of it.
 The select costs about one mux level, 0.8 to 1.2 ns at the slow corner, against
-the 0.9 ns left in the base. Useful skew on the bank clocks is the margin, and
-a trial ECO on the placed base decides whether it is needed. At 48% utilization
-the upper channel around the model has free sites for the new cells.
+the slack left in the base (+0.338 ns on placement 32's global route). Useful
+skew on the bank clocks is the margin, and a trial ECO on the base decides
+whether it is needed. The lower channel's band around the model has free sites
+for the new cells.
 
 The ECO keeps the floorplan, macros, pins, grid and clock tree, adds or moves at
 most 300 cells, and joins any new flop to an existing clock leaf and scan chain.
