@@ -36,7 +36,7 @@ $(BUILD)/lef/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-COMMON := flow/settings.tcl flow/checks.tcl flow/stamp.sh $(KIT_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)
+COMMON := flow/settings.tcl flow/checks.tcl flow/reserve.tcl flow/stamp.sh $(KIT_VIEWS) $(SRAM_LIBS) $(SRAM_LEFS)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/electrical.tcl
 TOOLS := $(shell yosys -V) $(shell openroad -version 2>/dev/null | head -1)
 OPENROAD := openroad -no_init -exit

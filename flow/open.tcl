@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/legalize.tcl
+source flow/reserve.tcl
 set_thread_count $threads
 
 # Read the views and the database
@@ -19,6 +20,7 @@ set dbu [$block getDbUnitsPerMicron]
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+keep_eco_reserve
 
 # Give the scan controls' own fanout trees three core cycles
 # Both modes of the SDC hold scan_en and test_mode by case analysis, so sign-off never times paths from them;

@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/legalize.tcl
+source flow/reserve.tcl
 set_thread_count $threads
 
 # Read the views and the database
@@ -31,6 +32,7 @@ proc read_flow_constraints {} {
     }
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports test_mode]
+    keep_eco_reserve
     set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
     set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
     set_max_delay [expr {3 * [get_property [get_clocks core_clk] period]}] -ignore_clock_latency \

@@ -136,5 +136,10 @@ set signal_wire_layer met3
 set bank_instances u_model/u_bank*
 set bank_clock_advance {slow 0.60 fast 0.25}
 
+# Revision-2 reserve on the model's loop, ns of setup beyond the SDC's 0.4 ns at the update registers
+set core_setup_uncertainty 0.4
+set eco_reserve 0.8
+set eco_reserve_cells {u_model/bypass_word* u_model/update_word*}
+
 # Placement
 set place_density 0.60
