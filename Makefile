@@ -44,7 +44,7 @@ OPENROAD := openroad -no_init -exit
 # Run-time copies of the SRAM views
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial report-growth power-sources clean FORCE
+.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial report-growth report-channels power-sources clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -133,3 +133,11 @@ report-growth: CHECK_DB = $(BUILD)/global_route/$(TOP).odb
 endif
 report-growth:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/report_growth.tcl
+
+# Nets that cross each routing channel and gap of the macro placement, against the tracks there
+# Like the growth report it builds nothing and reads the global route's database unless CHECK_DB is given.
+ifeq ($(filter command line environment,$(origin CHECK_DB)),)
+report-channels: CHECK_DB = $(BUILD)/global_route/$(TOP).odb
+endif
+report-channels:
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/report_channels.tcl
