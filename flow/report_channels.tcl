@@ -544,8 +544,38 @@ if {$guides_read} {
     }
 }
 
-# Report the cut line through the middle of each macro row and each channel
-# Every net that crosses such a line takes one of its passages, so the passages share the line's count.
+# Report one cut line with each passage's share
+# Every net that crosses the line takes one of its passages, so the passages share the line's count.
+proc report_line {axis index label} {
+    set cut [lindex $::cuts($axis) $index]
+    set line_nets 0
+    set line_tracks 0
+    set parts {}
+    foreach passage [lindex $::passages($axis) $index] {
+        lassign $passage name low high
+        set count [lindex $::crossing($axis,$name) $index]
+        set tracks [offered $axis $cut $low $high]
+        set total [tcl::mathop::+ 0 {*}[lmap entry [dict values $tracks] {lindex $entry 2}]]
+        set used [tcl::mathop::+ {*}[dict values [guides_at $axis $name $index]]]
+        incr line_nets $count
+        incr line_tracks $total
+        lappend parts [format "%-38s %5d / %5d, guides %5d" $name $count $total $used]
+    }
+    puts [format "  %s, %s %.2f um: %d nets over %d tracks" $label $axis [um $cut] $line_nets $line_tracks]
+    foreach part $parts {
+        puts "      $part"
+    }
+    set places [expr {$axis eq "x" ? {"south margin" "north margin" "over macros"} : {"west margin" "east margin" "over macros"}}]
+    foreach place $places {
+        set outside [guides_at $axis $place $index]
+        if {[tcl::mathop::+ {*}[dict values $outside]]} {
+            puts [format "      %-38s %15s guides %5d (%s)" $place "" [tcl::mathop::+ {*}[dict values $outside]] \
+                [join [lmap {layer count} $outside {expr {$count ? "$layer $count" : [continue]}}] ", "]]
+        }
+    }
+}
+
+# Report the cut lines through the middle of each macro row and channel
 set lines {}
 foreach row $rows row_name $row_names {
     lappend lines "$row_name row" [dict get $row floor] [dict get $row roof]
@@ -561,31 +591,18 @@ puts "channels: cut lines at a fixed y through the middle of each macro row and 
 puts "  (nets crossing / tracks offered, and the nets whose guides cross there)"
 foreach {label low high} [lsort -stride 3 -index 1 -integer -decreasing $lines] {
     set index [lsearch -sorted -integer -bisect $cuts(y) [expr {($low + $high) / 2}]]
-    if {$index < 0} continue
-    set cut [lindex $cuts(y) $index]
-    set line_nets 0
-    set line_tracks 0
-    set parts {}
-    foreach passage [lindex $passages(y) $index] {
-        lassign $passage passage_name passage_low passage_high
-        set count [lindex $crossing(y,$passage_name) $index]
-        set tracks [offered y $cut $passage_low $passage_high]
-        set total [tcl::mathop::+ 0 {*}[lmap entry [dict values $tracks] {lindex $entry 2}]]
-        set used [tcl::mathop::+ {*}[dict values [guides_at y $passage_name $index]]]
-        incr line_nets $count
-        incr line_tracks $total
-        lappend parts [format "%-38s %5d / %5d, guides %5d" $passage_name $count $total $used]
+    if {$index >= 0} {
+        report_line y $index $label
     }
-    puts [format "  %s, y %.2f um: %d nets over %d tracks" $label [um $cut] $line_nets $line_tracks]
-    foreach part $parts {
-        puts "      $part"
-    }
-    foreach place {"west margin" "east margin" "over macros"} {
-        set outside [guides_at y $place $index]
-        if {[tcl::mathop::+ {*}[dict values $outside]]} {
-            puts [format "      %-38s %15s guides %5d (%s)" $place "" [tcl::mathop::+ {*}[dict values $outside]] \
-                [join [lmap {layer count} $outside {expr {$count ? "$layer $count" : [continue]}}] ", "]]
-        }
+}
+
+# Report the cut lines at the fullest cut of each channel
+puts ""
+puts "channels: cut lines at a fixed x through the fullest cut of each channel and edge row"
+foreach entry $summary {
+    lassign $entry name axis cut
+    if {$axis eq "x" && $cut ne ""} {
+        report_line x [lsearch -sorted -integer -exact $cuts(x) $cut] "fullest cut of the $name"
     }
 }
 
