@@ -528,6 +528,45 @@ foreach entry $summary {
         [expr {$needed_width eq "n/a" ? "n/a" : [format %.1f $needed_width]}] $layer_text]
 }
 
+# Name the units whose nets fill each region's fullest cut
+# A net belongs to the unit at the head of its name, and a top-level net to its own name without the bit.
+# Nets that repair and the clock tree added at the top level are grouped apart.
+proc net_group {name} {
+    if {[string first / $name] > 0} {
+        return [lindex [split $name /] 0]
+    }
+    if {[regexp {^clock_} $name]} {
+        return "clock tree"
+    }
+    if {[regexp {^net\d+$} $name]} {
+        return "repair nets"
+    }
+    regsub {\\?\[\d+\\?\]$} $name {} name
+    return $name
+}
+puts ""
+puts "channels: units whose nets cross each region at its fullest cut"
+foreach entry $summary {
+    lassign $entry name axis cut
+    if {$cut eq ""} continue
+    set index [lsearch -sorted -integer -exact $cuts($axis) $cut]
+    set crossed [lindex $passages($axis) $index]
+    set groups [dict create]
+    foreach span $net_spans {
+        lassign $span net x_low x_high x_mean y_low y_high y_mean
+        lassign [expr {$axis eq "x" ? [list $x_low $x_high $y_low $y_high $y_mean] \
+            : [list $y_low $y_high $x_low $x_high $x_mean]}] low high across_low across_high across_mean
+        if {$low >= $cut || $high <= $cut || [choose $crossed $across_low $across_high $across_mean] ne $name} continue
+        dict incr groups [net_group [$net getName]]
+    }
+    set ranked [lsort -integer -decreasing -stride 2 -index 1 $groups]
+    set shown [join [lmap {group count} [lrange $ranked 0 11] {string cat $group " " $count}] ", "]
+    if {[dict size $groups] > 6} {
+        append shown ", [expr {[dict size $groups] - 6}] more"
+    }
+    puts [format "  %-38s %s" $name $shown]
+}
+
 if {$guides_read} {
     puts ""
     puts "channels: nets whose route guides cross the same cut, by layer, and the region's fullest cut by guides"
