@@ -552,6 +552,67 @@ placement up to placement 26. Each gap between two macros gets a soft placement
 blockage 15 µm deep beyond the keep-outs at both ends, where it opens into a
 channel, so that the placer leaves the mouths for routing.
 
+Channel widths
+--------------
+
+Each channel must carry the nets that cross it. ``make report-channels`` counts
+them on a placed or routed database: a net crosses a cut line of a channel or
+gap when it has pins on both sides, and takes one track there. Against that
+stand the routing tracks that cross the cut on met1 to met4, less those beside
+the rails and straps and less the global router's layer adjustments. On
+placement 32's global route the fullest cut of each region gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Region
+     - Nets crossing
+     - Tracks
+     - Use
+     - Width for 50% (µm)
+   * - upper channel (150 µm)
+     - 304
+     - 435
+     - 70%
+     - 218
+   * - lower channel (150 µm)
+     - 331
+     - 428
+     - 77%
+     - 238
+   * - east column (170 µm)
+     - 293
+     - 376
+     - 78%
+     - 266
+   * - gap between slices 0 and 1 (88 µm)
+     - 145
+     - 206
+     - 70%
+     - 123
+   * - west edge channel (41 µm)
+     - 55
+     - 90
+     - 61%
+     - 50
+   * - every other gap and edge channel
+     - 17 to 75
+     - 102 to 329
+     - under 35%
+     - under 67
+
+Lane 1 gives 214 of the upper channel's 304 nets and lane 0 228 of the lower
+channel's 331, since each lane reads all four slices along its channel. The
+model's read data of banks 0 and 1 gives 111 of the 145 nets in the gap between
+slices 0 and 1, and the word merger and repair buffers most of the east
+column's. Widening the two channels and the east column to half their tracks
+would add about 150 µm of height and 100 µm of width, a die of about
+4.85 mm², over the outline's bound, so the widths stand at 70% to 78% of their
+tracks and the global route decides: placement 32 routes globally with 136 of
+overflow, all of it where the banks' read data leaves the macros. The record in
+runs/channel_widths.rst gives every region and what the count leaves out.
+
 Cell growth and final density
 -----------------------------
 
