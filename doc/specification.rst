@@ -607,8 +607,8 @@ channel's 331, since each lane reads all four slices along its channel. The
 model's read data of banks 0 and 1 gives 111 of the 145 nets in the gap between
 slices 0 and 1, and the word merger and repair buffers most of the east
 column's. Widening the two channels and the east column to half their tracks
-would add about 150 µm of height and 100 µm of width, a die of about
-4.85 mm², over the outline's bound, so the widths stand at 70% to 78% of their
+would add about 156 µm of height and 96 µm of width, a die of about
+4.88 mm², over the outline's bound, so the widths stand at 70% to 78% of their
 tracks and the global route decides: placement 32 routes globally with 136 of
 overflow, all of it where the banks' read data leaves the macros. The record in
 runs/channel_widths.rst gives every region and what the count leaves out.
