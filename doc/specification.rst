@@ -455,9 +455,10 @@ reverse buffer. With the slices in the middle row, lane 1 lies in the upper
 channel between the slices' port 1 and its buffer's read port, and lane 0 in
 the lower channel between port 0 and its buffer. The banks stand in two
 columns at the west, bank 0 over bank 2 and bank 1 over bank 3, read ports
-facing the channels, and the model lies in the lower channel between banks 2
-and 3 and takes the data of banks 0 and 1 through the west edge channel and
-the gap between slices 0 and 1. Both reverse buffers turn their write port's
+facing the channels. The model's loop registers lie at the west end of the
+lower channel, under bank 2's read port (x 50 to 683 µm on placement 32), and
+take the data of banks 0 and 1 through the west edge channel and the gap
+between slices 0 and 1. Both reverse buffers turn their write port's
 side pins (address, select and write enable) to the east column, where the
 return unpacker writes them. With one lane the bottom row holds banks 2 and 3
 only.
@@ -529,16 +530,16 @@ Channels, bands and the east column
      - 150
      - A band of 21 rows (57 µm) in the middle: the symbol input at the west
        end, lane 1 along its length from slice 0's port 1 to its buffer's
-       read port. 46 µm of routing above and below the band, beyond the
-       keep-outs.
+       read port. Between the band and each keep-out lie 11.5 µm without
+       rows, so each macro edge has 46 µm of routing beside it.
    * - middle row
      - 446.46
      - The east gap keeps 95 µm of rows at the east edge for the word merger
        and the return unpacker, beside the ``s_ret`` and ``m_code`` pins.
    * - lower channel
      - 150
-     - A band of 21 rows: the model at the west end, between the read ports
-       of banks 2 and 3, and lane 0 from the slices' port 0 to its buffer.
+     - A band of 21 rows: the model at the west end, under bank 2's read
+       port, and lane 0 from the slices' port 0 to its buffer.
    * - bottom row
      - 416.54
      - The east gap keeps 64 µm of rows at the east edge for the record

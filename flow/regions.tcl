@@ -1,10 +1,9 @@
 # Placement regions and row bands
 
-# Each coding lane holds over a quarter of the logic, and a lane spread over both channels ties them together
-# with hundreds of nets through the gaps between macros. Each lane is therefore fenced at full channel height
-# in the east part of the channel that its reverse buffer's read port faces. West of the lanes the channels
-# keep only a band of rows in their middle, so that the rows add up to the starting utilization and the
-# banks' pins keep wide routing bands on both sides.
+# The rows are cut so that they add up to the starting utilization where the logic needs them: each channel
+# keeps a band in its middle, leaving routing bands along the macros' pins, each east gap keeps rows at the
+# east edge beside its pins, and a west pocket keeps a box of rows. A lane can be fenced at full height in
+# the east part of a channel; the settings fence none, since fences stalled global placement.
 
 # Shrink a box to whole sites and rows
 # The legalizer cannot use a row that a fence covers only in part.
