@@ -12,7 +12,11 @@ review of the floorplan change that fenced the lanes and widened the keep-outs
 (placement 5 in runs/), and F6 to F9 from a review of placements 9 to 13 (lane
 1 along the lower channel, the reverse buffers turned half round, every macro
 row ending in an east gap), and F10 from the trials of compact lane fences
-(runs/compact_lanes.rst). F1 to F10 are open. Placements 9 and 13 carry part
+(runs/compact_lanes.rst). C1 to C8 come from a review of the second full pass
+and the closure work order, and P1 to P6 from a review of the floorplan that
+stands the slices between the lanes (placement 32, runs/floorplan_study.rst),
+by a reviewer who had no part in it. F1 to F10 are open unless their row says
+otherwise. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
 that covers the finding.
@@ -241,7 +245,7 @@ that covers the finding.
        repeaters (4.26 ns): +1.17 ns placed, -1.68 ns on global-route
        parasitics, with 170 of lane 1's endpoints failing.
      - serious
-     - Open. The loop needs a region about 1 mm long, which at 60% needs
+     - Open (P2). The loop needs a region about 1 mm long, which at 60% needs
        about 86 µm of rows, twice the lower channel's. Placement 21 fenced
        lane 1 in a 268 x 327 µm block in the widened pocket, which took its
        worst path on global-route parasitics from -3.65 to -0.93 ns, but
@@ -256,8 +260,9 @@ that covers the finding.
        along the lower channel: -1.06 ns on global-route parasitics, 37
        endpoints, and more nets in the lower channel where the overflow sits.
      - serious
-     - Open. The packer needs rows beside the middle row or at the upper
-       channel's east end, held there through legalization.
+     - Closed at global route on placement 32: the packer keeps rows in the
+       bottom row's east gap beside the ``m_rec`` pins, and the paths from the
+       model to it have +0.222 ns (they had -1.06 ns).
      - model-to-packer timing on global-route parasitics
    * - F8
      - The reserve east of lane 0 does not hold the register bank. On
@@ -269,8 +274,9 @@ that covers the finding.
        +0.30 ns placed and -1.19 ns on global-route parasitics, against the
        0.8 ns reserve.
      - serious
-     - Open. Keep the ring node and the crossing in the top row's east gap and
-       give the freed length of the upper channel to the model.
+     - Partly closed on placement 32: the register bank and the ring node
+       stand in the top row's east gap (x = 2,384 to 2,464 µm). The
+       read-to-update reserve is held by the flow (P1).
      - ``make report`` on global-route parasitics; a per-band occupancy check
    * - F9
      - Several stream ports have no register within 100 µm. On placement 12
@@ -293,8 +299,8 @@ that covers the finding.
        fixed cells that the placer charges to each region the fences stand
        at 96% and 92%. Placement then failed (-26.84 ns).
      - serious
-     - Open. The swap must keep each flop's group, and the fences must be
-       sized on the scan netlist with the placer's charge for fixed cells.
+     - Closed. The swap keeps each flop's group (flow/scan.tcl), and the
+       floorplan of placement 32 sets no fence (C2).
      - the fence membership of every lane flop after scan; the region
        utilization that global placement reports
    * - C1
@@ -339,8 +345,11 @@ that covers the finding.
    * - C4
      - No channel width was derived from the nets that cross it.
      - serious
-     - Open: the count of crossing nets against tracks for each channel is
-       being added to the specification's floorplan section.
+     - Fixed. The specification's section Channel widths counts the nets
+       crossing each channel and gap of placement 32 against its tracks: the
+       channels and the east column stand at 70% to 78%, which the outline
+       bound does not let widen to 50%, and global routing decides
+       (runs/channel_widths.rst).
      - ``make report-channels``
    * - C5
      - The routed tree misses skew, and the project's clock check and
@@ -372,3 +381,56 @@ that covers the finding.
        have +0.338 ns before the revision-2 update, below the 0.8 ns reserve.
        The trial ECO on that database is to measure what the update takes.
      - the trial ECO (runs/eco_trial.rst)
+   * - P1
+     - Placement 32 was built without the flow's revision-2 reserve. With
+       0.8 ns more setup uncertainty at the model's 128 update registers its
+       global route gives -0.499 ns, and 71 of the registers have less than
+       0.8 ns. The read data of banks 1 and 3 pass three or four repeaters
+       (0.9 to 1.05 ns) that the budget table leaves out.
+     - serious
+     - Fixed in the flow: flow/reserve.tcl keeps the reserve in every stage
+       from global placement on. Placement 33 (the committed flow) meets the
+       model's paths with the reserve at +0.04 ns on global-route parasitics,
+       so they keep 0.84 ns for revision 2.
+     - the reserve line in every stage log; the trial ECO
+   * - P2
+     - The lanes' three-cycle loop fails on global-route wires: lane 1
+       -0.045 ns from ``flush_state[23]`` at x = 1,990 µm to
+       ``divide_rows[11]`` at x = 177 µm, with its launch clock 0.43 ns late
+       behind three padding buffers after the lane's clock gate.
+     - serious
+     - Open. Placement 34 misses by 0.221 ns at global route, in lane 0's
+       divider rows. The clock tree's padding is being moved to the branch
+       roots (C5).
+     - global-route timing of each lane
+   * - P3
+     - Before detailed routing the tree's insertion is 2.905 to 3.430 ns and
+       its skew 0.525 ns over 2,609 registers, against 3.0 and 0.5 ns; 33
+       registers exceed 3.0 ns measured from the pin.
+     - serious
+     - Open, with C5.
+     - ``make check-clocks``
+   * - P4
+     - 160 of the 232 stream ports that end on a register have none within
+       100 µm (``s_ret_tdata[6]`` 1,018 µm, ``m_code_tdata[4]`` 875 µm), and
+       ``m_rec_tready`` reaches 57 registers, the farthest 2,111 µm away.
+     - serious
+     - Open (F9). The port registers need a placement beside their pins
+       before global placement, and the floorplan check a distance test.
+     - a port-distance check on the placed database
+   * - P5
+     - The committed feed points belonged to the floorplan of placement 9: the
+       east points stood 90 µm inside the new edge, and two straps of each
+       rail had none.
+     - minor
+     - Fixed: ``make power-sources`` on the new grid wrote 122 points for
+       each rail.
+     - sign-off's drop check
+   * - P6
+     - The specification gave the routing beside a band as 46 µm beyond the
+       keep-outs (it is 11.5 µm beyond them), placed the model between banks 2
+       and 3 (its registers lie at x = 50 to 683 µm, under bank 2), and the
+       region script's header still described lane fences.
+     - minor
+     - Fixed in the specification and the script.
+     - reading
