@@ -6,8 +6,9 @@ row, between the two lanes, and the banks in two columns at the west of the top
 and bottom rows. No cell is fenced. Each channel keeps a band of rows in its
 middle, and a 170 µm east column carries the stream pins and both reverse
 buffers' write ports. Signal wires are estimated on met3 before global routing.
-Placement 32 of this floorplan meets setup within 0.05 ns on global-route
-parasitics, with 136 of overflow, and went into detailed routing.
+Placement 34 of this floorplan, the flow as committed, keeps the model's
+0.8 ns reserve for revision 2 and misses setup by 0.221 ns on global-route
+parasitics, with 217 of overflow, and went into detailed routing.
 
 Every candidate below starts from the frozen netlist (32,630 cells, 198,940 µm²)
 with the scan swap keeping each flop in its lane's fence where a fence exists
@@ -77,6 +78,28 @@ After two repair rounds: -0.046 ns, 136 of overflow, hold met at ss and ff.
 The overflow left lies in single GCells along the top edge of banks 2 and 3,
 where their read data leaves the macro (``u_bank3.port1_read_data[23]``,
 ``[24]``).
+
+**Detailed route of placement 32, stopped.** The router ran unbounded at eight
+threads and converged: 20,158, 13,566, 13,018 and 4,617 violations after
+iterations 0 to 3 (4.3 minutes an iteration), met1 shorts and spacing first
+(2,702 and 1,299 of the 4,617). It was stopped in iteration 4, since placement
+32 lacked the revision-2 reserve that its review asked for (finding P1).
+
+**Placement 33: placement 32 with the flow's revision-2 reserve.** Every stage
+from global placement on times the model's 128 update registers with 0.8 ns
+more setup uncertainty (flow/reserve.tcl). The tree met +0.044 ns, the first
+global route lost 0.93 ns with 88 of overflow, and two repair rounds left
+-0.139 ns (TNS -0.33 ns), lane 0's divider rows the worst. The model's paths
+have +0.04 ns with the reserve, so 0.84 ns for revision 2.
+
+**Placement 34: placement 33 routed with met1 and met2 kept for the pins.** The
+met1 shorts of placement 32's route point at global routing's use of met1 in
+the row bands while met3 and met4 stood three quarters empty. The layer
+adjustments rise from 0.45, 0.35, 0.1 and 0.1 to 0.6, 0.45, 0.2 and 0.15 on
+met1 to met4, from placement 33's tree database. The first route lost 1.43 ns
+with 263 of overflow at 36.6% of the smaller capacity; two repair rounds left
+-0.221 ns (TNS -1.01 ns), 217 of overflow, and -0.049 ns of hold at ff, which
+the routed stages repair. Placement 34 went into detailed routing.
 
 .. list-table:: The candidates at global route
    :header-rows: 1

@@ -411,11 +411,31 @@ otherwise. Area is the standard-cell area from the stage's report.
      - Floorplan study
    * - placement 32 (as 31, signal wires estimated on met3)
      - the floorplan study's commit
-     - global route; detailed routing started
+     - global route; detailed routing stopped in iteration 4 (4,617 violations after iteration 3)
      - +0.054 after the tree; -0.92 first route; -0.046 after two repair rounds
      - -0.090
      - +0.420 at ss, +0.040 at ff
      - 104 first route; 136 (28.4%) after repair
-     - see its route record
+     - 4,617 router violations after iteration 3
      - 267,516
+     - Floorplan study
+   * - placement 33 (as 32, with the flow's 0.8 ns revision-2 reserve at the model's update registers)
+     - the floorplan study's commit with the global-route layer adjustments of placement 32
+     - global route
+     - +0.044 after the tree; -0.93 first route; -0.139 after two repair rounds (reserve included)
+     - -0.33
+     - +0.278 at ss, +0.038 at ff
+     - 88 first route; 146 (28.4%) after repair
+     - not run
+     - 269,049
+     - Floorplan study
+   * - placement 34 (as 33, global-route layer adjustments 0.6, 0.45, 0.2, 0.15)
+     - the floorplan study's commit
+     - global route; detailed routing started
+     - -1.43 first route; -0.221 after two repair rounds (reserve included)
+     - -1.01
+     - +0.051 at ss, -0.049 at ff
+     - 263 first route; 217 (37.2%) after repair
+     - see its route record
+     - 270,137
      - Floorplan study
