@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 TOP ?= rans_enc
 THREADS ?= 4
+# The router runs apart from the placement stages, whose results depend on the thread count
+ROUTE_THREADS ?= 8
 BUILD ?= build
 export BUILD THREADS
 

@@ -26,17 +26,17 @@ RCX_RULES := $(foreach side,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules
 
 # A trial with DETAIL_ROUTE_ITERATIONS set changes the stamp, so that the full route runs again after it
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/detail_route/$(TOP).odb: $(BUILD)/detail_route/inputs.sha
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
 $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef: $(BUILD)/detail_route/$(TOP).odb ;
 
 # Repair on the routed database reads the SPEF files of detail_route and counts DETAIL_ROUTE_ITERATIONS as
 # detail_route does
 $(BUILD)/repair_route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $< $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef flow/repair_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef flow/repair_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
-	$(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 
 # The finish stage writes its database last, after the DEF and the netlists
 $(BUILD)/route/inputs.sha: $(BUILD)/repair_route/$(TOP).odb FORCE
