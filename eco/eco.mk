@@ -50,6 +50,52 @@ eco-function: $(ECO_TREE)/design.json
 	signoff run $(SIGNOFF_CONFIG) -D revision=eco -D eco_build=$(ECO_DIR) --only design,bench,coverage,mutants \
 	    -j $(THREADS) --out $(ECO_DIR)/signoff/function
 
+# ECO on the base's routed database
+# ECO_BASE and ECO_SPEF name another base and its extracted parasitics. DETAIL_ROUTE_ITERATIONS bounds the
+# router for a base whose own route is unfinished, and make counts it in the stamp.
+ECO_BASE ?= $(BUILD)/route/$(TOP).odb
+ECO_SPEF ?= $(BUILD)/repair_route
+ECO_SCRIPTS := flow/eco.tcl flow/eco_cones.py flow/legalize.tcl
+
+.PHONY: eco eco-gds eco-timing eco-trial
+eco: $(ECO_DIR)/$(TOP).odb
+eco-gds: $(ECO_DIR)/$(TOP).gds
+
+$(ECO_DIR)/inputs.sha: $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef $(ECO_DIR)/synth/$(TOP).v FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef \
+	    $(ECO_DIR)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	ECO_BASE=$(ECO_BASE) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+$(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP)_power.v $(ECO_DIR)/slow.spef $(ECO_DIR)/fast.spef: $(ECO_DIR)/$(TOP).odb ;
+
+# GDS of the ECO revision
+$(ECO_DIR)/gds.sha: $(ECO_DIR)/$(TOP).def FORCE
+	@flow/stamp.sh $@ "$(KLAYOUT_VERSION)" $< flow/stream.py $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/gds.sha
+	$(PYTHON_EXE) flow/stream.py --def $(ECO_DIR)/$(TOP).def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	    --lef $(STREAM_LEFS) --cell-gds $(CELL_GDS) --macro-gds $(SRAM_GDS) --out $@ 2>&1 | tee $(ECO_DIR)/stream.log
+
+# Timing of the base and the ECO in both modes on their extracted parasitics
+# The target builds nothing, so that it can read another run's databases.
+ECO_MODES := func shift
+eco-timing:
+	mkdir -p $(ECO_DIR)/timing
+	@for mode in $(ECO_MODES); do \
+	    TIMING_DB=$(ECO_BASE) TIMING_SPEF=$(ECO_SPEF) MODE=$$mode LABEL=base \
+	        $(OPENROAD) flow/eco_timing.tcl > $(ECO_DIR)/timing/base_$$mode.log 2>&1 || exit 1; \
+	    TIMING_DB=$(ECO_DIR)/$(TOP).odb TIMING_SPEF=$(ECO_DIR) MODE=$$mode LABEL=eco \
+	        $(OPENROAD) flow/eco_timing.tcl > $(ECO_DIR)/timing/eco_$$mode.log 2>&1 || exit 1; \
+	done
+	@grep -h "^eco_timing:" $(ECO_DIR)/timing/*.log
+
+# Trial ECO on a placed, unrouted base, timed on global-route parasitics
+# It applies the same cone takeover and placement to ECO_TRIAL_BASE and writes only its database, under
+# $(ECO_DIR)/trial.
+ECO_TRIAL_BASE ?= $(BUILD)/global_route/$(TOP).odb
+eco-trial: $(ECO_DIR)/synth/$(TOP).v
+	mkdir -p $(ECO_DIR)/trial
+	ECO_TRIAL=1 ECO_BASE=$(ECO_TRIAL_BASE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/trial/eco_trial.log
+
 clean: eco-clean
 eco-clean:
 	rm -rf $(ECO_DIR)

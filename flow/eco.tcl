@@ -1,0 +1,490 @@
+# Revision-2 ECO
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/legalize.tcl
+set_thread_count $threads
+set base_db [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build/route/$top.odb"}]
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne "" && $::env(ECO_TRIAL) ne "0"}]
+set out [expr {$trial ? "$build/eco/trial" : "$build/eco"}]
+set stage [expr {$trial ? "eco_trial" : "eco"}]
+file mkdir $out
+set start [clock seconds]
+
+proc elapsed {} {
+    format "%.1f min" [expr {([clock seconds] - $::start) / 60.0}]
+}
+
+# Read the views and the base database
+# The SRAMs have a typical view only, so the same file serves both corners.
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+foreach lib $sram_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_db $base_db
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+puts "$stage: base $base_db"
+
+# Read the constraints as the flow times them after the tree
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
+set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
+set_max_delay [expr {3 * [get_property [get_clocks core_clk] period]}] -ignore_clock_latency \
+    -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layers $clock_wire_layers
+
+# Tell signal nets from supplies
+proc signal_net {net} {
+    expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
+}
+
+# List the pins of a net
+proc net_terminals {net} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+        lappend terminals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terminals [$bterm getName]
+    }
+    lsort $terminals
+}
+
+# Report the bank reads into the update and bypass registers
+proc report_update_paths {label} {
+    set bank_data [get_pins u_model/u_bank*/dout1*]
+    set update_inputs [get_pins {u_model/update_word*_reg/D u_model/bypass_word*_reg/D}]
+    set path [lindex [find_timing_paths -from $bank_data -to $update_inputs -path_delay max -scenes slow] 0]
+    puts [format "%s: %s, bank read to update setup slack %.3f ns at %s" $::stage $label \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s: %s, %s setup WNS %.3f ns, hold WNS %.3f ns" $::stage $label $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    }
+}
+
+# Find the fill
+proc fill_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match sky130_fd_sc_hd__decap_* $master] || [string match sky130_fd_sc_hd__fill_* $master]}
+}
+
+# Write the base netlist for the cone takeover
+# Cells without logic are left out, as in the final netlist.
+set physical_cells {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_*}
+write_verilog -remove_cells $physical_cells $out/base.v
+
+# Find the changed cones
+set patched_netlist [expr {[info exists ::env(ECO_NETLIST)] ? $::env(ECO_NETLIST) : "$build/eco/synth/$top.v"}]
+set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+puts "$stage: cone takeover from $patched_netlist"
+exec $python flow/eco_cones.py --liberty $slow_lib --base $out/base.v --patched $patched_netlist \
+    --patch $out/patch.tcl >@ stdout 2>@ stderr
+source $out/patch.tcl
+
+# Time the base
+# A routed base is timed on its own extracted parasitics. An unrouted one is routed globally here, with the
+# settings of the global route stage, and timed on that route.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+if {$trial} {
+    global_route -allow_congestion -congestion_iterations 10
+    estimate_parasitics -global_routing
+    report_update_paths "base on global-route parasitics"
+} else {
+    set base_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build/repair_route"}]
+    foreach corner {slow fast} {
+        read_spef -corner $corner $base_spef/$corner.spef
+    }
+    report_update_paths "base on extracted parasitics"
+}
+
+# Remove the fill, keeping its places
+# The decap cells are class CORE, which remove_fillers leaves in place, so fill goes by master.
+set fill_cells {}
+foreach inst [$block getInsts] {
+    if {[fill_cell $inst]} {
+        lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
+puts "$stage: [llength $fill_cells] fill cells removed"
+
+# Record the cells and the routed nets
+set cells [dict create]
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set routed_nets [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        dict set routed_nets [$net getName] [net_terminals $net]
+    }
+}
+puts "$stage: [dict size $cells] cells and [dict size $routed_nets] routed nets recorded"
+
+# Open incremental global routing
+global_route -start_incremental -congestion_iterations 10
+
+# Find a base cell or net by its name in the written netlist
+# The database keeps the brackets of some flattened names escaped (update_word\[0\]\[5\]_reg), and the
+# netlist writer drops the escapes, so both forms are tried.
+proc eco_find {kind name} {
+    set object [$::block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+    }
+    return $object
+}
+
+proc eco_inst {name} {
+    set inst [eco_find Inst $name]
+    if {$inst eq "NULL"} {
+        error "$::stage: no cell $name"
+    }
+    return $inst
+}
+
+proc eco_iterm {name pin} {
+    set iterm [[eco_inst $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "$::stage: no pin $pin on $name"
+    }
+    return $iterm
+}
+
+proc eco_net {name} {
+    set net [eco_find Net $name]
+    if {$net eq "NULL"} {
+        error "$::stage: no net $name"
+    }
+    return $net
+}
+
+# Add the copied cells and their nets
+foreach entry $eco_nets {
+    odb::dbNet_create $block [lindex $entry 0]
+}
+set added {}
+foreach cell $eco_cells {
+    lassign $cell name master_name
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "$stage: no master $master_name for $name"
+    }
+    lappend added [odb::dbInst_create $block $master $name]
+}
+foreach connection $eco_connections {
+    lassign $connection name pin net_name
+    [eco_iterm $name $pin] connect [eco_net $net_name]
+}
+
+# Move the changed sinks to their new nets
+foreach reconnection $eco_reconnections {
+    lassign $reconnection name pin net_name
+    set iterm [eco_iterm $name $pin]
+    $iterm disconnect
+    $iterm connect [eco_net $net_name]
+}
+
+# Remove the dead base cells and their nets
+set emptied {}
+foreach entry $eco_removed {
+    set inst [eco_inst [lindex $entry 0]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            lappend emptied $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+set dead_nets 0
+foreach net [lsort -unique $emptied] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        incr dead_nets
+    }
+}
+puts "$stage: [llength $eco_registers] registers take new cones, [llength $added] cells added,\
+    [llength $eco_removed] removed, $dead_nets nets removed"
+
+# Place each new cell at the middle of the cells it connects to
+# Cells that connect only to new cells take the places found for those, so the pass runs three times.
+foreach pass {1 2 3} {
+    foreach inst $added {
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![signal_net $net]} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+                lassign [$other_inst getLocation] other_x other_y
+                incr x $other_x
+                incr y $other_y
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Legalize the new cells around the locked ones
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "$stage: [llength $locked] unchanged cells locked"
+legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Count the changed cells
+set inserted 0
+set resized 0
+set moved 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        incr inserted
+        lappend changed_cells $inst
+        continue
+    }
+    lassign [dict get $cells $name] master x y orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        lappend changed_cells $inst
+    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+        incr moved
+        lappend changed_cells $inst
+    }
+}
+set removed [expr {[dict size $cells] + $inserted - [llength [$block getInsts]]}]
+puts "$stage: ECO CELLS added $inserted, removed $removed, resized $resized, moved $moved"
+if {$moved} {
+    error "$stage: legalization moved $moved unchanged cells"
+}
+check_placement -verbose
+
+# Check the edited netlist against the patched one
+# Every sink is compared in simulation, and those of the changed units are proved with z3.
+set units [lsort -unique [lmap entry $eco_registers {file dirname [lindex $entry 0]}]]
+write_verilog -remove_cells $physical_cells $out/check.v
+exec $python flow/eco_cones.py --liberty $slow_lib --base $out/check.v --patched $patched_netlist --check \
+    --prove {*}$units >@ stdout 2>@ stderr
+puts "$stage: the edited netlist matches the patched netlist"
+
+# Destroy the wires of every net whose pins changed
+set touched_nets [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+dict for {name terminals} $routed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [net_terminals $net] ne $terminals} {
+        dict set touched_nets $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "$stage: wires of $destroyed nets destroyed, [dict size $touched_nets] nets to route ([elapsed])"
+
+# Close incremental global routing
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+
+# Time the trial on global-route parasitics, and stop there
+if {$trial} {
+    estimate_parasitics -global_routing
+    report_update_paths "ECO on global-route parasitics"
+    report_checks -from [get_pins u_model/u_bank*/dout1*] \
+        -to [get_pins {u_model/update_word*_reg/D u_model/bypass_word*_reg/D}] -path_delay max -scenes slow \
+        -fields {slew capacitance fanout} -digits 3
+    write_db $out/$top.odb
+    puts "$stage: done ([elapsed])"
+    exit
+}
+
+# Route, and route again past DRT-1231
+# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that the ECO did not
+# touch. The wires of the nets that the message names are destroyed too and the router runs again, twice at most.
+proc route_changes {options} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable log [list detailed_route {*}$options]} message]} {
+            return
+        }
+        if {$message ne "DRT-1231" || $attempt > 2} {
+            error $message
+        }
+        set nets [dict create]
+        foreach line [split $log \n] {
+            if {![string match *DRT-1231* $line]} continue
+            foreach word [string map {( { } ) { } , { }} $line] {
+                set net [$block findNet $word]
+                if {$net eq "NULL"} {
+                    set iterm [$block findITerm $word]
+                    if {$iterm ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        if {![dict size $nets]} {
+            error "$::stage: DRT-1231 names no routed net"
+        }
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "$::stage: DRT-1231 on [dict keys $nets], their wires destroyed, routing again"
+    }
+}
+
+# Route the changed nets
+# DETAIL_ROUTE_ITERATIONS ends the router at that iteration, counted from 0, for a base whose own route is
+# unfinished, where the router would otherwise go on with every old violation.
+set route_options [list -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1]
+set bounded [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne ""}]
+if {$bounded} {
+    lappend route_options -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+    puts "$stage: the router ends at iteration $::env(DETAIL_ROUTE_ITERATIONS)"
+}
+route_changes $route_options
+puts "$stage: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
+
+# Repair antennas on the rerouted wires, and route again
+# Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most.
+# A bounded route ends with the router's own violations, which antenna repair cannot clear, so it only
+# reports the antennas.
+set antenna_rounds 0
+set antenna_limit [expr {$bounded ? 0 : 3}]
+while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
+    incr antenna_rounds
+    puts "$stage: antenna round $antenna_rounds on $antenna_nets nets"
+    if {![repair_antennas sky130_fd_sc_hd__diode_2]} {
+        puts "$stage: antenna repair found nothing to change"
+        break
+    }
+    route_changes $route_options
+    puts "$stage: the router left [drt::detailed_route_num_drvs] violations after antenna round $antenna_rounds"
+}
+set antenna_nets [check_antennas -report_file $out/antennas.rpt]
+puts "$stage: $antenna_nets nets break the antenna rules after $antenna_rounds rounds ([elapsed])"
+
+# Put the old fill back where it still fits, then fill the rest
+# The old fill keeps its names and places, so that only the gaps around the new cells and diodes get new
+# fill. New cells are looked up by row.
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach entry $fill_cells {
+    lassign $entry name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set free 1
+    if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+            if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
+                set free 0
+                break
+            }
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+}
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set fill 0
+foreach inst [$block getInsts] {
+    if {[fill_cell $inst]} {
+        incr fill
+    }
+}
+puts "$stage: $restored of [llength $fill_cells] fill cells put back, [expr {$fill - $restored}] new"
+
+# Connect and check
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+set unrouted 0
+foreach net [$block getNets] {
+    if {[signal_net $net] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        if {$unrouted < 10} {
+            puts "$stage: [$net getName] has no wires"
+        }
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "$stage: $unrouted nets are not routed"
+}
+puts "$stage: ROUTER VIOLATIONS [drt::detailed_route_num_drvs], antenna nets $antenna_nets"
+report_design_area
+
+# Write the netlists, the DEF and the database
+write_verilog -remove_cells $physical_cells $out/$top.v
+write_verilog -include_pwr_gnd -remove_cells {sky130_fd_sc_hd__fill_*} $out/${top}_power.v
+write_def $out/$top.def
+write_db $out/$top.odb
+
+# Extract both corners and time the ECO
+set rule_files [dict create slow max fast min]
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file \
+        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_files $corner].calibre
+    write_spef $out/$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/$corner.spef
+}
+report_parasitic_annotation
+report_update_paths "ECO on extracted parasitics"
+puts "$stage: done ([elapsed])"
