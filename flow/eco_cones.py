@@ -514,7 +514,7 @@ def to_smt(source, names):
 
 
 # Prove pairs of nets equal, or complementary, and return those that hold
-def prove(pairs, base, patched, library, held, log):
+def prove(pairs, base, patched, library, held, log, substitutes=None):
     definitions = []
     declared = {}
 
@@ -544,6 +544,9 @@ def prove(pairs, base, patched, library, held, log):
 
     base_seen = {}
     patched_seen = {}
+    for base_net, patched_net in (substitutes or {}).items():
+        base_seen[base_net] = smt_cone(patched, library, patched_net, "new", definitions, patched_seen,
+                                       cut(patched, "new"))
     queries = []
     for index, (patched_net, base_net, inverted) in enumerate(pairs):
         left = smt_cone(patched, library, patched_net, "new", definitions, patched_seen, cut(patched, "new"))
@@ -659,6 +662,23 @@ def takeover(arguments):
                 substitutes.setdefault(net, new)
             elif ~patched.values[new] & mask in patched_by_value:
                 substitutes.setdefault(net, patched_by_value[~patched.values[new] & mask])
+    def taint(nets):
+        tainted = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net not in tainted:
+                tainted.add(net)
+                pending.extend(fanout.get(net, []))
+        return tainted
+
+    fanout = {}
+    for net, pins in loads.items():
+        for name, pin in pins:
+            cell = base.cells.get(name)
+            model = library.get(cell["type"]) if cell else None
+            if model is not None and not model.sequential:
+                fanout.setdefault(net, []).extend(cell["pins"][p] for p in model.outputs if p in cell["pins"])
     wrong = set(changed)
     if substitutes:
         trial = analyse(base, library, arguments.seed, held,
@@ -668,24 +688,23 @@ def takeover(arguments):
             log(f"eco_cones: net substitution would break {len(wrong - set(changed))} sinks, so it is dropped")
             substitutes = {}
             wrong = set(changed)
+
+    # Prove every sink that the substitution reaches
+    # Sinks that the proof finds wrong take their own new cone.
+    if substitutes:
+        reached = taint(substitutes)
+        keys = [key for key, net in base_sinks.items() if net in reached and key in patched_sinks and key not in wrong]
+        pairs = [(patched_sinks[key], base_sinks[key], False) for key in keys]
+        proved = set(prove(pairs, base, patched, library, held, lambda text: None, substitutes))
+        late = {key for key, pair in zip(keys, pairs) if pair not in proved}
+        log(f"eco_cones: {len(keys)} sinks behind the substituted nets proved, {len(late)} of them wrong")
+        wrong |= late
     moves = {key: patched_sinks[key] for key in sorted(wrong)}
     log(f"eco_cones: {len(substitutes)} base nets take a new function, {len(moves)} sink pins move")
 
     # Index the base nets that keep their function by signature
-    fanout = {}
-    for net, pins in loads.items():
-        for name, pin in pins:
-            cell = base.cells.get(name)
-            model = library.get(cell["type"]) if cell else None
-            if model is not None and not model.sequential:
-                fanout.setdefault(net, []).extend(cell["pins"][p] for p in model.outputs if p in cell["pins"])
-    tainted = set()
-    pending = list(substitutes)
-    while pending:
-        net = pending.pop()
-        if net not in tainted:
-            tainted.add(net)
-            pending.extend(fanout.get(net, []))
+    tainted = taint(substitutes)
+    mask = base.mask
     clock_values = {base.values[net] for net in base.inputs if "clk" in net}
     by_value = {}
     for net, value in base.values.items():
