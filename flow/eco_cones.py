@@ -689,11 +689,12 @@ def takeover(arguments):
             substitutes = {}
             wrong = set(changed)
 
-    # Prove every sink that the substitution reaches
+    # Prove every changed sink and every sink that the substitution reaches
     # Sinks that the proof finds wrong take their own new cone.
     if substitutes:
         reached = taint(substitutes)
-        keys = [key for key, net in base_sinks.items() if net in reached and key in patched_sinks and key not in wrong]
+        keys = [key for key, net in base_sinks.items()
+                if (net in reached or key in changed) and key in patched_sinks and key not in wrong]
         pairs = [(patched_sinks[key], base_sinks[key], False) for key in keys]
         proved = set(prove(pairs, base, patched, library, held, lambda text: None, substitutes))
         late = {key for key, pair in zip(keys, pairs) if pair not in proved}
