@@ -38,6 +38,8 @@ set_multicycle_path -setup 3 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold 2 -from [get_ports {scan_en test_mode}]
 set_max_delay [expr {3 * [get_property [get_clocks core_clk] period]}] -ignore_clock_latency \
     -from [get_ports {scan_en test_mode}] -to [get_clocks ring_clk]
+set delay_cells {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set_dont_use [concat $dont_use $delay_cells]
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layers $clock_wire_layers
@@ -262,6 +264,70 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Repair the new paths
+# The new cells come at the patched netlist's sizes, placed where the rows had room, so their nets are longer
+# than synthesis saw. Every other cell is held by dont_touch while the resizer runs, so that it sizes only the
+# new cells and the base cells that drive them or that they feed. Repair only sizes up, because buffering
+# reconnects the pins of held cells, and held nets stop the resizer at once (RSZ-3006, ODB-0372). The nets of the new cells are estimated
+# from placement and the rest keep their extracted parasitics. A trial estimates every net from placement,
+# since the parasitics of its global route cannot be mixed with estimates (EST-0104).
+set free_nets [dict create]
+set free_cells [dict create]
+foreach inst $added {
+    dict set free_cells [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set free_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $free_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            dict set free_cells [[$iterm getInst] getName] [$iterm getInst]
+        }
+    }
+}
+foreach reconnection $eco_reconnections {
+    set inst [eco_find Inst [lindex $reconnection 0]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        dict set free_cells [$inst getName] $inst
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $free_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+puts "$stage: repair may resize [dict size $free_cells] cells"
+if {$trial} {
+    estimate_parasitics -placement
+} else {
+    est::set_parasitics_src placement
+}
+report_update_paths "ECO placed, before repair"
+repair_timing -setup -sequence sizeup -max_utilization 85 -max_passes 10
+report_update_paths "ECO placed, after repair"
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+
+# Legalize what repair added or resized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
 # Count the changed cells
 set inserted 0
 set resized 0
@@ -409,7 +475,8 @@ puts "$stage: $antenna_nets nets break the antenna rules after $antenna_rounds r
 
 # Put the old fill back where it still fits, then fill the rest
 # The old fill keeps its names and places, so that only the gaps around the new cells and diodes get new
-# fill. New cells are looked up by row.
+# fill, under names of their own, since the filler placer's names would clash with the old fill's. New cells
+# are looked up by row.
 set rows [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -439,7 +506,7 @@ foreach entry $fill_cells {
         incr restored
     }
 }
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+filler_placement -prefix ECO_FILLER_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set fill 0
 foreach inst [$block getInsts] {
