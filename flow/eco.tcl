@@ -475,8 +475,7 @@ puts "$stage: $antenna_nets nets break the antenna rules after $antenna_rounds r
 
 # Put the old fill back where it still fits, then fill the rest
 # The old fill keeps its names and places, so that only the gaps around the new cells and diodes get new
-# fill, under names of their own, since the filler placer's names would clash with the old fill's. New cells
-# are looked up by row.
+# fill. New cells are looked up by row.
 set rows [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -506,15 +505,57 @@ foreach entry $fill_cells {
         incr restored
     }
 }
-filler_placement -prefix ECO_FILLER_ {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Fill the gaps of the rows that hold new cells
+# The filler placer takes cells of the filler masters for fill that it may cover, so on top of the old fill
+# it fills every gap again. The few rows with new cells are therefore filled here, widest cell first.
+set fill_masters {}
+foreach name {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+    sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1} {
+    set master [[ord::get_db] findMaster $name]
+    lappend fill_masters [list [$master getWidth] $master]
+}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[dict exists $rows [$box yMin]]} {
+        dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set new_fill 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {![dict exists $rows $y]} continue
+    set site [$row getSpacing]
+    set spans [lsort -integer -index 0 [dict get $row_cells $y]]
+    lappend spans [list [$row_box xMax] [$row_box xMax]]
+    set x [$row_box xMin]
+    foreach span $spans {
+        lassign $span span_min span_max
+        if {$span_max <= [$row_box xMin] || $span_min >= [$row_box xMax] && $span_max > $span_min} continue
+        while {$span_min - $x >= $site} {
+            foreach entry $fill_masters {
+                lassign $entry width master
+                if {$width <= $span_min - $x} break
+            }
+            set inst [odb::dbInst_create $block $master ECO_FILLER_$new_fill]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr new_fill
+            set x [expr {$x + $width}]
+        }
+        set x [expr {max($x, $span_max)}]
+    }
+}
 set fill 0
 foreach inst [$block getInsts] {
     if {[fill_cell $inst]} {
         incr fill
     }
 }
-puts "$stage: $restored of [llength $fill_cells] fill cells put back, [expr {$fill - $restored}] new"
+puts "$stage: $restored of [llength $fill_cells] fill cells put back, $new_fill new"
 
 # Connect and check
 global_connect
