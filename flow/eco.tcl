@@ -474,8 +474,10 @@ set antenna_nets [check_antennas -report_file $out/antennas.rpt]
 puts "$stage: $antenna_nets nets break the antenna rules after $antenna_rounds rounds ([elapsed])"
 
 # Put the old fill back where it still fits, then fill the rest
+# Fill may abut the tie cells, as in the finish stage, so their legalization padding is dropped first.
 # The old fill keeps its names and places, so that only the gaps around the new cells and diodes get new
 # fill. New cells are looked up by row.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 set rows [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -24,7 +24,7 @@ work (review findings F6 and F10). The figures below name the run that gave each
 |---|---|---|
 | Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | not met: -10.55 ns at sign-off (469 of 5,820 endpoints, lane 1's divider rows) on the bounded route; -3.65 ns on global-route parasitics after one repair round; +0.26 ns placed | second full pass; placement 13 (runs/east_end.rst) |
 | Placed WNS within 5% of the period (-0.67 ns), before routing | +0.26 ns | placement 13 |
-| Read-to-update path keeps 0.8 ns for the revision-2 shift select | +1.20 ns after the tree, with the banks clocked 0.60 ns early (placement parasitics); not measured on global-route parasitics with the new tree | placement 13 with the new tree |
+| Read-to-update path keeps 0.8 ns for the revision-2 shift select | +1.20 ns after the tree, with the banks clocked 0.60 ns early (placement parasitics); -0.25 ns on global-route parasitics, and -4.47 ns there with the revision-2 ECO | placement 13 with the new tree; ECO trial (runs/eco_trial.rst) |
 | Hold 50 ps at ss and ff | met at sign-off: +0.217 ns at ss, +0.113 ns at tt, +0.041 ns at ff beyond the 50 ps | second full pass |
 | Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 1.672 ns of core_clk skew over 2,609 registers at ss on the routed tree (insertion 3.19 to 4.87 ns), 0.595 ns at ff; 0.25 ns at ss before routing; sign-off's port-register skew 1.175 ns at ss on one of 335 port registers | second full pass (runs/clock_figures.rst); placement 13 with the new tree |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
@@ -98,9 +98,12 @@ Open:
   functional operation, given the filled reciprocal table. The counter bit shows in a read only after 2^30 stall
   cycles. Sign-off still lists all three, since it judges only bench runs and its own bounded proof.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
-- Revision 2 is an RTL patch (eco/rtl.patch) that synthesizes (runs/eco_rtl_synthesis.rst), but its testbench,
-  the ECO script on the placed base and its sign-off are not done. The base bench fails on the patched RTL, as it
-  must, since the records change.
+- Revision 2 is an RTL patch (eco/rtl.patch) that synthesizes (runs/eco_rtl_synthesis.rst), with its own bench
+  (runs/rev2_bench.rst). The ECO stage (`make eco`) was tried on the second full pass (runs/eco_trial.rst). Its
+  result is proved equivalent to the patched netlist by sign-off, and the frozen items hold, but it adds 1,026
+  cells against the limit of 300, because the patched netlist maps the new update logic in about 960 gates that
+  no base net carries. On global-route parasitics the update paths fall from -0.25 to -4.47 ns. Its sign-off
+  beyond equiv, frozen and goals has not been run, and the route under it is unfinished.
 
 ## Using the repository
 
