@@ -72,13 +72,16 @@ Cells
      - 1,026 / 793 / 0 / 0
      - 1,026 / 793 / 19 / 0
    * - cells added / removed / resized / moved (sign-off's frozen check)
-     - FULL_FROZEN
+     - 1,026 / 782 / 0 / 0
      - 1,026 / 782 / 19 / 12
 
 The 130 registers are the 64 update-word and 64 bypass-word bits of the
 model and bits 0 and 1 of the register bank's read data (``REVISION``). No
-flop was added. Sign-off counts 12 moved cells where the stage counts none,
-because the stage counts a resized cell once, as resized, even when it moved.
+flop was added. Sign-off counts 12 moved cells on the trial where the stage
+counts none, because the stage counts a resized cell once, as resized, even
+when it moved. Sign-off leaves the removed diodes out (11) and counts no fill.
+On the routed base 20,827 of the 21,540 fill cells went back in place and
+803 new ones filled the rows of the new cells.
 
 The cell count misses the specification's limit of 300 cells added or moved
 by a factor of 3.5. The patched netlist maps the new update logic (three
@@ -102,8 +105,8 @@ with files.synth set to the patched netlist:
      - equiv
      - frozen
    * - ECO on the routed base
-     - FULL_EQUIV
-     - FULL_FROZEN_RESULT
+     - PASS, 6 of 6 items, 28 s
+     - PASS, 5 of 5 items
    * - ECO on the global-route base (trial)
      - PASS, 6 of 6 items, 13 s
      - PASS, 5 of 5 items (start: the global-route base)
@@ -131,7 +134,7 @@ bypass registers, at ss in the functional mode with the flow's constraints.
      - -3.572, -0.548
    * - extracted (routed base)
      - -0.419
-     - FULL_UPDATE
+     - -18.171
 
 On the trial the worst path after the ECO runs from bank 0 through 15 gates,
 most of them new, and loses 1.8 ns at a base ``nor3`` whose net now also
@@ -140,14 +143,52 @@ not buffer, because buffering reconnects pins of held cells, which the resizer
 refuses (RSZ-3006, ODB-0372). The whole-design WNS of the trial went from
 -3.258 to -4.466 ns, so the update paths are now the worst of the block.
 
-FULL_TIMING_TABLE
+On the routed base the placement estimate of the new nets gave +0.019 ns on
+the update paths, so the resizer found nothing to size. After the bounded
+route the extracted update paths lost 17.8 ns. The worst runs through an
+ECO ``xnor2_2`` that drives 0.437 pF and an old ``nor3_1`` at 0.114 pF, so
+the router's first iteration detoured the new nets around the congestion of
+the unfinished route. This figure measures that route, not the ECO.
+
+``make eco-timing`` timed both databases with the sign-off constraints of
+each mode on their extracted parasitics (case analysis on ``scan_en`` and
+``test_mode`` kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Base setup / hold (ns)
+     - ECO setup / hold (ns)
+     - Base / ECO update paths (ns)
+   * - func, ss
+     - -10.501 / +0.217
+     - -18.171 / +0.218
+     - -0.419 / -18.171
+   * - func, ff
+     - +1.882 / +0.033
+     - -1.347 / +0.033
+     - n/a
+   * - shift, ss
+     - +15.064 / +0.217
+     - +0.162 / +0.218
+     - +17.915 / +0.162
+   * - shift, ff
+     - +20.216 / +0.033
+     - +16.987 / +0.033
+     - n/a
+
+The router left 89,174 violations after its first iteration (sign-off counted
+18,364 on the base) and 364 nets break the antenna rules (350 on the base).
+The GDS streamed from the ECO's DEF without errors.
 
 Not checked
 -----------
 
 The router ran one iteration on an unfinished route, so routing, antennas,
 DRC and LVS of the ECO were not judged, and the three antenna rounds of the
-stage did not run. Hold was not repaired by the stage. The bench was not run
-on the ECO netlist, and sign-off's gatesim, rtl, timing and layout checks
-were not run on it. The typical corner is not in the flow, so tt was not
-timed.
+stage did not run. ``make eco`` and ``make eco-gds`` were not run through
+make, since the base came from another build. Hold was not repaired by the
+stage, and the resizer only sized up. The bench was not run on the ECO
+netlist, and sign-off's gatesim, rtl, timing and layout checks were not run
+on it. The typical corner is not in the flow, so tt was not timed.

@@ -359,3 +359,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - n/a
      - 199,633 (base 198,940)
      - Revision-2 RTL synthesis
+   * - revision-2 ECO on the second full pass (routed base, and its global-route base for the trial)
+     - this record's commit, stage scripts run directly on copies of the base
+     - ECO: one router iteration, fill and GDS; trial: incremental global route
+     - -18.171 extracted (base -10.501), of which the update paths; trial -4.466 on global-route parasitics (base -3.258)
+     - -1,957.8 (base -981.4)
+     - +0.218 at ss, +0.033 at ff
+     - not recorded
+     - 89,174 router violations after one iteration
+     - not recorded; 1,026 cells added and 782 removed (sign-off)
+     - Revision-2 ECO trial

@@ -102,8 +102,9 @@ Open:
   (runs/rev2_bench.rst). The ECO stage (`make eco`) was tried on the second full pass (runs/eco_trial.rst). Its
   result is proved equivalent to the patched netlist by sign-off, and the frozen items hold, but it adds 1,026
   cells against the limit of 300, because the patched netlist maps the new update logic in about 960 gates that
-  no base net carries. On global-route parasitics the update paths fall from -0.25 to -4.47 ns. Its sign-off
-  beyond equiv, frozen and goals has not been run, and the route under it is unfinished.
+  no base net carries. On global-route parasitics the update paths fall from -0.25 to -4.47 ns, and on the
+  bounded route to -18.17 ns through detoured new nets. Its sign-off beyond equiv, frozen and goals has not been
+  run, and the route under it is unfinished.
 
 ## Using the repository
 
