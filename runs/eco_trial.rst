@@ -40,7 +40,7 @@ Run
 The base is the second full pass (placement 13, route bounded to three
 iterations, repair_route and fill) with its synthesized netlist and the
 SPEF of repair_route, copied into a build folder of its own. The patched
-netlist came from ``make eco-synth`` on this commit's parent. The stage
+netlist came from ``make eco-synth`` on commit 3a07683. The stage
 scripts were run directly::
 
     BUILD=... DETAIL_ROUTE_ITERATIONS=0 openroad -no_init -exit flow/eco.tcl
