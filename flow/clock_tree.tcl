@@ -156,14 +156,23 @@ proc clock_arrival {pin corner} {
     return $latest
 }
 
-# Find the latest clock arrival under a tree cell, or at a sink, at the slow corner
+# Tell the clock gates
+proc clock_gate {inst} {
+    string match *sdlclkp* [[$inst getMaster] getName]
+}
+
+# Find the latest clock arrival under a tree cell or clock gate, or at a sink, at the slow corner
 proc latest_arrival {iterm} {
     set inst [$iterm getInst]
-    if {![tree_cell $inst]} {
+    if {[tree_cell $inst]} {
+        set output X
+    } elseif {[clock_gate $inst]} {
+        set output GCLK
+    } else {
         return [clock_arrival [timing_pin $iterm] slow]
     }
     set latest 0.0
-    foreach load [net_loads [[$inst findITerm X] getNet]] {
+    foreach load [net_loads [[$inst findITerm $output] getNet]] {
         set latest [expr {max($latest, [latest_arrival $load])}]
     }
     return $latest
@@ -223,11 +232,9 @@ proc level_inputs {level} {
     return $inputs
 }
 
-# Balance one level of the tree
-# Pads each subtree below the level's cells towards the target arrival at the slow corner. Returns the
-# earliest and latest arrival under the level before padding, and the number of cells added or swapped.
-proc balance_level {level target} {
-    set inputs [level_inputs $level]
+# Pad a list of subtrees towards a target arrival at the slow corner
+# Returns the earliest and latest arrival under them before padding, and the number of cells added or swapped.
+proc balance_inputs {inputs target} {
     sta::worst_slack_cmd max
     set latest [lmap iterm $inputs {latest_arrival $iterm}]
     set changes 0
