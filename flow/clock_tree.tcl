@@ -156,23 +156,14 @@ proc clock_arrival {pin corner} {
     return $latest
 }
 
-# Tell the clock gates
-proc clock_gate {inst} {
-    string match *sdlclkp* [[$inst getMaster] getName]
-}
-
-# Find the latest clock arrival under a tree cell or clock gate, or at a sink, at the slow corner
+# Find the latest clock arrival under a tree cell, or at a sink, at the slow corner
 proc latest_arrival {iterm} {
     set inst [$iterm getInst]
-    if {[tree_cell $inst]} {
-        set output X
-    } elseif {[clock_gate $inst]} {
-        set output GCLK
-    } else {
+    if {![tree_cell $inst]} {
         return [clock_arrival [timing_pin $iterm] slow]
     }
     set latest 0.0
-    foreach load [net_loads [[$inst findITerm $output] getNet]] {
+    foreach load [net_loads [[$inst findITerm X] getNet]] {
         set latest [expr {max($latest, [latest_arrival $load])}]
     }
     return $latest
@@ -232,9 +223,11 @@ proc level_inputs {level} {
     return $inputs
 }
 
-# Pad a list of subtrees towards a target arrival at the slow corner
-# Returns the earliest and latest arrival under them before padding, and the number of cells added or swapped.
-proc balance_inputs {inputs target} {
+# Balance one level of the tree
+# Pads each subtree below the level's cells towards the target arrival at the slow corner. Returns the
+# earliest and latest arrival under the level before padding, and the number of cells added or swapped.
+proc balance_level {level target} {
+    set inputs [level_inputs $level]
     sta::worst_slack_cmd max
     set latest [lmap iterm $inputs {latest_arrival $iterm}]
     set changes 0

@@ -32,10 +32,10 @@ foreach name {clk ring_clk} {
     }
 }
 
-# Place the root buffer at the clock pin
+# Place the root buffer
 # The core clock is built here, not by clock_tree_synthesis, whose H-trees balanced the four gated branches
-# against the free one with chains of up to 12 buffers and still left 1.5 ns of skew at ss. The buffer goes to
-# the row nearest the pin, which on a floorplan without rows at the south edge is the lowest channel.
+# against the free one with chains of up to 12 buffers and still left 1.5 ns of skew at ss. Every register
+# sits three cells below the root, a head buffer or clock gate, a spoke and a leaf.
 set clock_bands [row_bands]
 set port [$block findBTerm clk]
 lassign [$port getFirstPinLocation] found x y
@@ -48,12 +48,12 @@ $port_net setSigType CLOCK
 puts [format "cts: root buffer at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
 # Move the clock gates beside the root
-# Each gate drives trunk buffers of its own, so it takes the largest size.
+# Each gate drives spokes of its own, so it takes the largest size.
 set gates {}
 set free_loads {}
 foreach iterm [net_loads $root_net] {
     set inst [$iterm getInst]
-    if {[clock_gate $inst]} {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
         lappend gates $inst
         $inst setLocation $root_x $root_y
         replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__sdlclkp_4
@@ -64,12 +64,12 @@ foreach iterm [net_loads $root_net] {
 puts "cts: [llength $gates] clock gates moved beside the root"
 
 # Drive the free registers from a head buffer
-# The head stands for the gate of the free domain, so that every domain has the same cells below the root.
 set head [insert_clock_buffer $root_net $free_loads sky130_fd_sc_hd__clkbuf_16 $root_x $root_y clock_head]
 set free_net [[$head findITerm X] getNet]
 
 # Give each SRAM clock pin a buffer at the nearest row
-# The banks' buffers hang on the root's net and skip the head, the others join the free registers' leaves.
+# The banks' buffers hang on the root's net and skip the head. On the clock pin's net they would skip the
+# root as well, but they slowed the root by 0.18 ns there.
 set sram_drivers {}
 set bank_drivers {}
 foreach iterm $sram_pins {
@@ -86,60 +86,32 @@ foreach iterm $sram_pins {
     }
 }
 
-# Find the port registers
-# Sign-off holds the registers on port paths to the registers' mean arrival, so they get leaves of their own.
-set data_ports {}
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    if {[get_name $port] ni {rst_n scan_en test_mode}} {
-        lappend data_ports [sta::get_port_pin $port]
-    }
-}
-set port_registers {}
-foreach pin [concat [sta::find_fanout_pins $data_ports 1 1 0 0 0 0] [sta::find_fanin_pins $data_ports 1 1 0 0 0 0]] {
-    if {![$pin is_top_level_port]} {
-        dict set port_registers [get_full_name [$pin instance]] 1
-    }
-}
-puts "cts: [dict size $port_registers] registers on port paths"
-
-# Build the leaves, branches and trunk of each domain
-# A leaf drives at most 14 registers within 80 um, port registers and others apart. A branch drives the
-# leaves of one band within 400 um of their middle. A trunk buffer beside the head or gate drives up to four
-# branches of one band over one long wire. Every register thus sits five cells below the root.
-foreach net [concat [list $free_net] [lmap gate $gates {[$gate findITerm GCLK] getNet}]] {
-    set port_loads {}
-    set other_loads {}
+# Build the branches of each domain
+# A leaf drives at most 14 registers within 80 um, which keeps their clock pins under 120 ps of slew at ss.
+# A spoke beside the root drives up to 16 leaves of one band within 1500 um. A level of branches between
+# spokes and leaves made the latest register 0.17 ns later.
+set domains [concat [list $free_net] [lmap gate $gates {[$gate findITerm GCLK] getNet}]]
+foreach net $domains {
+    set registers {}
     foreach iterm [net_loads $net] {
-        if {[tree_cell [$iterm getInst]]} continue
-        if {[dict exists $port_registers [[$iterm getInst] getName]]} {
-            lappend port_loads $iterm
-        } else {
-            lappend other_loads $iterm
+        if {![tree_cell [$iterm getInst]]} {
+            lappend registers $iterm
         }
     }
-    set leaves {}
-    foreach loads [list $port_loads $other_loads] {
-        if {[llength $loads]} {
-            lappend leaves {*}[buffer_level $net $loads {*}$leaf_cluster sky130_fd_sc_hd__clkbuf_16 clock_leaf]
-        }
-    }
-    set registers [expr {[llength $port_loads] + [llength $other_loads]}]
+    set leaves [buffer_level $net $registers 14 80 sky130_fd_sc_hd__clkbuf_16 clock_leaf]
     if {$net eq $free_net} {
-        lappend leaves {*}$sram_drivers
+        set leaves [concat $leaves $sram_drivers]
     }
-    set branches [buffer_level $net $leaves {*}$branch_cluster sky130_fd_sc_hd__clkbuf_16 clock_branch]
-    set trunks [buffer_level $net $branches {*}$trunk_cluster sky130_fd_sc_hd__clkbuf_16 clock_trunk \
-        [list $root_x $root_y]]
+    set spokes [buffer_level $net $leaves 16 1500 sky130_fd_sc_hd__clkbuf_16 clock_spoke [list $root_x $root_y]]
     $net setSigType CLOCK
-    puts [format "cts: %s drives %d registers through %d leaves, %d branches and %d trunk buffers" \
-        [$net getName] $registers [llength $leaves] [llength $branches] [llength $trunks]]
+    puts [format "cts: %s drives %d registers through %d leaves and %d spokes" [$net getName] \
+        [llength $registers] [llength $leaves] [llength $spokes]]
 }
 
-# Drive the bank buffers from trunk buffers beside the root
-# They skip the gate level and reach the banks early enough for the planned advance.
-set bank_trunks [buffer_level $root_net $bank_drivers {*}$trunk_cluster sky130_fd_sc_hd__clkbuf_16 clock_bank \
+# Drive the bank buffers from spokes beside the root
+set spokes [buffer_level $root_net $bank_drivers 8 100000 sky130_fd_sc_hd__clkbuf_16 clock_bank \
     [list $root_x $root_y]]
-puts "cts: [llength $bank_drivers] bank clock pins on [llength $bank_trunks] trunk buffers"
+puts "cts: [llength $bank_drivers] bank clock pins on [llength $spokes] spokes"
 
 # Build the ring clock
 set ring_net [[$block findBTerm ring_clk] getNet]
@@ -149,50 +121,26 @@ buffer_level $ring_net $leaves 8 400 sky130_fd_sc_hd__clkbuf_16 clock_ring_branc
 $ring_net setSigType CLOCK
 puts "cts: ring_clk drives [llength $registers] registers through [llength $leaves] leaves"
 
-# Route the trunk with wide, spaced wires
-# The nets of the clock pin, the root and every trunk buffer take double width and spacing on the clock
-# layers, so that they keep their tracks through the channels.
-set widths {}
-set spacings {}
-foreach name $clock_wire_layers {
-    set layer [[ord::get_db_tech] findLayer $name]
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
-set trunk_nets [list $port_net]
-foreach inst [$block getInsts] {
-    if {[regexp {^clock_(root|trunk|bank)\d+$} [local_name $inst]]} {
-        lappend trunk_nets [[$inst findITerm X] getNet]
-    }
-}
-foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-}
-puts "cts: [llength $trunk_nets] trunk nets on the rule clock_trunk"
-
 # Legalize the tree
 # The clocks are propagated first, since placement estimates leave out the wires of ideal clocks.
 legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Pad the early subtrees at the slow corner
-# The trunk buffers are padded towards the latest arrival of the unpadded tree, then the leaves, each level
-# timed again until it changes no more. The trunk's padding stands beside the head or gate, at the source
-# of the long wire, so that it drives a short one. Each padding cell is listed with its delay into one clock
-# buffer at ss.
+# Pad the early branches at the slow corner
+# Each level is padded towards the latest arrival of the unpadded tree, the spokes first, and timed again
+# until it changes no more. Each padding cell is listed with its delay into one clock buffer at ss.
 set clock_padding {
     sky130_fd_sc_hd__clkbuf_2 0.25
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.45
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.62
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.42
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
 }
 sta::worst_slack_cmd max
-set target [tcl::mathfunc::max {*}[lmap iterm [level_inputs clock_trunk] {latest_arrival $iterm}]]
-foreach level {clock_trunk clock_leaf} {
+set target [tcl::mathfunc::max {*}[lmap iterm [level_inputs clock_spoke] {latest_arrival $iterm}]]
+foreach level {clock_spoke clock_leaf} {
     for {set pass 1} {$pass <= 3} {incr pass} {
-        lassign [balance_inputs [level_inputs $level] $target] earliest latest changes
+        lassign [balance_level $level $target] earliest latest changes
         puts [format "cts: %s level %.3f to %.3f ns at ss against %.3f, %d padding cells added or swapped" \
             $level $earliest $latest $target $changes]
         if {!$changes} {
@@ -202,30 +150,22 @@ foreach level {clock_trunk clock_leaf} {
 }
 
 # Pad the SRAM clock pins to their planned arrival
-# A bank pin's plan is the registers' mean arrival less the bank advance, any other pin's the mean. The bank
-# trunk buffers are padded first, each towards its latest bank pin, and then each bank pin.
-sta::worst_slack_cmd max
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
-        lappend arrivals [clock_arrival $pin slow]
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set bank_target [expr {$mean - [dict get $bank_clock_advance slow]}]
-for {set pass 1} {$pass <= 3} {incr pass} {
-    lassign [balance_inputs $bank_trunks $bank_target] earliest latest changes
-    puts [format "cts: clock_bank level %.3f to %.3f ns at ss against %.3f, %d padding cells added or swapped" \
-        $earliest $latest $bank_target $changes]
-    if {!$changes} {
-        break
-    }
-}
+# A bank pin's plan is the registers' mean arrival less the bank advance, any other pin's the mean.
 for {set pass 1} {$pass <= 2} {incr pass} {
     sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+            lappend arrivals [clock_arrival $pin slow]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set changes 0
     foreach iterm [concat $sram_drivers $bank_drivers] {
-        set planned [expr {$iterm in $bank_drivers ? $bank_target : $mean}]
+        set planned $mean
+        if {$iterm in $bank_drivers} {
+            set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+        }
         incr changes [pad_subtree $iterm [expr {$planned - [latest_arrival $iterm]}]]
     }
     estimate_parasitics -placement

@@ -108,13 +108,6 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set clock_wire_layers {met3 met4}
 
-# Clock tree
-# Each pair is a group's largest count and its span in um: registers under a leaf, leaves under a branch and
-# branches under a trunk buffer.
-set leaf_cluster {14 80}
-set branch_cluster {12 400}
-set trunk_cluster {4 900}
-
 # Bank clock advance, ns before the registers' mean arrival
 # The model banks are clocked early so that their read data, which comes half a cycle after the clock, keeps
 # the 0.8 ns reserve on its way into the update registers. The fast value is the same cells' delay at ff.
