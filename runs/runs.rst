@@ -359,3 +359,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - n/a
      - 199,633 (base 198,940)
      - Revision-2 RTL synthesis
+   * - clock trunk on placement 13 (tree stage only; global routes measured, not saved; withdrawn)
+     - 2c5de1b
+     - clock tree
+     - +0.011 after the tree (propagated clocks, placement parasitics)
+     - 0.00
+     - +0.515 at ss, +0.101 at ff
+     - not run
+     - not run
+     - not recorded
+     - Clock trunk on placement 13
