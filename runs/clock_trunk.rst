@@ -176,8 +176,9 @@ These trials built the tree without repair on the same placement.
 Second floorplan
 ----------------
 
-Both scripts ran on the detailed placement of floorplan C, which has a wider
-east gap, without change. Its tree has 1,056 cells (230 free leaves
+Both scripts ran without change on the detailed placement of floorplan C, a
+trial floorplan with a wider east gap whose scripts are not part of this
+commit. Its tree has 1,056 cells (230 free leaves
 against 168, since the registers lie further apart there).
 
 .. list-table::
