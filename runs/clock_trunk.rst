@@ -178,8 +178,8 @@ Second floorplan
 
 Both scripts ran without change on the detailed placement of floorplan C, a
 trial floorplan with a wider east gap whose scripts are not part of this
-commit. Its tree has 1,056 cells (230 free leaves
-against 168, since the registers lie further apart there).
+commit. The new script's tree there has 1,056 cells (230 free leaves against
+168 on placement 13, since the registers lie further apart).
 
 .. list-table::
    :header-rows: 1
