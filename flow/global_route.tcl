@@ -34,11 +34,11 @@ report_corners "global_route: first route"
 # longer found room to legalize (DPL-0036), and each round raised the overflow (1,595, 3,690, 5,695). Placement
 # 30 used 35% of the routing capacity after its first round, so it takes a second. Hold is repaired after
 # detailed routing. The clock tree stays locked while the cells around it are legalized.
-foreach round {1 2} {
+proc repair_and_route {label} {
     repair_design
     repair_timing -setup -max_utilization 85 -repair_tns 20
     set tree_cells {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[tree_cell $inst] || [string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
             lappend tree_cells $inst
             $inst setPlacementStatus LOCKED
@@ -49,13 +49,19 @@ foreach round {1 2} {
         $inst setPlacementStatus PLACED
     }
     route_globally
-    report_corners "global_route: repair round $round"
+    report_corners "global_route: $label"
+}
+foreach round {1 2} {
+    repair_and_route "repair round $round"
 }
 
-# Report antennas
-# Antennas are repaired on the routed wires only. On placement 30 the estimate of the global route found
-# 1,135 violations and its repair inserted 4,408 diodes (11,000 um2, 4% of the cells), which cost 1.2 ns of
-# setup on the model's read paths, while most of those wires change in detailed routing.
+# Repair antennas
+# Diodes inserted on the routed wires each cost a detailed route: on placement 34 the router reached 0
+# violations, and 2,697 diodes on 721 nets then put it back at 40,572. Here they join the placement before
+# detailed routing, as the last step, since repair_design stops with EST-0104 after antenna repair even on a
+# fresh global route. The diodes cost placement 35 0.57 ns of setup, which is left to repair on the routed
+# database.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect
