@@ -101,6 +101,26 @@ with 263 of overflow at 36.6% of the smaller capacity; two repair rounds left
 -0.221 ns (TNS -1.01 ns), 217 of overflow, and -0.049 ns of hold at ff, which
 the routed stages repair. Placement 34 went into detailed routing.
 
+**Detailed route of placement 34.** At eight threads the router converged to 0
+violations after iteration 35 (13,869, 7,775, 7,147, 1,932 and 606 after
+iterations 0 to 4, then 189, 70, 57, and 3 from iteration 15 to 34, the last
+three met1 faults beside lane 0's cells at x = 1,592 to 1,605 µm). The stage
+then found 721 nets over the antenna ratio, and its first antenna round
+inserted 2,697 diodes, which moved enough cells to put the router back at
+40,572 violations (21,548, 19,193 and 13,132 after the next iterations). The
+run was stopped there, 55 minutes in, since every antenna round would cost
+another such route.
+
+**Placement 35: placement 34 with antenna repair at the end of global routing.**
+The flow now inserts the diodes before detailed routing. A repair round after
+them stopped with EST-0104 (inconsistent parasitics state), even on a fresh
+global route, so antenna repair is the stage's last step, as it was up to
+placement 30. It inserted 3,910 diodes and left 208 nets over the estimated
+ratio; setup went from -0.221 to -0.485 ns (TNS -10.5 ns), hold at ff to
+-0.082 ns, and the overflow stayed at 217. The clean-clone ``make signoff`` of
+commit 18e5dd1 gave the same figures at global route and went on from there
+(runs/third_full_pass.rst).
+
 .. list-table:: The candidates at global route
    :header-rows: 1
 

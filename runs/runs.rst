@@ -431,12 +431,12 @@ otherwise. Area is the standard-cell area from the stage's report.
      - Floorplan study
    * - placement 34 (as 33, global-route layer adjustments 0.6, 0.45, 0.2, 0.15)
      - the floorplan study's commit
-     - global route; detailed routing started
+     - detailed route: 0 violations after iteration 35; antenna round 1 then 40,572, stopped
      - -1.43 first route; -0.221 after two repair rounds (reserve included)
      - -1.01
      - +0.051 at ss, -0.049 at ff
      - 263 first route; 217 (37.2%) after repair
-     - see its route record
+     - 0 router violations before antenna repair; 13,132 after its fourth iteration that followed
      - 270,137
      - Floorplan study
    * - revision-2 ECO on the second full pass (routed base, and its global-route base for the trial)
@@ -459,3 +459,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - Clock trunk on placement 13
+   * - placement 35 (as 34, antenna repair at the end of global routing)
+     - 18e5dd1, the clean-clone make signoff of the third full pass
+     - global route (see the third full pass for the rest)
+     - -0.485 after antenna repair
+     - -10.54
+     - +0.206 at ss, -0.082 at ff
+     - 217 (37.2%)
+     - not run at this stage
+     - 279,922 (with 3,910 diodes)
+     - Floorplan study

@@ -7,104 +7,78 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![routed layout, second full pass](runs/images/route13.png)
+![global route of placement 32](runs/images/placement32.png)
 
-The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The flow runs from
-synthesis to GDS and the hand-off views. The second full pass (placement 13, runs/second_full_pass.rst) went
-through `make signoff` from a clean clone of commit 462d04f with the detailed route bounded to three iterations,
-since the unbounded route of that placement did not converge (39,134 violations after four iterations, mostly met1
-shorts in the lane fences, runs/compact_lanes.rst). Its `signoff run` in func and shift at ss, tt and ff gives 21
-checks passed and routing, antenna, drc, lvs, slack, clocks and electrical open, each a row in signoff/pending.
-Placement 13 overflows global routing and misses setup on global-route parasitics, so the floorplan is the next
-work (review findings F6 and F10). The figures below name the run that gave each.
+The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The floorplan now stands
+the reciprocal slices in the middle macro row between the two coding lanes, the banks in two columns at the west,
+and a 170 µm east column for the stream pins and both reverse buffers' write ports (runs/floorplan_study.rst,
+placements 27 to 34). Placement 34, the flow as committed, keeps a 0.8 ns reserve on the model's loop for revision
+2 and misses setup by 0.221 ns on global-route parasitics with 217 of overflow, and its unbounded detailed route
+reached 0 violations after 35 iterations, the first placement of rans_enc to route. The figures below name the run
+that gave each.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | not met: -10.55 ns at sign-off (469 of 5,820 endpoints, lane 1's divider rows) on the bounded route; -3.65 ns on global-route parasitics after one repair round; +0.26 ns placed | second full pass; placement 13 (runs/east_end.rst) |
-| Placed WNS within 5% of the period (-0.67 ns), before routing | +0.26 ns | placement 13 |
-| Read-to-update path keeps 0.8 ns for the revision-2 shift select | +1.20 ns after the tree, with the banks clocked 0.60 ns early (placement parasitics); -0.25 ns on global-route parasitics, and -4.47 ns there with the revision-2 ECO | placement 13 with the new tree; ECO trial (runs/eco_trial.rst) |
-| Hold 50 ps at ss and ff | met at sign-off: +0.217 ns at ss, +0.113 ns at tt, +0.041 ns at ff beyond the 50 ps | second full pass |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 1.672 ns of core_clk skew over 2,609 registers at ss on the routed tree (insertion 3.19 to 4.87 ns), 0.595 ns at ff; 0.25 ns at ss before routing; sign-off's port-register skew 1.175 ns at ss on one of 335 port registers | second full pass (runs/clock_figures.rst); placement 13 with the new tree |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | -0.221 ns on global-route parasitics after repair, with the model's 0.8 ns reserve (no routed sign-off of this floorplan yet) | placement 34 (runs/floorplan_study.rst) |
+| Placed WNS within 5% of the period (-0.67 ns), before routing | -0.62 ns with the reserve | placement 33 |
+| Read-to-update path keeps 0.8 ns for the revision-2 shift select | +0.04 ns with the flow's 0.8 ns reserve on global-route parasitics, so 0.84 ns | placement 33 |
+| Hold 50 ps at ss and ff | +0.051 ns at ss and -0.049 ns at ff on global-route parasitics, left to repair after routing | placement 34 |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 1.672 ns of skew at ss on the second full pass's routed tree; a trunk tree measured worse (runs/clock_trunk.rst) | second full pass (runs/clock_figures.rst) |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 32,640 cells with two lanes (units kept as modules); LANES = 2 | RTL freeze; runs/trial_synthesis.rst |
-| Rectangle about 1.4:1 at 48% starting utilization | core 2,351.1 x 1,610.2 um (1.46:1), 50.11% | placement 13 |
+| Rectangle about 1.4:1 at 48% starting utilization | core 2,441.2 x 1,661.9 µm, die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | placement 34 |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
-| Static IR drop at most 2% per rail | 0.75% on VDD and 1.22% on VSS at the workload's 135.3 mW, fed at the edge points of each rail; an estimate, since the SRAMs' power is their stated 6 and 3 mW | second full pass |
-| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | CI bench; runs/model_rate.rst |
-| Routing, DRC, LVS, antennas | not met: global routing overflows by 3,690 after repair; the unbounded route stopped at 39,134 violations; on the bounded route sign-off counts 18,364 router violations and 19,074 shorts, 350 antenna nets, 7,431 m1.2 and 3,847 m2.2 faults and 1,299 LVS shorts | second full pass; placement 13 (runs/compact_lanes.rst) |
+| Static IR drop at most 2% per rail | 0.75% on VDD and 1.22% on VSS at the workload's 135.3 mW on the earlier floorplan; not yet measured on the new grid | second full pass |
+| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run) in both revisions; model 0.7301 | CI bench; runs/model_rate.rst, runs/rev2_bench.rst |
+| Routing, DRC, LVS, antennas | detailed route of placement 34: 0 violations after 35 iterations before antenna repair; 2,697 diodes on 721 antenna nets then put it back to 40,572 violations, and the run was stopped | placement 34 (runs/floorplan_study.rst) |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing.
 
 ## Closed and open
 
-Closed: the specification set in doc/, the reference model with its rate run and its proof of the 33-bit reciprocal
-(runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL (frozen), the self-checking testbench (twelve runs,
-all passing and each matching its port checksums in tests/cases/checksums.txt), coverage (lines 100%, branches
-99.7%, in CI), mutants within the bars, constraints for both modes, the flow from synthesis through detailed
-routing, repair on the routed database, fill, GDS and the hand-off views (`make views`), `make signoff`, the supply
-feed points given to sign-off, the clock tree built by the flow's own script with the banks clocked 0.60 ns early,
-and the four-state reset check, which now passes on the synthesized netlist.
+Closed: the specification set in doc/, the reference model in both revisions with its rate run and its proof of the
+33-bit reciprocal (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL (frozen), the self-checking
+testbench (twelve runs, all passing and each matching its port checksums in tests/cases/checksums.txt), coverage
+(lines 100%, branches 99.7%, in CI), mutants within the bars, constraints for both modes, the flow from synthesis
+through detailed routing, repair on the routed database, fill, GDS and the hand-off views (`make views`), `make
+signoff`, the supply feed points of the new grid, the four-state reset check, revision 2's specification, model,
+RTL patch and bench (runs/eco_rtl_synthesis.rst, runs/rev2_bench.rst), and the floorplan study with its review
+(doc/design_review.rst, findings C1 to C8 and P1 to P6).
 
 Open:
 
-- Routing and routed timing. Placement 13 turned the reverse buffers half round and gave every macro row an east gap,
-  which took the global route stage's overflow from 11,122 to 1,586. What remains lies in the lanes' own fences, and
-  setup on global-route parasitics is -5.08 ns before repair and -3.65 ns after one round of repair on those
-  parasitics, which raised the overflow to 3,690. Detailed routing waits for a placement that routes. The review of
-  placements 9 to 13 traced the misses to the floorplan (doc/design_review.rst, F6 to F9): lane 1's fence runs
-  1,982 um along the lower channel with 43.5 um of rows, so its three-cycle loop spans the die; the record packer
-  stands in the pocket, 3.7 mm of route from the model; the register bank spreads over both east gaps; and several
-  stream ports have no register within 100 um. With the macros in three rows and at least 48% starting
-  utilization, the channels hold only about 111 um of rows in height between them, so the next floorplan must give
-  each lane a compact region. Placements 18 to 24 tried compact lane fences and narrower keep-outs
-  (runs/compact_lanes.rst). Lane 1 in a 268 x 327 um block in the widened pocket (placement 21) took setup on
-  global-route parasitics after repair from -3.65 to -1.88 ns, but the east end, where the streams' pins, both
-  reverse buffers' write ports and the lanes meet, then overflowed by 14,462. No compact arrangement has routed yet.
-  The same trials showed that the scan swap leaves about 509 flops of each lane outside its fence in every placement
-  so far; kept inside, the fences stand at 96% and 92% in global placement (placement 25), so they must be sized on
-  the scan netlist (review F10).
-- Clock tree. The tree stage passes `make check-clocks` (placement 13), but on the second full pass's routed tree
-  core_clk skew is 1.672 ns at ss and 0.595 ns at ff against 0.5 ns, and insertion 4.87 ns at ss against 3.0 ns
-  (review F5). The spoke wires route up to three times their half-perimeter, and weak padding cells at their ends
-  take their slow slew. Earlier figures of 0.574 and 0.267 ns came from a clock check that timed the routed tree
-  without its wires (runs/clock_figures.rst, which also lists what the next tree needs).
-- Review findings F1 to F10 stay open in doc/design_review.rst.
-- Sign-off. The last full `signoff run` is the second full pass's (func and shift, ss, tt and ff) on a route bounded
-  to three iterations: 21 checks passed, and routing, antenna, drc, lvs, slack, clocks and electrical open, each a
-  row in signoff/pending with its figure. `make signoff` ran end to end from a clean clone with that bound and
-  failed, as it must while these misses and the clock check stand. It has not run with an unbounded route, which
-  does not converge on placement 13.
-- Own checks (`make own-checks`) on the second full pass's routed database: four-state reset, starting utilization
-  and the scan shift through all eight chains pass; the clock check fails at ss with 1.672 ns of core_clk skew and
-  at ff with 0.595 ns. The scan check failed on databases built with the flow's own tree until its nets were named apart
-  from its buffers (commit 06e98e7).
-- The repair stage after detailed routing loses on the routed database what it gains on its estimate: on the second
-  full pass -1.76 ns before rerouting became -10.50 ns after it, and on the first full pass -0.02 ns became -6.38 ns
-  (runs/repair_route.rst, runs/second_full_pass.rst). Both routes were unfinished.
+- Sign-off of the new floorplan. The run behind the figures above is placement 34 at global route and its first
+  detailed route; a `make signoff` of it from a clean clone is the next record. Until then signoff/pending carries
+  the second full pass's figures (placement 13).
+- Antennas. Repaired on the routed wires, 2,697 diodes undid a finished route; the flow now repairs them at the end
+  of global routing, which costs about 0.57 ns of setup (placement 35) that repair on the routed database must win
+  back. Repair after antenna repair in the same session stops with EST-0104.
+- Clock tree (review C5, P3). The own check reads 1.672 ns of skew at ss on the second full pass's routed tree, and
+  placement 32's tree has 0.525 ns at global route with insertion up to 3.43 ns. A designed trunk with a branch level
+  measured worse than the spoke tree (0.797 against 0.776 ns with every net routed, runs/clock_trunk.rst); padding
+  on routed clock nets and routing the clock first both crashed the global router.
+- Port registers (F9, P4). 160 of the 232 stream ports that end on a register have none within 100 µm.
+- The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices; its
+  loop misses by up to 0.221 ns at global route (F6, P2).
+- Revision 2 as an ECO. The ECO stage (`make eco`) was tried on the second full pass (runs/eco_trial.rst): sign-off
+  proves it equivalent to the patched netlist and the frozen items hold, but it adds 1,026 cells against the limit
+  of 300, because the patched netlist maps the new update logic in about 960 gates that no base net carries, and the
+  update paths fall from -0.25 to -4.47 ns on global-route parasitics. The RTL patch needs a form whose synthesis
+  reuses the base adders. Release 1.0 waits for both revisions' sign-off.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
-  check. The scan check's testbench now asserts the test protocol behind it: no capture edge within three core
-  periods of a change of either port (doc/integration.rst). It passes on placement 13's database and fails on a
-  capture 25 ns after scan_en falls.
+  check. The scan check's testbench asserts the test protocol behind it: no capture edge within three core periods
+  of a change of either port (doc/integration.rst).
 - Three mutants survive sign-off's mutant check within the bars: a partial-product bit of lane 0's multiplier held
   at 1, bit 30 of the stall counter held at 0, and the counter clock gate's enable held open by a record step. No
-  bench run can catch any of them, and runs/mutant_proofs.rst gives the proofs (`make check-proofs`). The gate's enable
-  changes no output under any inputs. The multiplier bit changes no output in any state reached after a reset in
-  functional operation, given the filled reciprocal table. The counter bit shows in a read only after 2^30 stall
-  cycles. Sign-off still lists all three, since it judges only bench runs and its own bounded proof.
+  bench run can catch any of them, and runs/mutant_proofs.rst gives the proofs (`make check-proofs`). Sign-off still
+  lists all three, since it judges only bench runs and its own bounded proof.
 - The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
-- Revision 2 is an RTL patch (eco/rtl.patch) that synthesizes (runs/eco_rtl_synthesis.rst), with its own bench
-  (runs/rev2_bench.rst). The ECO stage (`make eco`) was tried on the second full pass (runs/eco_trial.rst). Its
-  result is proved equivalent to the patched netlist by sign-off, and the frozen items hold, but it adds 1,026
-  cells against the limit of 300, because the patched netlist maps the new update logic in about 960 gates that
-  no base net carries. On global-route parasitics the update paths fall from -0.25 to -4.47 ns, and on the
-  bounded route to -18.17 ns through detoured new nets. Its sign-off beyond equiv, frozen and goals has not been
-  run, and the route under it is unfinished.
 
 ## Using the repository
 
@@ -112,9 +86,9 @@ Open:
 |---|---|
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan, scan, power grid, global and detailed placement under build/ |
-| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with one round of repair on its parasitics and antenna repair |
+| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics and antenna repair |
 | `make detail_route`, `make repair_route`, `make finish`, `make gds`, `make views` | detailed routing, repair of slew, setup and hold on the routed database with rerouting of the changed nets, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlists, SDC) under build/final |
-| `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N, as on the second full pass |
+| `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
