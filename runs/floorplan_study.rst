@@ -119,7 +119,9 @@ placement 30. It inserted 3,910 diodes and left 208 nets over the estimated
 ratio; setup went from -0.221 to -0.485 ns (TNS -10.5 ns), hold at ff to
 -0.082 ns, and the overflow stayed at 217. The clean-clone ``make signoff`` of
 commit 18e5dd1 gave the same figures at global route and went on from there
-(runs/third_full_pass.rst).
+(runs/third_full_pass.rst). A trial that ran repair_design and repair_timing
+once more after the antenna repair, with the parasitics estimated afresh in
+between, stopped with the same EST-0104 in repair_design.
 
 .. list-table:: The candidates at global route
    :header-rows: 1
