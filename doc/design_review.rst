@@ -315,7 +315,10 @@ that covers the finding.
        routing sizes for the wires that global routing gives, and leaves
        antennas to the routed wires. It has grown 34.5% at global route
        (267,516 µm², 65.9% of its rows), against 43.1% for placement 13.
-       The figure after detailed routing, with its diodes, is still to come.
+       Placement 35 inserts its antenna diodes at global route and stands at
+       279,922 µm² (40.7%, 68.9% of the rows); its detailed route converges
+       more slowly than placement 34's without them (1,464 against 606
+       violations after the fifth iteration). Still open.
      - ``make report-growth`` on each stage; runs/floorplan_study.rst
    * - C2
      - The fences neither hold the lanes nor match the placer's count (F10).
@@ -371,8 +374,10 @@ that covers the finding.
      - Repair on an unfinished route loses what it gains (-1.76 to -10.50 ns,
        -0.02 to -6.38 ns).
      - minor
-     - Open: repair on the routed database is to run only on a converged
-       route, the last violations by a scripted ECO stage.
+     - Open. Placement 34's unbounded route converged to 0 violations, so a
+       converged route is now within reach; the third full pass
+       (runs/third_full_pass.rst) is the first to reach repair on such a
+       route.
      - the repair_route stage's log
    * - C8
      - The ECO reserve has no measurement on a route of the current floorplan.
