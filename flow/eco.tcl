@@ -98,10 +98,9 @@ source $out/patch.tcl
 # A routed base is timed on its own extracted parasitics. An unrouted one is routed globally here, with the
 # settings of the global route stage, and timed on that route.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 if {$trial} {
     global_route -allow_congestion -congestion_iterations 10
     estimate_parasitics -global_routing

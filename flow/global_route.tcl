@@ -6,17 +6,13 @@ set out $build/global_route
 file mkdir $out
 
 # Route
-# The layer adjustments are set here only, since the global placer reads them too and inflates cells by
-# them. Routing goes on past overflow, so that the congestion can be seen and reported. Ten rounds of
+# Routing goes on past overflow, so that the congestion can be seen and reported. Ten rounds of
 # rip-up and reroute are allowed: on placement 9 the fifty of the default left 18,290 of overflow and moved
-# the setup WNS from -3.1 ns after five rounds to -13.9 ns through detours. The adjustments keep most of
-# met1 and met2 for the cells' pins: with 0.45 and 0.35, placement 32's detailed route was left with 8,992
-# met1 shorts after three iterations, while global routing used only 28% of the capacity.
+# the setup WNS from -3.1 ns after five rounds to -13.9 ns through detours.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.6
-set_global_routing_layer_adjustment met2 0.45
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
+foreach {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 proc route_globally {} {
     global_route -allow_congestion -congestion_iterations 10 -verbose \
         -congestion_report_file $::out/congestion.rpt

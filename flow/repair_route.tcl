@@ -161,10 +161,9 @@ puts "repair_route: [dict size $cells] cells and [dict size $routed_nets] routed
 # rounds when incremental routing opens: with the default fifty, the 2,000 changed nets of placement 9 took
 # 16 minutes to route against one minute with ten, and came out longer.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
 global_route -start_incremental -congestion_iterations 10
 
 # Estimate the nets that repair changes from the placement

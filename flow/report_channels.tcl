@@ -19,17 +19,8 @@ proc um {value} {
     expr {$value / double($::dbu)}
 }
 
-# Read the layer adjustments
-# The global route script alone sets them, because the global placer reads them too, so they are taken
-# from that script.
-set adjustment [dict create]
-set script [open flow/global_route.tcl]
-foreach line [split [read $script] \n] {
-    if {[regexp {^\s*set_global_routing_layer_adjustment\s+(\S+)\s+([0-9.]+)} $line -> name value]} {
-        dict set adjustment $name $value
-    }
-}
-close $script
+# Take the layer adjustments of global routing
+set adjustment [dict create {*}$routing_adjustments]
 
 # Collect the signal layers with their tracks
 lassign [split $signal_layers -] first_layer last_layer

@@ -46,10 +46,9 @@ foreach lane {u_lane0 u_lane1} {
 # Global route trial
 if {[info exists ::env(ROUTE)] && $::env(ROUTE)} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3 0.1
-    set_global_routing_layer_adjustment met4 0.1
+    foreach {layer share} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
     global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt
     estimate_parasitics -global_routing
     puts "report: after global routing"

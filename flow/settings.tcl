@@ -123,6 +123,11 @@ set power_pin_length 4.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 set clock_wire_layers {met3 met4}
+# Share of each layer's tracks that global routing leaves free
+# The global placer reads these too and inflates cells by them, so they are applied from global routing on.
+# They keep most of met1 and met2 for the cells' pins: with 0.45 and 0.35, placement 32's detailed route was
+# left with 8,992 met1 shorts after three iterations, while global routing used only 28% of the capacity.
+set routing_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 # Layer whose resistance and capacitance stand for every signal wire before global routing
 # Global routing of placement 13 gave 1.84 times the wire capacitance that met2 estimated, so repair before
 # routing left weak gates on long wires and the first global route lost 4 to 8 ns. With met3 (0.215 against
