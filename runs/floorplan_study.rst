@@ -121,7 +121,13 @@ ratio; setup went from -0.221 to -0.485 ns (TNS -10.5 ns), hold at ff to
 commit 18e5dd1 gave the same figures at global route and went on from there
 (runs/third_full_pass.rst). A trial that ran repair_design and repair_timing
 once more after the antenna repair, with the parasitics estimated afresh in
-between, stopped with the same EST-0104 in repair_design.
+between, stopped with the same EST-0104 in repair_design. In a session of its
+own, on placement 35's global-route database, the same round ran (placement
+36): setup went from -0.679 to -0.008 ns before legalization, and to -0.503 ns
+(TNS -2.97 ns, from -8.20) once legalized and routed again, with hold at
+-0.030 ns at ss and -0.138 ns at ff. Rerouting took back most of what the
+round gained on the worst path, as in placement 31, so the stage was not added
+to the flow.
 
 .. list-table:: The candidates at global route
    :header-rows: 1

@@ -469,3 +469,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run at this stage
      - 279,922 (with 3,910 diodes)
      - Floorplan study
+   * - placement 36 (as 35, one more repair round in a session of its own after antenna repair)
+     - 18e5dd1 with a trial stage, not committed
+     - global route
+     - -0.008 before legalization; -0.503 after legalization and a new global route
+     - -2.97
+     - -0.030 at ss, -0.138 at ff
+     - not recorded
+     - not run
+     - not recorded
+     - Floorplan study
