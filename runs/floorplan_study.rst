@@ -102,9 +102,9 @@ with 263 of overflow at 36.6% of the smaller capacity; two repair rounds left
 the routed stages repair. Placement 34 went into detailed routing.
 
 **Detailed route of placement 34.** At eight threads the router converged to 0
-violations after iteration 35 (13,869, 7,775, 7,147, 1,932 and 606 after
-iterations 0 to 4, then 189, 70, 57, and 3 from iteration 15 to 34, the last
-three met1 faults beside lane 0's cells at x = 1,592 to 1,605 µm). The stage
+violations after its 35th iteration (13,869, 7,775, 7,147, 1,932 and 606
+after iterations 0 to 4, 189 after iteration 9, and 3 from iteration 16, three
+met1 faults beside lane 0's cells at x = 1,592 to 1,605 µm). The stage
 then found 721 nets over the antenna ratio, and its first antenna round
 inserted 2,697 diodes, which moved enough cells to put the router back at
 40,572 violations (21,548, 19,193 and 13,132 after the next iterations). The

@@ -34,7 +34,7 @@ that gave each.
 | Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
 | Static IR drop at most 2% per rail | 0.75% on VDD and 1.22% on VSS at the workload's 135.3 mW on the earlier floorplan; not yet measured on the new grid | second full pass |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run) in both revisions; model 0.7301 | CI bench; runs/model_rate.rst, runs/rev2_bench.rst |
-| Routing, DRC, LVS, antennas | detailed route of placement 34: 0 violations after 35 iterations before antenna repair; 2,697 diodes on 721 antenna nets then put it back to 40,572 violations, and the run was stopped | placement 34 (runs/floorplan_study.rst) |
+| Routing, DRC, LVS, antennas | detailed route of placement 34: 0 violations after 35 iterations before antenna repair; 2,697 diodes on 721 antenna nets then put it back to 40,572 violations, and the run was stopped. With the diodes placed at global route (placement 35), 501 violations after 19 iterations when the third full pass was stopped. No DRC, LVS or antenna check of this floorplan yet | placement 34 (runs/floorplan_study.rst); third full pass (runs/third_full_pass.rst) |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing.
@@ -52,9 +52,10 @@ RTL patch and bench (runs/eco_rtl_synthesis.rst, runs/rev2_bench.rst), and the f
 
 Open:
 
-- Sign-off of the new floorplan. The run behind the figures above is placement 34 at global route and its first
-  detailed route; a `make signoff` of it from a clean clone is the next record. Until then signoff/pending carries
-  the second full pass's figures (placement 13).
+- Sign-off of the new floorplan. The third full pass, `make signoff` from a clean clone of commit 18e5dd1,
+  reproduced placements 33 to 35 exactly and was stopped in detailed routing (501 violations after 19 iterations)
+  when this work was landed (runs/third_full_pass.rst). No sign-off run of the new floorplan exists, so
+  signoff/pending and runs/signoff.csv still carry the second full pass's figures (placement 13).
 - Antennas. Repaired on the routed wires, 2,697 diodes undid a finished route; the flow now repairs them at the end
   of global routing, which costs about 0.57 ns of setup (placement 35) that repair on the routed database must win
   back. Repair after antenna repair in the same session stops with EST-0104.
