@@ -479,3 +479,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded
      - Floorplan study
+   * - third full pass (placement 35, make signoff from a clean clone)
+     - 18e5dd1
+     - detailed route, stopped in iteration 20 when the session was landed
+     - -0.485 at global route
+     - -10.54 at global route
+     - +0.206 at ss, -0.082 at ff at global route
+     - 217 (37.2%, global route stage)
+     - 501 router violations after iteration 19
+     - 279,922 at global route
+     - Third full pass
