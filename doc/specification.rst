@@ -722,7 +722,8 @@ sign-off's own clock check.
 Power grid
 ==========
 
-``vccd1`` and ``vssd1`` run on a grid of three layers.
+The supplies ``VDD`` and ``VSS``, which the SRAMs' ``vccd1`` and ``vssd1``
+join, run on a grid of three layers.
 
 - Met1 rails follow every standard-cell row.
 - Met4 straps run upright, 1.6 µm wide, a pair every 27.14 µm, in the
@@ -735,22 +736,22 @@ Met5 carries power only, as it is the chip's power layer, and signals use met1
 to met4. The met5 mesh of the chip feeds the grid at the block edge, at the
 west and east ends of the met5 straps of the block, and not over every strap.
 Each strap end carries a 4 µm supply pin, and the centres of those pins are the
-feed points that the sign-off configuration gives as its power sources: 118 a
-rail (59 straps, both ends). ``make power-sources`` writes them from the grid
+feed points that the sign-off configuration gives as its power sources: 122 a
+rail (61 straps, both ends). ``make power-sources`` writes them from the grid
 database into signoff/power_sources.toml, which must be renewed after any
 change of the floorplan.
 
 The limit is 2% static drop per rail, which is 32 mV at 1.60 V, the supply of
 the slow corner. The macros take 6 mW for each 512x32 and 3 mW for each 1024x8,
 48 mW in all before the logic's own power, which the power check measures on
-the workload. A met5 strap across the block is 2,412 µm long and 1.6 µm wide,
-which is 43 ohm at 0.0285 ohm per square, and each rail has 59 of them. Fed
+the workload. A met5 strap across the block is 2,502 µm long and 1.6 µm wide,
+which is 45 ohm at 0.0285 ohm per square, and each rail has 61 of them. Fed
 from both ends, a strap drops at most *I R* / 4, when its whole current *I*
-enters at its middle. Keeping met5 within half the limit allows 4 x 59 x 16 mV
-/ 43 ohm = 88 mA a rail, about 140 mW, nearly three times the macros' share. The other
-half covers the met4 straps, the vias and the met1 rails, which carry current
-over half a strap pitch at most. The IR check at the power of the workload
-confirms the figure.
+enters at its middle. Keeping met5 within half the limit allows 4 x 61 x
+16 mV / 45 ohm = 87 mA a rail, about 139 mW, nearly three times the macros'
+share. The other half covers the met4 straps, the vias and the met1 rails,
+which carry current over half a strap pitch at most. The IR check at the power
+of the workload confirms the figure.
 
 
 Timing budgets at the slow corner
