@@ -11,6 +11,156 @@ The ports, formats and registers are defined in *rans_enc interface*, and the
 design, floorplan and budgets in *rans_enc specification*.
 
 
+Outline and macros
+==================
+
+The block is a rectangle of 2,501.94 x 1,721.76 µm with its origin at the
+lower left corner. The core, which holds the rows and the macros, runs from
+(30.36, 29.92) to (2,471.58, 1,691.84) µm. The ten SRAM macros stand in three
+rows, as the table shows with DEF orientations. Their sizes are given in
+*rans_enc specification*, section Macros and rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 48 18
+
+   * - Row
+     - y (µm)
+     - Macros, west to east, at x of their west edge (µm)
+     - Orientation
+   * - top
+     - 1,240.26 to 1,656.80
+     - bank 0 (71.07), bank 1 (844.56), lane 1 reverse buffer (1,618.05)
+     - FS, FS, S
+   * - middle
+     - 637.64 to 1,084.10
+     - reciprocal slices 0 to 3 (71.07, 613.87, 1,156.67, 1,699.47)
+     - N
+   * - bottom
+     - 67.26 to 483.80
+     - bank 2 (71.07), bank 3 (844.56), lane 0 reverse buffer (1,618.05)
+     - N, N, FN
+
+The LEF view obstructs every layer from the wells to met5 over the whole
+outline, so the chip routes nothing across the block and reaches it only at
+its pins. The figures in this section and the next two were read from the
+floorplan and grid databases that ``make floorplan`` and ``make grid`` write,
+not from a routed run. Later stages move no pin, macro or strap.
+
+
+Pins
+====
+
+Every signal pin touches the die edge on a routing track. Pins on the west and
+east edges are on met3, 2 µm deep and 0.3 µm wide. Pins on the north and south
+edges are on met2, 0.14 µm wide and 2 µm deep. The positions below are pin
+centres, y on the west and east edges and x on the north and south edges.
+Each group runs in the order given, with a constant pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 7 18 8 52
+
+   * - Edge
+     - Layer
+     - Pins
+     - Centres (µm)
+     - Pitch (µm)
+     - Order
+   * - west
+     - met3
+     - 78
+     - 1,214.82 to 1,110.10
+     - 1.36
+     - North to south: ``s_sym_tdata[0]`` to ``[63]``, ``s_sym_tkeep[0]``
+       to ``[7]``, ``s_sym_tlast``, ``s_sym_tready``, ``s_sym_tuser[0]`` to
+       ``[2]``, ``s_sym_tvalid``.
+   * - east
+     - met3
+     - 67
+     - 1,003.34 to 823.82
+     - 2.72
+     - North to south: ``s_ret_tdata[0]`` to ``[63]``, ``s_ret_tlast``,
+       ``s_ret_tready``, ``s_ret_tvalid``.
+   * - east
+     - met3
+     - 39
+     - 821.10 to 717.74
+     - 2.72
+     - North to south, right after ``s_ret``: ``m_code_tdata[0]`` to
+       ``[31]``, ``m_code_tkeep[0]`` to ``[3]``, ``m_code_tlast``,
+       ``m_code_tready``, ``m_code_tvalid``.
+   * - east
+     - met3
+     - 67
+     - 365.50 to 185.98
+     - 2.72
+     - North to south: ``m_rec_tdata[0]`` to ``[63]``, ``m_rec_tlast``,
+       ``m_rec_tready``, ``m_rec_tvalid``.
+   * - north
+     - met2
+     - 20
+     - 2,368.77 to 2,403.73
+     - 1.84
+     - West to east: ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to
+       ``[7]``, ``ring_in_valid``, ``ring_out_data[0]`` to ``[7]``,
+       ``ring_out_valid``.
+   * - south
+     - met2
+     - 20
+     - 1,555.49 to 1,590.45
+     - 1.84
+     - West to east: ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``.
+
+The symbol pins face the upper channel, the ``s_ret`` and ``m_code`` pins the
+middle macro row and the ``m_rec`` pins the bottom row. The ring pins lie
+above the top row's east gap, and the clock, reset and test pins in the gap
+between bank 3 and lane 0's reverse buffer, near the middle of the south edge.
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, for its cells and its SRAM
+macros alike. The macros' ``vccd1`` and ``vssd1`` are joined to them inside
+the block. Each rail runs 61 met5 straps, 1.6 µm wide, across the whole block,
+and every strap ends in a supply pin of 4 x 1.6 µm at both the west and the
+east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 30 40
+
+   * - Net
+     - Pins
+     - Layer
+     - Centres, x (µm)
+     - Centres, y (µm)
+   * - ``VDD``
+     - 122
+     - met5
+     - 2.00 (west) and 2,499.94 (east)
+     - 57.12 to 1,689.12, every 27.2
+   * - ``VSS``
+     - 122
+     - met5
+     - 2.00 (west) and 2,499.94 (east)
+     - 43.52 to 1,675.52, every 27.2
+
+Join the chip's met5 mesh to every one of these pins, at the west and east
+edges. The LEF view obstructs met5 over the block, so the mesh must stop at
+its edges. The pin centres are the feed points that sign-off takes as the
+sources of each supply (signoff/power_sources.toml, which ``make
+power-sources`` writes with flow/power_sources.tcl from the grid database). The
+block's static-drop limit, given in *rans_enc specification*, section Power
+grid, therefore applies from these points inward. The drop of the chip's grid
+up to them adds to it and must fit within the chip's own share. A pin left
+unconnected raises the drop above the figure that sign-off reports. The
+block's power on the mixed workload comes from the power check of the sign-off
+run.
+
+
 Clocks and resets
 =================
 
@@ -60,8 +210,9 @@ Records out
 -----------
 
 Store each block's ``m_rec`` beats in order. ``m_rec_tlast`` marks the block's
-last beat, so the number of beats gives the block's record count rounded up to
-even, including the pad record of an odd block.
+last beat. Each beat holds two records, so a block of *N* symbols takes *N*/2
+beats rounded up, and the upper record of an odd block's last beat is the pad
+record.
 
 Records back
 ------------
@@ -147,28 +298,17 @@ flow gives the paths from these ports three core cycles. The scan check's
 testbench (checks/scan_tb.sv) fails on a capture edge closer to a change.
 
 
-Power
-=====
-
-The block uses ``vccd1`` and ``vssd1`` only, for its cells and its SRAM
-macros alike. Its grid is fed at the block edge, at the west and east ends of
-its met5 straps, and the chip's met5 mesh must join the straps there. The
-block's static-drop limit, given in *rans_enc specification*, section Power
-grid, applies from these feed points inward. The drop of the chip's grid up to
-the feed points adds to it and must fit within the chip's own share. The
-block's power on the mixed workload comes from the power check of the sign-off
-run.
-
-
 Port timing
 ===========
 
-The budgets below are external delays at the block's pins against the clock
-at its ``clk`` or ``ring_clk`` pin, at the slow corner with 400 ps of setup
-uncertainty on ``clk`` and 1.5 ns on ``ring_clk``. The minimum external delay
-is 0 and the hold uncertainty 50 ps. Every input is driven by a
-``sky130_fd_sc_hd__buf_4``, and every output drives 20 fF. A backpressure
-signal takes its interface's budget.
+The budgets below are external delays at the block's pins, at the slow corner
+with 400 ps of setup uncertainty on ``clk`` and 1.5 ns on ``ring_clk``. They
+count from the mean arrival of the clock at the block's registers, not from the
+``clk`` or ``ring_clk`` pin, so the block's own insertion delay is not part of
+them. The Liberty views time the same ports against the clock pins, with the
+insertion delay included. The minimum external delay is 0 and the hold
+uncertainty 50 ps. Every input is driven by a ``sky130_fd_sc_hd__buf_4``, and
+every output drives 20 fF. A backpressure signal takes its interface's budget.
 
 .. list-table::
    :header-rows: 1
@@ -216,31 +356,101 @@ with the other ring ports. ``rst_n`` and ``ring_rst_n`` are asynchronous, and
 only their release is timed inside the block.
 
 
-Hand-off views
-==============
+Revision 2
+==========
 
-The Makefile builds every view from the signed-off database, for the base and
-for the ECO revision.
+Revision 2 of the archive format is built as an ECO of the routed revision-1
+database. It changes the context model's update, which warms up with a shift of
+2 and then 3 before the usual 4, and the value of ``REVISION``. Everything else
+you connect stays as it is. The outline, the macros, the pins, the supply
+straps with their feed points and the clock tree are those of revision 1, and
+the sign-off configuration of revision 2 compares its ports, pin order, outline
+and clock tree with the base. The changed logic contains no port register, so
+the port budgets and constraints are the same as well.
+
+At the ports only the values change. Records carry other ``cum`` and ``freq``
+values once a context has been updated, and a block can code to a different
+number of words. The frequency range stays 1 to 1006, as *rans_enc interface*,
+section Revision 2, shows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 40 30 30
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - ``REVISION`` (address 0x01)
+     - 1
+     - 2
+   * - shift of a context's first, second and later updates
+     - 4, 4, 4
+     - 2, 3, 4
+
+The coded stream does not say which revision made it. Software must read
+``REVISION`` and store it with the archive, because a decoder has to apply the
+update of the revision that coded the block.
+
+
+Hand-off views
+==============
+
+``make views`` builds the views of revision 1 from the final database under the
+build folder (``BUILD``, build/ by default). ``make eco`` and ``make eco-gds``
+build those of revision 2 under eco/ in the same folder. Revision 2 uses the
+LEF and SDC of revision 1, since its pins, outline and constraints are the
+same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 26 30
 
    * - View
-     - Contents
+     - Revision 1 (build/final)
+     - Revision 2 (build/eco)
+     - Use it for
    * - GDS
-     - The block's layout, with the SRAM macros in place.
+     - rans_enc.gds (``make gds``)
+     - rans_enc.gds (``make eco-gds``)
+     - The chip's GDS merge and its DRC and LVS. It holds the layouts of the
+       cells and the SRAM macros.
    * - LEF
-     - The abstract: size, pins with their layers, obstructions on met1 to
-       met4, and the supply pins on met5.
+     - rans_enc.lef
+     - that of revision 1
+     - Placement and routing of the chip.
    * - Liberty
-     - Port timing at the slow and fast corners, in both modes.
+     - rans_enc_ss_100C_1v60.lib, rans_enc_ff_n40C_1v95.lib
+     - none
+     - Timing of the chip with the block as one cell, in the functional mode.
    * - netlist
-     - The final gate-level Verilog netlist, scan chains included.
+     - rans_enc_power.v, rans_enc.v
+     - rans_enc_power.v, rans_enc.v
+     - LVS with rans_enc_power.v, which has the supply pins and every cell
+       but the fill. Gate-level simulation with rans_enc.v, which leaves out
+       the fill, decap and tap cells. Both contain the scan chains.
    * - SPEF
-     - The parasitics extracted from the final layout.
+     - rans_enc_ss_100C_1v60.spef, rans_enc_ff_n40C_1v95.spef
+     - slow.spef, fast.spef
+     - Timing of the chip through the block's netlist with its parasitics, one
+       file per corner.
    * - SDC
-     - The block's constraints by mode, with the port budgets above.
+     - func.sdc, shift.sdc, with electrical.tcl
+     - that of revision 1
+     - One file per mode, with the port budgets above.
+
+Each Liberty view and its SPEF file are written in a session with only that
+corner's libraries loaded, because with both corners loaded the fast view gets
+the slow corner's clock-to-output delays, which hides hold misses at the chip.
+The ss files and revision 2's slow.spef use the maximum extraction rules, and
+the ff files and its fast.spef the minimum ones. The Liberty views are timed
+with func.sdc only, so time the shift mode with the netlist, the SPEF and
+shift.sdc. ``make`` builds no Liberty view of revision 2, so time it the same
+way.
+
+Both SDC files source electrical.tcl beside them and the sdc.tcl of the
+installed ``signoff`` command, which places each budget at the registers' mean
+clock arrival. Read them where that command is installed.
 
 The SRAM macros have a typical-only timing view, so the timing of paths through
-them in the Liberty view and in the reports is an estimate.
+them in the Liberty view and in the reports is an estimate. No run of the
+current floorplan has yet reached these views.
