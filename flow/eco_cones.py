@@ -633,9 +633,11 @@ def takeover(arguments):
 
     # Substitute whole base nets where the change enters
     # A base net that carries the old function of a changed sink can feed other changed logic too (the update
-    # word feeds the bypass), so all its loads move to the new function and that logic is kept. Nets with
-    # other loads than the sink go first, and the substitution stands only if no sink that was right turns
-    # wrong. Sinks still wrong after it take their new cone on their own pin.
+    # word feeds the bypass), so all its loads move to the new function and that logic is kept. Sinks whose
+    # own net has other loads go first. A sink alone on its net lends only the other nets of its function,
+    # because placement may have buffered it off a net that also feeds the bypass. The substitution stands
+    # only if no sink that was right turns wrong. Sinks still wrong after it take their new cone on their own
+    # pin.
     patched_by_value = {}
     for net, value in patched.values.items():
         if net in patched.drivers:
@@ -655,9 +657,11 @@ def takeover(arguments):
     mask = base.mask
     substitutes = {}
     feeding = [key for key in changed if loads.get(base_sinks[key], set()) - {tuple(key.rsplit("/", 1))}]
-    for key in feeding:
+    for key in feeding + [key for key in changed if key not in feeding]:
         new = patched_sinks[key]
         for net, inverted in equal_nets(base_sinks[key]):
+            if key not in feeding and net == base_sinks[key]:
+                continue
             if not inverted:
                 substitutes.setdefault(net, new)
             elif ~patched.values[new] & mask in patched_by_value:
@@ -704,7 +708,10 @@ def takeover(arguments):
     log(f"eco_cones: {len(substitutes)} base nets take a new function, {len(moves)} sink pins move")
 
     # Index the base nets that keep their function by signature
-    tainted = taint(substitutes)
+    # A substituted net keeps its driver and its old function and only hands its loads to the new net, so the
+    # patched cones can still use it (the revision-1 update under a select). Only the logic behind its loads
+    # takes the new function.
+    tainted = taint([net for substituted in substitutes for net in fanout.get(substituted, [])])
     mask = base.mask
     clock_values = {base.values[net] for net in base.inputs if "clk" in net}
     by_value = {}
