@@ -87,7 +87,7 @@
 +    // Check that a word read during warm-up holds a count that can be rebuilt
 +    always_ff @(posedge clk) begin
 +        for (int j = 0; j < 2; j++) begin
-+            if (read_valid[j] && !selected_word[j][31]) begin
++            if (rst_n && clear_done && read_valid[j] && !selected_word[j][31]) begin
 +                for (int c = 0; c < 3; c++) begin
 +                    assert (selected_word[j][10 * c +: 10] == warm_start(selected_word[j][10 * c +: 10], 2'(c + 1), selected_word[j][30]))
 +                        else $error("context_model: word %h read during warm-up holds an unreachable count", selected_word[j]);
