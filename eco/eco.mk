@@ -39,10 +39,10 @@ $(ECO_DIR)/lib/%.lib: $(BUILD)/lib/%.lib
 
 # Synthesize the patched RTL with the flow's own script
 $(ECO_DIR)/synth/inputs.sha: $(ECO_TREE)/design.json $(ECO_SRAM_LIBS) $(SRAM_LEFS) FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(ECO_RTL_FILES)" $(ECO_RTL_FILES) flow/synth.tcl $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS) $(ECO_RTL_FILES)" $(ECO_RTL_FILES) eco/synth.tcl $(COMMON)
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
 	@echo "eco-synth: $(words $(ECO_RTL_FILES)) RTL files from $(ECO_TREE)"
-	TMPDIR=/tmp BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -q -l $(ECO_DIR)/synth/synth.log -c flow/synth.tcl
+	TMPDIR=/tmp BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" yosys -q -l $(ECO_DIR)/synth/synth.log -c eco/synth.tcl
 	@grep -E "cells$$|Chip area" $(ECO_DIR)/synth/$(TOP).stat.txt
 
 # Bench and function checks on the tree, as revision eco of the sign-off configuration

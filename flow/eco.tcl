@@ -49,6 +49,16 @@ proc signal_net {net} {
     expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
 }
 
+# Tell the nets of the tie cells, which the new cells share with the whole block
+proc tie_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sky130_fd_sc_hd__conb_* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # List the pins of a net
 proc net_terminals {net} {
     set terminals {}
@@ -193,6 +203,19 @@ foreach connection $eco_connections {
     [eco_iterm $name $pin] connect [eco_net $net_name]
 }
 
+# Find the driver of every net whose loads move
+set old_drivers [dict create]
+foreach reconnection $eco_reconnections {
+    lassign $reconnection name pin net_name
+    set old_net [[eco_iterm $name $pin] getNet]
+    if {$old_net eq "NULL" || [dict exists $old_drivers $net_name]} continue
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            dict set old_drivers $net_name [[$iterm getInst] getLocation]
+        }
+    }
+}
+
 # Move the changed sinks to their new nets
 foreach reconnection $eco_reconnections {
     lassign $reconnection name pin net_name
@@ -223,16 +246,32 @@ foreach net [lsort -unique $emptied] {
 puts "$stage: [llength $eco_registers] registers take new cones, [llength $added] cells added,\
     [llength $eco_removed] removed, $dead_nets nets removed"
 
-# Place each new cell at the middle of the cells it connects to
-# Cells that connect only to new cells take the places found for those, so the pass runs three times.
-foreach pass {1 2 3} {
+# Place each new driver of moved loads where their old driver is
+# The net then keeps the span of the base net, whose driver placement and repair chose for it.
+set anchored [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $old_drivers [$net getName]]} {
+            $inst setLocation {*}[dict get $old_drivers [$net getName]]
+            $inst setPlacementStatus PLACED
+            dict set anchored [$inst getName] 1
+        }
+    }
+}
+puts "$stage: [dict size $anchored] new cells placed at the drivers of the loads they take"
+
+# Place each other new cell at the middle of the cells it connects to, leaving out the tie nets
+# Cells that connect only to new cells take the places found for those, so the pass runs several times.
+foreach pass {1 2 3 4 5 6} {
     foreach inst $added {
+        if {[dict exists $anchored [$inst getName]]} continue
         set x 0
         set y 0
         set count 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || ![signal_net $net]} continue
+            if {$net eq "NULL" || ![signal_net $net] || [tie_net $net]} continue
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
@@ -265,94 +304,121 @@ foreach inst $locked {
 
 # Repair the new paths
 # The new cells come at the patched netlist's sizes, placed where the rows had room, so their nets are longer
-# than synthesis saw. Every other cell is held by dont_touch while the resizer runs, so that it sizes only the
-# new cells and the base cells that drive them or that they feed. Repair only sizes up, because buffering
-# reconnects the pins of held cells, and held nets stop the resizer at once (RSZ-3006, ODB-0372). The nets of the new cells are estimated
-# from placement and the rest keep their extracted parasitics. A trial estimates every net from placement,
-# since the parasitics of its global route cannot be mixed with estimates (EST-0104).
-set free_nets [dict create]
-set free_cells [dict create]
-foreach inst $added {
-    dict set free_cells [$inst getName] $inst
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net]} {
-            dict set free_nets [$net getName] $net
+# than synthesis saw. Every cell that is not new or on a net of a new cell is held by dont_touch while the
+# resizer runs, and so is every net without a free cell, so that it sizes and buffers only the new paths.
+# Buffering reconnects the loads of the net it splits, so the loads of the new nets are free too, since a held
+# load stops the resizer at once (RSZ-3006). The other nets of the free cells stay free, because sizing a
+# cell reconnects its pins (ODB-0372). Timing repair only sizes up, since its buffering also splits those
+# nets. Legalization then moves only what repair added or resized.
+proc repair_new_paths {label} {
+    set block [ord::get_db_block]
+    set free_cells [dict create]
+    set free_nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $::cells [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![signal_net $net] || [tie_net $net]} continue
+            dict set free_nets [$net getName] 1
+            foreach other [$net getITerms] {
+                if {![[[$other getInst] getMaster] isBlock]} {
+                    dict set free_cells [[$other getInst] getName] 1
+                }
+            }
         }
     }
-}
-dict for {name net} $free_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
-            dict set free_cells [[$iterm getInst] getName] [$iterm getInst]
+    foreach inst [$block getInsts] {
+        if {![dict exists $free_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
         }
     }
-}
-foreach reconnection $eco_reconnections {
-    set inst [eco_find Inst [lindex $reconnection 0]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-        dict set free_cells [$inst getName] $inst
+    foreach net [$block getNets] {
+        if {![signal_net $net] || [dict exists $free_nets [$net getName]]} continue
+        set held 1
+        foreach iterm [$net getITerms] {
+            if {[dict exists $free_cells [[$iterm getInst] getName]]} {
+                set held 0
+                break
+            }
+        }
+        if {$held} {
+            $net setDoNotTouch 1
+        }
+    }
+    puts "$::stage: $label, repair may change [dict size $free_cells] cells"
+    report_update_paths "$label, before repair"
+    repair_design -max_utilization 85
+    repair_timing -setup -sequence sizeup -max_utilization 85 -max_passes 10
+    report_update_paths "$label, after repair"
+    foreach inst [$block getInsts] {
+        $inst setDoNotTouch 0
+    }
+    foreach net [$block getNets] {
+        $net setDoNotTouch 0
+    }
+
+    # Legalize what repair added or resized
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::cells $name] && [lindex [dict get $::cells $name] 0] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-foreach inst [$block getInsts] {
-    if {![dict exists $free_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
+
+# Count the changed cells
+# A resized cell that legalization moved is counted as moved too, as sign-off's frozen check counts it.
+proc count_changes {} {
+    set block [ord::get_db_block]
+    set inserted 0
+    set resized 0
+    set moved 0
+    set resized_moved 0
+    set ::changed_cells {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells $name]} {
+            incr inserted
+            lappend ::changed_cells $inst
+            continue
+        }
+        lassign [dict get $::cells $name] master x y orient
+        set shifted [expr {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient}]
+        if {[[$inst getMaster] getName] ne $master} {
+            incr resized
+            incr resized_moved $shifted
+            lappend ::changed_cells $inst
+        } elseif {$shifted} {
+            incr moved
+            lappend ::changed_cells $inst
+        }
+    }
+    set removed [expr {[dict size $::cells] + $inserted - [llength [$block getInsts]]}]
+    puts "$::stage: ECO CELLS added $inserted, removed $removed, resized $resized, moved $moved,\
+        resized and moved $resized_moved, added or moved [expr {$inserted + $moved + $resized_moved}]"
+    if {$moved} {
+        error "$::stage: legalization moved $moved unchanged cells"
     }
 }
-puts "$stage: repair may resize [dict size $free_cells] cells"
+
+# Repair on placement estimates
+# The nets of the new cells are estimated from placement and the rest keep their extracted parasitics. A
+# trial estimates every net from placement, since the parasitics of its global route cannot be mixed with
+# estimates (EST-0104).
 if {$trial} {
     estimate_parasitics -placement
 } else {
     est::set_parasitics_src placement
 }
-report_update_paths "ECO placed, before repair"
-repair_timing -setup -sequence sizeup -max_utilization 85 -max_passes 10
-report_update_paths "ECO placed, after repair"
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-
-# Legalize what repair added or resized
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-legalize
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Count the changed cells
-set inserted 0
-set resized 0
-set moved 0
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name]} {
-        incr inserted
-        lappend changed_cells $inst
-        continue
-    }
-    lassign [dict get $cells $name] master x y orient
-    if {[[$inst getMaster] getName] ne $master} {
-        incr resized
-        lappend changed_cells $inst
-    } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
-        incr moved
-        lappend changed_cells $inst
-    }
-}
-set removed [expr {[dict size $cells] + $inserted - [llength [$block getInsts]]}]
-puts "$stage: ECO CELLS added $inserted, removed $removed, resized $resized, moved $moved"
-if {$moved} {
-    error "$stage: legalization moved $moved unchanged cells"
-}
+repair_new_paths "ECO placed"
+count_changes
 check_placement -verbose
 
 # Check the edited netlist against the patched one
@@ -395,6 +461,16 @@ global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbo
 if {$trial} {
     estimate_parasitics -global_routing
     report_update_paths "ECO on global-route parasitics"
+
+    # Repair again on the global route, and route the changes
+    # The placement estimate misses the detours of the global route, as in the global route stage, so weak
+    # new gates are left driving long routed wires (an o21ai_0 into 0.057 pF on placement 34).
+    global_route -start_incremental -allow_congestion -congestion_iterations 10
+    repair_new_paths "ECO on global-route parasitics"
+    count_changes
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+    estimate_parasitics -global_routing
+    report_update_paths "ECO routed again after repair"
     report_checks -from [get_pins u_model/u_bank*/dout1*] \
         -to [get_pins {u_model/update_word*_reg/D u_model/bypass_word*_reg/D}] -path_delay max -scenes slow \
         -fields {slew capacitance fanout} -digits 3

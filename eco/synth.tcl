@@ -1,0 +1,56 @@
+# Revision-2 synthesis
+yosys -import
+source flow/settings.tcl
+set out $build/synth
+file mkdir $out
+
+# Read cells and macros as black boxes
+read_liberty -lib -overwrite $slow_lib
+foreach lib $sram_libs {
+    read_liberty -lib -overwrite $lib
+}
+
+# Read the patched RTL
+read_slang --keep-hierarchy --top $top --ignore-assertions {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Keep the units as the base synthesis does
+setattr -set keep_hierarchy 1 $top/c:u_* $top/c:*.u_*
+setattr -unset keep_hierarchy $top/c:*reset_sync*
+
+# Map coarse logic and flops as the base synthesis does
+synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+opt -purge
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt
+
+# Map the context model for area
+# Every cell of the new update cone is added to the base by the ECO, which may add at most 300, and the ECO
+# stage sizes them up once they are placed. ABC's default script maps the warm-up select in about a fifth
+# fewer cells than the base script, which buffers and sizes for the unplaced netlist.
+setundef -zero
+select -set model context_model*
+abc -liberty $slow_lib {*}$dont_use_args @model
+
+# Map the other units with the base script
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell sky130_fd_sc_hd__buf_1"
+puts $channel "set_load 5"
+close $channel
+abc -liberty $slow_lib {*}$dont_use_args -constr $constraints -D $clock_period_ps \
+    -script $::env(FLOW_HOME)/scripts/abc_area.script @model %n
+
+# Clean up the netlist
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+check -assert -mapped
+
+# Write the netlist and reports
+set liberty_args [concat -liberty $slow_lib {*}[lmap lib $sram_libs {list -liberty $lib}]]
+tee -o $out/$top.stat.txt stat {*}$liberty_args
+write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
