@@ -28,8 +28,8 @@ opt
 
 # Map the context model for area
 # Every cell of the new update cone is added to the base by the ECO, which may add at most 300, and the ECO
-# stage sizes them up once they are placed. ABC's default script maps the warm-up select in about a fifth
-# fewer cells than the base script, which buffers and sizes for the unplaced netlist.
+# stage buffers and sizes them once they are placed. With ABC's default script the takeover on placement 34
+# copies 196 cells, against 266 with the base script, which buffers and sizes for the unplaced netlist.
 setundef -zero
 select -set model context_model*
 abc -liberty $slow_lib {*}$dont_use_args @model
