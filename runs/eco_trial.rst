@@ -5,11 +5,11 @@ Revision 2 is built as a functional ECO on the base database. The stage
 ``flow/eco.tcl`` (``make eco``) reads the routed base, writes its netlist and
 hands it with the patched synthesis to ``flow/eco_cones.py``, which finds the
 changed cones and writes the edits. The stage then applies them, places the
-new cells with every unchanged cell locked, sizes up the new paths with every
-other cell held, routes the changed nets incrementally, repairs antennas,
-puts the old fill back and fills the rows around the new cells. ``make
-eco-trial`` runs the same takeover, placement and sizing on an unrouted base
-and times it on global-route parasitics.
+new cells with every unchanged cell locked, buffers and sizes the new paths
+with every other cell held, routes the changed nets incrementally, repairs
+antennas, puts the old fill back and fills the rows around the new cells.
+``make eco-trial`` runs the same takeover, placement and repair on an
+unrouted base, repairs once more on its global route and times it there.
 
 The cone takeover works as follows:
 
@@ -21,9 +21,11 @@ The cone takeover works as follows:
    changed. The other sinks of each changed unit are proved equal with z3,
    because simulation alone found only 98 of the 130 changed registers.
 3. Base nets that carry the old update word and also feed the bypass logic
-   take the new function as a whole, so the base bypass logic is kept. Every
-   changed sink is then proved with z3 against this substitution, and those
-   that fail take their own new cone.
+   take the new function as a whole, so the base bypass logic is kept. Such a
+   net keeps its driver and only hands its loads to the new net, so the
+   patched cones can still read the old function from it. Every changed sink
+   is then proved with z3 against this substitution, and those that fail take
+   their own new cone.
 4. The patched cones are copied from these roots back to nets that the base
    already has. Each such match is proved with z3 (directly or through one
    inverter), and a match that fails is barred and the walk repeated.
@@ -192,3 +194,233 @@ make, since the base came from another build. Hold was not repaired by the
 stage, and the resizer only sized up. The bench was not run on the ECO
 netlist, and sign-off's gatesim, rtl, timing and layout checks were not run
 on it. The typical corner is not in the flow, so tt was not timed.
+
+Second attempt on placement 34
+------------------------------
+
+The first attempt copied the whole new update cone, because no base net
+carries any of it. This attempt keeps the revision-1 adders, which still form
+the shift of 4, and adds only the warm-up shifts behind a select on u[1].
+
+Two forms of the warm-up were ruled out on scratch netlists of one word,
+mapped at ss without wires. The revision-2 count is not the base result plus a
+small correction, since (C-k)>>2 less (C-k)>>4 is a full-width difference, so
+a general warm-up needs an adder of its own for each count. A ripple of the
+kit's full adders for the shifts of 2 and 3 took 82 cells a word, but 11.4 ns
+from the count to the result (0.94 ns a carry for ``fa_1``), where the base's
+update takes 2.2 ns. ABC mapped the same sum in 184 cells a word. With the 60
+output selects, neither meets both the limit and the loop.
+
+Warm-up from the rebuilt count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the clear sweep and the update write a context word, and the symbol input
+takes nothing until the sweep is done. A word read with u = 0 therefore holds
+the reset counts, and one read with u = 1 holds one of the two results of its
+first update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Read with u = 0
+     - Read with u = 1 (falling, rising)
+   * - ``C1``
+     - 256
+     - 193, 447
+   * - ``C2``
+     - 512
+     - 385, 639
+   * - ``C3``
+     - 768
+     - 577, 831
+
+The two results of a first update end in 000001 and 111111, so bit 1 tells
+them apart. The patched model rebuilds each warm-up count from u[0] and bit 1
+and applies the update of *rans_enc interface*, section Revision 2, to it.
+The warm-up result then depends on u[0], bit 1 and the direction only. The
+revision-1 result stays on nets of its own (``settled_word``, kept through
+synthesis), and u[1] selects it. The records are those of the update rule for
+every word that the block can hold. A word written by anything but the sweep
+and the update would be updated wrongly, and no such write exists in either
+revision.
+
+An assertion in the patched model checks every word read during warm-up
+against its rebuilt count. It passes on all 16 items of the revision-2 bench,
+and it fails on all 12 runs when the clear sweep writes the reset word less
+one (``300800ff``). In its first form it also fired on the random start state
+of ``both_resets``, so it now waits for the end of reset and of the sweep.
+
+Changes to the stage
+~~~~~~~~~~~~~~~~~~~~
+
+* The net substitution also takes the changed sinks that are alone on their
+  net, through the other base nets of their old function. Placement had
+  buffered the update registers off the nets that feed the bypass, so before
+  this only 30 nets were substituted and 101 sink pins moved.
+* A substituted net keeps its driver, so the select reads the revision-1 update
+  from it.
+* ``eco/synth.tcl`` maps the model with ABC's default script. The takeover
+  then adds 196 cells, against 266 with the base script.
+* A new cell that takes over the loads of a base net is placed at that net's
+  old driver. The other new cells take the middle of their connections over
+  six passes, leaving out the tie nets.
+* Design repair buffers and sizes the new nets, with the new cells and every
+  cell on their nets free. Only the nets without a free cell are held, since
+  sizing a cell reconnects its pins (ODB-0372). Timing repair sizes up.
+* The trial repairs once more on its global route and routes the changes
+  again, as the global route stage does.
+
+Run
+~~~
+
+The base is placement 34's global-route database with its synthesized
+netlist, copied into a build folder of its own. The patched netlist came from
+``make eco-synth`` on this record's commit::
+
+    make BUILD=... THREADS=2 eco-trial ECO_TRIAL_BASE=.../global_route/rans_enc.odb
+    signoff run signoff/rans_enc.toml -D revision=eco -D eco_build=TRIAL \
+        -D base_build=BASE --only equiv,frozen
+
+TRIAL holds links to the patched ``synth/`` and ``tree/`` and a copy of the
+trial's database, and BASE holds ``route/rans_enc.odb`` as a link to the
+global-route base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage
+     - Sign-off's frozen check
+   * - registers with a new next state
+     - 130
+     -
+   * - base nets substituted, sink pins moved
+     - 67, 18
+     -
+   * - cells copied, inverters added
+     - 187, 9
+     -
+   * - cells added after repair on placement
+     - 211
+     -
+   * - cells added / removed / resized
+     - 234 / 73 / 37
+     - 234 / 73 / 37
+   * - cells moved
+     - 0 unchanged, 28 resized
+     - 28
+   * - cells added or moved
+     - 262
+     - 262 (goal ``eco_cells_added_moved`` passes)
+
+equiv passed 6 of 6 items in 11 s and frozen 5 of 5. The bench group of the
+revision-2 tree (``signoff run ... -D revision=eco --only design,bench``)
+passed 14 of 14 design items and 16 of 16 bench items.
+
+Timing
+~~~~~~
+
+The update paths, as before, at ss in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Update paths (ns)
+     - Design setup WNS at ss / ff (ns)
+   * - base on its global route
+     - +1.083
+     - -0.282 / +3.873
+   * - ECO placed, before and after repair (placement estimate)
+     - -9.827, -0.367
+     -
+   * - ECO on the global route, before its repair
+     - -5.849
+     - -5.849 / +1.948
+   * - ECO repaired on the global route and routed again
+     - -1.934
+     - -1.934 / +2.820
+
+Hold is unchanged at +0.195 ns (ss) and -0.085 ns (ff), as on the base. The
+incremental global route varies from run to run: an earlier run of the same
+scripts read -3.318 ns before the second repair and -2.066 ns after it. The
+worst path now runs from the u[1] bit of bank 0 through the select:
+
+.. code-block:: text
+
+     4    0.138    1.232    1.189   12.533 v u_model/_5315_/Y (sky130_fd_sc_hd__nand4_4)
+    22    0.239    0.216    0.910   13.443 v load_slew12810/X (sky130_fd_sc_hd__buf_16)
+    16    0.269    0.268    0.330   13.773 ^ u_model/eco_inverter_1/Y (sky130_fd_sc_hd__clkinv_16)
+     6    0.424    1.011    0.848   14.621 v u_model/eco_2249_/Y (sky130_fd_sc_hd__nand2_8)
+     6    0.123    0.323    0.569   15.190 ^ u_model/eco_2250_/Y (sky130_fd_sc_hd__inv_16)
+     3    0.039    0.285    0.319   15.509 v u_model/eco_2414_/Y (sky130_fd_sc_hd__a21oi_4)
+     1    0.022    1.284    1.360   16.869 ^ u_model/eco_2855_/Y (sky130_fd_sc_hd__a222oi_1)
+     1    0.006    0.249    0.506   17.375 v u_model/eco_2856_/Y (sky130_fd_sc_hd__nand2_1)
+
+In the base the update count went only to the update and bypass registers.
+Now it selects all 60 counts and drives the warm-up logic, whose cells lie as
+far apart as the registers (up to about 460 um for one bit), and the selects are decoded
+over several levels by the area mapping. The update paths lose 3.0 ns against
+the base, against 4.2 ns in the first attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells added
+     - Added or moved
+     - Update paths at global route (ns)
+   * - first attempt, placement 13 (above)
+     - 1,026
+     - 1,026
+     - -4.466 (base -0.246)
+   * - rebuilt warm-up, base synthesis script, sizing only
+     - 266
+     - 283
+     - -4.244 (base +1.083)
+   * - area mapping, new drivers at the old ones, sizing only
+     - 196 (stage)
+     - not run
+     - -6.440
+   * - buffering, repair on the global route (this record)
+     - 234
+     - 262
+     - -1.934
+   * - as this record, timing repair on the new cells alone
+     - 237 (stage)
+     - 245 (stage)
+     - -2.976
+
+Routed path
+~~~~~~~~~~~
+
+The routed base of placement 34 does not exist yet. To check that the stage
+still runs on a routed base, it was run on the routed base of the first
+attempt (second full pass, with the SPEF of repair_route) with
+``DETAIL_ROUTE_ITERATIONS=0``. It finished in 12.5 min: 200 cells added, 86
+removed and 46 resized, of which 35 moved (235 added or moved). The router
+left 72,938 violations after its first iteration on that unfinished route,
+359 nets break the antenna rules, and 21,254 of the 21,540 fill cells went back
+with 240 new ones. The update paths went from -0.906 ns before repair to -1.983
+ns after it on the placement estimate, because timing repair sized up 157
+cells on a base with 1,041 failing endpoints, and to -6.988 ns on the extracted
+parasitics (base -0.419 ns, first attempt -18.171 ns).
+
+Not checked
+~~~~~~~~~~~
+
+The ECO was not built on a routed base of placement 34, so its routing,
+antennas, DRC, LVS and extracted timing are not known, and ``make eco`` was
+not run through make. The second repair on the global route runs in the trial
+only. The routed stage repairs on placement estimates and can leave weak gates
+on detoured nets. Hold was not repaired. Sign-off's gatesim, rtl, timing and
+layout checks were not run on the ECO netlist. The rebuilt count departs from
+the specification's plan for the ECO (section ECO readiness, one carry chain
+with a select in front of it) and has not been through the design review.
+
+A third attempt would take the timing rather than the cell count. It would
+bring the update count to the selects through a dedicated, buffered select
+from each bank word, placed along the update and bypass registers. Useful skew
+on the bank clocks, which the specification keeps as the margin of the ECO,
+would have to enter the base's clock tree before it is frozen.

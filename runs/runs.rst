@@ -489,3 +489,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 501 router violations after iteration 19
      - 279,922 at global route
      - Third full pass
+   * - revision-2 ECO, second attempt, on placement 34's global-route base (trial)
+     - this record's commit, make eco-trial on a copy of the base
+     - incremental global route after a second repair on it
+     - -1.934, of which the update paths (base -0.282, update paths +1.083)
+     - not recorded
+     - +0.195 at ss, -0.085 at ff (as the base)
+     - 324
+     - not run
+     - not recorded; 234 cells added and 28 moved, 73 removed (sign-off)
+     - Revision-2 ECO trial
