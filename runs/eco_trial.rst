@@ -314,9 +314,9 @@ global-route base.
      - 262
      - 262 (goal ``eco_cells_added_moved`` passes)
 
-equiv passed 6 of 6 items in 11 s and frozen 5 of 5. The bench group of the
-revision-2 tree (``signoff run ... -D revision=eco --only design,bench``)
-passed 14 of 14 design items and 16 of 16 bench items.
+equiv passed 6 of 6 items in 11 s and frozen 5 of 5. ``make eco-function``
+passed on the revision-2 tree: design 14 of 14 items, bench 16 of 16, coverage
+3 of 3 and mutants 2 of 2, with the three survivors that the base has too.
 
 Timing
 ~~~~~~
@@ -405,7 +405,10 @@ left 72,938 violations after its first iteration on that unfinished route,
 with 240 new ones. The update paths went from -0.906 ns before repair to -1.983
 ns after it on the placement estimate, because timing repair sized up 157
 cells on a base with 1,041 failing endpoints, and to -6.988 ns on the extracted
-parasitics (base -0.419 ns, first attempt -18.171 ns).
+parasitics (base -0.419 ns, first attempt -18.171 ns). Sign-off proves it
+equivalent to the patched netlist (6 of 6 items) and the frozen items hold (5
+of 5). Its frozen check counts 200 cells added, 75 removed, 46 resized and 35
+moved, and 496 nets rerouted.
 
 Not checked
 ~~~~~~~~~~~
