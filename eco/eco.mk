@@ -37,7 +37,7 @@ $(ECO_DIR)/lib/%.lib: $(BUILD)/lib/%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-# Synthesize the patched RTL with the flow's own script
+# Synthesize the patched RTL with the ECO's own script, which maps the model for area
 $(ECO_DIR)/synth/inputs.sha: $(ECO_TREE)/design.json $(ECO_SRAM_LIBS) $(SRAM_LEFS) FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(ECO_RTL_FILES)" $(ECO_RTL_FILES) eco/synth.tcl $(COMMON)
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
