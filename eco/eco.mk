@@ -75,6 +75,47 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/gds.sha
 	$(PYTHON_EXE) flow/stream.py --def $(ECO_DIR)/$(TOP).def --top $(TOP) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(STREAM_LEFS) --cell-gds $(CELL_GDS) --macro-gds $(SRAM_GDS) --out $@ 2>&1 | tee $(ECO_DIR)/stream.log
 
+# Hand-off views of the ECO revision, as the base's and by the same scripts
+ECO_VIEW_DIR := $(ECO_DIR)/final
+ECO_VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).sha)
+ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).lib)
+ECO_VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEW_DIR)/$(TOP)_$(corner).spef)
+$(ECO_VIEW_STAMPS): $(ECO_VIEW_DIR)/$(TOP)_%.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $*" $< flow/views.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(ECO_VIEW_LIBS): $(ECO_VIEW_DIR)/$(TOP)_%.lib: $(ECO_VIEW_DIR)/$(TOP)_%.sha
+	CORNER=$* VIEW_DB=$(ECO_DIR)/$(TOP).odb VIEW_DIR=$(ECO_VIEW_DIR) $(OPENROAD) flow/views.tcl 2>&1 | \
+	    tee $(ECO_VIEW_DIR)/views_$*.log
+$(ECO_VIEW_SPEFS): $(ECO_VIEW_DIR)/$(TOP)_%.spef: $(ECO_VIEW_DIR)/$(TOP)_%.lib ;
+
+$(ECO_VIEW_DIR)/abstract.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/abstract.tcl $(COMMON)
+$(ECO_VIEW_DIR)/$(TOP).lef: $(ECO_VIEW_DIR)/abstract.sha
+	VIEW_DB=$(ECO_DIR)/$(TOP).odb VIEW_DIR=$(ECO_VIEW_DIR) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(ECO_VIEW_DIR)/abstract.log
+
+ECO_VIEW_CONSTRAINTS := $(ECO_VIEW_DIR)/func.sdc $(ECO_VIEW_DIR)/shift.sdc
+$(ECO_VIEW_DIR)/sdc_%.sha: $(ECO_DIR)/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $*" $< flow/sdc.tcl $(CONSTRAINTS) $(COMMON)
+$(ECO_VIEW_CONSTRAINTS): $(ECO_VIEW_DIR)/%.sdc: $(ECO_VIEW_DIR)/sdc_%.sha
+	MODE=$* VIEW_DB=$(ECO_DIR)/$(TOP).odb VIEW_DIR=$(ECO_VIEW_DIR) $(OPENROAD) flow/sdc.tcl 2>&1 | \
+	    tee $(ECO_VIEW_DIR)/sdc_$*.log
+
+ECO_VIEW_COPIES := $(ECO_VIEW_DIR)/$(TOP).gds $(ECO_VIEW_DIR)/$(TOP).v $(ECO_VIEW_DIR)/$(TOP)_power.v
+$(ECO_VIEW_COPIES): $(ECO_VIEW_DIR)/%: $(ECO_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+ECO_VIEWS := $(ECO_VIEW_COPIES) $(ECO_VIEW_DIR)/$(TOP).lef $(ECO_VIEW_LIBS) $(ECO_VIEW_SPEFS) $(ECO_VIEW_CONSTRAINTS)
+.PHONY: eco-views eco-signoff-run eco-check-scan
+eco-views: $(ECO_VIEWS)
+signoff: $(ECO_VIEWS)
+
+# Sign-off of the ECO revision against the base of the same build, and the scan shift through its chains
+eco-signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -D revision=eco -D eco_build=$(ECO_DIR) --out $(BUILD)/signoff/$(TOP)-eco
+eco-check-scan:
+	python3 checks/scan.py --db $(ECO_DIR)/$(TOP).odb --stitch-log $(BUILD)/global_place/global_place.log \
+	    --out $(CHECK_RESULTS)/scan-eco
+
 # Timing of the base and the ECO in both modes on their extracted parasitics
 # The target builds nothing, so that it can read another run's databases.
 ECO_MODES := func shift

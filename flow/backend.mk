@@ -37,6 +37,7 @@ $(BUILD)/repair_route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb $(BUILD)/deta
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef flow/repair_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
+$(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef: $(BUILD)/repair_route/$(TOP).odb ;
 
 # The finish stage writes its database last, after the DEF and the netlists
 $(BUILD)/route/inputs.sha: $(BUILD)/repair_route/$(TOP).odb FORCE
@@ -88,16 +89,17 @@ $(FINAL_CONSTRAINTS): $(BUILD)/final/%: constraints/%
 VIEWS := $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(FINAL_NETLISTS) $(FINAL_CONSTRAINTS)
 views: $(VIEWS)
 
-# Sign-off of the finished block, and the project's own checks
-# The second make runs both with -k, so that the checks run even when sign-off fails and the target fails if
-# either does. Under make -n it only prints them. The configuration names files under build/, so another
+# Sign-off of both revisions, and the project's own checks
+# The ECO revision is built from the base of the same build (eco/eco.mk adds its views to the prerequisites).
+# The second make runs every check with -k, so that each runs even when another fails and the target fails if
+# any does. Under make -n it only prints them. The configuration names files under build/, so another
 # build folder is refused rather than judged by stale files.
 signoff: $(VIEWS)
 	@if [ "$(abspath $(BUILD))" != "$(CURDIR)/build" ]; then \
 	    echo "signoff: $(SIGNOFF_CONFIG) reads build/, not $(BUILD)"; \
 	    exit 1; \
 	fi
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+	$(MAKE) --no-print-directory -k signoff-run own-checks eco-signoff-run eco-check-scan
 
 # Sign-off alone, on the files as they are
 signoff-run:
