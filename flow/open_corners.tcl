@@ -47,10 +47,18 @@ set_dont_use [concat $dont_use $delay_cells]
 
 # Estimate wires
 # Clock wires are estimated on met3 across and met4 upright, the layers they are routed on. With met3 for
-# both, the 550 um from the clock pin up to the first row counted 45% more capacitance than on met4.
+# both, the 550 um from the clock pin up to the first row counted 45% more capacitance than on met4. Their
+# resistance and capacitance are scaled by the detour that routed clock nets take.
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer $signal_wire_layer
-set_wire_rc -clock -layers $clock_wire_layers
+set tech [[ord::get_db] getTech]
+set scene [sta::find_scene slow]
+lassign [lmap name $clock_wire_layers {$tech findLayer $name}] across upright
+set_wire_rc -clock \
+    -h_resistance [expr {[est::layer_resistance $across $scene] * 1e-9 * $clock_wire_detour}] \
+    -h_capacitance [expr {[est::layer_capacitance $across $scene] * 1e6 * $clock_wire_detour}] \
+    -v_resistance [expr {[est::layer_resistance $upright $scene] * 1e-9 * $clock_wire_detour}] \
+    -v_capacitance [expr {[est::layer_capacitance $upright $scene] * 1e6 * $clock_wire_detour}]
 
 # Repair hold at both corners with the delay cells freed
 proc repair_hold {margin args} {

@@ -123,6 +123,8 @@ set power_pin_length 4.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 set clock_wire_layers {met3 met4}
+# Length of a routed clock wire over its placement estimate
+set clock_wire_detour 1.3
 # Share of each layer's tracks that global routing leaves free
 # The global placer reads these too and inflates cells by them, so they are applied from global routing on.
 # They keep most of met1 and met2 for the cells' pins: with 0.45 and 0.35, placement 32's detailed route was
