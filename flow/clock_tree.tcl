@@ -157,14 +157,18 @@ proc clock_arrival {pin corner} {
 }
 
 # Find the latest clock arrival under a tree cell, or at a sink, at the slow corner
-proc latest_arrival {iterm} {
+# The SRAM clock pins are left out unless asked for, since they have plans of their own.
+proc latest_arrival {iterm {macros 0}} {
     set inst [$iterm getInst]
     if {![tree_cell $inst]} {
+        if {!$macros && [[$inst getMaster] isBlock]} {
+            return 0.0
+        }
         return [clock_arrival [timing_pin $iterm] slow]
     }
     set latest 0.0
     foreach load [net_loads [[$inst findITerm X] getNet]] {
-        set latest [expr {max($latest, [latest_arrival $load])}]
+        set latest [expr {max($latest, [latest_arrival $load $macros])}]
     }
     return $latest
 }
@@ -179,10 +183,60 @@ proc pad_ahead {iterm} {
     return ""
 }
 
+# Padding cells, each with its delay into one clock buffer at ss
+set clock_padding {
+    sky130_fd_sc_hd__clkbuf_2 0.25
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.42
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
+}
+
+# Parasitics that the tree is balanced on
+set clock_parasitics placement
+proc estimate_clock_wires {} {
+    estimate_parasitics -$::clock_parasitics
+}
+
+# Put a padding cell ahead of a pin
+# Padding is edited in the database, not by the resizer: once the design is routed, the resizer's buffer
+# insertion stops with EST-0104 after any cell of the tree has been swapped or removed.
+proc insert_pad {iterm cell x y} {
+    set block [ord::get_db_block]
+    set index 1
+    while {[$block findInst clock_pad$index] ne "NULL"} {
+        incr index
+    }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_pad$index]
+    set net [odb::dbNet_create $block clock_pad_net$index]
+    $net setSigType CLOCK
+    set feed [$iterm getNet]
+    $iterm disconnect
+    [$pad findITerm A] connect $feed
+    [$pad findITerm X] connect $net
+    $iterm connect $net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    return $pad
+}
+
+# Take a padding cell out
+# Its loads go back on the net that feeds it.
+proc remove_pad {pad} {
+    set feed [[$pad findITerm A] getNet]
+    set net [[$pad findITerm X] getNet]
+    foreach iterm [net_loads $net] {
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+}
+
 # Pad an early subtree, or shorten the padding of a late one
 # Padding cells go ahead of the tree cell or sink, the slowest that does not overshoot the missing delay by
-# more than 30 ps, down to the smallest one for 70% of its delay. A late subtree's padding cell is swapped
-# for the next faster one. Returns the number of cells added or swapped.
+# more than 30 ps, down to the smallest one for 70% of its delay. A late subtree loses each padding cell
+# ahead of it whose removal leaves it nearer the target, and the next one is swapped for a faster cell.
+# Returns the number of cells added, removed or swapped.
 proc pad_subtree {iterm missing} {
     set chosen ""
     foreach {cell delay} $::clock_padding {
@@ -193,23 +247,42 @@ proc pad_subtree {iterm missing} {
     if {$chosen ne ""} {
         lassign [$iterm getAvgXY] found x y
         lassign [band_point $x $y] band x y
-        unset_dont_use $::delay_cells
-        set pad [insert_clock_buffer [$iterm getNet] [list $iterm] $chosen $x $y clock_pad]
-        set_dont_use $::delay_cells
+        set pad [insert_pad $iterm $chosen $x $y]
         return [expr {1 + [pad_subtree [$pad findITerm A] [expr {$missing - [dict get $::clock_padding $chosen]}]]}]
     }
-    set pad [pad_ahead $iterm]
-    if {$missing < -0.06 && $pad ne ""} {
-        set cells [dict keys $::clock_padding]
-        set index [lsearch $cells [[$pad getMaster] getName]]
-        if {$index > 0} {
-            unset_dont_use $::delay_cells
-            replace_cell [get_cells [$pad getName]] [lindex $cells [expr {$index - 1}]]
-            set_dont_use $::delay_cells
-            return 1
+    set changes 0
+    set cells [dict keys $::clock_padding]
+    while {$missing < -0.06} {
+        set pad [pad_ahead $iterm]
+        if {$pad eq ""} {
+            break
         }
+        set master [[$pad getMaster] getName]
+        set delay [dict get $::clock_padding $master]
+        if {$delay < -2.0 * $missing} {
+            remove_pad $pad
+            incr changes
+            set missing [expr {$missing + $delay}]
+            continue
+        }
+        set index [lsearch $cells $master]
+        if {$index > 0} {
+            $pad swapMaster [[ord::get_db] findMaster [lindex $cells [expr {$index - 1}]]]
+            incr changes
+        }
+        break
     }
-    return 0
+    return $changes
+}
+
+# Find the latest arrival under a tree cell without the padding cells ahead of it
+proc unpadded_arrival {iterm} {
+    set first $iterm
+    while {[set pad [pad_ahead $first]] ne ""} {
+        set first [$pad findITerm A]
+    }
+    set padding [expr {[clock_arrival [timing_pin $iterm] slow] - [clock_arrival [timing_pin $first] slow]}]
+    expr {[latest_arrival $iterm] - $padding}
 }
 
 # List the inputs of one level's tree cells
@@ -234,6 +307,34 @@ proc balance_level {level target} {
     foreach iterm $inputs arrival $latest {
         incr changes [pad_subtree $iterm [expr {$target - $arrival}]]
     }
-    estimate_parasitics -placement
+    estimate_clock_wires
     list [tcl::mathfunc::min {*}$latest] [tcl::mathfunc::max {*}$latest] $changes
+}
+
+# Pad the SRAM clock pins to their planned arrival
+# A bank pin's plan is the registers' mean arrival less the bank advance, any other pin's the mean. The banks
+# are padded ahead of their spokes, beside the root, towards their latest pin. Every other SRAM pin has a
+# buffer of its own, which is padded. Returns the registers' mean arrival and the number of changes.
+proc balance_srams {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+            lappend arrivals [clock_arrival $pin slow]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set changes 0
+    foreach iterm [level_inputs clock_bank] {
+        set planned [expr {$mean - [dict get $::bank_clock_advance slow]}]
+        incr changes [pad_subtree $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
+    }
+    foreach iterm [level_inputs clock_sram] {
+        set sram [[lindex [net_loads [[[$iterm getInst] findITerm X] getNet]] 0] getInst]
+        if {![string match $::bank_instances [$sram getName]]} {
+            incr changes [pad_subtree $iterm [expr {$mean - [latest_arrival $iterm 1]}]]
+        }
+    }
+    estimate_clock_wires
+    list $mean $changes
 }

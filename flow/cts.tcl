@@ -127,48 +127,24 @@ legalize
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Pad the early branches at the slow corner
-# Each level is padded towards the latest arrival of the unpadded tree, the spokes first, and timed again
-# until it changes no more. Each padding cell is listed with its delay into one clock buffer at ss.
-set clock_padding {
-    sky130_fd_sc_hd__clkbuf_2 0.25
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.42
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
-}
+# Pad the early spokes at the slow corner
+# Each spoke is padded at its input, beside the root, towards the latest arrival of the unpadded tree, and
+# timed again until it changes no more. The leaves are not padded, since padding at the far end of a spoke
+# wire takes its delay from the spoke's slew, which the routed wire sets.
 sta::worst_slack_cmd max
 set target [tcl::mathfunc::max {*}[lmap iterm [level_inputs clock_spoke] {latest_arrival $iterm}]]
-foreach level {clock_spoke clock_leaf} {
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        lassign [balance_level $level $target] earliest latest changes
-        puts [format "cts: %s level %.3f to %.3f ns at ss against %.3f, %d padding cells added or swapped" \
-            $level $earliest $latest $target $changes]
-        if {!$changes} {
-            break
-        }
+for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [balance_level clock_spoke $target] earliest latest changes
+    puts [format "cts: spokes %.3f to %.3f ns at ss against %.3f, %d padding cells changed" $earliest $latest \
+        $target $changes]
+    if {!$changes} {
+        break
     }
 }
 
 # Pad the SRAM clock pins to their planned arrival
-# A bank pin's plan is the registers' mean arrival less the bank advance, any other pin's the mean.
 for {set pass 1} {$pass <= 2} {incr pass} {
-    sta::worst_slack_cmd max
-    set arrivals {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
-            lappend arrivals [clock_arrival $pin slow]
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set changes 0
-    foreach iterm [concat $sram_drivers $bank_drivers] {
-        set planned $mean
-        if {$iterm in $bank_drivers} {
-            set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
-        }
-        incr changes [pad_subtree $iterm [expr {$planned - [latest_arrival $iterm]}]]
-    }
-    estimate_parasitics -placement
+    lassign [balance_srams] mean changes
     puts [format "cts: registers' mean arrival %.3f ns at ss, %d padding cells at the SRAM pins" $mean $changes]
 }
 
@@ -209,20 +185,85 @@ legalize
 foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
 }
+
+# Balance the tree again on global routes
+# The spoke wires detour around the congested channels, by up to 1.8 times their placement estimate on the
+# global route, so the padding chosen on placement estimates no longer matches. Each pass routes every net,
+# pads the spokes and SRAM pins towards the latest unpadded spoke on that route, takes out the padding that
+# a late spoke can spare, and legalizes. The edits are made in the database, and every pass routes afresh
+# because the router's incremental estimate of the edited nets is not reliable.
+foreach {layer share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+proc route_globally {} {
+    global_route -allow_congestion -congestion_iterations 10
+    estimate_parasitics -global_routing
+}
+set clock_parasitics global_routing
+for {set pass 1} {$pass <= 3} {incr pass} {
+    route_globally
+    sta::worst_slack_cmd max
+
+    # Hang the latest free spokes on the root's net
+    # A free spoke that arrives after every gated one would set the padding target for the whole tree, so
+    # it skips the head, as the bank spokes do.
+    if {$pass == 1} {
+        set gated_latest 0.0
+        set free_spokes {}
+        foreach iterm [level_inputs clock_spoke] {
+            set first $iterm
+            while {[set pad [pad_ahead $first]] ne ""} {
+                set first [$pad findITerm A]
+            }
+            if {[$first getNet] eq $free_net} {
+                lappend free_spokes $iterm
+            } else {
+                set gated_latest [expr {max($gated_latest, [unpadded_arrival $iterm])}]
+            }
+        }
+        set moved 0
+        foreach iterm $free_spokes {
+            if {[unpadded_arrival $iterm] > $gated_latest} {
+                while {[set pad [pad_ahead $iterm]] ne ""} {
+                    remove_pad $pad
+                }
+                $iterm disconnect
+                $iterm connect $root_net
+                incr moved
+            }
+        }
+        estimate_clock_wires
+        sta::worst_slack_cmd max
+        puts [format "cts: %d free spokes later than the gated ones at %.3f ns moved to the root's net" $moved \
+            $gated_latest]
+    }
+
+    set target [tcl::mathfunc::max {*}[lmap iterm [level_inputs clock_spoke] {unpadded_arrival $iterm}]]
+    lassign [balance_level clock_spoke $target] earliest latest changes
+    lassign [balance_srams] mean sram_changes
+    puts [format "cts: pass %d on the global route, spokes %.3f to %.3f ns at ss against %.3f, registers' mean %.3f ns, %d padding cells changed" \
+        $pass $earliest $latest $target $mean [expr {$changes + $sram_changes}]]
+    legalize
+    if {$changes + $sram_changes == 0} {
+        break
+    }
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
 
-# Report the tree
-estimate_parasitics -placement
+# Report the tree on a new global route
+route_globally
 foreach corner {slow fast} {
     puts "cts: clock skew and latency at the $corner corner"
     report_clock_skew -scenes $corner -digits 3
     report_clock_latency -scenes $corner -digits 3
 }
 set cells {}
-foreach inst $tree_cells {
-    dict incr cells [[$inst getMaster] getName]
+foreach inst [$block getInsts] {
+    if {[tree_cell $inst] || $inst in $gates} {
+        dict incr cells [[$inst getMaster] getName]
+    }
 }
 dict for {cell count} $cells {
     puts [format "cts: %4d %s" $count $cell]
