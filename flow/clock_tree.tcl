@@ -275,6 +275,56 @@ proc pad_subtree {iterm missing} {
     return $changes
 }
 
+# Cells that a padding cell can be swapped for in place, with their delay into one clock buffer at ss
+# The delays are the Liberty's at 0.15 ns of input slew and 12 fF of load.
+set clock_tuning {
+    sky130_fd_sc_hd__clkbuf_2 0.26
+    sky130_fd_sc_hd__clkbuf_1 0.30
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.41
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.44
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.46
+    sky130_fd_sc_hd__clkdlybuf4s18_1 0.48
+    sky130_fd_sc_hd__dlygate4sd1_1 0.50
+    sky130_fd_sc_hd__dlygate4sd2_1 0.54
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.56
+    sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.93
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.96
+}
+
+# Swap the padding cell next to a pin in place, or take it out
+# Only cells no wider than the one in place are taken, so that no cell moves. A padding cell stands beside
+# the pin that it drives, so the pin joins the feeding net's route where the cell's input was. Returns 1 when
+# the cell was swapped or taken out.
+proc tune_padding {iterm missing} {
+    set pad [pad_ahead $iterm]
+    if {$pad eq ""} {
+        return 0
+    }
+    set master [$pad getMaster]
+    set wanted [expr {[dict get $::clock_tuning [$master getName]] + $missing}]
+    set best [$master getName]
+    set error [expr {abs($missing)}]
+    foreach {cell delay} [concat {none 0.0} $::clock_tuning] {
+        if {$cell ne "none" && [[[ord::get_db] findMaster $cell] getWidth] > [$master getWidth]} {
+            continue
+        }
+        if {abs($wanted - $delay) < $error - 0.02} {
+            set best $cell
+            set error [expr {abs($wanted - $delay)}]
+        }
+    }
+    if {$best eq [$master getName]} {
+        return 0
+    }
+    if {$best eq "none"} {
+        remove_pad $pad
+    } else {
+        $pad swapMaster [[ord::get_db] findMaster $best]
+    }
+    return 1
+}
+
 # Find the latest arrival under a tree cell without the padding cells ahead of it
 proc unpadded_arrival {iterm} {
     set first $iterm

@@ -62,6 +62,36 @@ check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect
 
+# Tune the tree's padding on the final route
+# The detailed router follows these routes closely (the spokes of placement 34 held 1.04 times their global
+# route's capacitance, within 7%), while each new global route moves a spoke by up to 0.2 ns. The padding
+# cell next to each spoke and bank spoke is therefore swapped in place towards the latest spoke without
+# padding, or the banks' plan, and nothing is routed again.
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+        lappend arrivals [clock_arrival $pin slow]
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target 0.0
+foreach iterm [level_inputs clock_spoke] {
+    if {[pad_ahead $iterm] eq ""} {
+        set target [expr {max($target, [latest_arrival $iterm])}]
+    }
+}
+set swaps 0
+foreach iterm [level_inputs clock_spoke] {
+    incr swaps [tune_padding $iterm [expr {$target - [latest_arrival $iterm]}]]
+}
+foreach iterm [level_inputs clock_bank] {
+    set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+    incr swaps [tune_padding $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
+}
+puts [format "global_route: %d padding cells swapped towards %.3f ns at ss" $swaps $target]
+
 # Report
 estimate_parasitics -global_routing
 report_design_area
