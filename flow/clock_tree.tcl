@@ -275,7 +275,7 @@ proc pad_subtree {iterm missing} {
     return $changes
 }
 
-# Cells that a padding cell can be swapped for in place, with their delay into one clock buffer at ss
+# Clock cells that a padding cell can be swapped for in place, with their delay into one clock buffer at ss
 # The delays are the Liberty's at 0.15 ns of input slew and 12 fF of load.
 set clock_tuning {
     sky130_fd_sc_hd__clkbuf_2 0.26
@@ -284,8 +284,6 @@ set clock_tuning {
     sky130_fd_sc_hd__clkdlybuf4s15_2 0.44
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.46
     sky130_fd_sc_hd__clkdlybuf4s18_1 0.48
-    sky130_fd_sc_hd__dlygate4sd1_1 0.50
-    sky130_fd_sc_hd__dlygate4sd2_1 0.54
     sky130_fd_sc_hd__clkdlybuf4s25_2 0.56
     sky130_fd_sc_hd__clkdlybuf4s25_1 0.60
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.93

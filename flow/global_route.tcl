@@ -63,10 +63,10 @@ check_antennas -report_file $out/antennas.rpt
 global_connect
 
 # Tune the tree's padding on the final route
-# The detailed router follows these routes closely (the spokes of placement 34 held 1.04 times their global
-# route's capacitance, within 7%), while each new global route moves a spoke by up to 0.2 ns. The padding
-# cell next to each spoke and bank spoke is therefore swapped in place towards the latest spoke without
-# padding, or the banks' plan, and nothing is routed again.
+# The detailed router follows these routes closely (the spokes of placement 34 held 1.04 times the
+# capacitance of their saved global routes, with a spread of 7%), while each new global route moves a spoke by
+# up to 0.2 ns. The padding cell next to each spoke and bank spoke is therefore swapped in place, or taken
+# out, towards the latest spoke without padding, or the banks' plan, and nothing is routed again.
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
 set arrivals {}
