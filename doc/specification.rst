@@ -685,6 +685,13 @@ Each is a ``clock_gate`` with its test enable on ``scan_en``. The model, the
 banks and the stream ports are clocked without a gate. The registers at the
 ports are clocked near the mean arrival of their clock.
 
+Each gate and the head buffer drive spokes, and each spoke drives the leaves
+of one band. The free spokes that would arrive after every gated spoke hang on
+the root buffer's net instead, so that they do not set the arrival that the
+other spokes are padded to. Padding stands at the spokes' inputs beside the
+root, never at the far end of a spoke, and it is tuned on the global routes
+that the detailed router follows.
+
 The four banks' clock pins are clocked 0.60 ns before the registers' mean
 arrival at ss, which is 0.25 ns at ff (useful skew). The bank's read data
 comes half a cycle after its clock, and the placed read-to-update path had

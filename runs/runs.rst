@@ -489,3 +489,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 501 router violations after iteration 19
      - 279,922 at global route
      - Third full pass
+   * - placement 34 with the clock tree balanced on global routes (tree stage and global route; the old tree measured on placement 34's detailed route)
+     - this record's commit
+     - global route
+     - -0.092 after the second repair round; -0.510 after antenna repair
+     - -8.90
+     - +0.312 at ss, -0.002 at ff
+     - 213 (37.1%)
+     - not run
+     - 279,304 (design area less macros, with antenna diodes)
+     - Clock tree on routed wires

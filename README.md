@@ -25,7 +25,7 @@ that gave each.
 | Placed WNS within 5% of the period (-0.67 ns), before routing | -0.62 ns with the reserve | placement 33 |
 | Read-to-update path keeps 0.8 ns for the revision-2 shift select | +0.04 ns with the flow's 0.8 ns reserve on global-route parasitics, so 0.84 ns | placement 33 |
 | Hold 50 ps at ss and ff | +0.051 ns at ss and -0.049 ns at ff on global-route parasitics, left to repair after routing | placement 34 |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 1.672 ns of skew at ss on the second full pass's routed tree; a trunk tree measured worse (runs/clock_trunk.rst) | second full pass (runs/clock_figures.rst) |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 0.640 ns of skew and 3.579 ns of insertion at ss on placement 34's routed tree; the retuned tree has 0.466 ns and 3.176 ns on its saved global routes and has not been routed | placement 34 detailed route; runs/clock_tree_routed.rst |
 | Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
 | Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
 | About 34,000 cells, lane count set by trial synthesis | 32,640 cells with two lanes (units kept as modules); LANES = 2 | RTL freeze; runs/trial_synthesis.rst |
@@ -59,10 +59,12 @@ Open:
 - Antennas. Repaired on the routed wires, 2,697 diodes undid a finished route; the flow now repairs them at the end
   of global routing, which costs about 0.57 ns of setup (placement 35) that repair on the routed database must win
   back. Repair after antenna repair in the same session stops with EST-0104.
-- Clock tree (review C5, P3). The own check reads 1.672 ns of skew at ss on the second full pass's routed tree, and
-  placement 32's tree has 0.525 ns at global route with insertion up to 3.43 ns. A designed trunk with a branch level
-  measured worse than the spoke tree (0.797 against 0.776 ns with every net routed, runs/clock_trunk.rst); padding
-  on routed clock nets and routing the clock first both crashed the global router.
+- Clock tree (review C5, P3). The own check reads 0.640 ns of skew and 3.579 ns of insertion at ss on placement 34's
+  routed tree. The tree is now padded at the spokes' inputs only, balanced again on global routes in the tree stage
+  and tuned in place on the final global route, which the detailed router follows within 7% of a spoke's
+  capacitance (runs/clock_tree_routed.rst). That tree has 0.466 ns of skew and 3.176 ns of insertion at ss
+  on its saved global routes, so insertion still misses, and it has not been routed in detail. A designed trunk
+  measured worse than the spoke tree (runs/clock_trunk.rst).
 - Port registers (F9, P4). 160 of the 232 stream ports that end on a register have none within 100 µm.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices; its
   loop misses by up to 0.221 ns at global route (F6, P2).
