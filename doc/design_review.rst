@@ -15,8 +15,11 @@ row ending in an east gap), and F10 from the trials of compact lane fences
 (runs/compact_lanes.rst). C1 to C8 come from a review of the second full pass
 and the closure work order, and P1 to P6 from a review of the floorplan that
 stands the slices between the lanes (placement 32, runs/floorplan_study.rst),
-by a reviewer who had no part in it. F1 to F10 are open unless their row says
-otherwise. Placements 9 and 13 carry part
+by a reviewer who had no part in it. E1 comes from a review of the revision-2
+ECO's form (the warm-up formed from the rebuilt count, *Revision-2 ECO trial*,
+section Second attempt on placement 34) by a reviewer who had no part in it,
+in which no other case worked through the patched RTL failed. F1 to F10 are
+open unless their row says otherwise. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
 that covers the finding.
@@ -439,3 +442,27 @@ that covers the finding.
      - minor
      - Fixed in the specification and the script.
      - reading
+   * - E1
+     - A capture edge of a scan test has ``scan_en`` low, so the banks are
+       selected, and a write register that the shift loaded with
+       ``update_valid`` and ``clear_done`` set writes its word into a bank.
+       Neither *rans_enc interface* nor the integration notes ask for a core
+       reset before functional use. When a capture leaves word 0 of bank 0 at
+       ``6BC96064`` (``C1``, ``C2``, ``C3`` = 100, 600, 700 and *u* = 1) and
+       function resumes without a core reset, a tag-0 block of three symbols 0
+       gives record 1 as ``0004A000`` (``freq`` 296). The rule of *rans_enc
+       interface*, section Revision 2, applied to that word gives
+       ``00035C00`` (``freq`` 215), because the patch rebuilds ``C1`` as 193
+       from its bit 1. Revision 1 applies its own rule to any word it reads,
+       and on the same capture its records follow that rule.
+     - minor
+     - Open. The patch can stay as it is, because in either revision a stream
+       coded after such a capture no longer decodes from the uniform word.
+       The integration notes' scan section should ask for a core reset with
+       ``test_mode`` low after a scan test and before functional use, and the
+       specification's section ECO readiness should limit its statement that
+       no other write exists to the functional mode.
+     - no bench run. A directed run on the patched tree that loads the write
+       register before one capture edge fails at record 1, and the patched
+       model's assertion fires on the word. With a core reset after the
+       capture, every word is uniform when the sweep ends and the run passes.
