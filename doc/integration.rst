@@ -297,6 +297,12 @@ The tester must keep ``scan_en`` and ``test_mode`` steady for at least three
 flow gives the paths from these ports three core cycles. The scan check's
 testbench (checks/scan_tb.sv) fails on a capture edge closer to a change.
 
+A capture edge selects the banks, so it can write a scan-loaded word into the
+model's tables. After a scan test, assert ``rst_n`` with ``test_mode`` low
+before functional use, so that the clear sweep writes every word again. Both
+revisions need this to code from the uniform start, and revision 2 also updates
+a word that no clear sweep or update wrote off its rule.
+
 
 Port timing
 ===========

@@ -831,8 +831,8 @@ for the new cells.
 Written that way, the patch costs about 1,000 cells, because synthesis maps
 the shift-2 and shift-3 cones afresh and no base net carries any part of them
 (first ECO attempt, *Revision-2 ECO trial*). The patch therefore forms the
-warm-up from the values that a count can hold while it warms up. Only the clear
-sweep and the update write a word, so a word read with u = 0 still holds the
+warm-up from the values that a count can hold while it warms up. In the functional
+mode only the clear sweep and the update write a word, so a word read with u = 0 still holds the
 uniform counts (256, 512, 768), and one read with u = 1 holds one of the two
 results of a single shift-2 update from them, which bit 1 of the count tells
 apart (193 or 447, 385 or 639, 577 or 831). The warm-up result is computed from
@@ -840,7 +840,8 @@ this rebuilt count, u[0] and the direction of each count, and u[1] selects
 between it and the revision-1 result, whose adders stay untouched. The records
 equal those of the rule in *rans_enc interface*, section Revision 2, for every
 word that the block can write. A word written any other way would be updated
-wrongly. Neither revision has such a write, and the patched model asserts in
+wrongly. Neither revision has such a write in the functional mode (a scan capture
+can leave one, and the core reset that must follow a scan test clears it), and the patched model asserts in
 every bench run that each word read during warm-up holds a count that can be
 rebuilt (the assertion fails on all twelve runs when the clear sweep writes the
 uniform counts less one). Note that this ties revision 2 to the clear sweep's
