@@ -456,12 +456,12 @@ that covers the finding.
        from its bit 1. Revision 1 applies its own rule to any word it reads,
        and on the same capture its records follow that rule.
      - minor
-     - Open. The patch can stay as it is, because in either revision a stream
-       coded after such a capture no longer decodes from the uniform word.
-       The integration notes' scan section should ask for a core reset with
-       ``test_mode`` low after a scan test and before functional use, and the
-       specification's section ECO readiness should limit its statement that
-       no other write exists to the functional mode.
+     - Fixed in the documents. The patch stays as it is, because in either
+       revision a stream coded after such a capture no longer decodes from the
+       uniform word. The integration notes' scan section asks for a core reset
+       with ``test_mode`` low after a scan test and before functional use, and
+       the specification's section ECO readiness limits its statement that no
+       other write exists to the functional mode.
      - no bench run. A directed run on the patched tree that loads the write
        register before one capture edge fails at record 1, and the patched
        model's assertion fires on the word. With a core reset after the
