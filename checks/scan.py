@@ -18,6 +18,8 @@ parser.add_argument("--timeout", type=int, default=900)
 arguments = parser.parse_args()
 here = os.path.dirname(os.path.abspath(__file__))
 CHAINS = 8
+# Clock port of each chain: chain 7 holds the ring domain, chains 0 to 6 the core
+CHAIN_CLOCKS = ["clk"] * 7 + ["ring_clk"]
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "dout0", "dout1"}
 
 
@@ -97,9 +99,30 @@ def reach(netlist, net, inverted, port, seen):
     return flops, at_port
 
 
+# Follow a clock pin's net back through buffers, inverters and clock gates to the port that drives it
+def clock_port(netlist, net):
+    for _ in range(64):
+        net = netlist.find(net)
+        drivers = netlist.drivers.get(net, [])
+        if not drivers:
+            return net
+        name, pin = drivers[0]
+        master, pins = netlist.cells[name]
+        if pin == "GCLK":
+            net = pins.get("CLK")
+        elif pin in ("X", "Y") and re.search(r"__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|clkdlybuf)", master):
+            net = pins.get("A")
+        else:
+            return f"{name}/{pin}"
+        if net is None:
+            return f"{name} without input"
+    return "a loop"
+
+
 def trace(netlist):
     chains = []
     problems = []
+    foreign = {}
     flop_count = sum(1 for master, _ in netlist.cells.values() if is_scan_flop(master))
     for chain in range(CHAINS):
         port_in, port_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
@@ -125,12 +148,18 @@ def trace(netlist):
                 break
             visited.add(name)
             length += 1
+            source = clock_port(netlist, netlist.cells[name][1].get("CLK", ""))
+            if netlist.find(source) != netlist.find(CHAIN_CLOCKS[chain]):
+                foreign.setdefault(chain, []).append(f"{name} on {source}")
             net = netlist.cells[name][1].get("Q")
             if net is None:
                 problems.append(f"chain {chain}: {name} has no Q net")
                 break
         chains.append((length, inverted))
         print(f"scan: chain {chain} traced through {length} flops{' (inverted)' if inverted else ''}")
+        if chain in foreign:
+            problems.append(f"chain {chain}: {len(foreign[chain])} flops not clocked from {CHAIN_CLOCKS[chain]} "
+                            f"({', '.join(foreign[chain][:3])})")
     traced = sum(length for length, _ in chains)
     if traced != flop_count:
         problems.append(f"the chains hold {traced} of {flop_count} scan flops")

@@ -12,8 +12,13 @@ proc serpentine {insts band} {
 }
 
 # Find the scan flops of each clock
-# Chain 7 holds the ring domain and chains 0 to 6 the core, as the plan's scan section sets out.
-set ring_names [lmap cell [all_registers -clock [get_clocks ring_clk] -cells] {get_full_name $cell}]
+# Chain 7 holds the ring domain and chains 0 to 6 the core, as the plan's scan section sets out. The timer
+# escapes the brackets of bus bits in its names and the database does not, so the escapes are dropped before
+# the names are compared. Without that, 67 ring flops with bus names went into chain 6 on placement 34.
+set ring_names {}
+foreach cell [all_registers -clock [get_clocks ring_clk] -cells] {
+    lappend ring_names [string map {\\ {}} [get_full_name $cell]]
+}
 set ring_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
