@@ -16,8 +16,9 @@ $(BUILD)/global_route/$(TOP).odb: $(BUILD)/global_route/inputs.sha
 
 # Detailed routing, repair, fill, GDS and the hand-off views
 
-.PHONY: detail_route repair_route finish gds views signoff signoff-run
+.PHONY: detail_route antenna repair_route finish gds views signoff signoff-run
 detail_route: $(BUILD)/detail_route/$(TOP).odb
+antenna: $(BUILD)/antenna/$(TOP).odb
 repair_route: $(BUILD)/repair_route/$(TOP).odb
 finish: $(BUILD)/route/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
@@ -26,15 +27,21 @@ RCX_RULES := $(foreach side,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules
 
 # A trial with DETAIL_ROUTE_ITERATIONS set changes the stamp, so that the full route runs again after it
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/detail_route/$(TOP).odb: $(BUILD)/detail_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
-$(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef: $(BUILD)/detail_route/$(TOP).odb ;
 
-# Repair on the routed database reads the SPEF files of detail_route and counts DETAIL_ROUTE_ITERATIONS as
+# Antenna repair on the routed wires, with the parasitics that repair reads
+$(BUILD)/antenna/inputs.sha: $(BUILD)/detail_route/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
+$(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).odb ;
+
+# Repair on the routed database reads the SPEF files of the antenna stage and counts DETAIL_ROUTE_ITERATIONS as
 # detail_route does
-$(BUILD)/repair_route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef flow/repair_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/repair_route/inputs.sha: $(BUILD)/antenna/$(TOP).odb $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 
@@ -64,7 +71,7 @@ $(BUILD)/final/$(TOP).lef: $(BUILD)/final/abstract.sha
 	$(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/final/abstract.log
 
 # Liberty and SPEF of each corner, each in a session of its own; the SPEF is written before the Liberty
-VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).sha)
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef)
@@ -75,15 +82,17 @@ $(VIEW_LIBS): $(BUILD)/final/$(TOP)_%.lib: $(BUILD)/final/$(TOP)_%.sha
 $(VIEW_SPEFS): $(BUILD)/final/$(TOP)_%.spef: $(BUILD)/final/$(TOP)_%.lib ;
 
 # Netlists and constraints
-# The SDC files source electrical.tcl beside them, so it is copied with them.
+# Each mode's constraints are written from the final database, with the port budgets' reference registers
+# resolved, so that the hand-off SDC reads without the project's scripts.
 FINAL_NETLISTS := $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP)_power.v
-FINAL_CONSTRAINTS := $(BUILD)/final/func.sdc $(BUILD)/final/shift.sdc $(BUILD)/final/electrical.tcl
+FINAL_CONSTRAINTS := $(BUILD)/final/func.sdc $(BUILD)/final/shift.sdc
 $(FINAL_NETLISTS): $(BUILD)/final/%: $(BUILD)/route/%
 	mkdir -p $(@D)
 	cp $< $@
-$(FINAL_CONSTRAINTS): $(BUILD)/final/%: constraints/%
-	mkdir -p $(@D)
-	cp $< $@
+$(BUILD)/final/sdc_%.sha: $(BUILD)/route/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $*" $< flow/sdc.tcl $(CONSTRAINTS) $(COMMON)
+$(FINAL_CONSTRAINTS): $(BUILD)/final/%.sdc: $(BUILD)/final/sdc_%.sha
+	MODE=$* $(OPENROAD) flow/sdc.tcl 2>&1 | tee $(BUILD)/final/sdc_$*.log
 
 VIEWS := $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(FINAL_NETLISTS) $(FINAL_CONSTRAINTS)
 views: $(VIEWS)

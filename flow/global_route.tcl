@@ -51,13 +51,11 @@ foreach round {1 2} {
     repair_and_route "repair round $round"
 }
 
-# Repair antennas
-# Diodes inserted on the routed wires each cost a detailed route: on placement 34 the router reached 0
-# violations, and 2,697 diodes on 721 nets then put it back at 40,572. Here they join the placement before
-# detailed routing, as the last step, since repair_design stops with EST-0104 after antenna repair even on a
-# fresh global route. The diodes cost placement 35 0.57 ns of setup, which is left to repair on the routed
-# database.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30 -allow_congestion
+# Report antennas
+# Antennas are repaired on the routed wires, with every other cell locked (flow/antenna.tcl). On placement 30
+# the estimate of the global route found 1,135 violations and its repair inserted 4,408 diodes (4% of the
+# cells), and on placement 35 the 3,910 diodes of that repair slowed the detailed route from 3 violations
+# after 19 iterations to 501.
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect

@@ -1,7 +1,8 @@
 # Post-route repair
 set ::clock_tree_built 1
-set previous_stage detail_route
+set previous_stage antenna
 source flow/open_corners.tcl
+source flow/antennas.tcl
 set out $build/repair_route
 file mkdir $out
 set start [clock seconds]
@@ -39,24 +40,6 @@ proc net_terminals {net} {
 # Tell signal nets from supplies
 proc signal_net {net} {
     expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}
-}
-
-# List the cells that fail the placement checks
-proc placement_failures {} {
-    set failed [catch {tee -quiet -variable report {check_placement -verbose}} message]
-    if {$failed && $message ne "DPL-0033"} {
-        error $message
-    }
-    set cells {}
-    foreach line [split $report \n] {
-        if {[regexp {^ (\S+)$} $line -> name]} {
-            lappend cells $name
-        }
-    }
-    if {$failed && ![llength $cells]} {
-        error "repair_route: check_placement failed without naming a cell"
-    }
-    lsort -unique $cells
 }
 
 # Stop on cells that fail the placement checks and did not before
@@ -113,10 +96,10 @@ proc route_changes {options} {
 }
 
 # Read the parasitics of the routed database
-# These are the SPEF files that detail_route extracted with OpenRCX from this database. Extraction rewrites
+# These are the SPEF files that the antenna stage extracted with OpenRCX from this database. Extraction rewrites
 # every wire and drops the router's patches (7,290 on placement 9), so it is not run again before the ECO.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/detail_route/$corner.spef
+    read_spef -corner $corner $build/antenna/$corner.spef
 }
 report_parasitic_annotation
 report_corners "repair_route: before repair"
@@ -297,13 +280,13 @@ route_changes $route_options
 puts "repair_route: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
 
 # Repair the antennas that the rerouted wires break, and route the changed nets again
-# As in detail_route, three rounds at most and only while violations remain; a trial only reports them.
+# As in the antenna stage, three rounds at most and only while violations remain; a trial only reports them.
 set antenna_rounds 0
 set antenna_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne "" ? 0 : 3}]
 while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
     incr antenna_rounds
     puts "repair_route: antenna round $antenna_rounds on $antenna_nets nets"
-    if {![repair_antennas sky130_fd_sc_hd__diode_2]} {
+    if {![repair_antennas_in_place "repair_route: antenna round $antenna_rounds"]} {
         puts "repair_route: antenna repair found nothing to change"
         break
     }
