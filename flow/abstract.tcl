@@ -1,10 +1,11 @@
 # Abstract view
 source flow/settings.tcl
-set out $build/final
+set db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/route/$top.odb"}]
+set out [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/final"}]
 file mkdir $out
 
 # Read the final database
-read_db $build/route/$top.odb
+read_db $db
 
 # Write the abstract
 # Every layer that the block uses is one obstruction over the whole block, so that the top routes nothing

@@ -2,14 +2,17 @@
 source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $threads
-set out $build/final
+
+# Database and output folder, the base's unless VIEW_DB and VIEW_DIR name the ECO revision's
+set db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$build/route/$top.odb"}]
+set out [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build/final"}]
 file mkdir $out
 
 # Pick the corner
 # Each corner is written in a session of its own. With both corners loaded, the fast view gets the slow
 # corner's clock-to-output delays, which hides hold misses at the top level.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
-set rule_files {ss_100C_1v60 max ff_n40C_1v95 min}
+set rule_files {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 if {![dict exists $rule_files $corner]} {
     error "views: CORNER must be one of [dict keys $rule_files], not '$corner'"
 }
@@ -22,7 +25,7 @@ read_liberty $liberty
 foreach lib $sram_libs {
     read_liberty $lib
 }
-read_db $build/route/$top.odb
+read_db $db
 
 # Read the functional constraints on the built tree
 set ::clock_tree_built 1
