@@ -23,10 +23,10 @@ if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIO
     puts "antenna: trial run, the router ends at iteration $::env(DETAIL_ROUTE_ITERATIONS)"
 }
 
-# Repair while nets break the rules, three rounds at most
+# Repair while nets break the rules, three rounds at most unless ANTENNA_ROUNDS says otherwise
 # On routed wires repair_antennas takes a single iteration (GRT-0121), so the rounds stand in for more.
 set rounds 0
-while {[set antenna_nets [check_antennas]] && $rounds < 3} {
+while {[set antenna_nets [check_antennas]] && $rounds < $antenna_round_limit} {
     incr rounds
     puts "antenna: round $rounds on $antenna_nets nets"
     if {![repair_antennas_in_place "antenna: round $rounds"]} {

@@ -1,5 +1,10 @@
 # Antenna repair in place
 
+# Rounds of repair on routed wires
+# ANTENNA_ROUNDS sets another limit, 0 to report the violations only, so that a route whose antenna rounds
+# do not converge can still be taken through repair and sign-off for its other checks.
+set antenna_round_limit [expr {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne "" ? $::env(ANTENNA_ROUNDS) : 3}]
+
 # List the cells that fail the placement checks
 proc placement_failures {} {
     set failed [catch {tee -quiet -variable report {check_placement -verbose}} message]

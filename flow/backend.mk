@@ -33,7 +33,7 @@ $(BUILD)/detail_route/$(TOP).odb: $(BUILD)/detail_route/inputs.sha
 
 # Antenna repair on the routed wires, with the parasitics that repair reads
 $(BUILD)/antenna/inputs.sha: $(BUILD)/detail_route/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
 $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).odb ;
@@ -41,7 +41,7 @@ $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).o
 # Repair on the routed database reads the SPEF files of the antenna stage and counts DETAIL_ROUTE_ITERATIONS as
 # detail_route does
 $(BUILD)/repair_route/inputs.sha: $(BUILD)/antenna/$(TOP).odb $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 

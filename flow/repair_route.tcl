@@ -282,7 +282,7 @@ puts "repair_route: the router left [drt::detailed_route_num_drvs] violations ([
 # Repair the antennas that the rerouted wires break, and route the changed nets again
 # As in the antenna stage, three rounds at most and only while violations remain; a trial only reports them.
 set antenna_rounds 0
-set antenna_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne "" ? 0 : 3}]
+set antenna_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne "" ? 0 : $antenna_round_limit}]
 while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
     incr antenna_rounds
     puts "repair_route: antenna round $antenna_rounds on $antenna_nets nets"
