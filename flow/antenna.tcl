@@ -61,8 +61,12 @@ if {$unrouted} {
 puts "antenna: every signal net is routed"
 
 # Report the result
-set violations [drt::detailed_route_num_drvs]
-puts "antenna: ROUTER VIOLATIONS $violations, antenna nets $antenna_nets (reports $out/drc.rpt and $out/antennas.rpt)"
+# The router runs only in a repair round, so without one the count is detail_route's.
+if {$rounds} {
+    puts "antenna: ROUTER VIOLATIONS [drt::detailed_route_num_drvs], antenna nets $antenna_nets (reports $out/drc.rpt and $out/antennas.rpt)"
+} else {
+    puts "antenna: no repair round, so the router's violations are those of detail_route; antenna nets $antenna_nets (report $out/antennas.rpt)"
+}
 report_wire_length -summary -detailed_route
 report_design_area
 
