@@ -7,37 +7,42 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![global route of placement 32](runs/images/placement32.png)
+![detailed route of placement 34](runs/images/route34.png)
 
-The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The floorplan now stands
-the reciprocal slices in the middle macro row between the two coding lanes, the banks in two columns at the west,
-and a 170 µm east column for the stream pins and both reverse buffers' write ports (runs/floorplan_study.rst,
-placements 27 to 34). Placement 34, the flow as committed, keeps a 0.8 ns reserve on the model's loop for revision
-2 and misses setup by 0.221 ns on global-route parasitics with 217 of overflow, and its unbounded detailed route
-reached 0 violations after 35 iterations, the first placement of rans_enc to route. The figures below name the run
-that gave each.
+The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The floorplan stands the
+reciprocal slices in the middle macro row between the two coding lanes, the banks in two columns at the west, and a
+170 µm east column for the stream pins and both reverse buffers' write ports (runs/floorplan_study.rst). Its
+placement 34 is the first placement of rans_enc that routed: 0 router violations after 33 iterations, then DRC,
+LVS, routing and sign-off's clock checks clean, setup 0.065 ns short at ss on two endpoints, and 724 nets over the
+antenna ratio, since the antenna rounds had not converged (the fourth pass, runs/fourth_pass.rst). The figures below
+name the run that gave each.
 
 ## Targets and results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | -0.221 ns on global-route parasitics after repair, with the model's 0.8 ns reserve (no routed sign-off of this floorplan yet) | placement 34 (runs/floorplan_study.rst) |
-| Placed WNS within 5% of the period (-0.67 ns), before routing | -0.62 ns with the reserve | placement 33 |
-| Read-to-update path keeps 0.8 ns for the revision-2 shift select | +0.04 ns with the flow's 0.8 ns reserve on global-route parasitics, so 0.84 ns | placement 33 |
-| Hold 50 ps at ss and ff | +0.051 ns at ss and -0.049 ns at ff on global-route parasitics, left to repair after routing | placement 34 |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 0.640 ns of skew and 3.579 ns of insertion at ss on placement 34's routed tree; the retuned tree has 0.466 ns and 3.176 ns on its saved global routes and has not been routed | placement 34 detailed route; runs/clock_tree_routed.rst |
-| Ring clock 20 MHz, asynchronous | crossings bounded in the SDC; early sign-off passes | CI |
-| Port budgets and drivers per the limits | early sign-off: sdc, constrained and exceptions pass | CI |
-| About 34,000 cells, lane count set by trial synthesis | 32,640 cells with two lanes (units kept as modules); LANES = 2 | RTL freeze; runs/trial_synthesis.rst |
-| Rectangle about 1.4:1 at 48% starting utilization | core 2,441.2 x 1,661.9 µm, die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | placement 34 |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | -0.065 ns on 2 of 5,820 endpoints (lane 0's divider rows) | fourth pass (runs/fourth_pass.rst) |
+| Hold 50 ps at ss and ff | met: +0.225 ns at ss, +0.115 ns at tt, +0.049 ns at ff | fourth pass |
+| Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | fourth pass |
+| Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) and port-register skew | met; port-register skew 0.325 ns at ss against 0.5 ns | fourth pass |
+| Read-to-update path keeps 0.8 ns for the revision-2 shift select | the flow holds the reserve from global placement on; the trial ECO loses 3.0 ns on these paths (runs/eco_trial.rst) | placement 33; ECO trial |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 0.642 ns of skew and 3.580 ns of insertion at ss on the routed tree; the retuned tree has 0.466 ns and 3.176 ns on its saved global routes and has not been routed | fourth pass; runs/clock_tree_routed.rst |
+| Ring clock 20 MHz, asynchronous | crossings fail on a scan chain that mixed the two clocks (fixed in the stitch, not yet rerun) | fourth pass |
+| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +18.75 ns at ss | fourth pass |
+| Slew, capacitance, fanout | 105 pins over the slew limit at ss, 1 at tt | fourth pass |
+| About 34,000 cells, lane count set by trial synthesis | 32,630 synthesized cells with two lanes; 36,214 placed with the tree and repair | fourth pass |
+| Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | fourth pass |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
-| Signals on met1 to met4, met5 power only | met at placement, by the floorplan check | CI |
-| Static IR drop at most 2% per rail | 0.75% on VDD and 1.22% on VSS at the workload's 135.3 mW on the earlier floorplan; not yet measured on the new grid | second full pass |
-| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run) in both revisions; model 0.7301 | CI bench; runs/model_rate.rst, runs/rev2_bench.rst |
-| Routing, DRC, LVS, antennas | detailed route of placement 34: 0 violations after 35 iterations before antenna repair; 2,697 diodes on 721 antenna nets then put it back to 40,572 violations, and the run was stopped. With the diodes placed at global route (placement 35), 501 violations after 19 iterations when the third full pass was stopped. No DRC, LVS or antenna check of this floorplan yet | placement 34 (runs/floorplan_study.rst); third full pass (runs/third_full_pass.rst) |
+| Signals on met1 to met4, met5 power only | met; sign-off's routing check passes | fourth pass |
+| Static IR drop at most 2% per rail | 0.79% (14.2 mV) at the workload's 126.2 mW | fourth pass |
+| Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | fourth pass |
+| Antennas | 724 nets over the ratio (no repair round); the locked repair round had not converged | fourth pass |
+| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run) in both revisions; model 0.7301 | fourth pass; runs/model_rate.rst, runs/rev2_bench.rst |
+| Revision 2 as an ECO within 300 cells added or moved | 262 (234 added, 28 moved) on placement 34's global route, equivalent to the patched netlist; update paths -1.93 ns | runs/eco_trial.rst |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
-so its sign-off timing is its flat timing.
+so its sign-off timing is its flat timing. The fourth pass is not the clean-checkout `make signoff`: its stages up to
+global routing were taken from placement 34's build (runs/fourth_pass.rst).
 
 ## Closed and open
 
@@ -52,15 +57,18 @@ RTL patch and bench (runs/eco_rtl_synthesis.rst, runs/rev2_bench.rst), and the f
 
 Open:
 
-- Sign-off of the new floorplan. The third full pass, `make signoff` from a clean clone of commit 18e5dd1,
-  reproduced placements 33 to 35 exactly and was stopped in detailed routing (501 violations after 19 iterations)
-  when this work was landed (runs/third_full_pass.rst). No sign-off run of the new floorplan exists, so
-  signoff/pending and runs/signoff.csv still carry the second full pass's figures (placement 13).
-- Antennas. Repaired on the routed wires, 2,697 diodes undid a finished route; the flow now repairs them at the end
-  of global routing, which costs about 0.57 ns of setup (placement 35) that repair on the routed database must win
-  back. Repair after antenna repair in the same session stops with EST-0104.
-- Clock tree (review C5, P3). The own check reads 0.640 ns of skew and 3.579 ns of insertion at ss on placement 34's
-  routed tree. The tree is now padded at the spokes' inputs only, balanced again on global routes in the tree stage
+- Sign-off from a clean checkout. No `make signoff` from a clean checkout has routed the current flow. The fourth
+  pass routed placement 34 and ran sign-off on it with stages taken from its build (runs/fourth_pass.rst); the third
+  full pass, from a clean clone of commit 18e5dd1, was stopped in detailed routing (runs/third_full_pass.rst).
+- Antennas. The antenna stage repairs on the routed wires with every cell locked, so no cell moves, but the reroute
+  of the 721 repaired nets converges slowly in the crowded west end of the upper channel (1,734 violations after 18
+  router iterations). Diodes placed at the end of global routing slowed the first route instead (placement 35). The
+  rows there are 90% to 110% full in 50 µm bins, so the cure is fewer cells there, not another diode placement.
+- Scan chains. 67 ring flops with bus names sat in core chain 6 on the fourth pass (crossings fail). The stitch and
+  the scan check are fixed, and global placement gives every tie load its own tie cell, but neither has been run
+  through the layout.
+- Clock tree (review C5, P3). The own check reads 0.642 ns of skew and 3.580 ns of insertion at ss on the fourth
+  pass's routed tree. The tree is now padded at the spokes' inputs only, balanced again on global routes in the tree stage
   and tuned in place on the final global route, which the detailed router follows within 7% of a spoke's
   capacitance (runs/clock_tree_routed.rst). That tree has 0.466 ns of skew and 3.176 ns of insertion at ss
   on its saved global routes, so insertion still misses, and it has not been routed in detail. A designed trunk
@@ -89,14 +97,15 @@ Open:
 |---|---|
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan, scan, power grid, global and detailed placement under build/ |
-| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics and antenna repair |
-| `make detail_route`, `make repair_route`, `make finish`, `make gds`, `make views` | detailed routing, repair of slew, setup and hold on the routed database with rerouting of the changed nets, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlists, SDC) under build/final |
-| `make signoff` | everything from a clean checkout to the views, then `signoff run` and the project's own checks (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N |
+| `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics and the tree's padding tuned on the final route |
+| `make detail_route`, `make antenna`, `make repair_route`, `make finish`, `make gds`, `make views` | detailed routing, antenna repair on the routed wires with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), repair of slew, setup and hold on the routed database with rerouting of the changed nets, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
+| `make signoff` | everything from a clean checkout to the views of both revisions, then `signoff run` on the base and on the ECO revision, the project's own checks and the scan shift through the ECO database (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
 | `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
 | `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/repair_route): the changed cones of the patched netlist copied in, the new cells placed around the locked ones and sized up where their paths need it, the changed nets routed, antennas repaired and fill put back, into build/eco (database, DEF, netlists, SPEF) |
+| `make eco-views` | the ECO revision's hand-off views under build/eco/final, by the base's scripts |
 | `make eco-gds`, `make eco-timing` | the ECO revision's GDS, and setup and hold of the base and the ECO in both modes at ss and ff on extracted parasitics, with the bank-read-to-update paths |
 | `make eco-trial` | the same takeover, placement and repair on an unrouted base (`ECO_TRIAL_BASE`, the global route's by default), timed on global-route parasitics, into build/eco/trial |
 | `make check-proofs` | the proofs for the surviving mutants (tests/formal, SymbiYosys with z3 and ABC), about 2.5 minutes |
