@@ -12,18 +12,18 @@ proc serpentine {insts band} {
 }
 
 # Find the scan flops of each clock
-# Chain 7 holds the ring domain and chains 0 to 6 the core, as the plan's scan section sets out. The timer
-# escapes the brackets of bus bits in its names and the database does not, so the escapes are dropped before
-# the names are compared. Without that, 67 ring flops with bus names went into chain 6 on placement 34.
-set ring_names {}
+# Chain 7 holds the ring domain and chains 0 to 6 the core, as the plan's scan section sets out. The ring
+# flops are matched as database instances, since the database keeps the escapes of bus-bit names and the timer
+# drops them. Matched by name, the 67 ring flops with bus names went into chain 6 on placement 34.
+set ring_insts [dict create]
 foreach cell [all_registers -clock [get_clocks ring_clk] -cells] {
-    lappend ring_names [string map {\\ {}} [get_full_name $cell]]
+    dict set ring_insts [sta::sta_to_db_inst $cell] 1
 }
 set ring_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]} continue
-    if {[$inst getName] in $ring_names} {
+    if {[dict exists $ring_insts $inst]} {
         lappend ring_flops $inst
     } else {
         lappend core_flops $inst

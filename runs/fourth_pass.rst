@@ -131,14 +131,19 @@ Causes
 ------
 
 **Crossings.** The stitch script found the ring flops by comparing the
-timer's names with the database's, and the timer escapes the brackets of bus
-bits. The 67 ring flops with bus names therefore went into core chain 6, whose
-last flop was ``u_ring_node/request_address[4]_reg``. The scan check did not
-see it, since it only shifted the chains. The stitch now drops the escapes,
-and the scan check now traces every flop's clock to its port and fails a chain
-that mixes clocks. On this pass's netlist it fails as it should::
+timer's names with the database's, and the database keeps the escapes of
+bus-bit names (``request_address\[4\]_reg``) where the timer drops them. The
+67 ring flops with bus names therefore went into core chain 6, whose last flop
+was ``u_ring_node/request_address[4]_reg``. The scan check did not see it,
+since it only shifted the chains. The stitch now matches the ring flops as
+database instances, and the scan check traces every flop's clock to its port
+and fails a chain that mixes clocks. On this pass's netlist it fails as it
+should, and on a global placement with the fixed stitch (chain 7 with all 81
+ring flops) it passes::
 
     CHECK scan FAIL: 1 problems, first: chain 6: 67 flops not clocked from clk (u_ring_node/request_data[27]_reg on ring_clk, ...)
+    stitch: chain 7 has 81 flops
+    CHECK scan PASS
 
 **Slew.** Bank 2's ``web0`` is one of 25 pins on a single ``conb_1`` output
 spanning 2,392 x 1,490 µm, because synthesis leaves one tie cell for each
