@@ -161,6 +161,6 @@ What was not run
 ----------------
 
 The ECO revision was not built on this base. The antenna stage with repair
-rounds had not finished. ``signoff run --record`` was not run on this pass, so
-runs/signoff.csv still holds the second full pass's figures, and the record
-check fails on every figure that moved.
+rounds had not finished. ``signoff run signoff/rans_enc.toml --record`` was run
+again on the finished files of this pass and renewed runs/signoff.csv with
+its figures, with the same verdict on every other check.
