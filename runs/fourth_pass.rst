@@ -153,6 +153,15 @@ pins (603 x 505 µm to bank 3's ``din0[13]``, 1,073 µm to bank 0's
 ``din0[29]``) and three nets of the record packer driven across 989 µm, which
 repair on the routed database left alone.
 
+**The crowded west end.** In the window x = 30 to 130 µm, y = 1,100 to
+1,230 µm the cells cover 72% of the rows after detailed placement and 86%
+after global routing, where the tree, the input buffers, hold buffers and
+repair's buffers join the symbol input's window logic. A trial with one site
+of padding on each side of the symbol input's cells (per instance, in global
+placement and every legalization) left the cell area there unchanged after
+detailed placement (0.58 against 0.61 of the rows in the 40 x 50 µm square),
+so it was not adopted. The global placer does not take padding per instance.
+
 **Setup.** The two failing endpoints are in lane 0's divider rows. On the worst
 path a ``nand2_1`` after a ``buf_6`` on 369 fF takes 1.33 ns at 1.05 ns of
 input slew.
