@@ -321,7 +321,12 @@ that covers the finding.
        Placement 35 inserts its antenna diodes at global route and stands at
        279,922 µm² (40.7%, 68.9% of the rows); its detailed route converges
        more slowly than placement 34's without them (1,464 against 606
-       violations after the fifth iteration). Still open.
+       violations after the fifth iteration), so the flow now repairs
+       antennas on the routed wires. The fourth pass (placement 34, routed)
+       ends at 263,503 µm², 32.5% over the synthesized netlist and 68.8% of
+       the rows, and routed to 0 violations; its antenna round stalls in the
+       west end of the upper channel, where the cells cover 86% of the rows.
+       Still open there (runs/fourth_pass.rst).
      - ``make report-growth`` on each stage; runs/floorplan_study.rst
    * - C2
      - The fences neither hold the lanes nor match the placer's count (F10).
@@ -364,30 +369,37 @@ that covers the finding.
      - serious
      - The disagreement is found: the clock check timed the routed tree
        without its wires (runs/clock_figures.rst), and now gives 1.672 ns at
-       ss on the second full pass. The skew is open: the tree's spokes route
-       1.6 times their half-perimeter and its padding sits at their far ends.
+       ss on the second full pass. On the fourth pass sign-off's
+       port-register skew passes (0.325 ns at ss) and the project's check
+       fails (0.642 ns of skew, 3.580 ns of insertion). The tree balanced on
+       global routes (runs/clock_tree_routed.rst) has not been routed.
      - ``make check-clocks`` on the routed database
    * - C6
      - The banks' ``web0`` reaches a 10.7 ns slew and slice 2's ``dout0``
        drives 296 fF on the second full pass.
      - serious
-     - Open until placement 32 is routed and checked.
+     - Partly fixed. On the fourth pass 105 pins are over the slew limit at
+       ss and no pin over its capacitance limit. ``web0`` of bank 2 shared one
+       tie cell with 24 other pins across the die (2.29 ns); global placement
+       now gives each tie load its own tie cell. The banks' ``din0`` pins face
+       the die edge, where the rows end, and their long single wires are
+       still open.
      - sign-off's electrical check
    * - C7
      - Repair on an unfinished route loses what it gains (-1.76 to -10.50 ns,
        -0.02 to -6.38 ns).
      - minor
-     - Open. Placement 34's unbounded route converged to 0 violations, so a
-       converged route is now within reach; the third full pass
-       (runs/third_full_pass.rst) is the first to reach repair on such a
-       route.
+     - Fixed. On the fourth pass repair ran on a converged route and kept
+       its gain: setup went from -0.566 to -0.058 ns in the flow's figures
+       (with the 0.8 ns reserve) and to -0.065 ns at sign-off, with 126 nets
+       rerouted and no router violation left.
      - the repair_route stage's log
    * - C8
      - The ECO reserve has no measurement on a route of the current floorplan.
      - serious
-     - Open. On placement 32's global route the bank read to update paths
-       have +0.338 ns before the revision-2 update, below the 0.8 ns reserve.
-       The trial ECO on that database is to measure what the update takes.
+     - Measured, still open. On placement 34's global route the update paths
+       have +1.083 ns before the ECO and -1.934 ns after the second ECO
+       attempt, which loses 3.0 ns there (runs/eco_trial.rst).
      - the trial ECO (runs/eco_trial.rst)
    * - P1
      - Placement 32 was built without the flow's revision-2 reserve. With
