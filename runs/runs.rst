@@ -509,3 +509,33 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 279,304 (design area less macros, with antenna diodes)
      - Clock tree on routed wires
+   * - fourth pass (placement 34, detailed route, antenna stage without repair rounds, repair on the routed database, sign-off)
+     - c1e7931 to the router, 9d96d00 after it
+     - sign-off (SIGNOFF FAIL: crossings; open antenna, slack, electrical)
+     - -0.065 at sign-off
+     - -0.070 (2 endpoints)
+     - +0.225 at ss, +0.049 at ff
+     - n/a (router 0 violations)
+     - 0 (kit deck); LVS clean; 724 antenna nets
+     - 263,503
+     - Fourth pass
+   * - fourth pass, antenna round with every cell locked (2,697 diodes on 721 nets)
+     - 0c2dd0b
+     - antenna stage, rerouting the repaired nets
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - 777 router violations after iteration 20, most at the west end of the upper channel
+     - not recorded
+     - Fourth pass
+   * - placement 37 (placement 34 with ring flops in chain 7, a tie cell for each tie load, the tree balanced on global routes, no antenna repair at global route)
+     - 4210bc0
+     - global route
+     - -0.273
+     - -0.758
+     - +0.471 at ss, +0.057 at ff
+     - 107
+     - not run at this stage
+     - not recorded
+     - Fourth pass (placement 37 is the base of the next pass)
