@@ -166,6 +166,21 @@ so it was not adopted. The global placer does not take padding per instance.
 path a ``nand2_1`` after a ``buf_6`` on 369 fF takes 1.33 ns at 1.05 ns of
 input slew.
 
+Placement 37
+------------
+
+Placement 37 is placement 34 with the fixes above and the clock tree balanced
+on global routes (runs/clock_tree_routed.rst), and without antenna repair at
+global routing (commit 4210bc0, four threads). The stitch logs chain 7 with
+81 flops, global placement inserted 73 tie cells, and global routing ends at::
+
+    global_route: 20 padding cells swapped towards 2.878 ns at ss
+    global_route: slow setup WNS -0.273 ns TNS -0.758 ns, hold WNS 0.471 ns TNS 0.000 ns
+    global_route: fast setup WNS 3.281 ns TNS 0.000 ns, hold WNS 0.057 ns TNS 0.000 ns
+
+with 107 of overflow (placement 34: -0.221 ns, TNS -1.013 ns, 217). Its
+detailed route and sign-off are the next pass.
+
 What was not run
 ----------------
 
