@@ -52,19 +52,31 @@
      // Sweep the uniform word into every bank after reset
      logic [8:0] clear_address;
  
-@@ -172,13 +217,38 @@
+@@ -161,7 +206,7 @@
+     // Select the word from a bank or from the bypass register
+     logic [31:0] bank_read_data [4];
+     logic [31:0] selected_word [2];
+-    logic [31:0] moved_word [2];
++    (* keep *) logic [31:0] moved_word [2];
+ 
+     always_comb begin
+         for (int j = 0; j < 2; j++) begin
+@@ -172,13 +217,42 @@
          end
      end
  
 -    // Update the distribution, passing the spare bits through
 +    // Update the distribution and count the update
 +    // The update count u in bits 31:30 picks the shift (0: 2, 1: 3, 2: 4). The
-+    // shift of 4 keeps the revision-1 adders on nets of their own (keep), and
-+    // the warm-up result is selected after them, so that the ECO leaves those
-+    // adders in place. The count saturates at 2 and 3 is never stored, so u[1]
-+    // alone selects the shift of 4.
++    // shift of 4 keeps the revision-1 adders on nets of their own, and u[1]
++    // then picks between them and the warm-up result in one select per bit.
++    // The count saturates at 2 and 3 is never stored, so u[1] alone selects
++    // the shift of 4. The select's inputs and output are kept, so that
++    // synthesis cannot fold u[1] into the adders or the bypass logic, which
++    // would put it through several levels on the update paths.
 +    (* keep *) logic [29:0] settled_word [2];
-+    logic [29:0] warm_word [2];
++    (* keep *) logic [29:0] warm_word [2];
++    (* keep *) logic        warmed_up [2];
 +
      always_comb begin
          for (int j = 0; j < 2; j++) begin
@@ -72,6 +84,7 @@
 -            moved_word[j][29:20] = moved_count(selected_word[j][29:20], 2'd3, read_falling[j][2]);
 -            moved_word[j][19:10] = moved_count(selected_word[j][19:10], 2'd2, read_falling[j][1]);
 -            moved_word[j][9:0] = moved_count(selected_word[j][9:0], 2'd1, read_falling[j][0]);
++            warmed_up[j] = selected_word[j][31];
 +            settled_word[j][29:20] = moved_count(selected_word[j][29:20], 2'd3, read_falling[j][2]);
 +            settled_word[j][19:10] = moved_count(selected_word[j][19:10], 2'd2, read_falling[j][1]);
 +            settled_word[j][9:0] = moved_count(selected_word[j][9:0], 2'd1, read_falling[j][0]);
@@ -79,7 +92,7 @@
 +                warm_word[j][10 * c +: 10] = warm_count(warm_start(selected_word[j][10 * c +: 10], 2'(c + 1), selected_word[j][30]),
 +                    2'(c + 1), read_falling[j][c], selected_word[j][30]);
 +            end
-+            moved_word[j][29:0] = selected_word[j][31] ? settled_word[j] : warm_word[j];
++            moved_word[j][29:0] = warmed_up[j] ? settled_word[j] : warm_word[j];
 +            moved_word[j][31:30] = selected_word[j][31:30] == 2'd0 ? 2'd1 : 2'd2;
 +        end
 +    end

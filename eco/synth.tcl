@@ -32,7 +32,14 @@ opt
 # copies 196 cells, against 266 with the base script, which buffers and sizes for the unplaced netlist.
 setundef -zero
 select -set model context_model*
-abc -liberty $slow_lib {*}$dont_use_args @model
+
+# Map the final select on its own
+# ABC would fold the select on u[1] into the adders and the bypass logic behind it, which puts u[1] through
+# several levels of the update paths. Mapped apart, each bit of the moved word gets one mux cell with u[1]
+# on its select, and the ECO stage places it at the revision-1 adder output that it takes over.
+select -set final_select @model w:moved_word* %i {%ci1:+[Y]} t:* %i
+abc -liberty $slow_lib {*}$dont_use_args -dont_use sky130_fd_sc_hd__a222oi_1 @model @final_select %d
+abc -liberty $slow_lib {*}$dont_use_args @final_select
 
 # Map the other units with the base script
 set constraints $out/abc.constr

@@ -261,30 +261,48 @@ foreach inst $added {
 }
 puts "$stage: [dict size $anchored] new cells placed at the drivers of the loads they take"
 
-# Place each other new cell at the middle of the cells it connects to, leaving out the tie nets
-# Cells that connect only to new cells take the places found for those, so the pass runs several times.
+# Place each other new cell at the cells it drives, or else at the cells that drive it
+# A new cell sits in the path between those, and its loads are the registers or the cells placed at the old
+# drivers. Nets of more than 16 pins (the bypass hits, the selects) are left out, because their middle lies
+# far from every pin. Cells that drive only new cells take the places found for those, so the pass runs
+# several times.
+proc placed_pins {inst net direction} {
+    set locations {}
+    if {$net eq "NULL" || ![signal_net $net] || [tie_net $net] || [llength [$net getITerms]] > 16} {
+        return $locations
+    }
+    foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+        if {($direction eq "load" && [$other isInputSignal]) || ($direction eq "driver" && [$other isOutputSignal])} {
+            lappend locations [$other_inst getLocation]
+        }
+    }
+    return $locations
+}
+
 foreach pass {1 2 3 4 5 6} {
     foreach inst $added {
         if {[dict exists $anchored [$inst getName]]} continue
-        set x 0
-        set y 0
-        set count 0
+        set loads {}
+        set drivers {}
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![signal_net $net] || [tie_net $net]} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
-                lassign [$other_inst getLocation] other_x other_y
-                incr x $other_x
-                incr y $other_y
-                incr count
+            if {[$iterm isOutputSignal]} {
+                lappend loads {*}[placed_pins $inst [$iterm getNet] load]
+            } elseif {[$iterm isInputSignal]} {
+                lappend drivers {*}[placed_pins $inst [$iterm getNet] driver]
             }
         }
-        if {$count} {
-            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-            $inst setPlacementStatus PLACED
+        set locations [expr {[llength $loads] ? $loads : $drivers}]
+        if {![llength $locations]} continue
+        set x 0
+        set y 0
+        foreach location $locations {
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
         }
+        $inst setLocation [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]
+        $inst setPlacementStatus PLACED
     }
 }
 
