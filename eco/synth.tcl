@@ -38,7 +38,7 @@ select -set model context_model*
 # several levels of the update paths. Mapped apart, each bit of the moved word gets one mux cell with u[1]
 # on its select, and the ECO stage places it at the revision-1 adder output that it takes over.
 select -set final_select @model w:moved_word* %i {%ci1:+[Y]} t:* %i
-abc -liberty $slow_lib {*}$dont_use_args -dont_use sky130_fd_sc_hd__a222oi_1 @model @final_select %d
+abc -liberty $slow_lib {*}$dont_use_args -dont_use sky130_fd_sc_hd__a222oi_1 -dont_use sky130_fd_sc_hd__a22o_* -dont_use sky130_fd_sc_hd__a221o_* @model @final_select %d
 abc -liberty $slow_lib {*}$dont_use_args @final_select
 
 # Map the other units with the base script

@@ -327,7 +327,8 @@ foreach inst $locked {
 # Buffering reconnects the loads of the net it splits, so the loads of the new nets are free too, since a held
 # load stops the resizer at once (RSZ-3006). The other nets of the free cells stay free, because sizing a
 # cell reconnects its pins (ODB-0372). Timing repair only sizes up, since its buffering also splits those
-# nets. Legalization then moves only what repair added or resized.
+# nets. It works to a margin of 0.3 ns, because the global route of the changed nets after repair moves
+# their slack by up to 0.4 ns from run to run. Legalization then moves only what repair added or resized.
 proc repair_new_paths {label} {
     set block [ord::get_db_block]
     set free_cells [dict create]
@@ -366,7 +367,7 @@ proc repair_new_paths {label} {
     puts "$::stage: $label, repair may change [dict size $free_cells] cells"
     report_update_paths "$label, before repair"
     repair_design -max_utilization 85
-    repair_timing -setup -sequence sizeup -max_utilization 85 -max_passes 10
+    repair_timing -setup -sequence sizeup -setup_margin 0.3 -max_utilization 85 -max_passes 10
     report_update_paths "$label, after repair"
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
