@@ -33,12 +33,24 @@ opt
 setundef -zero
 select -set model context_model*
 
-# Map the final select on its own
+# Find the final select and the warm-up cone
 # ABC would fold the select on u[1] into the adders and the bypass logic behind it, which puts u[1] through
 # several levels of the update paths. Mapped apart, each bit of the moved word gets one mux cell with u[1]
-# on its select, and the ECO stage places it at the revision-1 adder output that it takes over.
+# on its select, and the ECO stage places it at the revision-1 adder output that it takes over. The warm-up
+# result depends on u[0], bit 1 of each count and the direction only, so its cone stops at the selected
+# word and at the registers.
+set stops {-sky130_fd_sc_hd__dfxtp_1:-sky130_fd_sc_hd__dfrtp_1:-sky130_sram_2kbyte_1rw1r_32x512_8}
 select -set final_select @model w:moved_word* %i {%ci1:+[Y]} t:* %i
-abc -liberty $slow_lib {*}$dont_use_args -dont_use sky130_fd_sc_hd__a222oi_1 -dont_use sky130_fd_sc_hd__a22o_* -dont_use sky130_fd_sc_hd__a221o_* @model @final_select %d
+select -set selected_cone @model w:selected_word* %i %ci*:$stops
+select -set warm_cone @model w:warm_word* %i %ci*:$stops @selected_cone %d {t:$_*} %i
+
+# Map the model for area, the warm-up cone for depth and then the select
+# The a222oi and the non-inverting AO cells are left out of the model, because the bypass logic of the bits
+# whose base cells fold the adder output into the bypass is copied, and with them it takes 1.8 ns from the
+# select to the bypass register.
+abc -liberty $slow_lib {*}$dont_use_args -dont_use sky130_fd_sc_hd__a222oi_1 -dont_use sky130_fd_sc_hd__a22o_* \
+    -dont_use sky130_fd_sc_hd__a221o_* @model @final_select %d @warm_cone %d
+abc -liberty $slow_lib {*}$dont_use_args -D 1 @warm_cone
 abc -liberty $slow_lib {*}$dont_use_args @final_select
 
 # Map the other units with the base script
