@@ -261,6 +261,25 @@ foreach inst $added {
 }
 puts "$stage: [dict size $anchored] new cells placed at the drivers of the loads they take"
 
+# Place each tap and inverter of a base net at that net's driver
+# It then drives the new loads of the net over their span, and the base driver sees only a short wire more.
+set taps 0
+foreach inst $added {
+    if {![string match *eco_tap_* [$inst getName]] && ![string match *eco_inverter_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                dict set anchored [$inst getName] 1
+                incr taps
+            }
+        }
+    }
+}
+puts "$stage: $taps taps and inverters placed at the drivers of their base nets"
+
 # Place each other new cell at the cells it drives, or else at the cells that drive it
 # A new cell sits in the path between those, and its loads are the registers or the cells placed at the old
 # drivers. Nets of more than 16 pins (the bypass hits, the selects) are left out, because their middle lies

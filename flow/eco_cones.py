@@ -786,13 +786,24 @@ def takeover(arguments):
     log(f"eco_cones: {len(pairs)} patched nets proved equal to base nets, "
         f"{sum(1 for pair in pairs if pair[2])} of them through an inverter")
 
+    # Count the new loads of every base net that the copies read
+    tapped_loads = {}
+    for name in copies:
+        model = library[patched.cells[name]["type"]]
+        for pin, net in patched.cells[name]["pins"].items():
+            if pin in model.inputs and net in matches and not matches[net][1]:
+                tapped_loads[matches[net][0]] = tapped_loads.get(matches[net][0], 0) + 1
+
     # Name the new cells and nets
+    # A base net that feeds two or more copied cells feeds them through a buffer of its own (a tap), so that
+    # its driver sees one new load and not a new net that spans the registers (u[0] and u[1] of each word).
     new_nets = {}
     inverters = {}
+    taps = {}
     cells = []
     connections = []
 
-    def new_net(net, near):
+    def new_net(net, near, tap=False):
         if net in new_nets:
             return new_nets[net]
         if net in ("1'b0", "1'b1"):
@@ -802,6 +813,15 @@ def takeover(arguments):
             return ties[value]
         if net in matches:
             base_net, inverted = matches[net]
+            if not inverted and tap and tapped_loads.get(base_net, 0) >= 2:
+                if base_net not in taps:
+                    name = f"{unit(base_net) or near}eco_tap_{len(taps)}"
+                    output = f"{name}_X"
+                    cells.append((name, arguments.buffer))
+                    connections.append((name, "A", base_net))
+                    connections.append((name, "X", output))
+                    taps[base_net] = output
+                return taps[base_net]
             if not inverted:
                 return base_net
             if base_net not in inverters:
@@ -821,8 +841,9 @@ def takeover(arguments):
         near = unit(name)
         new_name = f"{near}eco{name.rsplit('/', 1)[-1]}"
         cells.append((new_name, cell["type"]))
+        model = library[cell["type"]]
         for pin, net in cell["pins"].items():
-            connections.append((new_name, pin, new_net(net, near)))
+            connections.append((new_name, pin, new_net(net, near, pin in model.inputs)))
     reconnections = []
     for net, new in substitutes.items():
         target = new_net(new, unit(net))
@@ -875,13 +896,13 @@ def takeover(arguments):
 
     registers = sorted({key.rsplit("/", 1)[0] for key in changed})
     log(f"eco_cones: {len(registers)} registers change, {len(copies)} cells copied, "
-        f"{len(inverters)} inverters added, {len(removed)} base cells dead")
+        f"{len(inverters)} inverters and {len(taps)} taps added, {len(removed)} base cells dead")
 
     # Write the patch for the flow
     with open(arguments.patch, "w") as handle:
         handle.write("# ECO patch\n")
         handle.write(f"set eco_registers {tcl_list([(r,) for r in registers])}\n")
-        created = sorted(set(new_nets.values()) | set(inverters.values()))
+        created = sorted(set(new_nets.values()) | set(inverters.values()) | set(taps.values()))
         handle.write(f"set eco_nets {tcl_list([(n,) for n in created])}\n")
         handle.write(f"set eco_cells {tcl_list(cells)}\n")
         handle.write(f"set eco_connections {tcl_list(connections)}\n")
@@ -900,6 +921,7 @@ def main():
     parser.add_argument("--prove", nargs="*", default=[], help="units whose sinks are all proved with z3")
     parser.add_argument("--ignore", nargs="*", default=["scan_out*"], help="sinks left out, such as scan outputs")
     parser.add_argument("--inverter", default="sky130_fd_sc_hd__inv_2")
+    parser.add_argument("--buffer", default="sky130_fd_sc_hd__buf_4", help="cell of the taps on base nets")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--patch", help="Tcl file of the edits")
     parser.add_argument("--check", action="store_true", help="only compare the sinks, and fail if any differ")
