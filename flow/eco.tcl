@@ -83,6 +83,18 @@ proc report_update_paths {label} {
         puts [format "%s: %s, %s setup WNS %.3f ns, hold WNS %.3f ns" $::stage $label $corner \
             [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }
+
+    # Count the failing setup endpoints at slow, and those that pass on the base
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+        -scenes slow] {
+        lappend failing [get_full_name [get_property $path endpoint]]
+    }
+    if {![info exists ::base_failing]} {
+        set ::base_failing $failing
+    }
+    set new_failing [llength [lmap endpoint $failing {expr {$endpoint in $::base_failing ? [continue] : $endpoint}}]]
+    puts "$::stage: $label, [llength $failing] setup endpoints fail at slow, $new_failing of them pass on the base"
 }
 
 # Find the fill
@@ -509,6 +521,11 @@ if {$trial} {
     global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
     estimate_parasitics -global_routing
     report_update_paths "ECO routed again after repair"
+    foreach {pin source} {S "u\[1\]" A0 "the warm-up result"} {
+        set path [lindex [find_timing_paths -through [get_pins u_model/eco*/$pin] -path_delay max -scenes slow] 0]
+        puts [format "%s: ECO routed again after repair, %s into the selects, setup slack %.3f ns at %s" $stage $source \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
     report_checks -from [get_pins u_model/u_bank*/dout1*] \
         -to [get_pins {u_model/update_word*_reg/D u_model/bypass_word*_reg/D}] -path_delay max -scenes slow \
         -fields {slew capacitance fanout} -digits 3
