@@ -61,7 +61,7 @@
  
      always_comb begin
          for (int j = 0; j < 2; j++) begin
-@@ -172,13 +217,42 @@
+@@ -172,13 +217,41 @@
          end
      end
  
@@ -71,9 +71,8 @@
 +    // shift of 4 keeps the revision-1 adders on nets of their own, and u[1]
 +    // then picks between them and the warm-up result in one select per bit.
 +    // The count saturates at 2 and 3 is never stored, so u[1] alone selects
-+    // the shift of 4. The select's inputs and output are kept, so that
-+    // synthesis cannot fold u[1] into the adders or the bypass logic, which
-+    // would put it through several levels on the update paths.
++    // the shift of 4. The select's inputs and output keep their names through
++    // synthesis, so that the ECO synthesis can map the select apart.
 +    (* keep *) logic [29:0] settled_word [2];
 +    (* keep *) logic [29:0] warm_word [2];
 +    (* keep *) logic        warmed_up [2];

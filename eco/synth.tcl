@@ -26,28 +26,27 @@ set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
 
-# Map the context model for area
-# Every cell of the new update cone is added to the base by the ECO, which may add at most 300, and the ECO
-# stage buffers and sizes them once they are placed. With ABC's default script the takeover on placement 34
-# copies 196 cells, against 266 with the base script, which buffers and sizes for the unplaced netlist.
+# Map the context model
+# The ECO adds every new cell of the model to the base, and it may add or move at most 300 cells. The model
+# is therefore mapped for area, and the ECO stage buffers and sizes the new cells once they are placed.
 setundef -zero
 select -set model context_model*
 
 # Find the final select and the warm-up cone
-# ABC would fold the select on u[1] into the adders and the bypass logic behind it, which puts u[1] through
-# several levels of the update paths. Mapped apart, each bit of the moved word gets one mux cell with u[1]
-# on its select, and the ECO stage places it at the revision-1 adder output that it takes over. The warm-up
-# result depends on u[0], bit 1 of each count and the direction only, so its cone stops at the selected
-# word and at the registers.
+# Mapped with the model, the select on u[1] is folded into the adders and the bypass logic behind them, which
+# puts u[1] through several levels of the update paths. Mapped apart, each bit of the moved word gets one
+# mux with u[1] on its select. The warm-up result depends on u[0], bit 1 of each count and the direction
+# only, so its cone stops at the selected word and at the registers.
 set stops {-sky130_fd_sc_hd__dfxtp_1:-sky130_fd_sc_hd__dfrtp_1:-sky130_sram_2kbyte_1rw1r_32x512_8}
 select -set final_select @model w:moved_word* %i {%ci1:+[Y]} t:* %i
 select -set selected_cone @model w:selected_word* %i %ci*:$stops
 select -set warm_cone @model w:warm_word* %i %ci*:$stops @selected_cone %d {t:$_*} %i
 
-# Map the model for area, the warm-up cone for depth and then the select
-# The a222oi and the non-inverting AO cells are left out of the model, because the bypass logic of the bits
-# whose base cells fold the adder output into the bypass is copied, and with them it takes 1.8 ns from the
-# select to the bypass register.
+# Map the model for area, the warm-up cone for depth, then the select
+# The ECO copies the bypass logic of the eight bits whose base cells take the adder output into the bypass
+# directly. Through a222oi_1 and nand2_1 that copy took 1.5 ns after the select on placement 34, and through
+# a22oi and nand3 it takes 0.5 ns, so the a222oi and the non-inverting AO cells are kept out of the model.
+# At the least depth (-D 1) the warm-up cone has three levels, against seven when mapped for area.
 abc -liberty $slow_lib {*}$dont_use_args -dont_use sky130_fd_sc_hd__a222oi_1 -dont_use sky130_fd_sc_hd__a22o_* \
     -dont_use sky130_fd_sc_hd__a221o_* @model @final_select %d @warm_cone %d
 abc -liberty $slow_lib {*}$dont_use_args -D 1 @warm_cone
