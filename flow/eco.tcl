@@ -93,7 +93,12 @@ proc report_update_paths {label} {
     if {![info exists ::base_failing]} {
         set ::base_failing $failing
     }
-    set new_failing [llength [lmap endpoint $failing {expr {$endpoint in $::base_failing ? [continue] : $endpoint}}]]
+    set new_failing 0
+    foreach endpoint $failing {
+        if {$endpoint ni $::base_failing} {
+            incr new_failing
+        }
+    }
     puts "$::stage: $label, [llength $failing] setup endpoints fail at slow, $new_failing of them pass on the base"
 }
 
@@ -358,8 +363,8 @@ foreach inst $locked {
 # Buffering reconnects the loads of the net it splits, so the loads of the new nets are free too, since a held
 # load stops the resizer at once (RSZ-3006). The other nets of the free cells stay free, because sizing a
 # cell reconnects its pins (ODB-0372). Timing repair only sizes up, since its buffering also splits those
-# nets. It works to a margin of 0.3 ns, because the global route of the changed nets after repair moves
-# their slack by up to 0.4 ns from run to run. Legalization then moves only what repair added or resized.
+# nets. It works to a margin of 0.3 ns, because the global route of the changed nets after repair took up to
+# 0.4 ns of their slack on placement 34. Legalization then moves only what repair added or resized.
 proc repair_new_paths {label} {
     set block [ord::get_db_block]
     set free_cells [dict create]
