@@ -427,3 +427,211 @@ bring the update count to the selects through a dedicated, buffered select
 from each bank word, placed along the update and bypass registers. Useful skew
 on the bank clocks, which the specification keeps as the margin of the ECO,
 would have to enter the base's clock tree before it is frozen.
+
+Third attempt on placement 34
+-----------------------------
+
+The second attempt meets the cell limit, but its update paths lose 3.0 ns
+against the base. Its timing reports, and those of the steps below, show
+four causes:
+
+* The area mapping folds u[1] into the adders and into the bypass logic
+  behind them. u[1] then passes a ``buf_16`` and a ``clkinv_16`` on one
+  decoded net and five more levels (``nand2_8``, ``inv_16``, ``a21oi_4``,
+  ``a222oi_1`` and ``nand2_1``) before the bypass register.
+* The bypass logic of eight bits (2, 4, 14, 24, 34, 36, 46 and 56 of the
+  bypass register) is copied, because the base folds the last adder gate of
+  these bits into its bypass cells (for bit 34 an ``and2`` feeds the update
+  register and a ``nand3`` on the same two nets the bypass), so no base net
+  carries their revision-1 update. The copies were ``a222oi_1`` cells placed
+  at the middle of their connections, among them the bypass hits with 33
+  loads. One has 1.28 ns of output slew in the second attempt's worst path,
+  and with the select mapped apart another drove 1.2 ns of wire buffers to
+  its register.
+* Mapped for area with the rest of the model, the warm-up cone has up to
+  seven levels from the selected word, because the mapping shares gates
+  between the counts.
+* u[0], u[1] and bit 1 of each count were read from the base nets, whose
+  drivers took every new load on top of their own. Before the taps below,
+  the ``nand4_4`` of u[0] of word 0 took 0.97 ns into 0.107 pF.
+
+Changes
+~~~~~~~
+
+* The patch keeps the names of the select's inputs and output
+  (``settled_word``, ``warm_word``, ``warmed_up`` and ``moved_word``).
+  ``eco/synth.tcl`` maps the final select apart, which gives one ``mux2_1``
+  per bit with u[1] on its select, and an ``or2`` and a ``nor2`` for the
+  update count of each word. It maps the warm-up cone apart at the least
+  depth, which gives at most three levels from the selected word.
+* The model is mapped without ``a222oi_1``, ``a22o`` and ``a221o``. The
+  copied bypass of the eight bits then takes an ``a22oi`` and a ``nand3``
+  (0.54 ns behind the select, against 1.54 ns for ``a222oi_1`` and
+  ``nand2_1``).
+* The takeover feeds the copied cells through a tap (``buf_4``) on every base
+  net that feeds two or more of them, and the stage places each tap, and
+  each inverter of a base net, at that net's driver. The base driver then
+  sees one load more, and the tap is sized for the new loads.
+* The other new cells are placed at the middle of the cells they drive, or of
+  their drivers while none of their loads is placed. Nets of more than 16
+  pins are left out.
+* Timing repair of the new paths works to a margin of 0.3 ns.
+* The stage counts the failing setup endpoints at ss against those of the
+  base, and the trial reports the worst paths from u[1] and from the warm-up
+  result into the selects.
+
+Run
+~~~
+
+The base is placement 34's global-route database with its synthesized
+netlist, copied into a build folder of its own, as for the second attempt.
+The patched netlist came from ``make eco-synth`` on this record's commit::
+
+    make BUILD=... THREADS=2 eco-synth eco-trial
+    signoff run signoff/rans_enc.toml -D revision=eco -D eco_build=TRIAL \
+        -D base_build=BASE --only equiv,frozen
+    make BUILD=... THREADS=2 eco-function
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage
+     - Sign-off's frozen check
+   * - registers with a new next state
+     - 130
+     -
+   * - base nets substituted, sink pins moved
+     - 67, 18
+     -
+   * - cells copied, inverters added, taps added
+     - 160, 14, 29
+     -
+   * - cells added after repair on placement
+     - 203
+     -
+   * - cells added / removed / resized
+     - 204 / 55 / 2
+     - 204 / 55 / 2
+   * - cells moved
+     - 0 unchanged, 2 resized
+     - 2
+   * - cells added or moved
+     - 206
+     - 206 (goal ``eco_cells_added_moved`` passes)
+
+equiv passed 6 of 6 items in 12 s and frozen 5 of 5, and sign-off's goals
+check reads 206 against the limit of 300 for ``eco_cells_added_moved``.
+``make eco-function`` passed on the revision-2 tree: design 14 of 14 items,
+bench 16 of 16 (0.7294 symbols per lane cycle), coverage 3 of 3 and mutants 2
+of 2, with the three survivors that the base has too.
+
+Timing
+~~~~~~
+
+The update paths, as before, at ss in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Update paths (ns)
+     - Design setup WNS at ss / ff (ns)
+     - Failing setup endpoints at ss (not failing on the base)
+   * - base on its global route
+     - +1.083
+     - -0.282 / +3.873
+     - 17
+   * - ECO placed, before and after repair (placement estimate)
+     - +0.307, +0.307
+     -
+     -
+   * - ECO on the global route, before its repair
+     - -0.770
+     - -0.770 / +3.742
+     - 23 (6)
+   * - ECO repaired on the global route and routed again
+     - +0.301
+     - -0.282 / +3.873
+     - 17 (0)
+
+The worst path from u[1] into the selects has +0.890 ns and the worst from
+the warm-up result +0.453 ns. Hold is unchanged at +0.195 ns (ss) and
+-0.085 ns (ff). Two runs of the same scripts gave the same figures. Global
+routing ends with 246 of overflow (329 for the second attempt run again). The
+worst update path now runs through the revision-1 adders into a copied bypass
+bit:
+
+.. code-block:: text
+
+     1    0.003    0.071    0.342   13.960 v u_model/_4823_/X (sky130_fd_sc_hd__and2_1)
+     3    0.017    0.161    0.677   14.637 v u_model/eco_3182_/X (sky130_fd_sc_hd__mux2_2)
+     1    0.004    0.223    0.289   14.925 ^ u_model/eco_2477_/Y (sky130_fd_sc_hd__a22oi_2)
+     1    0.004    0.149    0.253   15.178 v u_model/eco_2478_/Y (sky130_fd_sc_hd__nand3_1)
+
+The select (``mux2_2``) takes 0.68 ns of this path. The update paths keep
+0.78 ns less slack than on the base, but no endpoint fails that passes on the
+base, and the design's setup WNS is the base's.
+
+Each change was tried on top of the ones before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells added
+     - Added or moved
+     - Update paths at global route (ns)
+   * - second attempt, run again on this record's copy of the base
+     - 233
+     - 260
+     - -2.023
+   * - final select mapped apart, one mux per bit
+     - 198
+     - 212
+     - -1.736
+   * - new cells placed at their loads
+     - 181
+     - 191
+     - -0.389
+   * - ``a222oi_1`` left out of the model
+     - 173
+     - 183
+     - -0.128
+   * - repair to a 0.3 ns margin
+     - 172
+     - 190
+     - -0.117
+   * - ``a22o`` and ``a221o`` left out of the model
+     - 186
+     - 196
+     - +0.163
+   * - warm-up cone at the least depth
+     - 183
+     - 193
+     - +0.215
+   * - taps at the base drivers (this record)
+     - 204
+     - 206
+     - +0.301
+
+The figures are the stage's counts, and only the last was also counted by
+sign-off.
+
+Routed path
+~~~~~~~~~~~
+
+The routed base of placement 34 was still being built when this record was
+written (its detailed route had finished and antenna repair was running), so
+``make eco`` was not run for this attempt.
+
+Not checked
+~~~~~~~~~~~
+
+The update paths were judged on global-route parasitics only. The routed
+stage repairs on placement estimates, and the detailed route, antennas, DRC,
+LVS and extracted timing of this attempt are not known. Hold was not
+repaired. Sign-off's gatesim, rtl, timing and layout checks were not run on
+the ECO netlist. The select and the taps were not weighed against the
+specification's plan for the ECO (section ECO readiness, one carry chain with
+a select in front of it), and the design review has not seen them.

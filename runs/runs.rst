@@ -499,3 +499,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded; 234 cells added and 28 moved, 73 removed (sign-off)
      - Revision-2 ECO trial
+   * - revision-2 ECO, third attempt, on placement 34's global-route base (trial)
+     - this record's commit, make eco-trial on a copy of the base
+     - incremental global route after a second repair on it
+     - -0.282 as the base, with 17 failing endpoints and none new; update paths +0.301 (base +1.083)
+     - not recorded
+     - +0.195 at ss, -0.085 at ff (as the base)
+     - 246
+     - not run
+     - not recorded; 204 cells added and 2 moved, 55 removed (sign-off)
+     - Revision-2 ECO trial

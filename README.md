@@ -66,11 +66,13 @@ Open:
 - Port registers (F9, P4). 160 of the 232 stream ports that end on a register have none within 100 µm.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices; its
   loop misses by up to 0.221 ns at global route (F6, P2).
-- Revision 2 as an ECO. The second attempt (runs/eco_trial.rst) keeps the revision-1 adders and forms the warm-up from
-  the count that a word can hold during warm-up. On placement 34's global route sign-off proves it equivalent to the
-  patched netlist, the frozen items hold, and it adds or moves 262 cells against the limit of 300. The update paths
-  fall from +1.08 to -1.93 ns there. The routed base of placement 34, and so the routed ECO, do not exist yet.
-  Release 1.0 waits for both revisions' sign-off.
+- Revision 2 as an ECO. The third attempt (runs/eco_trial.rst) keeps the revision-1 adders, forms the warm-up from
+  the count that a word can hold during warm-up, and selects between them with one mux per bit on u[1], fed through
+  taps at the base drivers. On placement 34's global route sign-off proves it equivalent to the patched netlist, the
+  frozen items hold, and it adds or moves 206 cells against the limit of 300. The update paths keep +0.30 ns there
+  (+1.08 ns on the base), and the design's setup WNS stays at the base's -0.282 ns with no new failing endpoint.
+  The routed base of placement 34, and so the routed ECO, do not exist yet. Release 1.0 waits for both revisions'
+  sign-off.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check. The scan check's testbench asserts the test protocol behind it: no capture edge within three core periods
