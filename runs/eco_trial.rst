@@ -623,14 +623,48 @@ Routed path
 
 The routed base of placement 34 was still being built when this record was
 written (its detailed route had finished and antenna repair was running), so
-``make eco`` was not run for this attempt.
+``make eco`` was not run on it. To check that the stage still runs on a routed
+base, it was run as for the second attempt on the routed base of the first
+attempt (second full pass, with the SPEF of repair_route) with
+``DETAIL_ROUTE_ITERATIONS=0``. It finished in 11.2 min, and the edited netlist
+matched the patched one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second attempt
+     - This attempt
+   * - cells added / removed / resized (stage)
+     - 200 / 86 / 46
+     - 203 / 69 / 43
+   * - cells added or moved (stage)
+     - 235
+     - 225
+   * - update paths placed, before and after repair (ns)
+     - -0.906, -1.983
+     - -1.517, -0.987
+   * - update paths on extracted parasitics (ns, base -0.419)
+     - -6.988
+     - -2.305
+   * - router violations after one iteration, antenna nets
+     - 72,938, 359
+     - 70,947, 357
+
+On that base 981 setup endpoints fail at ss, and the ECO adds 57. The worst
+update path runs through the tap of u[0] of word 0, a ``buf_4`` that drives
+0.234 pF with 1.0 ns of slew, and through warm-up cells that drive the detours
+of the router's first iteration (an ``xnor2_2`` takes 1.9 ns into 0.098 pF).
+The routed stage repairs on placement estimates only, so nothing sized the
+tap or these cells for the routed wires. The trial's second repair on the
+global route is what the routed stage lacks.
 
 Not checked
 ~~~~~~~~~~~
 
 The update paths were judged on global-route parasitics only. The routed
-stage repairs on placement estimates, and the detailed route, antennas, DRC,
-LVS and extracted timing of this attempt are not known. Hold was not
+stage repairs on placement estimates, and on placement 34 the detailed route,
+antennas, DRC, LVS and extracted timing of this attempt are not known. Hold was not
 repaired. Sign-off's gatesim, rtl, timing and layout checks were not run on
 the ECO netlist. The select and the taps were not weighed against the
 specification's plan for the ECO (section ECO readiness, one carry chain with
