@@ -471,7 +471,7 @@ Changes
 * The takeover feeds the copied cells through a tap (``buf_4``) on every base
   net that feeds two or more of them, and the stage places each tap, and
   each inverter of a base net, at that net's driver. The base driver then
-  sees one load more, and the tap is sized for the new loads.
+  sees one load more, and the tap drives the span of the new loads.
 * The other new cells are placed at the middle of the cells they drive, or of
   their drivers while none of their loads is placed. Nets of more than 16
   pins are left out.
@@ -557,7 +557,7 @@ The update paths, as before, at ss in the functional mode:
 
 The worst path from u[1] into the selects has +0.890 ns and the worst from
 the warm-up result +0.453 ns. Hold is unchanged at +0.195 ns (ss) and
--0.085 ns (ff). Two runs of the same scripts gave the same figures. Global
+-0.085 ns (ff). Three runs of the same scripts gave the same figures. Global
 routing ends with 246 of overflow (329 for the second attempt run again). The
 worst update path now runs through the revision-1 adders into a copied bypass
 bit:
@@ -664,8 +664,8 @@ Not checked
 
 The update paths were judged on global-route parasitics only. The routed
 stage repairs on placement estimates, and on placement 34 the detailed route,
-antennas, DRC, LVS and extracted timing of this attempt are not known. Hold was not
-repaired. Sign-off's gatesim, rtl, timing and layout checks were not run on
-the ECO netlist. The select and the taps were not weighed against the
+antennas, DRC, LVS and extracted timing of this attempt are not known. Hold
+was not repaired. Sign-off's gatesim, rtl, timing and layout checks were not
+run on the ECO netlist. The select and the taps were not weighed against the
 specification's plan for the ECO (section ECO readiness, one carry chain with
 a select in front of it), and the design review has not seen them.
