@@ -618,16 +618,80 @@ Each change was tried on top of the ones before it:
 The figures are the stage's counts, and only the last was also counted by
 sign-off.
 
-Routed path
-~~~~~~~~~~~
+Routed ECO on placement 34
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed base of placement 34 was still being built when this record was
-written (its detailed route had finished and antenna repair was running), so
-``make eco`` was not run on it. To check that the stage still runs on a routed
-base, it was run as for the second attempt on the routed base of the first
-attempt (second full pass, with the SPEF of repair_route) with
-``DETAIL_ROUTE_ITERATIONS=0``. It finished in 11.2 min, and the edited netlist
-matched the patched one.
+A finished routed base of placement 34 (route and repair_route of another
+build of the full flow, from the same synthesized netlist) was copied into a
+build folder of its own, and the ECO was built on it through make::
+
+    make BUILD=... THREADS=2 DETAIL_ROUTE_ITERATIONS=30 ECO_BASE=.../route/rans_enc.odb \
+        ECO_SPEF=.../repair_route eco
+    signoff run signoff/rans_enc.toml -D revision=eco -D eco_build=.../eco \
+        -D base_build=... --only equiv,frozen,goals
+
+The bound on the router keeps the stage from its antenna rounds, which would
+also repair the base's own antenna nets. The router needed five iterations
+(1,367 violations after the first, 0 after the fifth). The stage took
+14.2 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - cells added / removed / resized / moved (sign-off's frozen check)
+     -
+     - 203 / 55 / 1 / 1 (204 added or moved, 510 nets rerouted)
+   * - router violations, antenna nets
+     - 0, not counted by the stage
+     - 0, 730
+   * - update paths, extracted (ns)
+     - +1.006
+     - -0.504
+   * - design setup WNS at ss / ff (ns)
+     - -0.058 / +3.998
+     - -0.504 / +3.938
+   * - failing setup endpoints at ss (not failing on the base)
+     - 2
+     - 16 (14)
+   * - hold WNS at ss / ff (ns)
+     - +0.225 / +0.049
+     - +0.225 / +0.050
+
+equiv passed 6 of 6 items and frozen 5 of 5, and the goals check reads 204
+against 300. 27,214 of the 27,451 fill cells went back in place with 159 new
+ones. On placement estimates the update paths read -0.114 ns before the
+stage's repair and +0.269 ns after it, so the routed ECO misses by 0.5 ns what
+the estimate promised. The worst path runs through the tap of u[0] of word 0:
+
+.. code-block:: text
+
+     2    0.009    0.198    0.257   11.283 ^ u_model/_3941_/Y (sky130_fd_sc_hd__nand4_1)
+    21    0.278    1.208    1.034   12.317 ^ u_model/eco_tap_6/X (sky130_fd_sc_hd__buf_4)
+     6    0.030    0.617    1.057   13.374 v u_model/eco_3127_/Y (sky130_fd_sc_hd__nand2_1)
+     2    0.016    0.632    0.826   14.200 ^ u_model/eco_3146_/Y (sky130_fd_sc_hd__xnor2_1)
+     1    0.003    0.245    0.391   14.591 v u_model/eco_3153_/Y (sky130_fd_sc_hd__o21ai_0)
+     3    0.010    0.182    0.833   15.424 v u_model/eco_3224_/X (sky130_fd_sc_hd__mux2_1)
+     1    0.008    0.394    0.453   15.877 ^ u_model/eco_2517_/Y (sky130_fd_sc_hd__a22oi_1)
+     1    0.005    0.179    0.321   16.198 v u_model/eco_2518_/Y (sky130_fd_sc_hd__nand3_1)
+
+The tap drives its 21 loads over 0.278 pF of routed wire at its first size,
+and the warm-up cells behind it keep theirs too. The routed stage repairs only
+once, on placement estimates, which put the update paths at +0.269 ns. The
+trial repairs a second time on its global route, where the same tap went to
+``buf_6`` and the ``nand2_1`` behind it to ``nand2_4``. The routed stage needs
+that second repair, on the extracted parasitics after the detailed route and
+with a second route of the changes, before its timing can match the trial's.
+
+Routed base of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To compare with the second attempt's check, the stage was also run as for
+that check on the routed base of the first attempt (second full pass, with
+the SPEF of repair_route) with ``DETAIL_ROUTE_ITERATIONS=0``. It finished in
+11.2 min, and the edited netlist matched the patched one.
 
 .. list-table::
    :header-rows: 1
@@ -662,10 +726,10 @@ global route is what the routed stage lacks.
 Not checked
 ~~~~~~~~~~~
 
-The update paths were judged on global-route parasitics only. The routed
-stage repairs on placement estimates, and on placement 34 the detailed route,
-antennas, DRC, LVS and extracted timing of this attempt are not known. Hold
-was not repaired. Sign-off's gatesim, rtl, timing and layout checks were not
+The routed ECO on placement 34 misses setup as above, and its antennas were
+neither repaired nor compared with the base's. DRC and LVS were not run on it,
+and ``make eco-gds`` and ``make eco-timing`` were not run. Hold was not
+repaired. Sign-off's gatesim, rtl, timing and layout checks were not
 run on the ECO netlist. The select and the taps were not weighed against the
 specification's plan for the ECO (section ECO readiness, one carry chain with
 a select in front of it), and the design review has not seen them.

@@ -509,3 +509,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - not recorded; 204 cells added and 2 moved, 55 removed (sign-off)
      - Revision-2 ECO trial
+   * - revision-2 ECO, third attempt, on a routed base of placement 34
+     - this record's commit, make eco on a copy of the base
+     - ECO: detailed route of the changes (0 violations after five iterations), fill; no antenna round
+     - -0.504 extracted, of which the update paths (base -0.058, update paths +1.006); 16 failing endpoints, 14 of them new
+     - not recorded
+     - +0.225 at ss, +0.050 at ff
+     - n/a
+     - not run; 730 antenna nets
+     - not recorded; 203 cells added and 1 moved, 55 removed (sign-off)
+     - Revision-2 ECO trial
