@@ -589,6 +589,68 @@ if {$bounded} {
 route_changes $route_options
 puts "$stage: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
 
+# Extract both corners of the routed block
+set rule_files [dict create slow max fast min]
+proc extract_corners {prefix} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file \
+            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::rule_files $corner].calibre
+        write_spef $::out/$prefix$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::out/$prefix$corner.spef
+    }
+}
+
+# Repair again on the extracted parasitics, and route the changes again
+# The first repair sees the new nets on placement estimates only. On placement 34 it left a tap of 21 loads
+# at its first size, and the routed ECO missed setup by 0.5 ns. The nets that this repair changes are
+# estimated from placement and the others keep their extracted values, as in the routed repair stage.
+# Every net of a cell that it adds, resizes or moves loses its wires.
+extract_corners first_route_
+report_update_paths "ECO routed, before its second repair"
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set routed_terminals [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        dict set routed_terminals [$net getName] [net_terminals $net]
+    }
+}
+global_route -start_incremental -congestion_iterations 10
+est::set_parasitics_src placement
+repair_new_paths "ECO routed"
+count_changes
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] &&
+        [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+dict for {name terminals} $routed_terminals {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [net_terminals $net] ne $terminals} {
+        dict set rerouted $name $net
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "$stage: [dict size $rerouted] nets to route again after the second repair ([elapsed])"
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+route_changes $route_options
+puts "$stage: the router left [drt::detailed_route_num_drvs] violations after the second repair ([elapsed])"
+
 # Repair antennas on the rerouted wires, and route again
 # Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most.
 # A bounded route ends with the router's own violations, which antenna repair cannot clear, so it only
@@ -721,15 +783,7 @@ write_def $out/$top.def
 write_db $out/$top.odb
 
 # Extract both corners and time the ECO
-set rule_files [dict create slow max fast min]
-foreach corner {slow fast} {
-    extract_parasitics -ext_model_file \
-        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_files $corner].calibre
-    write_spef $out/$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/$corner.spef
-}
+extract_corners ""
 report_parasitic_annotation
 report_update_paths "ECO on extracted parasitics"
 puts "$stage: done ([elapsed])"
