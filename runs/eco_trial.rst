@@ -631,40 +631,12 @@ build folder of its own, and the ECO was built on it through make::
         -D base_build=... --only equiv,frozen,goals
 
 The bound on the router keeps the stage from its antenna rounds, which would
-also repair the base's own antenna nets. The router needed five iterations
-(1,367 violations after the first, 0 after the fifth). The stage took
-14.2 min.
+also repair the base's own antenna nets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Base
-     - ECO
-   * - cells added / removed / resized / moved (sign-off's frozen check)
-     -
-     - 203 / 55 / 1 / 1 (204 added or moved, 510 nets rerouted)
-   * - router violations, antenna nets
-     - 0, not counted by the stage
-     - 0, 730
-   * - update paths, extracted (ns)
-     - +1.006
-     - -0.504
-   * - design setup WNS at ss / ff (ns)
-     - -0.058 / +3.998
-     - -0.504 / +3.938
-   * - failing setup endpoints at ss (not failing on the base)
-     - 2
-     - 16 (14)
-   * - hold WNS at ss / ff (ns)
-     - +0.225 / +0.049
-     - +0.225 / +0.050
-
-equiv passed 6 of 6 items and frozen 5 of 5, and the goals check reads 204
-against 300. 27,214 of the 27,451 fill cells went back in place with 159 new
-ones. On placement estimates the update paths read -0.114 ns before the
-stage's repair and +0.269 ns after it, so the routed ECO misses by 0.5 ns what
-the estimate promised. The worst path runs through the tap of u[0] of word 0:
+The first run repaired only once, on placement estimates, which put the update
+paths at +0.269 ns. After the detailed route they read -0.504 ns on extracted
+parasitics, with 14 new failing endpoints. The worst path ran through the tap
+of u[0] of word 0, still at its first size:
 
 .. code-block:: text
 
@@ -677,13 +649,58 @@ the estimate promised. The worst path runs through the tap of u[0] of word 0:
      1    0.008    0.394    0.453   15.877 ^ u_model/eco_2517_/Y (sky130_fd_sc_hd__a22oi_1)
      1    0.005    0.179    0.321   16.198 v u_model/eco_2518_/Y (sky130_fd_sc_hd__nand3_1)
 
-The tap drives its 21 loads over 0.278 pF of routed wire at its first size,
-and the warm-up cells behind it keep theirs too. The routed stage repairs only
-once, on placement estimates, which put the update paths at +0.269 ns. The
-trial repairs a second time on its global route, where the same tap went to
-``buf_6`` and the ``nand2_1`` behind it to ``nand2_4``. The routed stage needs
-that second repair, on the extracted parasitics after the detailed route and
-with a second route of the changes, before its timing can match the trial's.
+The trial had sized the same tap to ``buf_6`` and the ``nand2_1`` behind it
+to ``nand2_4`` in its second repair on the global route. The routed stage now
+repairs a second time in the same way, on the parasitics extracted after the
+detailed route, with the nets that this repair changes estimated from
+placement. Every net of a cell that it adds, resizes or moves loses its wires
+and is routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO, one repair
+     - ECO, second repair (this record)
+   * - cells added / removed / resized / moved (sign-off's frozen check)
+     -
+     - 203 / 55 / 1 / 1
+     - 204 / 55 / 2 / 2
+   * - cells added or moved, nets rerouted (sign-off)
+     -
+     - 204, 510
+     - 206, 607
+   * - router violations, antenna nets
+     - not counted by the stage
+     - 0, 730
+     - 0, 728
+   * - update paths, extracted (ns)
+     - +1.006
+     - -0.504
+     - +0.017
+   * - design setup WNS at ss / ff (ns)
+     - -0.058 / +3.998
+     - -0.504 / +3.938
+     - -0.058 / +3.993
+   * - failing setup endpoints at ss (not failing on the base)
+     - 2
+     - 16 (14)
+     - 2 (0)
+   * - hold WNS at ss / ff (ns)
+     - +0.225 / +0.049
+     - +0.225 / +0.050
+     - +0.225 / +0.050
+
+The second repair read +0.230 ns on the update paths before the second route
+of its 53 nets, and +0.017 ns after it. The router needed five iterations for
+the first route (1,367 violations after the first) and five for the second,
+and the stage took 23.8 min against 14.2 min with one repair. equiv passed 6
+of 6 items and frozen 5 of 5 on both databases, and the goals check reads 206
+against 300. 27,206 of the 27,451 fill cells went back in place with 162 new
+ones. The update paths keep 0.99 ns less slack than on the base, where the
+trial keeps 0.78 ns less, and the margin of repair was not kept after the
+second route.
 
 Routed base of the first attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -726,8 +743,8 @@ global route is what the routed stage lacks.
 Not checked
 ~~~~~~~~~~~
 
-The routed ECO on placement 34 misses setup as above, and its antennas were
-neither repaired nor compared with the base's. DRC and LVS were not run on it,
+The antennas of the routed ECO on placement 34 were neither repaired nor
+compared with the base's. DRC and LVS were not run on it,
 and ``make eco-gds`` and ``make eco-timing`` were not run. Hold was not
 repaired. Sign-off's gatesim, rtl, timing and layout checks were not
 run on the ECO netlist. The select and the taps were not weighed against the

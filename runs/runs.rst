@@ -511,11 +511,11 @@ otherwise. Area is the standard-cell area from the stage's report.
      - Revision-2 ECO trial
    * - revision-2 ECO, third attempt, on a routed base of placement 34
      - this record's commit, make eco on a copy of the base
-     - ECO: detailed route of the changes (0 violations after five iterations), fill; no antenna round
-     - -0.504 extracted, of which the update paths (base -0.058, update paths +1.006); 16 failing endpoints, 14 of them new
+     - ECO: detailed route of the changes, second repair on extracted parasitics and second route (0 violations), fill; no antenna round
+     - -0.058 extracted as the base, 2 failing endpoints and none new; update paths +0.017 (base +1.006)
      - not recorded
      - +0.225 at ss, +0.050 at ff
      - n/a
-     - not run; 730 antenna nets
-     - not recorded; 203 cells added and 1 moved, 55 removed (sign-off)
+     - not run; 728 antenna nets
+     - not recorded; 204 cells added and 2 moved, 55 removed (sign-off)
      - Revision-2 ECO trial

@@ -71,9 +71,10 @@ Open:
   taps at the base drivers. On placement 34's global route sign-off proves it equivalent to the patched netlist, the
   frozen items hold, and it adds or moves 206 cells against the limit of 300. The update paths keep +0.30 ns there
   (+1.08 ns on the base), and the design's setup WNS stays at the base's -0.282 ns with no new failing endpoint.
-  Built on a routed base of placement 34, the same ECO adds or moves 204 cells, is equivalent and routes to 0
-  violations, but its update paths fall from +1.01 to -0.50 ns on extracted parasitics (14 new failing endpoints),
-  since the routed stage repairs only on placement estimates. Release 1.0 waits for both revisions' sign-off.
+  Built with `make eco` on a copy of a routed base of placement 34, it adds or moves 206 cells, is equivalent and
+  routes to 0 violations, and after a second repair on its extracted parasitics the update paths keep +0.02 ns
+  (+1.01 ns on that base) with the base's setup WNS of -0.058 ns and no new failing endpoint. Its antennas, DRC and
+  LVS are not checked. Release 1.0 waits for both revisions' sign-off.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check. The scan check's testbench asserts the test protocol behind it: no capture edge within three core periods
