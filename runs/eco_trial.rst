@@ -476,6 +476,8 @@ Changes
   their drivers while none of their loads is placed. Nets of more than 16
   pins are left out.
 * Timing repair of the new paths works to a margin of 0.3 ns.
+* The routed stage repairs a second time on the parasitics extracted after
+  the detailed route, and routes the changes again (below).
 * The stage counts the failing setup endpoints at ss against those of the
   base, and the trial reports the worst paths from u[1] and from the warm-up
   result into the selects.
@@ -707,8 +709,9 @@ Routed base of the first attempt
 
 To compare with the second attempt's check, the stage was also run as for
 that check on the routed base of the first attempt (second full pass, with
-the SPEF of repair_route) with ``DETAIL_ROUTE_ITERATIONS=0``. It finished in
-11.2 min, and the edited netlist matched the patched one.
+the SPEF of repair_route) with ``DETAIL_ROUTE_ITERATIONS=0``, before the
+routed stage had its second repair. It finished in 11.2 min, and the edited
+netlist matched the patched one.
 
 .. list-table::
    :header-rows: 1
