@@ -83,6 +83,23 @@ proc report_update_paths {label} {
         puts [format "%s: %s, %s setup WNS %.3f ns, hold WNS %.3f ns" $::stage $label $corner \
             [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
     }
+
+    # Count the failing setup endpoints at slow, and those that pass on the base
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+        -scenes slow] {
+        lappend failing [get_full_name [get_property $path endpoint]]
+    }
+    if {![info exists ::base_failing]} {
+        set ::base_failing $failing
+    }
+    set new_failing 0
+    foreach endpoint $failing {
+        if {$endpoint ni $::base_failing} {
+            incr new_failing
+        }
+    }
+    puts "$::stage: $label, [llength $failing] setup endpoints fail at slow, $new_failing of them pass on the base"
 }
 
 # Find the fill
@@ -261,30 +278,67 @@ foreach inst $added {
 }
 puts "$stage: [dict size $anchored] new cells placed at the drivers of the loads they take"
 
-# Place each other new cell at the middle of the cells it connects to, leaving out the tie nets
-# Cells that connect only to new cells take the places found for those, so the pass runs several times.
+# Place each tap and inverter of a base net at that net's driver
+# It then drives the new loads of the net over their span, and the base driver sees only a short wire more.
+set taps 0
+foreach inst $added {
+    if {![string match *eco_tap_* [$inst getName]] && ![string match *eco_inverter_* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                dict set anchored [$inst getName] 1
+                incr taps
+            }
+        }
+    }
+}
+puts "$stage: $taps taps and inverters placed at the drivers of their base nets"
+
+# Place each other new cell at the cells it drives, or else at the cells that drive it
+# A new cell sits in the path between those, and its loads are the registers or the cells placed at the old
+# drivers. Nets of more than 16 pins (the bypass hits, the selects) are left out, because their middle lies
+# far from every pin. Cells that drive only new cells take the places found for those, so the pass runs
+# several times.
+proc placed_pins {inst net direction} {
+    set locations {}
+    if {$net eq "NULL" || ![signal_net $net] || [tie_net $net] || [llength [$net getITerms]] > 16} {
+        return $locations
+    }
+    foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
+        if {($direction eq "load" && [$other isInputSignal]) || ($direction eq "driver" && [$other isOutputSignal])} {
+            lappend locations [$other_inst getLocation]
+        }
+    }
+    return $locations
+}
+
 foreach pass {1 2 3 4 5 6} {
     foreach inst $added {
         if {[dict exists $anchored [$inst getName]]} continue
-        set x 0
-        set y 0
-        set count 0
+        set loads {}
+        set drivers {}
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![signal_net $net] || [tie_net $net]} continue
-            foreach other [$net getITerms] {
-                set other_inst [$other getInst]
-                if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} continue
-                lassign [$other_inst getLocation] other_x other_y
-                incr x $other_x
-                incr y $other_y
-                incr count
+            if {[$iterm isOutputSignal]} {
+                lappend loads {*}[placed_pins $inst [$iterm getNet] load]
+            } elseif {[$iterm isInputSignal]} {
+                lappend drivers {*}[placed_pins $inst [$iterm getNet] driver]
             }
         }
-        if {$count} {
-            $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-            $inst setPlacementStatus PLACED
+        set locations [expr {[llength $loads] ? $loads : $drivers}]
+        if {![llength $locations]} continue
+        set x 0
+        set y 0
+        foreach location $locations {
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
         }
+        $inst setLocation [expr {$x / [llength $locations]}] [expr {$y / [llength $locations]}]
+        $inst setPlacementStatus PLACED
     }
 }
 
@@ -309,7 +363,8 @@ foreach inst $locked {
 # Buffering reconnects the loads of the net it splits, so the loads of the new nets are free too, since a held
 # load stops the resizer at once (RSZ-3006). The other nets of the free cells stay free, because sizing a
 # cell reconnects its pins (ODB-0372). Timing repair only sizes up, since its buffering also splits those
-# nets. Legalization then moves only what repair added or resized.
+# nets. It works to a margin of 0.3 ns, because the global route of the changed nets after repair took up to
+# 0.4 ns of their slack on placement 34. Legalization then moves only what repair added or resized.
 proc repair_new_paths {label} {
     set block [ord::get_db_block]
     set free_cells [dict create]
@@ -348,7 +403,7 @@ proc repair_new_paths {label} {
     puts "$::stage: $label, repair may change [dict size $free_cells] cells"
     report_update_paths "$label, before repair"
     repair_design -max_utilization 85
-    repair_timing -setup -sequence sizeup -max_utilization 85 -max_passes 10
+    repair_timing -setup -sequence sizeup -setup_margin 0.3 -max_utilization 85 -max_passes 10
     report_update_paths "$label, after repair"
     foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
@@ -471,6 +526,11 @@ if {$trial} {
     global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
     estimate_parasitics -global_routing
     report_update_paths "ECO routed again after repair"
+    foreach {pin source} {S "u\[1\]" A0 "the warm-up result"} {
+        set path [lindex [find_timing_paths -through [get_pins u_model/eco*/$pin] -path_delay max -scenes slow] 0]
+        puts [format "%s: ECO routed again after repair, %s into the selects, setup slack %.3f ns at %s" $stage $source \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
     report_checks -from [get_pins u_model/u_bank*/dout1*] \
         -to [get_pins {u_model/update_word*_reg/D u_model/bypass_word*_reg/D}] -path_delay max -scenes slow \
         -fields {slew capacitance fanout} -digits 3
@@ -528,6 +588,68 @@ if {$bounded} {
 }
 route_changes $route_options
 puts "$stage: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
+
+# Extract both corners of the routed block
+set rule_files [dict create slow max fast min]
+proc extract_corners {prefix} {
+    foreach corner {slow fast} {
+        extract_parasitics -ext_model_file \
+            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::rule_files $corner].calibre
+        write_spef $::out/$prefix$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::out/$prefix$corner.spef
+    }
+}
+
+# Repair again on the extracted parasitics, and route the changes again
+# The first repair sees the new nets on placement estimates only. On placement 34 it left a tap of 21 loads
+# at its first size, and the routed ECO missed setup by 0.5 ns. The nets that this repair changes are
+# estimated from placement and the others keep their extracted values, as in the routed repair stage.
+# Every net of a cell that it adds, resizes or moves loses its wires.
+extract_corners first_route_
+report_update_paths "ECO routed, before its second repair"
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set routed_terminals [dict create]
+foreach net [$block getNets] {
+    if {[signal_net $net] && [$net getWire] ne "NULL"} {
+        dict set routed_terminals [$net getName] [net_terminals $net]
+    }
+}
+global_route -start_incremental -congestion_iterations 10
+est::set_parasitics_src placement
+repair_new_paths "ECO routed"
+count_changes
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_cells $name] &&
+        [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [signal_net $net]} {
+            dict set rerouted [$net getName] $net
+        }
+    }
+}
+dict for {name terminals} $routed_terminals {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [net_terminals $net] ne $terminals} {
+        dict set rerouted $name $net
+    }
+}
+dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "$stage: [dict size $rerouted] nets to route again after the second repair ([elapsed])"
+global_route -end_incremental -allow_congestion -congestion_iterations 10
+route_changes $route_options
+puts "$stage: the router left [drt::detailed_route_num_drvs] violations after the second repair ([elapsed])"
 
 # Repair antennas on the rerouted wires, and route again
 # Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most.
@@ -661,15 +783,7 @@ write_def $out/$top.def
 write_db $out/$top.odb
 
 # Extract both corners and time the ECO
-set rule_files [dict create slow max fast min]
-foreach corner {slow fast} {
-    extract_parasitics -ext_model_file \
-        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_files $corner].calibre
-    write_spef $out/$corner.spef
-}
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/$corner.spef
-}
+extract_corners ""
 report_parasitic_annotation
 report_update_paths "ECO on extracted parasitics"
 puts "$stage: done ([elapsed])"

@@ -427,3 +427,329 @@ bring the update count to the selects through a dedicated, buffered select
 from each bank word, placed along the update and bypass registers. Useful skew
 on the bank clocks, which the specification keeps as the margin of the ECO,
 would have to enter the base's clock tree before it is frozen.
+
+Third attempt on placement 34
+-----------------------------
+
+The second attempt meets the cell limit, but its update paths lose 3.0 ns
+against the base. Its timing reports, and those of the steps below, show
+four causes:
+
+* The area mapping folds u[1] into the adders and into the bypass logic
+  behind them. u[1] then passes a ``buf_16`` and a ``clkinv_16`` on one
+  decoded net and five more levels (``nand2_8``, ``inv_16``, ``a21oi_4``,
+  ``a222oi_1`` and ``nand2_1``) before the bypass register.
+* The bypass logic of eight bits (2, 4, 14, 24, 34, 36, 46 and 56 of the
+  bypass register) is copied, because the base folds the last adder gate of
+  these bits into its bypass cells (for bit 34 an ``and2`` feeds the update
+  register and a ``nand3`` on the same two nets the bypass), so no base net
+  carries their revision-1 update. The copies were ``a222oi_1`` cells placed
+  at the middle of their connections, among them the bypass hits with 33
+  loads. One has 1.28 ns of output slew in the second attempt's worst path,
+  and with the select mapped apart another drove 1.2 ns of wire buffers to
+  its register.
+* Mapped for area with the rest of the model, the warm-up cone has up to
+  seven levels from the selected word, because the mapping shares gates
+  between the counts.
+* u[0], u[1] and bit 1 of each count were read from the base nets, whose
+  drivers took every new load on top of their own. Before the taps below,
+  the ``nand4_4`` of u[0] of word 0 took 0.97 ns into 0.107 pF.
+
+Changes
+~~~~~~~
+
+* The patch keeps the names of the select's inputs and output
+  (``settled_word``, ``warm_word``, ``warmed_up`` and ``moved_word``).
+  ``eco/synth.tcl`` maps the final select apart, which gives one ``mux2_1``
+  per bit with u[1] on its select, and an ``or2`` and a ``nor2`` for the
+  update count of each word. It maps the warm-up cone apart at the least
+  depth, which gives at most three levels from the selected word.
+* The model is mapped without ``a222oi_1``, ``a22o`` and ``a221o``. The
+  copied bypass of the eight bits then takes an ``a22oi`` and a ``nand3``
+  (0.54 ns behind the select, against 1.54 ns for ``a222oi_1`` and
+  ``nand2_1``).
+* The takeover feeds the copied cells through a tap (``buf_4``) on every base
+  net that feeds two or more of them, and the stage places each tap, and
+  each inverter of a base net, at that net's driver. The base driver then
+  sees one load more, and the tap drives the span of the new loads.
+* The other new cells are placed at the middle of the cells they drive, or of
+  their drivers while none of their loads is placed. Nets of more than 16
+  pins are left out.
+* Timing repair of the new paths works to a margin of 0.3 ns.
+* The routed stage repairs a second time on the parasitics extracted after
+  the detailed route, and routes the changes again (below).
+* The stage counts the failing setup endpoints at ss against those of the
+  base, and the trial reports the worst paths from u[1] and from the warm-up
+  result into the selects.
+
+Run
+~~~
+
+The base is placement 34's global-route database with its synthesized
+netlist, copied into a build folder of its own, as for the second attempt.
+The patched netlist came from ``make eco-synth`` on this record's commit::
+
+    make BUILD=... THREADS=2 eco-synth eco-trial
+    signoff run signoff/rans_enc.toml -D revision=eco -D eco_build=TRIAL \
+        -D base_build=BASE --only equiv,frozen
+    make BUILD=... THREADS=2 eco-function
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage
+     - Sign-off's frozen check
+   * - registers with a new next state
+     - 130
+     -
+   * - base nets substituted, sink pins moved
+     - 67, 18
+     -
+   * - cells copied, inverters added, taps added
+     - 160, 14, 29
+     -
+   * - cells added after repair on placement
+     - 203
+     -
+   * - cells added / removed / resized
+     - 204 / 55 / 2
+     - 204 / 55 / 2
+   * - cells moved
+     - 0 unchanged, 2 resized
+     - 2
+   * - cells added or moved
+     - 206
+     - 206 (goal ``eco_cells_added_moved`` passes)
+
+equiv passed 6 of 6 items in 12 s and frozen 5 of 5, and sign-off's goals
+check reads 206 against the limit of 300 for ``eco_cells_added_moved``.
+``make eco-function`` passed on the revision-2 tree: design 14 of 14 items,
+bench 16 of 16 (0.7294 symbols per lane cycle), coverage 3 of 3 and mutants 2
+of 2, with the three survivors that the base has too.
+
+Timing
+~~~~~~
+
+The update paths, as before, at ss in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Update paths (ns)
+     - Design setup WNS at ss / ff (ns)
+     - Failing setup endpoints at ss (not failing on the base)
+   * - base on its global route
+     - +1.083
+     - -0.282 / +3.873
+     - 17
+   * - ECO placed, before and after repair (placement estimate)
+     - +0.307, +0.307
+     -
+     -
+   * - ECO on the global route, before its repair
+     - -0.770
+     - -0.770 / +3.742
+     - 23 (6)
+   * - ECO repaired on the global route and routed again
+     - +0.301
+     - -0.282 / +3.873
+     - 17 (0)
+
+The worst path from u[1] into the selects has +0.890 ns and the worst from
+the warm-up result +0.453 ns. Hold is unchanged at +0.195 ns (ss) and
+-0.085 ns (ff). Three runs of the same scripts gave the same figures. Global
+routing ends with 246 of overflow (329 for the second attempt run again). The
+worst update path now runs through the revision-1 adders into a copied bypass
+bit:
+
+.. code-block:: text
+
+     1    0.003    0.071    0.342   13.960 v u_model/_4823_/X (sky130_fd_sc_hd__and2_1)
+     3    0.017    0.161    0.677   14.637 v u_model/eco_3182_/X (sky130_fd_sc_hd__mux2_2)
+     1    0.004    0.223    0.289   14.925 ^ u_model/eco_2477_/Y (sky130_fd_sc_hd__a22oi_2)
+     1    0.004    0.149    0.253   15.178 v u_model/eco_2478_/Y (sky130_fd_sc_hd__nand3_1)
+
+The select (``mux2_2``) takes 0.68 ns of this path. The update paths keep
+0.78 ns less slack than on the base, but no endpoint fails that passes on the
+base, and the design's setup WNS is the base's.
+
+Each change was tried on top of the ones before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Cells added
+     - Added or moved
+     - Update paths at global route (ns)
+   * - second attempt, run again on this record's copy of the base
+     - 233
+     - 260
+     - -2.023
+   * - final select mapped apart, one mux per bit
+     - 198
+     - 212
+     - -1.736
+   * - new cells placed at their loads
+     - 181
+     - 191
+     - -0.389
+   * - ``a222oi_1`` left out of the model
+     - 173
+     - 183
+     - -0.128
+   * - repair to a 0.3 ns margin
+     - 172
+     - 190
+     - -0.117
+   * - ``a22o`` and ``a221o`` left out of the model
+     - 186
+     - 196
+     - +0.163
+   * - warm-up cone at the least depth
+     - 183
+     - 193
+     - +0.215
+   * - taps at the base drivers (this record)
+     - 204
+     - 206
+     - +0.301
+
+The figures are the stage's counts, and only the last was also counted by
+sign-off.
+
+Routed ECO on placement 34
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A finished routed base of placement 34 (route and repair_route of another
+build of the full flow, from the same synthesized netlist) was copied into a
+build folder of its own, and the ECO was built on it through make::
+
+    make BUILD=... THREADS=2 DETAIL_ROUTE_ITERATIONS=30 ECO_BASE=.../route/rans_enc.odb \
+        ECO_SPEF=.../repair_route eco
+    signoff run signoff/rans_enc.toml -D revision=eco -D eco_build=.../eco \
+        -D base_build=... --only equiv,frozen,goals
+
+The bound on the router keeps the stage from its antenna rounds, which would
+also repair the base's own antenna nets.
+
+The first run repaired only once, on placement estimates, which put the update
+paths at +0.269 ns. After the detailed route they read -0.504 ns on extracted
+parasitics, with 14 new failing endpoints. The worst path ran through the tap
+of u[0] of word 0, still at its first size:
+
+.. code-block:: text
+
+     2    0.009    0.198    0.257   11.283 ^ u_model/_3941_/Y (sky130_fd_sc_hd__nand4_1)
+    21    0.278    1.208    1.034   12.317 ^ u_model/eco_tap_6/X (sky130_fd_sc_hd__buf_4)
+     6    0.030    0.617    1.057   13.374 v u_model/eco_3127_/Y (sky130_fd_sc_hd__nand2_1)
+     2    0.016    0.632    0.826   14.200 ^ u_model/eco_3146_/Y (sky130_fd_sc_hd__xnor2_1)
+     1    0.003    0.245    0.391   14.591 v u_model/eco_3153_/Y (sky130_fd_sc_hd__o21ai_0)
+     3    0.010    0.182    0.833   15.424 v u_model/eco_3224_/X (sky130_fd_sc_hd__mux2_1)
+     1    0.008    0.394    0.453   15.877 ^ u_model/eco_2517_/Y (sky130_fd_sc_hd__a22oi_1)
+     1    0.005    0.179    0.321   16.198 v u_model/eco_2518_/Y (sky130_fd_sc_hd__nand3_1)
+
+The trial had sized the same tap to ``buf_6`` and the ``nand2_1`` behind it
+to ``nand2_4`` in its second repair on the global route. The routed stage now
+repairs a second time in the same way, on the parasitics extracted after the
+detailed route, with the nets that this repair changes estimated from
+placement. Every net of a cell that it adds, resizes or moves loses its wires
+and is routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO, one repair
+     - ECO, second repair (this record)
+   * - cells added / removed / resized / moved (sign-off's frozen check)
+     -
+     - 203 / 55 / 1 / 1
+     - 204 / 55 / 2 / 2
+   * - cells added or moved, nets rerouted (sign-off)
+     -
+     - 204, 510
+     - 206, 607
+   * - router violations, antenna nets
+     - not counted by the stage
+     - 0, 730
+     - 0, 728
+   * - update paths, extracted (ns)
+     - +1.006
+     - -0.504
+     - +0.017
+   * - design setup WNS at ss / ff (ns)
+     - -0.058 / +3.998
+     - -0.504 / +3.938
+     - -0.058 / +3.993
+   * - failing setup endpoints at ss (not failing on the base)
+     - 2
+     - 16 (14)
+     - 2 (0)
+   * - hold WNS at ss / ff (ns)
+     - +0.225 / +0.049
+     - +0.225 / +0.050
+     - +0.225 / +0.050
+
+The second repair read +0.230 ns on the update paths before the second route
+of its 53 nets, and +0.017 ns after it. The router needed five iterations for
+the first route (1,367 violations after the first) and five for the second,
+and the stage took 23.8 min against 14.2 min with one repair. equiv passed 6
+of 6 items and frozen 5 of 5 on both databases, and the goals check reads 206
+against 300. 27,206 of the 27,451 fill cells went back in place with 162 new
+ones. The update paths keep 0.99 ns less slack than on the base, where the
+trial keeps 0.78 ns less, and the margin of repair was not kept after the
+second route.
+
+Routed base of the first attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To compare with the second attempt's check, the stage was also run as for
+that check on the routed base of the first attempt (second full pass, with
+the SPEF of repair_route) with ``DETAIL_ROUTE_ITERATIONS=0``, before the
+routed stage had its second repair. It finished in 11.2 min, and the edited
+netlist matched the patched one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second attempt
+     - This attempt
+   * - cells added / removed / resized (stage)
+     - 200 / 86 / 46
+     - 203 / 69 / 43
+   * - cells added or moved (stage)
+     - 235
+     - 225
+   * - update paths placed, before and after repair (ns)
+     - -0.906, -1.983
+     - -1.517, -0.987
+   * - update paths on extracted parasitics (ns, base -0.419)
+     - -6.988
+     - -2.305
+   * - router violations after one iteration, antenna nets
+     - 72,938, 359
+     - 70,947, 357
+
+On that base 981 setup endpoints fail at ss, and the ECO adds 57. The worst
+update path runs through the tap of u[0] of word 0, a ``buf_4`` that drives
+0.234 pF with 1.0 ns of slew, and through warm-up cells that drive the detours
+of the router's first iteration (an ``xnor2_2`` takes 1.9 ns into 0.098 pF).
+The routed stage repairs on placement estimates only, so nothing sized the
+tap or these cells for the routed wires. The trial's second repair on the
+global route is what the routed stage lacks.
+
+Not checked
+~~~~~~~~~~~
+
+The antennas of the routed ECO on placement 34 were neither repaired nor
+compared with the base's. DRC and LVS were not run on it,
+and ``make eco-gds`` and ``make eco-timing`` were not run. Hold was not
+repaired. Sign-off's gatesim, rtl, timing and layout checks were not
+run on the ECO netlist. The select and the taps were not weighed against the
+specification's plan for the ECO (section ECO readiness, one carry chain with
+a select in front of it), and the design review has not seen them.

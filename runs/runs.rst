@@ -539,3 +539,23 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run at this stage
      - not recorded
      - Fourth pass (placement 37 is the base of the next pass)
+   * - revision-2 ECO, third attempt, on placement 34's global-route base (trial)
+     - this record's commit, make eco-trial on a copy of the base
+     - incremental global route after a second repair on it
+     - -0.282 as the base, with 17 failing endpoints and none new; update paths +0.301 (base +1.083)
+     - not recorded
+     - +0.195 at ss, -0.085 at ff (as the base)
+     - 246
+     - not run
+     - not recorded; 204 cells added and 2 moved, 55 removed (sign-off)
+     - Revision-2 ECO trial
+   * - revision-2 ECO, third attempt, on a routed base of placement 34
+     - this record's commit, make eco on a copy of the base
+     - ECO: detailed route of the changes, second repair on extracted parasitics and second route (0 violations), fill; no antenna round
+     - -0.058 extracted as the base, 2 failing endpoints and none new; update paths +0.017 (base +1.006)
+     - not recorded
+     - +0.225 at ss, +0.050 at ff
+     - n/a
+     - not run; 728 antenna nets
+     - not recorded; 204 cells added and 2 moved, 55 removed (sign-off)
+     - Revision-2 ECO trial

@@ -38,7 +38,7 @@ name the run that gave each.
 | Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | fourth pass |
 | Antennas | 724 nets over the ratio (no repair round); the locked repair round had not converged | fourth pass |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run) in both revisions; model 0.7301 | fourth pass; runs/model_rate.rst, runs/rev2_bench.rst |
-| Revision 2 as an ECO within 300 cells added or moved | 262 (234 added, 28 moved) on placement 34's global route, equivalent to the patched netlist; update paths -1.93 ns | runs/eco_trial.rst |
+| Revision 2 as an ECO within 300 cells added or moved | 206 added or moved on a routed base of placement 34, equivalent to the patched netlist, update paths +0.02 ns and no new failing endpoint | runs/eco_trial.rst (third attempt) |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing. The fourth pass is not the clean-checkout `make signoff`: its stages up to
@@ -76,11 +76,15 @@ Open:
 - Port registers (F9, P4). 160 of the 232 stream ports that end on a register have none within 100 µm.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices; its
   loop misses by up to 0.221 ns at global route (F6, P2).
-- Revision 2 as an ECO. The second attempt (runs/eco_trial.rst) keeps the revision-1 adders and forms the warm-up from
-  the count that a word can hold during warm-up. On placement 34's global route sign-off proves it equivalent to the
-  patched netlist, the frozen items hold, and it adds or moves 262 cells against the limit of 300. The update paths
-  fall from +1.08 to -1.93 ns there. The routed base of placement 34, and so the routed ECO, do not exist yet.
-  Release 1.0 waits for both revisions' sign-off.
+- Revision 2 as an ECO. The third attempt (runs/eco_trial.rst) keeps the revision-1 adders, forms the warm-up from
+  the count that a word can hold during warm-up, and selects between them with one mux per bit on u[1], fed through
+  taps at the base drivers. On placement 34's global route sign-off proves it equivalent to the patched netlist, the
+  frozen items hold, and it adds or moves 206 cells against the limit of 300. The update paths keep +0.30 ns there
+  (+1.08 ns on the base), and the design's setup WNS stays at the base's -0.282 ns with no new failing endpoint.
+  Built with `make eco` on a copy of a routed base of placement 34, it adds or moves 206 cells, is equivalent and
+  routes to 0 violations, and after a second repair on its extracted parasitics the update paths keep +0.02 ns
+  (+1.01 ns on that base) with the base's setup WNS of -0.058 ns and no new failing endpoint. Its antennas, DRC and
+  LVS are not checked. Release 1.0 waits for both revisions' sign-off.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check. The scan check's testbench asserts the test protocol behind it: no capture edge within three core periods
@@ -104,7 +108,7 @@ Open:
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
 | `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
-| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/repair_route): the changed cones of the patched netlist copied in, the new cells placed around the locked ones and sized up where their paths need it, the changed nets routed, antennas repaired and fill put back, into build/eco (database, DEF, netlists, SPEF) |
+| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/repair_route): the changed cones of the patched netlist copied in, the new cells placed around the locked ones and sized up where their paths need it, the changed nets routed, repaired once more on their extracted parasitics and routed again, antennas repaired and fill put back, into build/eco (database, DEF, netlists, SPEF) |
 | `make eco-views` | the ECO revision's hand-off views under build/eco/final, by the base's scripts |
 | `make eco-gds`, `make eco-timing` | the ECO revision's GDS, and setup and hold of the base and the ECO in both modes at ss and ff on extracted parasitics, with the bank-read-to-update paths |
 | `make eco-trial` | the same takeover, placement and repair on an unrouted base (`ECO_TRIAL_BASE`, the global route's by default), timed on global-route parasitics, into build/eco/trial |
