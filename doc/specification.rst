@@ -837,7 +837,10 @@ uniform counts (256, 512, 768), and one read with u = 1 holds one of the two
 results of a single shift-2 update from them, which bit 1 of the count tells
 apart (193 or 447, 385 or 639, 577 or 831). The warm-up result is computed from
 this rebuilt count, u[0] and the direction of each count, and u[1] selects
-between it and the revision-1 result, whose adders stay untouched. The records
+between it and the revision-1 result, whose adders stay untouched. The ECO's
+synthesis maps that select as one 2:1 multiplexer per bit, apart from the rest,
+and each base net that feeds two or more new cells gets a buffer of its own at
+its driver, so that u[1] adds one multiplexer to the update path. The records
 equal those of the rule in *rans_enc interface*, section Revision 2, for every
 word that the block can write. A word written any other way would be updated
 wrongly. Neither revision has such a write in the functional mode (a scan capture
