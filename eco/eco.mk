@@ -55,14 +55,14 @@ eco-function: $(ECO_TREE)/design.json
 # router for a base whose own route is unfinished, and make counts it in the stamp.
 ECO_BASE ?= $(BUILD)/route/$(TOP).odb
 ECO_SPEF ?= $(BUILD)/repair_route
-ECO_SCRIPTS := flow/eco.tcl flow/eco_cones.py flow/legalize.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_cones.py flow/legalize.tcl flow/antennas.tcl
 
 .PHONY: eco eco-gds eco-timing eco-trial
 eco: $(ECO_DIR)/$(TOP).odb
 eco-gds: $(ECO_DIR)/$(TOP).gds
 
 $(ECO_DIR)/inputs.sha: $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef $(ECO_DIR)/synth/$(TOP).v FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS)" $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef \
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ANTENNA_ROUNDS)" $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef \
 	    $(ECO_DIR)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	ECO_BASE=$(ECO_BASE) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log

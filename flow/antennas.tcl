@@ -28,7 +28,7 @@ proc placement_failures {} {
 # round moved enough cells to put a clean route back at 40,572 violations. The wires of each repaired net
 # are destroyed, so that incremental global routing gives it guides that reach its diodes. The caller routes
 # the opened nets. Returns the number of diodes inserted.
-proc repair_antennas_in_place {label} {
+proc repair_antennas_in_place {label {only_nets {}}} {
     set block [ord::get_db_block]
     set locked {}
     set cells [dict create]
@@ -62,6 +62,30 @@ proc repair_antennas_in_place {label} {
             }
         }
         puts "$label: $dropped diodes found no free site and were removed"
+    }
+
+    # Keep only the diodes on the nets named, when a list is given
+    # The ECO repairs the nets that it routed, and leaves the base's own nets as the base left them.
+    if {[llength $only_nets]} {
+        set kept [dict create]
+        foreach name $only_nets {
+            dict set kept $name 1
+        }
+        set foreign 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $cells [$inst getName]]} continue
+            set net [[lindex [$inst getITerms] 0] getNet]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {$net eq "NULL" || ![dict exists $kept [$net getName]]} {
+                odb::dbInst_destroy $inst
+                incr foreign
+            }
+        }
+        puts "$label: $foreign diodes on other nets removed"
     }
 
     # Open the repaired nets

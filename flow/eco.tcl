@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/legalize.tcl
+source flow/antennas.tcl
 set_thread_count $threads
 set base_db [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build/route/$top.odb"}]
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne "" && $::env(ECO_TRIAL) ne "0"}]
@@ -652,15 +653,17 @@ route_changes $route_options
 puts "$stage: the router left [drt::detailed_route_num_drvs] violations after the second repair ([elapsed])"
 
 # Repair antennas on the rerouted wires, and route again
-# Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most.
-# A bounded route ends with the router's own violations, which antenna repair cannot clear, so it only
+# Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most
+# unless ANTENNA_ROUNDS says otherwise. Every placed cell is locked, and only the nets that the ECO routed get
+# diodes. A bounded route ends with the router's own violations, which antenna repair cannot clear, so it only
 # reports the antennas.
+set routed_by_eco [lsort -unique [concat [dict keys $touched_nets] [dict keys $rerouted]]]
 set antenna_rounds 0
-set antenna_limit [expr {$bounded ? 0 : 3}]
+set antenna_limit [expr {$bounded ? 0 : $antenna_round_limit}]
 while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
     incr antenna_rounds
-    puts "$stage: antenna round $antenna_rounds on $antenna_nets nets"
-    if {![repair_antennas sky130_fd_sc_hd__diode_2]} {
+    puts "$stage: antenna round $antenna_rounds on $antenna_nets nets, diodes only on the [llength $routed_by_eco] nets of the ECO"
+    if {![repair_antennas_in_place "$stage: antenna round $antenna_rounds" $routed_by_eco]} {
         puts "$stage: antenna repair found nothing to change"
         break
     }
