@@ -204,7 +204,12 @@ proc scan_loads {net} {
 }
 
 # Scan chains
-set ring_names [lmap cell [all_registers -clock [get_clocks ring_clk] -cells] {get_full_name $cell}]
+# The ring flops are matched as database instances, since the database keeps the escapes of bus-bit names and
+# the timer drops them. Matched by name, chain 6 passed here with 67 ring flops in it.
+set ring_insts [dict create]
+foreach cell [all_registers -clock [get_clocks ring_clk] -cells] {
+    dict set ring_insts [sta::sta_to_db_inst $cell] 1
+}
 set chained 0
 for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -225,7 +230,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         set last [lindex $flops 0]
-        dict set domains [expr {[$last getName] in $ring_names ? "ring" : "core"}] 1
+        dict set domains [expr {[dict exists $ring_insts $last] ? "ring" : "core"}] 1
         incr length
         set net [[$last findITerm Q] getNet]
         if {$length > [llength $scan_flops]} {
