@@ -145,6 +145,11 @@ ring flops) it passes::
     stitch: chain 7 has 81 flops
     CHECK scan PASS
 
+The floorplan check in CI matched the ring flops by name in the same way, so
+it passed chain 6 too. It now matches them as database instances, and on this
+pass's placed database it reports ``FAIL chain 6 holds the core ring domains``,
+while placement 37's passes with 81 ring flops in chain 7.
+
 **Slew.** Bank 2's ``web0`` is one of 25 pins on a single ``conb_1`` output
 spanning 2,392 x 1,490 µm, because synthesis leaves one tie cell for each
 constant. Global placement now gives each tie load its own tie cell. The other
