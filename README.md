@@ -7,42 +7,43 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![detailed route of placement 34](runs/images/route34.png)
+![routed layout of placement 37](runs/images/route37.png)
 
-The design is **not signed off**. The RTL is frozen (commit 1121984, runs/rtl_freeze.rst). The floorplan stands the
-reciprocal slices in the middle macro row between the two coding lanes, the banks in two columns at the west, and a
-170 µm east column for the stream pins and both reverse buffers' write ports (runs/floorplan_study.rst). Its
-placement 34 is the first placement of rans_enc that routed: 0 router violations after 33 iterations, then DRC,
-LVS, routing and sign-off's clock checks clean, setup 0.065 ns short at ss on two endpoints, and 724 nets over the
-antenna ratio, since the antenna rounds had not converged (the fourth pass, runs/fourth_pass.rst). The figures below
-name the run that gave each.
+The design is **not signed off**, and release 1.0 has not been made. The RTL is frozen (commit 1121984,
+runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle macro row between the two coding lanes,
+the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
+ports (runs/floorplan_study.rst). Its placement 37 routes to 0 violations with DRC, LVS, routing, crossings and
+sign-off's clock checks clean, and the revision-2 ECO on it adds or moves 214 cells and is proved equivalent to its
+changed RTL (the fifth pass, runs/fifth_pass.rst). Both revisions still miss setup by about 0.12 ns on one endpoint,
+the antenna rule on about 740 nets and the slew limit on about 110 pins, and the ECO's GDS has five nwell spacing
+faults. The figures below name the run that gave each.
 
 ## Targets and results
 
-| Target (the specification's) | Measured | Run |
-|---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | -0.065 ns on 2 of 5,820 endpoints (lane 0's divider rows) | fourth pass (runs/fourth_pass.rst) |
-| Hold 50 ps at ss and ff | met: +0.225 ns at ss, +0.115 ns at tt, +0.049 ns at ff | fourth pass |
-| Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | fourth pass |
-| Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) and port-register skew | met; port-register skew 0.325 ns at ss against 0.5 ns | fourth pass |
-| Read-to-update path keeps 0.8 ns for the revision-2 shift select | the flow holds the reserve from global placement on; the trial ECO loses 3.0 ns on these paths (runs/eco_trial.rst) | placement 33; ECO trial |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met: 0.642 ns of skew and 3.580 ns of insertion at ss on the routed tree; the retuned tree has 0.466 ns and 3.176 ns on its saved global routes and has not been routed | fourth pass; runs/clock_tree_routed.rst |
-| Ring clock 20 MHz, asynchronous | crossings fail on a scan chain that mixed the two clocks (fixed in the stitch, not yet rerun) | fourth pass |
-| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +18.75 ns at ss | fourth pass |
-| Slew, capacitance, fanout | 105 pins over the slew limit at ss, 1 at tt | fourth pass |
-| About 34,000 cells, lane count set by trial synthesis | 32,630 synthesized cells with two lanes; 36,214 placed with the tree and repair | fourth pass |
-| Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | fourth pass |
-| Pins: symbols west, streams east, ring north | met, by the floorplan check | CI |
-| Signals on met1 to met4, met5 power only | met; sign-off's routing check passes | fourth pass |
-| Static IR drop at most 2% per rail | 0.79% (14.2 mV) at the workload's 126.2 mW | fourth pass |
-| Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | fourth pass |
-| Antennas | 724 nets over the ratio (no repair round); the locked repair round had not converged | fourth pass |
-| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run) in both revisions; model 0.7301 | fourth pass; runs/model_rate.rst, runs/rev2_bench.rst |
-| Revision 2 as an ECO within 300 cells added or moved | 206 added or moved on a routed base of placement 34, equivalent to the patched netlist, update paths +0.02 ns and no new failing endpoint | runs/eco_trial.rst (third attempt) |
+| Target (the specification's) | Base revision | ECO revision (revision 2) | Run |
+|---|---|---|---|
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | -0.127 ns on 1 of 5,820 endpoints (lane 0's divider rows) | -0.119 ns on the same path | fifth pass |
+| Hold 50 ps at ss and ff | met: +0.365 ns at ss, +0.149 ns at tt, +0.054 ns at ff | met: +0.368, +0.150, +0.054 ns | fifth pass |
+| Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | the same | fifth pass |
+| Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) | met; port-register skew 0.154 ns at ss against 0.5 ns | met; 0.154 ns | fifth pass |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | skew 0.285 ns met; insertion 3.139 ns at ss not met | not run | fifth pass |
+| Ring clock 20 MHz, asynchronous; scan chains by domain | crossings pass; chain 7 holds the 81 ring flops | crossings pass | fifth pass |
+| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +19.26 ns at ss; scan shift check passes | the same; scan shift check passes | fifth pass |
+| Slew, capacitance, fanout | 116 pins over the slew limit at ss, none at tt or ff | 107 pins at ss | fifth pass |
+| About 34,000 cells, lane count set by trial synthesis | 32,630 synthesized cells with two lanes; 36,082 placed | 31,645 synthesized; 36,230 placed | fifth pass |
+| Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | the same outline | fifth pass |
+| Pins: symbols west, streams east, ring north | met, by the floorplan check | unchanged | CI; fifth pass (frozen) |
+| Signals on met1 to met4, met5 power only | met; sign-off's routing check passes | met | fifth pass |
+| Static IR drop at most 2% per rail | 0.80% (14.3 mV) at the workload's 125.7 mW | 0.80% at 126.1 mW | fifth pass |
+| Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | 0 router violations, LVS clean, 5 nwell.2a spacing faults | fifth pass |
+| Antennas | 735 nets over the ratio (no repair round in this run) | 746 nets | fifth pass; runs/fourth_pass.rst |
+| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | 0.7294 | fifth pass; runs/model_rate.rst |
+| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 214 added or moved (203 added, 11 moved; 13 resized and 55 removed beside them), frozen items hold, equivalent to the patched netlist, update paths +0.19 ns on extracted parasitics | fifth pass; runs/eco_trial.rst |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
-so its sign-off timing is its flat timing. The fourth pass is not the clean-checkout `make signoff`: its stages up to
-global routing were taken from placement 34's build (runs/fourth_pass.rst).
+so its sign-off timing is its flat timing. The fifth pass is not a clean-checkout `make signoff`: its stages up to
+global routing were built at an earlier commit with the same flow scripts, and it ran with `ANTENNA_ROUNDS=0`
+(runs/fifth_pass.rst).
 
 ## Closed and open
 
@@ -50,41 +51,42 @@ Closed: the specification set in doc/, the reference model in both revisions wit
 33-bit reciprocal (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL (frozen), the self-checking
 testbench (twelve runs, all passing and each matching its port checksums in tests/cases/checksums.txt), coverage
 (lines 100%, branches 99.7%, in CI), mutants within the bars, constraints for both modes, the flow from synthesis
-through detailed routing, repair on the routed database, fill, GDS and the hand-off views (`make views`), `make
-signoff`, the supply feed points of the new grid, the four-state reset check, revision 2's specification, model,
-RTL patch and bench (runs/eco_rtl_synthesis.rst, runs/rev2_bench.rst), and the floorplan study with its review
-(doc/design_review.rst, findings C1 to C8 and P1 to P6).
+through detailed routing, antenna repair, repair on the routed database, fill, GDS and the hand-off views of both
+revisions (`make views`, `make eco-views`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists and the SDC of each
+mode), `make signoff` for both revisions, the supply feed points of the new grid, the four-state reset check, the
+scan shift check with chains checked by clock domain, revision 2's specification, model, RTL patch, bench and ECO
+stage within the cell limit (runs/eco_trial.rst), the integration notes, and the floorplan study with its reviews
+(doc/design_review.rst, findings C1 to C8, P1 to P6 and E1). On the fifth pass the routed layout of both revisions
+has 0 router violations and clean LVS, and the base's DRC, routing, crossings, IR drop, port budgets and
+port-register skew pass.
 
 Open:
 
-- Sign-off from a clean checkout. No `make signoff` from a clean checkout has routed the current flow. The fourth
-  pass routed placement 34 and ran sign-off on it with stages taken from its build (runs/fourth_pass.rst); the third
-  full pass, from a clean clone of commit 18e5dd1, was stopped in detailed routing (runs/third_full_pass.rst).
-- Antennas. The antenna stage repairs on the routed wires with every cell locked, so no cell moves, but the reroute
-  of the 721 repaired nets converges slowly in the crowded west end of the upper channel (1,734 violations after 18
-  router iterations). Diodes placed at the end of global routing slowed the first route instead (placement 35). The
-  rows there are 90% to 110% full in 50 µm bins, so the cure is fewer cells there, not another diode placement.
-- Scan chains. 67 ring flops with bus names sat in core chain 6 on the fourth pass (crossings fail). The stitch and
-  the scan check are fixed, and global placement gives every tie load its own tie cell, but neither has been run
-  through the layout.
-- Clock tree (review C5, P3). The own check reads 0.642 ns of skew and 3.580 ns of insertion at ss on the fourth
-  pass's routed tree. The tree is now padded at the spokes' inputs only, balanced again on global routes in the tree stage
-  and tuned in place on the final global route, which the detailed router follows within 7% of a spoke's
-  capacitance (runs/clock_tree_routed.rst). That tree has 0.466 ns of skew and 3.176 ns of insertion at ss
-  on its saved global routes, so insertion still misses, and it has not been routed in detail. A designed trunk
-  measured worse than the spoke tree (runs/clock_trunk.rst).
+- Sign-off from a clean checkout. No `make signoff` from a clean checkout has routed the current flow. The fifth
+  pass ran the flow from global routing on at commit 1ca78b0 with stages up to global routing from an earlier commit
+  (runs/fifth_pass.rst).
+- Antennas (about 740 nets on each revision). The antenna stage repairs on the routed wires with every cell locked,
+  so no cell moves, but each round reroutes every repaired net in full, and on the fourth pass the round still had 140
+  router violations after 43 iterations (3 h 20 min), most in the crowded west end of the upper channel, where the
+  cells cover 86% of the rows. Diodes placed at the end of global routing slowed the first route instead (placement
+  35). Per-instance padding of the symbol input did not spread it (the global placer does not read it).
+- Setup on lane 0's divider path (-0.127 ns on one endpoint). Repair on the routed database reaches +0.030 ns on
+  placement estimates and the rerouted wires take it back; a second repair on extracted parasitics, as the ECO stage
+  has, is the next step.
+- Slew on about 110 pins at ss: record packer nets driven across about 1,000 µm, and the banks' `din0` pins on long
+  single wires at the die edge, where no row stands (review C6).
+- Clock insertion (review C5, P3): 3.139 ns at ss against 3.0 ns on the fifth pass's routed tree, whose skew (0.285
+  ns) now passes. The tree is padded at the spokes' inputs, balanced on global routes in the tree stage and tuned
+  on the final global route (runs/clock_tree_routed.rst).
+- The ECO revision's GDS has five nwell.2a spacing faults in the east column, where the ECO stage puts fill back.
 - Port registers (F9, P4). 160 of the 232 stream ports that end on a register have none within 100 µm.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices; its
   loop misses by up to 0.221 ns at global route (F6, P2).
 - Revision 2 as an ECO. The third attempt (runs/eco_trial.rst) keeps the revision-1 adders, forms the warm-up from
   the count that a word can hold during warm-up, and selects between them with one mux per bit on u[1], fed through
-  taps at the base drivers. On placement 34's global route sign-off proves it equivalent to the patched netlist, the
-  frozen items hold, and it adds or moves 206 cells against the limit of 300. The update paths keep +0.30 ns there
-  (+1.08 ns on the base), and the design's setup WNS stays at the base's -0.282 ns with no new failing endpoint.
-  Built with `make eco` on a copy of a routed base of placement 34, it adds or moves 206 cells, is equivalent and
-  routes to 0 violations, and after a second repair on its extracted parasitics the update paths keep +0.02 ns
-  (+1.01 ns on that base) with the base's setup WNS of -0.058 ns and no new failing endpoint. Its antennas, DRC and
-  LVS are not checked. Release 1.0 waits for both revisions' sign-off.
+  taps at the base drivers. On the fifth pass's base it adds or moves 214 cells, is proved equivalent and keeps
+  +0.19 ns on the update paths on extracted parasitics. It shares the base's open items, and release 1.0 waits for
+  both revisions' sign-off.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check. The scan check's testbench asserts the test protocol behind it: no capture edge within three core periods
