@@ -401,62 +401,56 @@ update of the revision that coded the block.
 Hand-off views
 ==============
 
-``make views`` builds the views of revision 1 from the final database under the
-build folder (``BUILD``, build/ by default). ``make eco`` and ``make eco-gds``
-build those of revision 2 under eco/ in the same folder. Revision 2 uses the
-LEF and SDC of revision 1, since its pins, outline and constraints are the
-same.
+The Makefile builds every view of revision 1 under final/ in the build folder
+(``BUILD``, build/ by default) with ``make views``, and those of
+revision 2 under build/eco/final with ``make eco-views``, by the same scripts
+from the ECO database. ``make signoff`` builds both sets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 34 26 30
+   :widths: 12 44 44
 
    * - View
-     - Revision 1 (build/final)
-     - Revision 2 (build/eco)
+     - Files (build/final and build/eco/final)
      - Use it for
    * - GDS
-     - rans_enc.gds (``make gds``)
-     - rans_enc.gds (``make eco-gds``)
+     - rans_enc.gds
      - The chip's GDS merge and its DRC and LVS. It holds the layouts of the
        cells and the SRAM macros.
    * - LEF
      - rans_enc.lef
-     - that of revision 1
      - Placement and routing of the chip.
    * - Liberty
-     - rans_enc_ss_100C_1v60.lib, rans_enc_ff_n40C_1v95.lib
-     - none
+     - rans_enc_ss_100C_1v60.lib, rans_enc_tt_025C_1v80.lib,
+       rans_enc_ff_n40C_1v95.lib
      - Timing of the chip with the block as one cell, in the functional mode.
    * - netlist
-     - rans_enc_power.v, rans_enc.v
      - rans_enc_power.v, rans_enc.v
      - LVS with rans_enc_power.v, which has the supply pins and every cell
        but the fill. Gate-level simulation with rans_enc.v, which leaves out
        the fill, decap and tap cells. Both contain the scan chains.
    * - SPEF
-     - rans_enc_ss_100C_1v60.spef, rans_enc_ff_n40C_1v95.spef
-     - slow.spef, fast.spef
+     - rans_enc_ss_100C_1v60.spef, rans_enc_tt_025C_1v80.spef,
+       rans_enc_ff_n40C_1v95.spef
      - Timing of the chip through the block's netlist with its parasitics, one
        file per corner.
    * - SDC
-     - func.sdc, shift.sdc, with electrical.tcl
-     - that of revision 1
+     - func.sdc, shift.sdc
      - One file per mode, with the port budgets above.
 
 Each Liberty view and its SPEF file are written in a session with only that
-corner's libraries loaded, because with both corners loaded the fast view gets
-the slow corner's clock-to-output delays, which hides hold misses at the chip.
-The ss files and revision 2's slow.spef use the maximum extraction rules, and
-the ff files and its fast.spef the minimum ones. The Liberty views are timed
-with func.sdc only, so time the shift mode with the netlist, the SPEF and
-shift.sdc. ``make`` builds no Liberty view of revision 2, so time it the same
-way.
+corner's libraries loaded, because with several corners loaded the fast view
+gets the slow corner's clock-to-output delays, which hides hold misses at the
+chip. The ss, tt and ff files use the maximum, nominal and minimum extraction
+rules. The Liberty views are timed with func.sdc only, so time the shift mode
+with the netlist, the SPEF and shift.sdc.
 
-Both SDC files source electrical.tcl beside them and the sdc.tcl of the
-installed ``signoff`` command, which places each budget at the registers' mean
-clock arrival. Read them where that command is installed.
+The SDC files are written from the final database at the slow corner. Each
+port budget names as its reference pin the register whose clock arrives
+nearest the registers' mean, so the files read in any SDC tool without the
+project's scripts.
 
 The SRAM macros have a typical-only timing view, so the timing of paths through
-them in the Liberty view and in the reports is an estimate. No run of the
-current floorplan has yet reached these views.
+them in the Liberty view and in the reports is an estimate. The views of the
+fifth pass (the run record *Fifth pass*) are the latest, and neither revision is
+signed off.

@@ -559,3 +559,23 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run; 728 antenna nets
      - not recorded; 204 cells added and 2 moved, 55 removed (sign-off)
      - Revision-2 ECO trial
+   * - fifth pass, base (placement 37, detailed route, antenna stage without repair rounds, repair on the routed database, sign-off)
+     - 1ca78b0 from global route on
+     - sign-off (SIGNOFF FAIL: record, crossings' pending row; open antenna, slack, electrical)
+     - -0.127 at sign-off
+     - -0.127 (1 endpoint)
+     - +0.365 at ss, +0.054 at ff
+     - n/a (router 0 violations)
+     - 0 (kit deck); LVS clean; 735 antenna nets
+     - 262,485
+     - Fifth pass
+   * - fifth pass, ECO revision on that base (214 cells added or moved, equivalent)
+     - 1ca78b0
+     - sign-off (SIGNOFF FAIL: drc, record, crossings' pending row; open antenna, slack, electrical)
+     - -0.119 at sign-off
+     - -0.119 (1 endpoint)
+     - +0.368 at ss, +0.054 at ff
+     - n/a (router 0 violations)
+     - 5 nwell.2a; LVS clean; 746 antenna nets
+     - 263,803
+     - Fifth pass
