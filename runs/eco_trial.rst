@@ -753,3 +753,17 @@ repaired. Sign-off's gatesim, rtl, timing and layout checks were not
 run on the ECO netlist. The select and the taps were not weighed against the
 specification's plan for the ECO (section ECO readiness, one carry chain with
 a select in front of it), and the design review has not seen them.
+
+The ECO in make signoff
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` of the fifth pass (runs/fifth_pass.rst) built the third
+attempt's ECO on the base of the same build, with ``ANTENNA_ROUNDS=0``. Its
+stage counted 214 cells added or moved (203 added, 11 moved, 13 resized, 55
+removed), and the update paths went from -1.362 ns after the first route to
++0.190 ns on extracted parasitics after the second repair. Sign-off of the ECO
+revision passed equiv, frozen, goals, gatesim, rtl, LVS and the scan shift
+check, and left it SIGNOFF OPEN on the base's own misses (antennas, setup on
+lane 0's divider path, slew) and on five nwell.2a spacing faults of its own in
+the east column. The specification's section ECO readiness now describes the
+rebuilt-count form and the select, and review E1 covers the form.
