@@ -766,4 +766,6 @@ revision passed equiv, frozen, goals, gatesim, rtl, LVS and the scan shift
 check, and left it SIGNOFF OPEN on the base's own misses (antennas, setup on
 lane 0's divider path, slew) and on five nwell.2a spacing faults of its own in
 the east column. The specification's section ECO readiness now describes the
-rebuilt-count form and the select, and review E1 covers the form.
+rebuilt-count form and the select. The review of that form (E1 in the design
+review) found one minor fault; the mapping of the select and the taps is
+proved equivalent by sign-off and has had no review of its own.
