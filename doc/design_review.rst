@@ -371,8 +371,10 @@ that covers the finding.
        without its wires (runs/clock_figures.rst), and now gives 1.672 ns at
        ss on the second full pass. On the fourth pass sign-off's
        port-register skew passes (0.325 ns at ss) and the project's check
-       fails (0.642 ns of skew, 3.580 ns of insertion). The tree balanced on
-       global routes (runs/clock_tree_routed.rst) has not been routed.
+       fails (0.642 ns of skew, 3.580 ns of insertion). With the tree
+       balanced on global routes (runs/clock_tree_routed.rst) the fifth pass
+       has 0.285 ns of skew at ss, which passes, and 3.139 ns of insertion,
+       which still misses 3.0 ns.
      - ``make check-clocks`` on the routed database
    * - C6
      - The banks' ``web0`` reaches a 10.7 ns slew and slice 2's ``dout0``
@@ -381,9 +383,10 @@ that covers the finding.
      - Partly fixed. On the fourth pass 105 pins are over the slew limit at
        ss and no pin over its capacitance limit. ``web0`` of bank 2 shared one
        tie cell with 24 other pins across the die (2.29 ns); global placement
-       now gives each tie load its own tie cell. The banks' ``din0`` pins face
-       the die edge, where the rows end, and their long single wires are
-       still open.
+       now gives each tie load its own tie cell, and on the fifth pass no tie
+       net is over the limit. The banks' ``din0`` pins face the die edge,
+       where the rows end, and their long single wires and the record
+       packer's nets across about 1,000 µm are still open (116 pins).
      - sign-off's electrical check
    * - C7
      - Repair on an unfinished route loses what it gains (-1.76 to -10.50 ns,
