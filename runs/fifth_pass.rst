@@ -44,7 +44,11 @@ Sign-off::
 
 The record moved because the scan chains changed, which changes the endpoints
 that the shift mode's exceptions cover. ``signoff run --record`` was then run
-on the same files for both revisions and renewed runs/signoff.csv.
+on the same files for both revisions and renewed runs/signoff.csv, and with
+the pending rows renewed from this pass, sign-off of the same files gives::
+
+    SIGNOFF OPEN rans_enc (not signed off): 26 passed; open: antenna, slack, electrical
+    SIGNOFF OPEN rans_enc-eco (not signed off): 25 passed; open: antenna, drc, slack, electrical
 
 The project's own checks in the same run: the four-state reset, the starting
 utilization (48.98%) and the scan shift passed (chain 7 holds the 81 ring
