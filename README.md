@@ -16,7 +16,7 @@ ports (runs/floorplan_study.rst). Its placement 37 routes to 0 violations with D
 sign-off's clock checks clean, and the revision-2 ECO on it adds or moves 214 cells and is proved equivalent to its
 changed RTL (the fifth pass, runs/fifth_pass.rst). Both revisions still miss setup by about 0.12 ns on one endpoint,
 the antenna rule on about 740 nets and the slew limit on about 110 pins, and the ECO's GDS has five nwell spacing
-faults. The figures below name the run that gave each.
+faults, so sign-off gives SIGNOFF OPEN on both, with every miss on the pending list. The figures below name the run that gave each.
 
 ## Targets and results
 
