@@ -16,10 +16,11 @@ $(BUILD)/global_route/$(TOP).odb: $(BUILD)/global_route/inputs.sha
 
 # Detailed routing, repair, fill, GDS and the hand-off views
 
-.PHONY: detail_route antenna repair_route finish gds views signoff signoff-run
+.PHONY: detail_route antenna repair_route repair_route2 finish gds views signoff signoff-run
 detail_route: $(BUILD)/detail_route/$(TOP).odb
 antenna: $(BUILD)/antenna/$(TOP).odb
 repair_route: $(BUILD)/repair_route/$(TOP).odb
+repair_route2: $(BUILD)/repair_route2/$(TOP).odb
 finish: $(BUILD)/route/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -46,8 +47,15 @@ $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef: $(BUILD)/repair_route/$(TOP).odb ;
 
+# A second round of repair on the parasitics extracted after the first round's reroute
+$(BUILD)/repair_route2/inputs.sha: $(BUILD)/repair_route/$(TOP).odb $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/repair_route2/$(TOP).odb: $(BUILD)/repair_route2/inputs.sha
+	REPAIR_ROUND=2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route2/repair_route.log
+$(BUILD)/repair_route2/slow.spef $(BUILD)/repair_route2/fast.spef: $(BUILD)/repair_route2/$(TOP).odb ;
+
 # The finish stage writes its database last, after the DEF and the netlists
-$(BUILD)/route/inputs.sha: $(BUILD)/repair_route/$(TOP).odb FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/repair_route2/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/finish.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/route/finish.log

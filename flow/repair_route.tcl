@@ -1,9 +1,14 @@
 # Post-route repair
 set ::clock_tree_built 1
-set previous_stage antenna
+
+# Round of repair
+# The second round repairs again on the parasitics that the first extracted after its reroute. On the fifth
+# pass the first round reached +0.030 ns on placement estimates and the rerouted wires took it back to -0.119 ns.
+set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
+set previous_stage [dict get {1 antenna 2 repair_route} $round]
 source flow/open_corners.tcl
 source flow/antennas.tcl
-set out $build/repair_route
+set out $build/[dict get {1 repair_route 2 repair_route2} $round]
 file mkdir $out
 set start [clock seconds]
 
@@ -96,10 +101,10 @@ proc route_changes {options} {
 }
 
 # Read the parasitics of the routed database
-# These are the SPEF files that the antenna stage extracted with OpenRCX from this database. Extraction rewrites
+# These are the SPEF files that the previous stage extracted with OpenRCX from this database. Extraction rewrites
 # every wire and drops the router's patches (7,290 on placement 9), so it is not run again before the ECO.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/antenna/$corner.spef
+    read_spef -corner $corner $build/$previous_stage/$corner.spef
 }
 report_parasitic_annotation
 report_corners "repair_route: before repair"

@@ -104,7 +104,7 @@ Open:
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan, scan, power grid, global and detailed placement under build/ |
 | `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics and the tree's padding tuned on the final route |
-| `make detail_route`, `make antenna`, `make repair_route`, `make finish`, `make gds`, `make views` | detailed routing, antenna repair on the routed wires with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), repair of slew, setup and hold on the routed database with rerouting of the changed nets, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
+| `make detail_route`, `make antenna`, `make repair_route`, `make repair_route2`, `make finish`, `make gds`, `make views` | detailed routing, antenna repair on the routed wires with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), two rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, the second on the parasitics extracted after the first, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
 | `make signoff` | everything from a clean checkout to the views of both revisions, then `signoff run` on the base and on the ECO revision, the project's own checks and the scan shift through the ECO database (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization, scan shift, clock skew and insertion |
