@@ -58,6 +58,31 @@ insertion alone::
     clocks: func slow core_clk flops 2609 2.855 3.139 3.006 0.285
     CHECK clocks FAIL: func slow: core_clk insertion 3.139 ns at flops, limit 3.000; core_clk insertion 3.090 ns at macros, limit 3.000
 
+Second repair round
+-------------------
+
+The base's miss came from repair on placement estimates: the first round
+reached +0.030 ns before rerouting and the rerouted wires took it back. A
+second round of the same stage (flow/repair_route.tcl with ``REPAIR_ROUND=2``,
+``make repair_route2``, commit a6703d8) repairs again on the parasitics that
+the first round extracted after its reroute::
+
+    repair_route: before repair: slow setup WNS -0.119 ns TNS -0.119 ns, hold WNS 0.336 ns TNS 0.000 ns
+    repair_route: 0 cells inserted, 1 resized, 0 removed, 0 unchanged cells moved
+    repair_route: after routing: slow setup WNS 0.040 ns TNS 0.000 ns, hold WNS 0.335 ns TNS 0.000 ns
+
+The finish stage, the views and sign-off of the base then ran again from it
+(``make views`` and ``make signoff-run`` at a6703d8 on a copy of this pass's
+build, stamps renewed). Setup passes at sign-off with +0.018 ns, hold is
++0.364 ns at ss and +0.054 ns at ff, 112 pins are over the slew limit at ss,
+and every other verdict is unchanged::
+
+    SIGNOFF FAIL rans_enc (not signed off): 26 passed; failed: slack; open: antenna, electrical
+
+The slack check fails only because its pending row had nothing left to cover,
+so the row is removed for the base. The ECO revision was not built again on
+this base, and its setup stays as above until it is.
+
 Revision 2
 ----------
 
@@ -141,10 +166,9 @@ What stays open
 ---------------
 
 - Antennas on both revisions (735 and 746 nets).
-- Setup on lane 0's divider path (-0.127 ns): repair before rerouting gave
-  +0.030 ns on placement estimates, and the rerouted wires took it back. The
-  ECO stage's second repair on extracted parasitics is the fix that the base's
-  repair stage does not have yet.
+- Setup on lane 0's divider path on the ECO revision (-0.119 ns). The base
+  meets setup (+0.018 ns) after the second repair round, and the ECO has not
+  been built on that base yet.
 - Slew: record packer nets driven across about 1,000 µm and the banks'
   ``din0`` pins on long single wires at the die edge, where no row stands.
 - Clock insertion 3.139 ns at ss against the specification's 3.0 ns.

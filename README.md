@@ -14,22 +14,23 @@ runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle m
 the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
 ports (runs/floorplan_study.rst). Its placement 37 routes to 0 violations with DRC, LVS, routing, crossings and
 sign-off's clock checks clean, and the revision-2 ECO on it adds or moves 214 cells and is proved equivalent to its
-changed RTL (the fifth pass, runs/fifth_pass.rst). Both revisions still miss setup by about 0.12 ns on one endpoint,
-the antenna rule on about 740 nets and the slew limit on about 110 pins, and the ECO's GDS has five nwell spacing
-faults, so sign-off gives SIGNOFF OPEN on both, with every miss on the pending list. The figures below name the run that gave each.
+changed RTL (the fifth pass, runs/fifth_pass.rst). The base meets setup after a second round of repair on the routed
+database (+0.018 ns), while the ECO, built before that round, misses by 0.119 ns. Both revisions miss the antenna
+rule on about 740 nets and the slew limit on about 110 pins, and the ECO's GDS has five nwell spacing faults, so
+neither is signed off. The figures below name the run that gave each.
 
 ## Targets and results
 
 | Target (the specification's) | Base revision | ECO revision (revision 2) | Run |
 |---|---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | -0.127 ns on 1 of 5,820 endpoints (lane 0's divider rows) | -0.119 ns on the same path | fifth pass |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.018 ns after the second repair round (-0.127 ns without it) | -0.119 ns on one endpoint (built on the base without the second round) | fifth pass |
 | Hold 50 ps at ss and ff | met: +0.365 ns at ss, +0.149 ns at tt, +0.054 ns at ff | met: +0.368, +0.150, +0.054 ns | fifth pass |
 | Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | the same | fifth pass |
 | Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) | met; port-register skew 0.154 ns at ss against 0.5 ns | met; 0.154 ns | fifth pass |
 | Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | skew 0.285 ns met; insertion 3.139 ns at ss not met | not run | fifth pass |
 | Ring clock 20 MHz, asynchronous; scan chains by domain | crossings pass; chain 7 holds the 81 ring flops | crossings pass | fifth pass |
 | Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +19.26 ns at ss; scan shift check passes | the same; scan shift check passes | fifth pass |
-| Slew, capacitance, fanout | 116 pins over the slew limit at ss, none at tt or ff | 107 pins at ss | fifth pass |
+| Slew, capacitance, fanout | 112 pins over the slew limit at ss, none at tt or ff | 107 pins at ss | fifth pass |
 | About 34,000 cells, lane count set by trial synthesis | 32,630 synthesized cells with two lanes; 36,082 placed | 31,645 synthesized; 36,230 placed | fifth pass |
 | Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | the same outline | fifth pass |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | unchanged | CI; fifth pass (frozen) |
@@ -70,9 +71,8 @@ Open:
   router violations after 43 iterations (3 h 20 min), most in the crowded west end of the upper channel, where the
   cells cover 86% of the rows. Diodes placed at the end of global routing slowed the first route instead (placement
   35). Per-instance padding of the symbol input did not spread it (the global placer does not read it).
-- Setup on lane 0's divider path (-0.127 ns on one endpoint). Repair on the routed database reaches +0.030 ns on
-  placement estimates and the rerouted wires take it back; a second repair on extracted parasitics, as the ECO stage
-  has, is the next step.
+- The ECO revision on the base with the second repair round. The base meets setup with that round (+0.018 ns), and
+  the ECO built before it misses by 0.119 ns on the same path.
 - Slew on about 110 pins at ss: record packer nets driven across about 1,000 µm, and the banks' `din0` pins on long
   single wires at the die edge, where no row stands (review C6).
 - Clock insertion (review C5, P3): 3.139 ns at ss against 3.0 ns on the fifth pass's routed tree, whose skew (0.285
