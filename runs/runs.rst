@@ -579,3 +579,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 5 nwell.2a; LVS clean; 746 antenna nets
      - 263,803
      - Fifth pass
+   * - fifth pass, base with the second repair round (repair_route2, finish, views, sign-off of the base)
+     - a6703d8 from repair_route2 on
+     - sign-off (SIGNOFF FAIL: the slack check's pending row had nothing left; open antenna, electrical)
+     - +0.018 at sign-off
+     - 0
+     - +0.364 at ss, +0.054 at ff
+     - n/a (router 0 violations)
+     - 0 (kit deck); LVS clean; 735 antenna nets
+     - 262,494
+     - Fifth pass
