@@ -110,3 +110,108 @@ proc repair_antennas_in_place {label {only_nets {}}} {
     global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
     return $diodes
 }
+
+# Put diodes beside the gates that the global routes leave over the antenna ratio
+# Each gate over the ratio gets one diode, or two where the ratio is over 2,500, since a diode raises a
+# side-area limit of 400 to about 2,770 and a second one adds little. Every other cell is locked, and a
+# diode that lands farther than 50 um from its gate is taken out again, since its own wire would then add
+# to the ratio. On placement 37 repair_antennas put 2,706 diodes on the 1,065 gates over the ratio.
+# Returns the number of diodes that stay.
+proc insert_gate_diodes {report label} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Read the gates over the ratio and the worst ratio of each
+    set gates [dict create]
+    set channel [open $report]
+    set pin ""
+    set ratio 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            set pin [string map {\\ ""} $pin]
+            continue
+        }
+        if {[string match *VIOLATED* $line]} {
+            set count [expr {$ratio > 2500 ? 2 : 1}]
+            if {![dict exists $gates $pin] || [dict get $gates $pin] < $count} {
+                dict set gates $pin $count
+            }
+            continue
+        }
+        regexp {area ratio:\s+([0-9.]+)} $line -> ratio
+    }
+    close $channel
+
+    # Find each gate's pin in the database
+    set iterms [dict create]
+    foreach inst [$block getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                dict set iterms $name/[[$iterm getMTerm] getName] $iterm
+            }
+        }
+    }
+
+    # Lock the placed cells and drop the diodes on their gates
+    set cells [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set diodes {}
+    set index 0
+    dict for {pin count} $gates {
+        if {![dict exists $iterms $pin]} {
+            error "$label: no pin $pin in the database"
+        }
+        set iterm [dict get $iterms $pin]
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set diode [odb::dbInst_create $block $master gate_diode_$index]
+            incr index
+            [$diode findITerm DIODE] connect [$iterm getNet]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            lappend diodes [list $diode $x $y]
+        }
+    }
+    puts "$label: [llength $diodes] diodes for [dict size $gates] gates"
+
+    # Legalize the diodes alone
+    set failed [catch {detailed_placement -max_displacement {200 20}} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed && $message ne "DPL-0036"} {
+        error $message
+    }
+    set unplaced {}
+    if {$failed} {
+        set unplaced [placement_failures]
+    }
+
+    # Take out the diodes that found no site near their gate
+    set kept 0
+    set removed 0
+    foreach entry $diodes {
+        lassign $entry diode x y
+        lassign [$diode getLocation] diode_x diode_y
+        set distance [expr {(abs($diode_x - $x) + abs($diode_y - $y)) / double($dbu)}]
+        if {[$diode getName] in $unplaced || $distance > 50} {
+            odb::dbInst_destroy $diode
+            incr removed
+        } else {
+            incr kept
+        }
+    }
+    puts "$label: $kept diodes placed, $removed without a site within 50 um taken out"
+    return $kept
+}

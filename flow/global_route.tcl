@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 set previous_stage cts
 source flow/open_corners.tcl
+source flow/antennas.tcl
 set out $build/global_route
 file mkdir $out
 
@@ -56,6 +57,10 @@ foreach round {1 2} {
 # the estimate of the global route found 1,135 violations and its repair inserted 4,408 diodes (4% of the
 # cells), and on placement 35 the 3,910 diodes of that repair slowed the detailed route from 3 violations
 # after 19 iterations to 501.
+global_route -start_incremental
+check_antennas -report_file $out/antennas_before.rpt
+insert_gate_diodes $out/antennas_before.rpt "global_route: antennas"
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 global_connect
