@@ -163,6 +163,75 @@ est::set_parasitics_src placement
 repair_design
 puts "repair_route: design repaired ([elapsed])"
 
+# Split the nets whose routed wires still break the slew limit
+# repair_design buffers on estimated wires, and the routed wires of some long nets run twice their estimate
+# (on the fifth pass, record packer selects 1,060 um across ran 2,016 um and reached 2.02 ns at ss, and a
+# buf_12 did not help). Such a net gets a buffer halfway to its slow loads, which drives the loads nearer to
+# it than to the driver.
+proc split_slow_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set slow [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+            error "repair_route: no pin $name"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        dict lappend slow [$net getName] $iterm
+    }
+    set split 0
+    dict for {name slow_loads} $slow {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        lassign [pin_center $driver] driver_x driver_y
+        set far_x 0
+        set far_y 0
+        foreach iterm $slow_loads {
+            lassign [pin_center $iterm] x y
+            set far_x [expr {$far_x + $x / double([llength $slow_loads])}]
+            set far_y [expr {$far_y + $y / double([llength $slow_loads])}]
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [pin_center $iterm] x y
+            if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+                set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} {
+                    error "repair_route: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+                lappend loads $pin
+            }
+        }
+        set x [expr {($driver_x + $far_x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $far_y) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list $x $y] -buffer_name split_slew_$split
+        incr split
+    }
+    puts "repair_route: $split nets over the slew limit split by a buffer"
+}
+
+# Centre of a pin
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+split_slow_nets
+
 # Repair setup
 # Buffer removal stops incremental global routing (GRT-0703), so it is skipped.
 repair_timing -setup -skip_buffer_removal -max_utilization 85
