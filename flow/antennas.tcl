@@ -23,77 +23,29 @@ proc placement_failures {} {
     lsort -unique $cells
 }
 
-# Insert diodes with every placed cell locked, and open the wires of the nets that got one
-# The diodes then go to free sites beside their gates and no other cell moves. On placement 34 an unlocked
-# round moved enough cells to put a clean route back at 40,572 violations. The wires of each repaired net
-# are destroyed, so that incremental global routing gives it guides that reach its diodes. The caller routes
-# the opened nets. Returns the number of diodes inserted.
+# Repair the routed nets over the antenna ratio with diodes beside their gates
+# Every other cell stays locked, and the wires of each repaired net are destroyed, so that incremental global
+# routing gives it guides that reach its diodes. The caller routes the opened nets. On placement 34 an
+# unlocked round moved enough cells to put a clean route back at 40,572 violations, and repair_antennas
+# with every cell locked put 2,697 diodes on 721 nets, after which the router still had 140 violations after
+# 43 iterations. With only_nets, the diodes go on those nets alone, since the ECO repairs the nets that it
+# routed and leaves the base's own nets as the base left them. Returns the number of diodes inserted.
 proc repair_antennas_in_place {label {only_nets {}}} {
     set block [ord::get_db_block]
-    set locked {}
     set cells [dict create]
     foreach inst [$block getInsts] {
         dict set cells [$inst getName] 1
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
     }
     release_fences
     global_route -start_incremental -congestion_iterations 10
-    set failed [catch {repair_antennas sky130_fd_sc_hd__diode_2} message]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    if {$failed && $message ne "DPL-0036"} {
-        error $message
-    }
-
-    # Remove the diodes that found no free site
-    # The legalizer reaches 500 sites across and 100 rows up or down, and some pins lie farther than that
-    # from any free site. Their nets are left as they are and stay in the count of violations.
-    set dropped 0
-    if {$failed} {
-        foreach name [placement_failures] {
-            set inst [$block findInst $name]
-            if {$inst ne "NULL" && ![dict exists $cells $name]} {
-                odb::dbInst_destroy $inst
-                incr dropped
-            }
-        }
-        puts "$label: $dropped diodes found no free site and were removed"
-    }
-
-    # Keep only the diodes on the nets named, when a list is given
-    # The ECO repairs the nets that it routed, and leaves the base's own nets as the base left them.
-    if {[llength $only_nets]} {
-        set kept [dict create]
-        foreach name $only_nets {
-            dict set kept $name 1
-        }
-        set foreign 0
-        foreach inst [$block getInsts] {
-            if {[dict exists $cells [$inst getName]]} continue
-            set net [[lindex [$inst getITerms] 0] getNet]
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net eq "NULL" || ![dict exists $kept [$net getName]]} {
-                odb::dbInst_destroy $inst
-                incr foreign
-            }
-        }
-        puts "$label: $foreign diodes on other nets removed"
-    }
+    set report $::out/antennas_round.rpt
+    check_antennas -report_file $report
+    set diodes [insert_gate_diodes $report $label $only_nets]
 
     # Open the repaired nets
     set nets [dict create]
-    set diodes 0
     foreach inst [$block getInsts] {
         if {[dict exists $cells [$inst getName]]} continue
-        incr diodes
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -117,7 +69,7 @@ proc repair_antennas_in_place {label {only_nets {}}} {
 # diode that lands farther than 50 um from its gate is taken out again, since its own wire would then add
 # to the ratio. On placement 37 repair_antennas put 2,706 diodes on the 1,065 gates over the ratio.
 # Returns the number of diodes that stay.
-proc insert_gate_diodes {report label} {
+proc insert_gate_diodes {report label {only_nets {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -143,6 +95,10 @@ proc insert_gate_diodes {report label} {
     close $channel
 
     # Find each gate's pin in the database
+    set kept_nets [dict create]
+    foreach name $only_nets {
+        dict set kept_nets $name 1
+    }
     set iterms [dict create]
     foreach inst [$block getInsts] {
         set name [string map {\\ ""} [$inst getName]]
@@ -171,12 +127,15 @@ proc insert_gate_diodes {report label} {
             error "$label: no pin $pin in the database"
         }
         set iterm [dict get $iterms $pin]
+        if {[llength $only_nets] && ![dict exists $kept_nets [[$iterm getNet] getName]]} continue
         set box [$iterm getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         for {set copy 0} {$copy < $count} {incr copy} {
+            while {[$block findInst gate_diode_$index] ne "NULL"} {
+                incr index
+            }
             set diode [odb::dbInst_create $block $master gate_diode_$index]
-            incr index
             [$diode findITerm DIODE] connect [$iterm getNet]
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED

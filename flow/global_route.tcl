@@ -52,11 +52,12 @@ foreach round {1 2} {
     repair_and_route "repair round $round"
 }
 
-# Report antennas
-# Antennas are repaired on the routed wires, with every other cell locked (flow/antenna.tcl). On placement 30
-# the estimate of the global route found 1,135 violations and its repair inserted 4,408 diodes (4% of the
-# cells), and on placement 35 the 3,910 diodes of that repair slowed the detailed route from 3 violations
-# after 19 iterations to 501.
+# Put diodes beside the gates over the antenna ratio
+# Most violations are met3 runs into a gate whose driver is reached only through met4. One or two diodes
+# beside each such gate, with every other cell locked, cost no placement change, and the router then routes
+# them with the rest. repair_antennas here put 4,408 diodes (4% of the cells) on placement 30 and 3,910 on
+# placement 35, which slowed the detailed route from 3 violations after 19 iterations to 501. What the
+# routed wires still break is repaired after detailed routing (flow/antenna.tcl).
 global_route -start_incremental
 check_antennas -report_file $out/antennas_before.rpt
 insert_gate_diodes $out/antennas_before.rpt "global_route: antennas"
