@@ -9,7 +9,10 @@ THREADS ?= 4
 # The router runs apart from the placement stages, whose results depend on the thread count
 ROUTE_THREADS ?= 8
 BUILD ?= build
-export BUILD THREADS
+# One antenna round after routing: on the sixth pass a second round put 30 diodes on 18 nets and left the
+# router stuck at 394 violations in the crowded west end of the upper channel
+ANTENNA_ROUNDS ?= 1
+export BUILD THREADS ANTENNA_ROUNDS
 
 # RTL in the order of design.json, else every file in rtl/
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || echo rtl/*.sv)
