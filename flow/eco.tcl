@@ -685,6 +685,16 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
 }
+
+# Fill the places of the removed cells as well
+# On the fifth pass three-site gaps left by removed cells broke nwell.2a in the east column. A span of no width
+# marks the row without covering any old fill.
+dict for {name entry} $cells {
+    if {[$block findInst $name] eq "NULL"} {
+        lassign $entry master x y orient
+        dict lappend rows $y [list $x $x]
+    }
+}
 set restored 0
 foreach entry $fill_cells {
     lassign $entry name master_name x y orient
