@@ -353,22 +353,12 @@ puts "repair_route: routing on $signal_layers with $threads threads"
 route_changes $route_options
 puts "repair_route: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
 
-# Repair the antennas that the rerouted wires break, and route the changed nets again
-# As in the antenna stage, three rounds at most and only while violations remain; a trial only reports them.
-set antenna_rounds 0
-set antenna_limit [expr {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIONS) ne "" ? 0 : $antenna_round_limit}]
-while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
-    incr antenna_rounds
-    puts "repair_route: antenna round $antenna_rounds on $antenna_nets nets"
-    if {![repair_antennas_in_place "repair_route: antenna round $antenna_rounds"]} {
-        puts "repair_route: antenna repair found nothing to change"
-        break
-    }
-    route_changes $route_options
-    puts "repair_route: the router left [drt::detailed_route_num_drvs] violations after antenna round $antenna_rounds"
-}
+# Report the antennas
+# The rerouted nets are left as routed. On the sixth pass they added 6 nets over the antenna ratio to the 181
+# that the antenna stage left, and a round of diodes on 29 of them jammed the router at over 300 violations
+# beside the clock root and at the west end of the upper channel, where the cells are densest.
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
-puts "repair_route: $antenna_nets nets break the antenna rules after $antenna_rounds repair rounds ([elapsed])"
+puts "repair_route: $antenna_nets nets break the antenna rules ([elapsed])"
 
 # Connect the new cells
 global_connect
