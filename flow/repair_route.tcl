@@ -233,8 +233,10 @@ proc pin_center {iterm} {
 split_slow_nets
 
 # Repair setup
-# Buffer removal stops incremental global routing (GRT-0703), so it is skipped.
-repair_timing -setup -skip_buffer_removal -max_utilization 85
+# Buffer removal stops incremental global routing (GRT-0703), so it is skipped. The margin covers the gap to
+# sign-off's timing: on the sixth pass the flow read +0.001 ns at u_word_merger/m_code_tdata[4]_reg and sign-off
+# -0.013 ns.
+repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -max_utilization 85
 puts "repair_route: setup repaired ([elapsed])"
 
 # Repair hold at both corners
