@@ -607,57 +607,62 @@ proc extract_corners {prefix} {
 # The first repair sees the new nets on placement estimates only. On placement 34 it left a tap of 21 loads
 # at its first size, and the routed ECO missed setup by 0.5 ns. The nets that this repair changes are
 # estimated from placement and the others keep their extracted values, as in the routed repair stage.
-# Every net of a cell that it adds, resizes or moves loses its wires.
-extract_corners first_route_
-report_update_paths "ECO routed, before its second repair"
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set routed_terminals [dict create]
-foreach net [$block getNets] {
-    if {[signal_net $net] && [$net getWire] ne "NULL"} {
-        dict set routed_terminals [$net getName] [net_terminals $net]
+# Every net of a cell that it adds, resizes or moves loses its wires. Returns the nets routed again.
+proc repair_routed {label prefix} {
+    set block [ord::get_db_block]
+    extract_corners $prefix
+    report_update_paths "$label, before its repair"
+    set routed_cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-}
-global_route -start_incremental -congestion_iterations 10
-est::set_parasitics_src placement
-repair_new_paths "ECO routed"
-count_changes
-set rerouted [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_cells $name] &&
-        [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [signal_net $net]} {
-            dict set rerouted [$net getName] $net
+    set routed_terminals [dict create]
+    foreach net [$block getNets] {
+        if {[signal_net $net] && [$net getWire] ne "NULL"} {
+            dict set routed_terminals [$net getName] [net_terminals $net]
         }
     }
-}
-dict for {name terminals} $routed_terminals {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [net_terminals $net] ne $terminals} {
-        dict set rerouted $name $net
+    global_route -start_incremental -congestion_iterations 10
+    est::set_parasitics_src placement
+    repair_new_paths $label
+    count_changes
+    set rerouted [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed_cells $name] &&
+            [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [signal_net $net]} {
+                dict set rerouted [$net getName] $net
+            }
+        }
     }
-}
-dict for {name net} $rerouted {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    dict for {name terminals} $routed_terminals {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [net_terminals $net] ne $terminals} {
+            dict set rerouted $name $net
+        }
     }
+    dict for {name net} $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$::stage: $label, [dict size $rerouted] nets to route again ([elapsed])"
+    global_route -end_incremental -allow_congestion -congestion_iterations 10
+    route_changes $::route_options
+    puts "$::stage: $label, the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
+    dict keys $rerouted
 }
-puts "$stage: [dict size $rerouted] nets to route again after the second repair ([elapsed])"
-global_route -end_incremental -allow_congestion -congestion_iterations 10
-route_changes $route_options
-puts "$stage: the router left [drt::detailed_route_num_drvs] violations after the second repair ([elapsed])"
+set rerouted [repair_routed "ECO routed" first_route_]
 
 # Repair antennas on the rerouted wires, and route again
 # Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most
 # unless ANTENNA_ROUNDS says otherwise. Every placed cell is locked, and only the nets that the ECO routed get
 # diodes. A bounded route ends with the router's own violations, which antenna repair cannot clear, so it only
 # reports the antennas.
-set routed_by_eco [lsort -unique [concat [dict keys $touched_nets] [dict keys $rerouted]]]
+set routed_by_eco [lsort -unique [concat [dict keys $touched_nets] $rerouted]]
 set antenna_rounds 0
 set antenna_limit [expr {$bounded ? 0 : $antenna_round_limit}]
 while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
@@ -669,6 +674,14 @@ while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} 
     }
     route_changes $route_options
     puts "$stage: the router left [drt::detailed_route_num_drvs] violations after antenna round $antenna_rounds"
+}
+
+# Repair a last time on the parasitics of the final wires
+# On the sixth pass the ECO's update paths read +0.178 ns after the second repair and -0.019 ns once the
+# rerouted and repaired nets were extracted. The nets that this round routes again are not repaired for
+# antennas, as in the routed repair stage of the base.
+if {!$bounded} {
+    repair_routed "ECO routed again" second_route_
 }
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
 puts "$stage: $antenna_nets nets break the antenna rules after $antenna_rounds rounds ([elapsed])"
