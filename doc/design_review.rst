@@ -326,7 +326,11 @@ that covers the finding.
        ends at 263,503 µm², 32.5% over the synthesized netlist and 68.8% of
        the rows, and routed to 0 violations; its antenna round stalls in the
        west end of the upper channel, where the cells cover 86% of the rows.
-       Still open there (runs/fourth_pass.rst).
+       The sixth pass puts one or two diodes beside each gate over the ratio
+       at global routing (1,046 diodes, where repair_antennas wanted 2,706),
+       routes to 0 violations after 22 iterations and ends at 266,069 µm²
+       (33.7%); a second antenna round stalls in the same spot and beside the
+       clock root, so only one runs. Still open there (runs/sixth_pass.rst).
      - ``make report-growth`` on each stage; runs/floorplan_study.rst
    * - C2
      - The fences neither hold the lanes nor match the placer's count (F10).
@@ -374,19 +378,22 @@ that covers the finding.
        fails (0.642 ns of skew, 3.580 ns of insertion). With the tree
        balanced on global routes (runs/clock_tree_routed.rst) the fifth pass
        has 0.285 ns of skew at ss, which passes, and 3.139 ns of insertion,
-       which still misses 3.0 ns.
+       which still misses 3.0 ns. The sixth pass has 0.320 ns and 3.106 ns;
+       the clock pin's wire to the root, 533 µm to the first row, takes
+       0.37 ns of it (runs/sixth_pass.rst).
      - ``make check-clocks`` on the routed database
    * - C6
      - The banks' ``web0`` reaches a 10.7 ns slew and slice 2's ``dout0``
        drives 296 fF on the second full pass.
      - serious
-     - Partly fixed. On the fourth pass 105 pins are over the slew limit at
-       ss and no pin over its capacitance limit. ``web0`` of bank 2 shared one
-       tie cell with 24 other pins across the die (2.29 ns); global placement
-       now gives each tie load its own tie cell, and on the fifth pass no tie
-       net is over the limit. The banks' ``din0`` pins face the die edge,
-       where the rows end, and their long single wires and the record
-       packer's nets across about 1,000 µm are still open (116 pins).
+     - Fixed for the base. On the fourth pass 105 pins are over the slew
+       limit at ss and no pin over its capacitance limit. ``web0`` of bank 2
+       shared one tie cell with 24 other pins across the die (2.29 ns); global
+       placement now gives each tie load its own tie cell. The banks' ``din0``
+       wires and the record packer's nets, routed up to 2.75 times their
+       half-perimeter (116 pins on the fifth pass), are now split by a buffer
+       halfway to their slow loads on the routed database, and the sixth
+       pass's base has no pin over a limit (runs/sixth_pass.rst).
      - sign-off's electrical check
    * - C7
      - Repair on an unfinished route loses what it gains (-1.76 to -10.50 ns,

@@ -624,10 +624,13 @@ growth from the synthesized netlist must stay near 35%. Signal wires are
 estimated on met3 before global routing, because global routing gave 1.84 times
 the capacitance that met2 estimated, and repair sized for met2 then left weak
 gates on long wires. Placement 32 grew 34.5% to global route (267,516 µm²,
-65.9% of the rows). Placement 35 adds its 3,910 antenna diodes at global
-route and stands at 279,922 µm² (40.7%, 68.9% of the rows) before detailed
-routing, since diodes inserted on the routed wires cost a second route. ``make report-growth`` gives the growth of any
-stage by kind and unit.
+65.9% of the rows). The antenna diodes go in at the end of global routing,
+one or two beside each gate that the global routes leave over the ratio and
+none farther than 50 µm from its gate, so that they cost no placement change.
+Placement 37 takes 1,046 of them, where repair_antennas wanted 2,706 and
+placement 35's 3,910 had slowed the detailed route. What the routed wires still
+break gets one more such round after detailed routing. ``make report-growth``
+gives the growth of any stage by kind and unit.
 
 The macros' address and mask pins carry a 40 ps slew limit that no cell meets
 at the slow corner. They are listed as macro pins with a reason and held to the

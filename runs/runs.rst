@@ -589,3 +589,43 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 735 antenna nets
      - 262,494
      - Fifth pass
+   * - sixth pass, base (clean clone; diodes beside the gates at global routing and one round after routing, slew splits in the routed repair)
+     - 9add60c to detailed route, 2f5a525 from the antenna stage on
+     - sign-off (SIGNOFF FAIL: slack, and the electrical pending row had nothing left; open antenna)
+     - -0.013 at sign-off
+     - -0.013 (1 endpoint)
+     - +0.388 at ss, +0.054 at ff
+     - 194 at global route; router 0 violations
+     - 0 (kit deck); LVS clean; 187 antenna nets
+     - 266,055
+     - Sixth pass
+   * - sixth pass, ECO revision on that base
+     - 2f5a525
+     - sign-off (SIGNOFF FAIL: record, and the drc pending row had nothing left; open antenna, slack, electrical)
+     - -0.019 at sign-off
+     - -0.031 (2 endpoints)
+     - +0.392 at ss, +0.054 at ff
+     - n/a (router 0 violations)
+     - 0 (kit deck); LVS clean; 189 antenna nets
+     - 267,406
+     - Sixth pass
+   * - sixth pass, base with a setup margin of 0.05 ns in the routed repair
+     - d433bbd from repair_route on
+     - sign-off (SIGNOFF OPEN: antenna)
+     - +0.055 at sign-off
+     - 0
+     - +0.384 at ss, +0.051 at ff
+     - n/a (router 0 violations)
+     - 0 (kit deck); LVS clean; 187 antenna nets
+     - 266,069
+     - Sixth pass
+   * - sixth pass, ECO revision with a third repair, on that base
+     - c40ff61 (cf61a22 for the pending rows)
+     - sign-off (SIGNOFF FAIL: record, the fifth pass's cell counts; open antenna)
+     - +0.061 at sign-off
+     - 0
+     - +0.388 at ss, +0.052 at ff
+     - n/a (router 0 violations)
+     - 0 (kit deck); LVS clean; 187 antenna nets
+     - 267,440
+     - Sixth pass

@@ -1,32 +1,32 @@
 name,figure,value
 rans_enc,bench_symbols_per_lane_cycle,0.7294
-rans_enc,cell_area_um2,262485
+rans_enc,cell_area_um2,266069
 rans_enc,core_area_um2,4.05711e+06
 rans_enc,die_area_um2,4.30774e+06
 rans_enc,excepted_endpoints,1296
 rans_enc,exceptions,12
-rans_enc,hold_slack_ns,0.054233
+rans_enc,hold_slack_ns,0.051459
 rans_enc,max_delays_ns,63.333
 rans_enc,period_ns,13.333
-rans_enc,power_mw,125.74
-rans_enc,setup_slack_ns,-0.127459
+rans_enc,power_mw,125.549
+rans_enc,setup_slack_ns,0.055199
 rans_enc,synth_cells,32630
 rans_enc,timed_endpoints,13064
-rans_enc,wire_length_um,2.57899e+06
+rans_enc,wire_length_um,2.5615e+06
 rans_enc-eco,bench_symbols_per_lane_cycle,0.7294
-rans_enc-eco,cell_area_um2,263803
+rans_enc-eco,cell_area_um2,267440
 rans_enc-eco,core_area_um2,4.05711e+06
 rans_enc-eco,die_area_um2,4.30774e+06
-rans_enc-eco,eco_cells_added_moved,214
+rans_enc-eco,eco_cells_added_moved,209
 rans_enc-eco,eco_cells_removed,55
-rans_enc-eco,eco_cells_resized,13
+rans_enc-eco,eco_cells_resized,12
 rans_enc-eco,excepted_endpoints,1296
 rans_enc-eco,exceptions,12
-rans_enc-eco,hold_slack_ns,0.054232
+rans_enc-eco,hold_slack_ns,0.05161
 rans_enc-eco,max_delays_ns,63.333
 rans_enc-eco,period_ns,13.333
-rans_enc-eco,power_mw,126.073
-rans_enc-eco,setup_slack_ns,-0.118641
+rans_enc-eco,power_mw,125.889
+rans_enc-eco,setup_slack_ns,0.06143
 rans_enc-eco,synth_cells,31645
 rans_enc-eco,timed_endpoints,13064
-rans_enc-eco,wire_length_um,2.59917e+06
+rans_enc-eco,wire_length_um,2.58153e+06
