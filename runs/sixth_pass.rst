@@ -1,5 +1,5 @@
 Sixth pass: diodes at global routing, slew splits and a clean-checkout make signoff
-==================================================================================
+===================================================================================
 
 This pass is the first ``make signoff THREADS=4 ROUTE_THREADS=6`` from a clean
 clone. It started at commit 9add60c and was stopped twice, each time between
