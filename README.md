@@ -14,8 +14,10 @@ runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle m
 the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
 ports (runs/floorplan_study.rst). The sixth pass (runs/sixth_pass.rst) is the first `make signoff` from a clean
 clone. Sign-off of the base gives SIGNOFF OPEN with every check passed but antennas: 187 nets stay over the antenna
-ratio, 153 of whose gates are SRAM inputs 50 to 465 µm from any row. The ECO revision, built on that base in the same run, adds or moves 209 cells, is proved equivalent to its changed RTL, and gives SIGNOFF OPEN on antennas alone as well (187 nets), once runs/signoff.csv holds its figures. The project's own clock check
-misses insertion (3.106 ns against 3.0 ns at ss). The figures below name the run that gave each.
+ratio, 153 of whose gates are SRAM inputs 50 to 465 µm from any row. The ECO revision, built on that base in the
+same run, adds or moves 209 cells, is proved equivalent to its changed RTL, and gives SIGNOFF OPEN on antennas alone
+as well (187 nets) with runs/signoff.csv renewed from this pass. The project's own clock check misses insertion
+(3.106 ns against 3.0 ns at ss). The figures below name the run that gave each.
 
 ## Targets and results
 
