@@ -379,8 +379,8 @@ that covers the finding.
        balanced on global routes (runs/clock_tree_routed.rst) the fifth pass
        has 0.285 ns of skew at ss, which passes, and 3.139 ns of insertion,
        which still misses 3.0 ns. The sixth pass has 0.320 ns and 3.106 ns;
-       the clock pin's wire to the root, 533 µm to the first row, takes
-       0.37 ns of it (runs/sixth_pass.rst).
+       the clock pin's wire to the root, 533 µm to the first row, took
+       0.37 ns on the fifth pass (runs/sixth_pass.rst).
      - ``make check-clocks`` on the routed database
    * - C6
      - The banks' ``web0`` reaches a 10.7 ns slew and slice 2's ``dout0``

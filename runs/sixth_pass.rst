@@ -19,7 +19,7 @@ the same scripts.
 Antennas
 --------
 
-The fifth pass left 741 nets over the antenna ratio. Three quarters of the
+The fifth pass left 741 nets over the antenna ratio (735 by sign-off's count). Three quarters of the
 violations are met3 side-area ratios of 400, the limit for a piece of wire
 that joins a gate but reaches no diffusion on the layers made so far. That
 is the case where a net climbs to met4 between its driver and a gate and
@@ -35,13 +35,14 @@ other cell locked (``insert_gate_diodes`` in flow/antennas.tcl). A diode that
 the legalizer puts more than 50 µm from its gate is taken out again. The
 router then routes them with everything else::
 
-    global_route: 802 nets break the antenna rules on the global routes
+    [INFO ANT-0002] Found 802 net violations.
     global_route: antennas: 1299 diodes for 1062 gates
     global_route: antennas: 1046 diodes placed, 253 without a site within 50 um taken out
     [INFO ANT-0002] Found 254 net violations.
     global_route: slow setup WNS -0.231 ns TNS -0.317 ns, hold WNS 0.471 ns TNS 0.000 ns
 
-repair_antennas on the same routes put 2,706 diodes on those 1,062 gates.
+repair_antennas on a global route of the same database put 2,706 diodes on
+its 1,065 gates over the ratio.
 The detailed route took the 1,046 diodes as placement 37 had routed without
 them, 0 violations after 22 iterations in 33 minutes (fifth pass: 29
 iterations, 39 minutes)::
@@ -57,18 +58,19 @@ wires, and reroutes only the nets that got a diode::
     antenna: ROUTER VIOLATIONS 0, antenna nets 181
 
 A second round (30 diodes on 18 nets) left the router at 394 violations
-after eight iterations, at the west end of the upper channel (x 74 to 87 µm,
+after seven iterations, at the west end of the upper channel (x 74 to 87 µm,
 y 1,162 µm), and was stopped. A round in the routed repair stage, on 29 nets,
-stopped at 327 there and beside the clock root (x 1,550 to 1,650 µm, y 500 to
+stopped at 327 after eight iterations there and beside the clock root (x 1,550 to 1,650 µm, y 500 to
 600 µm), the two densest spots of the rows. The flow therefore takes one
 round after routing (``ANTENNA_ROUNDS`` 1) and none in the repair stage.
 
 Of the 196 gates still over the ratio after the round, 153 are SRAM inputs.
-Each lies 50 to 465 µm from the nearest row (35 of them over 450 µm, on the
-banks' edges that face the die edge), so no diode or buffer can stand within
+Each lies 50 to 465 µm from the nearest row (38 of them over 450 µm, 34 of
+those on the banks), so no diode or buffer can stand within
 the length that a 0.06 µm² gate allows, and 117 of them are over a ratio
-that a diode cannot lift. The 43 others are in the two dense spots or over
-that ratio as well. Clearing the SRAM inputs needs rows, or at least diode
+that a diode cannot lift. Of the 43 others, 28 lie in the two dense spots (18 of
+them found no free site within 50 µm), and 12 are over the ratio that a diode
+lifts. Clearing the SRAM inputs needs rows, or at least diode
 sites, along the macros' pin edges, which is a floorplan change.
 
 Two other repairs were tried at global routing and dropped. ``repair_antennas
@@ -84,8 +86,9 @@ routed wires are up to 2.75 times their half-perimeter (the record packer's
 select ``u_record_packer/net9426``: 1,060 µm across, 2,016 µm routed, 0.42 pF,
 2.02 ns at ss behind a buf_6, where global routing estimated 1.19 ns), and
 repair_design on the routed database sizes such drivers but does not buffer
-them, because it buffers on estimated wires. On the fifth pass's global route,
-39 of the 44 nets were under 1.05 ns.
+them, because it buffers on estimated wires. A global route of the fifth
+pass's final database gave those 44 nets 0.65 to 1.68 ns, and 293 nets in all
+over 1.05 ns.
 
 Repair at global routing with a slew margin of 30% put the whole design at
 -4.9 ns of setup after its second round, and a maximum wire length of 700 µm
@@ -115,11 +118,16 @@ the bank read of ``u_model/bypass_word[0][53]_reg``, where the ECO's second
 repair had read +0.178 ns before the nets it changed were routed and
 extracted. The routed repair stage now works to a setup margin of 0.05 ns
 (commit d433bbd), and the ECO repairs a third time on its extracted final
-wires (commit c40ff61)::
+wires (commit c40ff61). The two rounds of the routed repair then end at::
 
-    repair_route: after routing: slow setup WNS 0.001 ns TNS 0.000 ns          (round 1)
-    repair_route: after routing: slow setup WNS 0.061 ns TNS 0.000 ns          (round 2)
-    eco: ECO routed again, before repair, bank read to update setup slack -0.019 ns
+    repair_route: after routing: slow setup WNS 0.001 ns TNS 0.000 ns, hold WNS 0.331 ns TNS 0.000 ns
+    repair_route: after routing: slow setup WNS 0.061 ns TNS 0.000 ns, hold WNS 0.331 ns TNS 0.000 ns
+
+On the preview's base, without the margin, the third ECO repair took the
+update paths from -0.019 to +0.116 ns extracted. On this pass's base they
+stood at +0.132 ns before it::
+
+    eco: ECO routed again, before repair, bank read to update setup slack 0.132 ns at u_model/bypass_word[0][25]_reg/D
     eco: ECO CELLS added 210, removed 55, resized 12, moved 0, resized and moved 6, added or moved 216
     eco: ECO on extracted parasitics, bank read to update setup slack 0.219 ns at u_model/bypass_word[0][34]_reg/D
 
@@ -216,8 +224,9 @@ Clock insertion
 
 Insertion at ss is 3.106 ns at the registers against the specification's
 3.0 ns (fifth pass 3.139 ns). The clock pin sits on the south edge at
-x = 1,555 µm, 533 µm below the first row, where the root buffer stands, so the
-pin's wire takes 0.109 pF and 0.37 ns and the root sees 0.47 ns of slew. A
+x = 1,555 µm, 533 µm below the first row, where the root buffer stands. On
+the fifth pass's routed database the pin's wire takes 0.109 pF and 0.37 ns,
+and the root sees 0.47 ns of slew. A
 tree with spokes of at most 8 leaves in place of 16 made the registers' mean
 arrival 0.41 ns later after the tree stage (3.31 ns), since the head then
 drives 29 spokes, and was dropped. A clock pin that faces a row would save

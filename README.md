@@ -73,7 +73,7 @@ Open:
   diodes, fourth pass; diodes beside the gates at global routing and after routing, sixth pass). Clearing it needs
   rows or diode sites along the macros' pin edges, a change of the floorplan (runs/sixth_pass.rst).
 - Clock insertion (review C5, P3): 3.106 ns at ss against 3.0 ns, with skew 0.320 ns passing. The clock pin stands
-  533 µm below the first row, and its wire to the root takes 0.37 ns. Spokes of 8 leaves in place of 16 made the
+  533 µm below the first row, and its wire to the root took 0.37 ns on the fifth pass. Spokes of 8 leaves in place of 16 made the
   tree later (runs/sixth_pass.rst).
 - The sixth pass was stopped twice between stages to take fixes (one antenna round, no round in the routed repair,
   the ECO's fill, a setup margin in the routed repair and a third ECO repair), so its later stages ran at later
