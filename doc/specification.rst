@@ -553,6 +553,13 @@ placement up to placement 26. Each gap between two macros gets a soft placement
 blockage 15 µm deep beyond the keep-outs at both ends, where it opens into a
 channel, so that the placer leaves the mouths for routing.
 
+The bottom row's gap under the clock pin keeps a column of 10.4 µm between
+its two keep-outs, too narrow for the usual rows. Three rows of 10.12 µm there,
+just below the macro row, form the clock island, which holds the clock root
+beside its pin (see Clocking). A soft blockage keeps other logic out of it, and
+one extra ground strap runs through it, since the strap pattern leaves only a
+power strap in that column.
+
 Channel widths
 --------------
 
@@ -679,11 +686,14 @@ Clocking
 ========
 
 The core clock tree has one root, the ``clk`` pin near the middle of the south
-edge. It climbs through the gaps of the bottom row into the two channels and
-branches into the gaps of the macro rows. Four clock gates sit at the roots of
-their branches, one for each lane, one for the filler and one for the counters.
-They stand beside the root buffer, so that gated and free registers lie the same
-number of buffers below it.
+edge. The root buffer stands in the clock island just above the pin, so that the
+port's driver sees a short wire and the root buffer drives the 470 µm climb
+through the gap into the lower channel. There the tree's hub, at the nearest
+point of the lower channel's band, holds four clock gates at the roots of
+their branches, one for each lane, one for the filler and one for the counters,
+and the head buffer of the free registers, so that gated and free registers
+lie the same number of buffers below the root. From the hub the tree branches
+into both channels and into the gaps of the macro rows.
 Each is a ``clock_gate`` with its test enable on ``scan_en``. The model, the
 banks and the stream ports are clocked without a gate. The registers at the
 ports are clocked near the mean arrival of their clock.
@@ -691,8 +701,8 @@ ports are clocked near the mean arrival of their clock.
 Each gate and the head buffer drive spokes, and each spoke drives the leaves
 of one band. The free spokes that would arrive after every gated spoke hang on
 the root buffer's net instead, so that they do not set the arrival that the
-other spokes are padded to. Padding stands at the spokes' inputs beside the
-root, never at the far end of a spoke, and it is tuned on the global routes
+other spokes are padded to. Padding stands at the spokes' inputs at the
+hub, never at the far end of a spoke, and it is tuned on the global routes
 that the detailed router follows.
 
 The four banks' clock pins are clocked 0.60 ns before the registers' mean
