@@ -8,6 +8,7 @@ set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 set previous_stage [dict get {1 antenna 2 repair_route} $round]
 source flow/open_corners.tcl
 source flow/antennas.tcl
+source flow/clock_tree.tcl
 set out $build/[dict get {1 repair_route 2 repair_route2} $round]
 file mkdir $out
 set start [clock seconds]
@@ -158,6 +159,53 @@ global_route -start_incremental -congestion_iterations 10
 # The other nets keep their SPEF values. The source is set directly, since estimate_parasitics -placement would
 # replace every net's values, and the global-routing source fails on the routed guides (RSZ-0074).
 est::set_parasitics_src placement
+
+# Stop if the clock root has left its island
+set root [lindex [[[$block findBTerm clk] getNet] getITerms] 0]
+set root [$root getInst]
+set root_box [$root getBBox]
+set island 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[string match clock_island* [$row getName]] && [$box xMin] <= [$root_box xMin]
+        && [$box xMax] >= [$root_box xMax] && [$box yMin] == [$root_box yMin]} {
+        set island 1
+    }
+}
+if {!$island || ![tree_cell $root]} {
+    error "repair_route: the clock pin drives [$root getName], which is not a clock root in the clock island"
+}
+
+# Tune the tree's padding on the routed wires
+# The padding chosen on the last global route does not hold once the router has laid the spokes: on the seventh
+# pass it left the registers between 2.448 and 3.296 ns at ss on the routed wires. Each padding cell is swapped
+# in place for one no wider, or taken out, towards the latest spoke without padding, or towards the banks'
+# plan, as the extracted wires time them. The nets that this touches are routed again with the repair's.
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+        lappend arrivals [clock_arrival $pin slow]
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "repair_route: registers' clock at ss %.3f to %.3f ns, mean %.3f ns, on the routed wires" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+set target 0.0
+foreach iterm [level_inputs clock_spoke] {
+    if {[pad_ahead $iterm] eq ""} {
+        set target [expr {max($target, [latest_arrival $iterm])}]
+    }
+}
+set swaps 0
+foreach iterm [level_inputs clock_spoke] {
+    incr swaps [tune_padding $iterm [expr {$target - [latest_arrival $iterm]}]]
+}
+foreach iterm [level_inputs clock_bank] {
+    set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+    incr swaps [tune_padding $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
+}
+puts [format "repair_route: %d padding cells swapped or taken out towards %.3f ns at ss" $swaps $target]
 
 # Repair slew, capacitance and fanout
 repair_design
