@@ -176,11 +176,13 @@ if {!$island || ![tree_cell $root]} {
     error "repair_route: the clock pin drives [$root getName], which is not a clock root in the clock island"
 }
 
-# Tune the tree's padding on the routed wires
+# Balance the tree's padding on the routed wires
 # The padding chosen on the last global route does not hold once the router has laid the spokes: on the seventh
-# pass it left the registers between 2.448 and 3.296 ns at ss on the routed wires. Each padding cell is swapped
-# in place for one no wider, or taken out, towards the latest spoke without padding, or towards the banks'
-# plan, as the extracted wires time them. The nets that this touches are routed again with the repair's.
+# pass it left the registers between 2.432 and 3.305 ns at ss on the routed wires, with the latest spoke
+# without padding at 2.969 ns. Each spoke within 0.05 ns of that spoke is left alone. A nearer padding cell
+# is swapped in place for one no wider, and where no such cell comes nearer, padding is added ahead of an
+# early spoke, or taken out or made faster ahead of one more than 0.15 ns late. New and wider cells are
+# legalized with the repair's cells, and the nets that this touches are routed again with theirs.
 sta::worst_slack_cmd max
 set arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -197,15 +199,31 @@ foreach iterm [level_inputs clock_spoke] {
         set target [expr {max($target, [latest_arrival $iterm])}]
     }
 }
-set swaps 0
-foreach iterm [level_inputs clock_spoke] {
-    incr swaps [tune_padding $iterm [expr {$target - [latest_arrival $iterm]}]]
+set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+set clock_bands {}
+foreach band [row_bands] {
+    if {[lindex $band 2] - [lindex $band 0] > 40 * $dbu} {
+        lappend clock_bands $band
+    }
 }
-foreach iterm [level_inputs clock_bank] {
-    set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
-    incr swaps [tune_padding $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
+set changes 0
+set pending {}
+foreach level {clock_spoke clock_bank} {
+    foreach iterm [level_inputs $level] {
+        set goal [expr {$level eq "clock_bank" ? $planned : $target}]
+        lappend pending [list $iterm [expr {$goal - [latest_arrival $iterm [expr {$level eq "clock_bank"}]]}]]
+    }
 }
-puts [format "repair_route: %d padding cells swapped or taken out towards %.3f ns at ss" $swaps $target]
+foreach entry $pending {
+    lassign $entry iterm missing
+    if {abs($missing) < 0.05} continue
+    set changed [tune_padding $iterm $missing]
+    if {!$changed && ($missing > 0.05 || $missing < -0.15)} {
+        set changed [pad_subtree $iterm $missing]
+    }
+    incr changes $changed
+}
+puts [format "repair_route: %d padding cells added, swapped or taken out towards %.3f ns at ss" $changes $target]
 
 # Repair slew, capacitance and fanout
 repair_design
