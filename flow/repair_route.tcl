@@ -181,7 +181,7 @@ if {!$island || ![tree_cell $root]} {
 # pass it left the registers between 2.432 and 3.305 ns at ss on the routed wires, with the latest spoke
 # without padding at 2.969 ns. Each spoke within 0.05 ns of that spoke is left alone. A nearer padding cell
 # is swapped in place for one no wider, and where no such cell comes nearer, padding is added ahead of an
-# early spoke, or taken out or made faster ahead of one more than 0.15 ns late. New and wider cells are
+# early spoke, or the cell next to a spoke more than 0.15 ns late is swapped for one of any width or taken out. New and wider cells are
 # legalized with the repair's cells, and the nets that this touches are routed again with theirs.
 sta::worst_slack_cmd max
 set arrivals {}
@@ -214,12 +214,38 @@ foreach level {clock_spoke clock_bank} {
         lappend pending [list $iterm [expr {$goal - [latest_arrival $iterm [expr {$level eq "clock_bank"}]]}]]
     }
 }
+# Add padding ahead of an early spoke, or swap the cell next to it for one of any width, or take it out
+proc balance_spoke {iterm missing} {
+    set pad [pad_ahead $iterm]
+    if {$pad eq ""} {
+        return [expr {$missing > 0.05 ? [pad_subtree $iterm $missing] : 0}]
+    }
+    set master [[$pad getMaster] getName]
+    set wanted [expr {[dict get $::clock_tuning $master] + $missing}]
+    set best $master
+    set error [expr {abs($missing)}]
+    foreach {cell delay} [concat {none 0.0} $::clock_tuning] {
+        if {abs($wanted - $delay) < $error - 0.02} {
+            set best $cell
+            set error [expr {abs($wanted - $delay)}]
+        }
+    }
+    if {$best eq $master} {
+        return 0
+    }
+    if {$best eq "none"} {
+        remove_pad $pad
+    } else {
+        $pad swapMaster [[ord::get_db] findMaster $best]
+    }
+    return 1
+}
 foreach entry $pending {
     lassign $entry iterm missing
     if {abs($missing) < 0.05} continue
     set changed [tune_padding $iterm $missing]
     if {!$changed && ($missing > 0.05 || $missing < -0.15)} {
-        set changed [pad_subtree $iterm $missing]
+        set changed [balance_spoke $iterm $missing]
     }
     incr changes $changed
 }
