@@ -110,9 +110,8 @@ Each group runs in the order given, with a constant pitch.
      - 20
      - 1,555.49 to 1,590.45
      - 1.84
-     - West to east: ``rst_n``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
-       ``clk``, ``test_mode``, ``scan_out[0]`` to ``[7]``. ``clk`` stands at
-       1,573.89, under the row island that holds the clock root.
+     - West to east: ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``.
 
 The symbol pins face the upper channel, the ``s_ret`` and ``m_code`` pins the
 middle macro row and the ``m_rec`` pins the bottom row. The ring pins lie

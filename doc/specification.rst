@@ -502,10 +502,10 @@ edge for the units beside its pins.
      - 2,301.2 µm and the 170 µm east column: 2,441.2 x 1,661.9 µm
    * - die
      - 2,501.9 x 1,721.8 µm, 4,307,740 µm², 1.45:1
-   * - placement rows, the clock island's 82.6 µm² included
-     - 406,235 µm²
+   * - placement rows
+     - 406,152 µm²
    * - starting utilization
-     - 48.97%
+     - 48.98%
 
 The height is the three macro rows, two channels of 150 µm from macro edge to
 macro edge and the 35 µm edge channels. The die adds a 30 µm ring for the power
@@ -552,17 +552,6 @@ words from north to south; at 62 µm it overflowed global routing in every
 placement up to placement 26. Each gap between two macros gets a soft placement
 blockage 15 µm deep beyond the keep-outs at both ends, where it opens into a
 channel, so that the placer leaves the mouths for routing.
-
-The bottom row's gap under the clock pin keeps a column of 10.4 µm between
-its two keep-outs, too narrow for the usual rows. Three rows of 10.12 µm there,
-just below the macro row, form the clock island, which holds the clock root
-beside its pin (see Clocking). A soft blockage keeps global placement out of it, but
-legalization can still put the buffers of nets that pass through the gap on its
-free sites. The island's power rails reach the pattern's power strap at its east
-end, and one extra ground strap (x 1,570.94 to 1,572.54 µm) runs through it,
-since the pattern leaves no ground strap in that column. The extra strap runs
-the whole core height wherever no keep-out stops it, so it also crosses both
-channels and the top row's gap.
 
 Channel widths
 --------------
@@ -690,26 +679,21 @@ Clocking
 ========
 
 The core clock tree has one root, the ``clk`` pin near the middle of the south
-edge. The root buffer stands in the clock island just above the pin, so that the
-port's driver sees a short wire and the root buffer drives the 470 µm climb
-through the gap into the lower channel. There the tree's hub, at the nearest
-point of the lower channel's band, holds four clock gates at the roots of
-their branches, one for each lane, one for the filler and one for the counters,
-and the head buffer of the free registers, so that gated and free registers
-lie the same number of buffers below the root. From the hub the tree branches
-into both channels and into the gaps of the macro rows.
-Each clock gate is a ``clock_gate`` with its test enable on ``scan_en``. The model, the
+edge. It climbs through the gaps of the bottom row into the two channels and
+branches into the gaps of the macro rows. Four clock gates sit at the roots of
+their branches, one for each lane, one for the filler and one for the counters.
+They stand beside the root buffer, so that gated and free registers lie the same
+number of buffers below it.
+Each is a ``clock_gate`` with its test enable on ``scan_en``. The model, the
 banks and the stream ports are clocked without a gate. The registers at the
 ports are clocked near the mean arrival of their clock.
 
 Each gate and the head buffer drive spokes, and each spoke drives the leaves
 of one band. The free spokes that would arrive after every gated spoke hang on
 the root buffer's net instead, so that they do not set the arrival that the
-other spokes are padded to. Padding stands at the
-spokes' inputs at the hub, never at the far end of a spoke. It is tuned on the
-global routes that the detailed router follows, and once more in the routed
-repair on the extracted wires, where a padding cell can only be swapped for one
-no wider or taken out.
+other spokes are padded to. Padding stands at the spokes' inputs beside the
+root, never at the far end of a spoke, and it is tuned on the global routes
+that the detailed router follows.
 
 The four banks' clock pins are clocked 0.60 ns before the registers' mean
 arrival at ss, which is 0.25 ns at ff (useful skew). The bank's read data
@@ -754,8 +738,7 @@ join, run on a grid of three layers.
 - Met1 rails follow every standard-cell row.
 - Met4 straps run upright, 1.6 µm wide, a pair every 27.14 µm, in the
   channels and gaps. They stop at the macro keep-outs, because the macros
-  obstruct met4. One extra ground strap runs through the clock island (see
-  Core size).
+  obstruct met4.
 - Met5 straps run across the whole block, 1.6 µm wide, a pair every 27.2 µm,
   over the macros as well, and join the met4 supply stripes of each macro.
 

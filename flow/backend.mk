@@ -42,14 +42,14 @@ $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).o
 # Repair on the routed database reads the SPEF files of the antenna stage and counts DETAIL_ROUTE_ITERATIONS as
 # detail_route does
 $(BUILD)/repair_route/inputs.sha: $(BUILD)/antenna/$(TOP).odb $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/clock_tree.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef: $(BUILD)/repair_route/$(TOP).odb ;
 
 # A second round of repair on the parasitics extracted after the first round's reroute
 $(BUILD)/repair_route2/inputs.sha: $(BUILD)/repair_route/$(TOP).odb $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/clock_tree.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route2/$(TOP).odb: $(BUILD)/repair_route2/inputs.sha
 	REPAIR_ROUND=2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route2/repair_route.log
 $(BUILD)/repair_route2/slow.spef $(BUILD)/repair_route2/fast.spef: $(BUILD)/repair_route2/$(TOP).odb ;

@@ -361,7 +361,7 @@ proc balance_level {level target} {
 
 # Pad the SRAM clock pins to their planned arrival
 # A bank pin's plan is the registers' mean arrival less the bank advance, any other pin's the mean. The banks
-# are padded ahead of their spokes, at the hub, towards their latest pin. Every other SRAM pin has a
+# are padded ahead of their spokes, beside the root, towards their latest pin. Every other SRAM pin has a
 # buffer of its own, which is padded. Returns the registers' mean arrival and the number of changes.
 proc balance_srams {} {
     sta::worst_slack_cmd max

@@ -32,35 +32,14 @@ foreach name {clk ring_clk} {
     }
 }
 
-# Place the root buffer in the row island above the clock pin
+# Place the root buffer
 # The core clock is built here, not by clock_tree_synthesis, whose H-trees balanced the four gated branches
 # against the free one with chains of up to 12 buffers and still left 1.5 ns of skew at ss. Every register
-# sits three cells below the root, a head buffer or clock gate, a spoke and a leaf. The root stands beside the
-# pin, so that the port's driver sees a short wire and the root drives the climb to the lower channel. With
-# the root in that channel, the pin's wire took 0.37 ns on the fifth pass.
-set island {}
-foreach row [$block getRows] {
-    if {[string match clock_island* [$row getName]]} {
-        set box [$row getBBox]
-        lappend island [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-if {[llength $island] != $clock_island_rows} {
-    error "cts: the floorplan has [llength $island] rows in the clock island, not $clock_island_rows"
-}
-set island [lsort -integer -index 1 $island]
-set root_x [expr {([lindex $island 0 0] + [lindex $island 0 2]) / 2}]
-set root_y [lindex $island [expr {[llength $island] / 2}] 1]
-
-# Keep the island out of the tree's bands
-# Every other tree cell stands in a channel or a gap with room for it.
-set clock_bands {}
-foreach band [row_bands] {
-    if {[lindex $band 2] - [lindex $band 0] > 40 * $dbu} {
-        lappend clock_bands $band
-    }
-}
+# sits three cells below the root, a head buffer or clock gate, a spoke and a leaf.
+set clock_bands [row_bands]
 set port [$block findBTerm clk]
+lassign [$port getFirstPinLocation] found x y
+lassign [band_point $x $y] band root_x root_y
 set port_net [$port getNet]
 set root [insert_clock_buffer $port_net [net_loads $port_net] sky130_fd_sc_hd__clkbuf_16 $root_x $root_y \
     clock_root]
@@ -68,12 +47,7 @@ set root_net [[$root findITerm X] getNet]
 $port_net setSigType CLOCK
 puts [format "cts: root buffer at %.1f %.1f um" [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Find the hub in the channel nearest the root
-# The clock gates, the head and the spokes stand there.
-lassign [band_point $root_x $root_y] band hub_x hub_y
-puts [format "cts: hub at %.1f %.1f um" [expr {double($hub_x) / $dbu}] [expr {double($hub_y) / $dbu}]]
-
-# Move the clock gates to the hub
+# Move the clock gates beside the root
 # Each gate drives spokes of its own, so it takes the largest size.
 set gates {}
 set free_loads {}
@@ -81,16 +55,16 @@ foreach iterm [net_loads $root_net] {
     set inst [$iterm getInst]
     if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
         lappend gates $inst
-        $inst setLocation $hub_x $hub_y
+        $inst setLocation $root_x $root_y
         replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__sdlclkp_4
     } else {
         lappend free_loads $iterm
     }
 }
-puts "cts: [llength $gates] clock gates moved to the hub"
+puts "cts: [llength $gates] clock gates moved beside the root"
 
 # Drive the free registers from a head buffer
-set head [insert_clock_buffer $root_net $free_loads sky130_fd_sc_hd__clkbuf_16 $hub_x $hub_y clock_head]
+set head [insert_clock_buffer $root_net $free_loads sky130_fd_sc_hd__clkbuf_16 $root_x $root_y clock_head]
 set free_net [[$head findITerm X] getNet]
 
 # Give each SRAM clock pin a buffer at the nearest row
@@ -114,7 +88,7 @@ foreach iterm $sram_pins {
 
 # Build the branches of each domain
 # A leaf drives at most 14 registers within 80 um, which keeps their clock pins under 120 ps of slew at ss.
-# A spoke at the hub drives up to 16 leaves of one band within 1500 um. A level of branches between
+# A spoke beside the root drives up to 16 leaves of one band within 1500 um. A level of branches between
 # spokes and leaves made the latest register 0.17 ns later.
 set domains [concat [list $free_net] [lmap gate $gates {[$gate findITerm GCLK] getNet}]]
 foreach net $domains {
@@ -128,15 +102,15 @@ foreach net $domains {
     if {$net eq $free_net} {
         set leaves [concat $leaves $sram_drivers]
     }
-    set spokes [buffer_level $net $leaves 16 1500 sky130_fd_sc_hd__clkbuf_16 clock_spoke [list $hub_x $hub_y]]
+    set spokes [buffer_level $net $leaves 16 1500 sky130_fd_sc_hd__clkbuf_16 clock_spoke [list $root_x $root_y]]
     $net setSigType CLOCK
     puts [format "cts: %s drives %d registers through %d leaves and %d spokes" [$net getName] \
         [llength $registers] [llength $leaves] [llength $spokes]]
 }
 
-# Drive the bank buffers from spokes at the hub
+# Drive the bank buffers from spokes beside the root
 set spokes [buffer_level $root_net $bank_drivers 8 100000 sky130_fd_sc_hd__clkbuf_16 clock_bank \
-    [list $hub_x $hub_y]]
+    [list $root_x $root_y]]
 puts "cts: [llength $bank_drivers] bank clock pins on [llength $spokes] spokes"
 
 # Build the ring clock
@@ -154,7 +128,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Pad the early spokes at the slow corner
-# Each spoke is padded at its input, at the hub, towards the latest arrival of the unpadded tree, and
+# Each spoke is padded at its input, beside the root, towards the latest arrival of the unpadded tree, and
 # timed again until it changes no more. The leaves are not padded, since padding at the far end of a spoke
 # wire takes its delay from the spoke's slew, which the routed wire sets.
 sta::worst_slack_cmd max

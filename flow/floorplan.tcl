@@ -55,47 +55,6 @@ foreach row [$block getRows] {
     }
 }
 
-# Keep a row island for the clock root above the clock pin
-# The clock, reset and test pins stand in the bottom row's gap nearest the middle of the block. Between the
-# two keep-outs that gap keeps a column too narrow for rows of the usual minimum width, and three short rows
-# there, just below the macro row, hold the clock root beside its pin. A soft blockage keeps the placer's
-# logic out of them.
-set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set bottom [lsort -integer -index 0 [lmap inst $row_macros(bottom) {list [[$inst getBBox] xMin] $inst}]]
-set island_gap ""
-foreach west [lrange $bottom 0 end-1] east [lrange $bottom 1 end] {
-    set low [[[lindex $west 1] getBBox] xMax]
-    set high [lindex $east 0]
-    set distance [expr {abs(($low + $high) / 2 - $middle_x)}]
-    if {$island_gap eq "" || $distance < [lindex $island_gap 0]} {
-        set island_gap [list $distance $low $high [tcl::mathfunc::min [[[lindex $west 1] getBBox] yMin] \
-            [[[lindex $east 1] getBBox] yMin]]]
-    }
-}
-lassign $island_gap distance gap_low gap_high macro_floor
-set site_step [expr {round($site_width * $dbu)}]
-set row_step [expr {round($row_height * $dbu)}]
-set island_x1 [expr {[$core xMin] + ($gap_low + $halo_x - [$core xMin] + $site_step - 1) / $site_step * $site_step}]
-set island_sites [expr {($gap_high - $halo_x - $island_x1) / $site_step}]
-set island_top [expr {[$core yMin] + ($macro_floor - [$core yMin]) / $row_step * $row_step}]
-set reference [lindex [$block getRows] 0]
-set reference_level [expr {([[$reference getBBox] yMin] - [$core yMin]) / $row_step}]
-for {set index 0} {$index < $clock_island_rows} {incr index} {
-    set row_y [expr {$island_top - ($clock_island_rows - $index) * $row_step}]
-    set level [expr {($row_y - [$core yMin]) / $row_step}]
-    set orient [$reference getOrient]
-    if {($level - $reference_level) % 2} {
-        set orient [expr {$orient eq "R0" ? "MX" : "R0"}]
-    }
-    odb::dbRow_create $block clock_island_$index [$reference getSite] $island_x1 $row_y $orient HORIZONTAL \
-        $island_sites $site_step
-}
-set island_box [list [expr {$island_x1 / double($dbu)}] [expr {($island_top - $clock_island_rows * $row_step) / double($dbu)}] \
-    [expr {($island_x1 + $island_sites * $site_step) / double($dbu)}] [expr {$island_top / double($dbu)}]]
-create_blockage -region $island_box -soft
-puts [format "floorplan: clock island of %d rows of %.2f um from %.2f %.2f to %.2f %.2f" $clock_island_rows \
-    [expr {$island_sites * $site_width}] {*}$island_box]
-
 # Fence the lanes and cut the channels' rows to their bands
 source flow/regions.tcl
 
@@ -104,18 +63,6 @@ source flow/regions.tcl
 # keep-out. Hard blockages there would also be charged against every placement fence as fixed area, which made
 # the placer diverge.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
-
-# Tap each row of the clock island at its west end
-# The tap pattern misses rows this short.
-set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-foreach row [$block getRows] {
-    if {![string match clock_island* [$row getName]]} continue
-    set box [$row getBBox]
-    set tap [odb::dbInst_create $block $tap_master [$row getName]_tap]
-    $tap setOrient [$row getOrient]
-    $tap setLocation [$box xMin] [$box yMin]
-    $tap setPlacementStatus FIRM
-}
 
 # Measure the starting utilization
 set row_area 0.0

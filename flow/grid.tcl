@@ -18,21 +18,6 @@ add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $met4_pitch -offset [expr {$met4_pitch / 2}]
 add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -offset [expr {$met5_pitch / 2}] \
     -extend_to_boundary
-# Run one more ground strap through the clock island
-# The island lies between the keep-outs of its gap, where the strap pattern leaves only a power strap.
-set island_x {}
-foreach row [$block getRows] {
-    if {[string match clock_island* [$row getName]]} {
-        set box [$row getBBox]
-        set island_x [list [$box xMin] [$box xMax]]
-    }
-}
-if {![llength $island_x]} {
-    error "grid: the floorplan has no clock island"
-}
-set island_offset [expr {([tcl::mathop::+ {*}$island_x] / 2.0 - [[$block getCoreArea] xMin]) / $dbu - 1.0}]
-add_pdn_stripe -grid core -layer met4 -width $strap_width -nets VSS -offset $island_offset -number_of_straps 1 \
-    -pitch $met4_pitch
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

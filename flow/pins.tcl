@@ -88,7 +88,7 @@ set ring_low [extent $row_macros(top) x Max]
 set ring_high [expr {[[$block getCoreArea] xMax] / double($dbu)}]
 place_side north [ports_of {ring_clk ring_rst_n ring_in_* ring_out_*}] $ring_low $ring_high
 
-# Clock, reset and test, south, in the bottom row's gap nearest the middle so that the clock root is central
+# Clock, reset and test, south, in the slice gap nearest the middle so that the clock root is central
 set middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
 set slices [lsort -real -index 0 [lmap inst $row_macros(bottom) {list [extent [list $inst] x Min] $inst}]]
 set best ""
@@ -102,8 +102,7 @@ foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
         set south_high $high
     }
 }
-# The clock pin takes the middle of the gap, under the row island that holds the clock root.
-place_side south [ports_of {rst_n scan_en scan_in* clk test_mode scan_out*}] $south_low $south_high
+place_side south [ports_of {clk rst_n scan_en test_mode scan_in* scan_out*}] $south_low $south_high
 
 # Check that every port is placed
 foreach bterm [$block getBTerms] {

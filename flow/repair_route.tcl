@@ -8,7 +8,6 @@ set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
 set previous_stage [dict get {1 antenna 2 repair_route} $round]
 source flow/open_corners.tcl
 source flow/antennas.tcl
-source flow/clock_tree.tcl
 set out $build/[dict get {1 repair_route 2 repair_route2} $round]
 file mkdir $out
 set start [clock seconds]
@@ -159,97 +158,6 @@ global_route -start_incremental -congestion_iterations 10
 # The other nets keep their SPEF values. The source is set directly, since estimate_parasitics -placement would
 # replace every net's values, and the global-routing source fails on the routed guides (RSZ-0074).
 est::set_parasitics_src placement
-
-# Stop if the clock root has left its island
-set root [lindex [[[$block findBTerm clk] getNet] getITerms] 0]
-set root [$root getInst]
-set root_box [$root getBBox]
-set island 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[string match clock_island* [$row getName]] && [$box xMin] <= [$root_box xMin]
-        && [$box xMax] >= [$root_box xMax] && [$box yMin] == [$root_box yMin]} {
-        set island 1
-    }
-}
-if {!$island || ![tree_cell $root]} {
-    error "repair_route: the clock pin drives [$root getName], which is not a clock root in the clock island"
-}
-
-# Balance the tree's padding on the routed wires
-# The padding chosen on the last global route does not hold once the router has laid the spokes: on the seventh
-# pass it left the registers between 2.432 and 3.305 ns at ss on the routed wires, with the latest spoke
-# without padding at 2.969 ns. Each spoke within 0.05 ns of that spoke is left alone. A nearer padding cell
-# is swapped in place for one no wider, and where no such cell comes nearer, padding is added ahead of an
-# early spoke, or the cell next to a spoke more than 0.15 ns late is swapped for one of any width or taken out. New and wider cells are
-# legalized with the repair's cells, and the nets that this touches are routed again with theirs.
-sta::worst_slack_cmd max
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
-        lappend arrivals [clock_arrival $pin slow]
-    }
-}
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-puts [format "repair_route: registers' clock at ss %.3f to %.3f ns, mean %.3f ns, on the routed wires" \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
-set target 0.0
-foreach iterm [level_inputs clock_spoke] {
-    if {[pad_ahead $iterm] eq ""} {
-        set target [expr {max($target, [latest_arrival $iterm])}]
-    }
-}
-set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
-set clock_bands {}
-foreach band [row_bands] {
-    if {[lindex $band 2] - [lindex $band 0] > 40 * $dbu} {
-        lappend clock_bands $band
-    }
-}
-set changes 0
-set pending {}
-foreach level {clock_spoke clock_bank} {
-    foreach iterm [level_inputs $level] {
-        set goal [expr {$level eq "clock_bank" ? $planned : $target}]
-        lappend pending [list $iterm [expr {$goal - [latest_arrival $iterm [expr {$level eq "clock_bank"}]]}]]
-    }
-}
-# Add padding ahead of an early spoke, or swap the cell next to it for one of any width, or take it out
-proc balance_spoke {iterm missing} {
-    set pad [pad_ahead $iterm]
-    if {$pad eq ""} {
-        return [expr {$missing > 0.05 ? [pad_subtree $iterm $missing] : 0}]
-    }
-    set master [[$pad getMaster] getName]
-    set wanted [expr {[dict get $::clock_tuning $master] + $missing}]
-    set best $master
-    set error [expr {abs($missing)}]
-    foreach {cell delay} [concat {none 0.0} $::clock_tuning] {
-        if {abs($wanted - $delay) < $error - 0.02} {
-            set best $cell
-            set error [expr {abs($wanted - $delay)}]
-        }
-    }
-    if {$best eq $master} {
-        return 0
-    }
-    if {$best eq "none"} {
-        remove_pad $pad
-    } else {
-        $pad swapMaster [[ord::get_db] findMaster $best]
-    }
-    return 1
-}
-foreach entry $pending {
-    lassign $entry iterm missing
-    if {abs($missing) < 0.05} continue
-    set changed [tune_padding $iterm $missing]
-    if {!$changed && ($missing > 0.05 || $missing < -0.15)} {
-        set changed [balance_spoke $iterm $missing]
-    }
-    incr changes $changed
-}
-puts [format "repair_route: %d padding cells added, swapped or taken out towards %.3f ns at ss" $changes $target]
 
 # Repair slew, capacitance and fanout
 repair_design

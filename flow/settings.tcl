@@ -58,8 +58,6 @@ set channel_heights {upper 150.0 lower 150.0}
 # here and holds only the rows of the units beside the pins.
 set east_gap 170.0
 set mouth_depth 15.0
-# Rows for the clock root in the free middle of the gap above the clock pin
-set clock_island_rows 3
 # Fences, bands and east-gap rows
 # The lanes are not fenced: each lane's pins lie on both sides of its channel (its reverse buffer's read port
 # and one port of every slice), so global placement keeps it there, and fences stalled global placement in
