@@ -18,7 +18,9 @@ stands the slices between the lanes (placement 32, runs/floorplan_study.rst),
 by a reviewer who had no part in it. E1 comes from a review of the revision-2
 ECO's form (the warm-up formed from the rebuilt count, *Revision-2 ECO trial*,
 section Second attempt on placement 34) by a reviewer who had no part in it,
-in which no other case worked through the patched RTL failed. F1 to F10 are
+in which no other case worked through the patched RTL failed. K1 to K4 come
+from a review of the clock island of the seventh pass (the root buffer in three
+short rows above the clock pin) by a reviewer who had no part in it. F1 to F10 are
 open unless their row says otherwise. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
@@ -380,7 +382,11 @@ that covers the finding.
        has 0.285 ns of skew at ss, which passes, and 3.139 ns of insertion,
        which still misses 3.0 ns. The sixth pass has 0.320 ns and 3.106 ns;
        the clock pin's wire to the root, 533 µm to the first row, took
-       0.37 ns on the fifth pass (runs/sixth_pass.rst).
+       0.37 ns on the fifth pass (runs/sixth_pass.rst). Insertion is still
+       open. The root beside the pin took 0.24 ns off every register, but
+       the routed tree of the seventh pass had 0.848 ns of skew and 3.296 ns
+       of insertion, and the island was dropped (runs/seventh_pass.rst, K1
+       to K4).
      - ``make check-clocks`` on the routed database
    * - C6
      - The banks' ``web0`` reaches a 10.7 ns slew and slice 2's ``dout0``
@@ -411,6 +417,42 @@ that covers the finding.
        have +1.083 ns before the ECO and -1.934 ns after the second ECO
        attempt, which loses 3.0 ns there (runs/eco_trial.rst).
      - the trial ECO (runs/eco_trial.rst)
+   * - K1
+     - The tree-stage figures quoted for the island (latest register 2.798 ns
+       at ss) came from a preview whose island had no tap cells, since the tap
+       pattern misses rows of 10.12 µm. The root then stood 470 µm from the
+       nearest tap, which fails the layout's tap rule and LVS.
+     - minor
+     - Fixed before the run: each island row got a tap at its west end, and the
+       clean run's tree stage gave 2.354 to 2.776 ns. The island was dropped
+       afterwards.
+     - the seventh pass's tree stage
+   * - K2
+     - The soft blockage did not keep the island for the root. Before the
+       tree, detailed placement had filled two of its rows with the input
+       buffers of ``scan_in[4]`` and ``[7]`` and a repair buffer, and in a
+       preview later repair put two 16-drive wire buffers there, one of them on a lane-0 net
+       that then ran 940 µm out of its way.
+     - minor
+     - Dropped with the island. The clean run's root stood in the island, and
+       a fixed root with a check in the tree stage was written but not run.
+     - the seventh pass's global-route database
+   * - K3
+     - The island's power rails reached a power strap only because the
+       pattern's strap at x 1,576.54 µm overlapped the island's east end by
+       1.26 µm. A macro moved by a few microns would have left them floating.
+     - minor
+     - Dropped with the island. The grid stage's own check would have stopped
+       the build.
+     - the grid stage's supply check
+   * - K4
+     - The specification still gave 406,152 µm² of rows and 48.98% starting
+       utilization (48.97% with the island), did not list the extra ground
+       strap, and said that the soft blockage kept all other logic out.
+     - minor
+     - Corrected in the specification during the run, and reverted with the
+       island.
+     - reading
    * - P1
      - Placement 32 was built without the flow's revision-2 reserve. With
        0.8 ns more setup uncertainty at the model's 128 update registers its

@@ -629,3 +629,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 187 antenna nets
      - 267,440
      - Sixth pass
+   * - seventh pass, base (clean clone; clock root in a row island beside the clock pin)
+     - 3db9dc7, 2886a9c and 53e51b4 for the routed repair
+     - routed repair, stopped (clock skew 0.848 ns routed); flow dropped in 8fda0f3
+     - -0.186 at global route
+     - -0.576
+     - +0.070 at ss, -0.121 at ff (global route)
+     - 135 at global route; router 0 violations
+     - not run
+     - 2,792,271 with the macros (global route)
+     - Seventh pass

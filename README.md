@@ -9,7 +9,9 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 
 ![routed layout of placement 37 on the sixth pass](runs/images/route_sixth.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The RTL is frozen (commit 1121984,
+The design is **not signed off**. Release 1.0 hands both revisions over from the sixth pass's databases with two
+targets open, antennas and clock insertion, each missed by three recorded attempts. Its release run of sign-off fails on antennas alone for both revisions
+(runs/release.rst). The RTL is frozen (commit 1121984,
 runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle macro row between the two coding lanes,
 the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
 ports (runs/floorplan_study.rst). The sixth pass (runs/sixth_pass.rst) is the first `make signoff` from a clean
@@ -17,7 +19,8 @@ clone. Sign-off of the base gives SIGNOFF OPEN with every check passed but anten
 ratio, 153 of whose gates are SRAM inputs 50 to 465 µm from any row. The ECO revision, built on that base in the
 same run, adds or moves 209 cells, is proved equivalent to its changed RTL, and gives SIGNOFF OPEN on antennas alone
 as well (187 nets) with runs/signoff.csv renewed from this pass. The project's own clock check misses insertion
-(3.106 ns against 3.0 ns at ss). The figures below name the run that gave each.
+(3.106 ns against 3.0 ns at ss). The seventh pass stood the clock root beside its pin and was dropped, since its routed
+tree missed skew (runs/seventh_pass.rst). The figures below name the run that gave each.
 
 ## Targets and results
 
@@ -71,10 +74,16 @@ Open:
   round of diodes jammed the router. Three different repairs have now missed the target (diodes from
   repair_antennas at global routing, placements 30 and 35; the locked round after routing with repair_antennas'
   diodes, fourth pass; diodes beside the gates at global routing and after routing, sixth pass). Clearing it needs
-  rows or diode sites along the macros' pin edges, a change of the floorplan (runs/sixth_pass.rst).
+  rows or diode sites along the macros' pin edges, a change of the floorplan (runs/sixth_pass.rst). By an estimate from
+  the floorplan's sizes such rows take 17% to 28% of the rows, which at 48% starting utilization would raise the
+  channels' starting density from 0.52 to between 0.63 and 0.72 (runs/seventh_pass.rst).
 - Clock insertion (review C5, P3): 3.106 ns at ss against 3.0 ns, with skew 0.320 ns passing. The clock pin stands
-  533 µm below the first row, and its wire to the root took 0.37 ns on the fifth pass. Spokes of 8 leaves in place of 16 made the
-  tree later (runs/sixth_pass.rst).
+  533 µm below the first row, and its wire to the root took 0.37 ns on the fifth pass. Three attempts missed: spokes of
+  8 leaves in place of 16 made the tree later (runs/sixth_pass.rst); the root in a row island beside the pin took
+  0.24 ns off every register, but the padding tuned on the last global route left the routed registers between 2.448
+  and 3.296 ns (skew 0.848 ns), and routed re-tuning did not recover it; relays ahead of distant leaves made the tree
+  later (runs/seventh_pass.rst). The latest spoke without padding, for lane 1's leaves at the west end of the upper
+  channel, stood at 2.969 ns routed on the seventh pass.
 - The sixth pass was stopped twice between stages to take fixes (one antenna round, no round in the routed repair,
   the ECO's fill, a setup margin in the routed repair and a third ECO repair), so its later stages ran at later
   commits than its first ones. Each stage ran from the scripts of the commit that it names in runs/sixth_pass.rst.
@@ -83,7 +92,7 @@ Open:
   loop misses by up to 0.221 ns at global route (F6, P2).
 - Revision 2 as an ECO. The third attempt (runs/eco_trial.rst) keeps the revision-1 adders, forms the warm-up from
   the count that a word can hold during warm-up, and selects between them with one mux per bit on u[1], fed through
-  taps at the base drivers. It shares the base's open items, and release 1.0 waits for both revisions' sign-off.
+  taps at the base drivers. It shares the base's open items, with which release 1.0 was made (runs/release.rst).
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
   check. The scan check's testbench asserts the test protocol behind it: no capture edge within three core periods
