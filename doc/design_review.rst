@@ -413,9 +413,12 @@ that covers the finding.
    * - C8
      - The ECO reserve has no measurement on a route of the current floorplan.
      - serious
-     - Measured, still open. On placement 34's global route the update paths
-       have +1.083 ns before the ECO and -1.934 ns after the second ECO
-       attempt, which loses 3.0 ns there (runs/eco_trial.rst).
+     - Measured, then closed on the sixth pass. On placement 34's global route
+       the update paths had +1.083 ns before the ECO and -1.934 ns after the
+       second ECO attempt (runs/eco_trial.rst). The third attempt's form on
+       the sixth pass's base leaves them at +0.219 ns on extracted parasitics,
+       against +0.878 ns in the base, and the ECO revision meets setup at
+       sign-off with +0.061 ns (runs/sixth_pass.rst).
      - the trial ECO (runs/eco_trial.rst)
    * - K1
      - The tree-stage figures quoted for the island (latest register 2.798 ns
