@@ -71,5 +71,7 @@ Open at release
   sign-off's report are SRAM inputs on edges that face no row (runs/sixth_pass.rst, runs/seventh_pass.rst).
 - Clock insertion: 3.106 ns at ss against the specification's 3.0 ns, in the
   project's own clock check (runs/seventh_pass.rst).
-- The sixth pass was stopped twice between stages to take fixes, so its stages
-  ran at the commits that runs/sixth_pass.rst names, not at one commit.
+- The sixth pass was stopped twice between stages to take fixes. The eighth
+  pass then ran ``make signoff`` at commit 1d8731b without a stop and gave the
+  same figures, its record check passing on both revisions
+  (runs/eighth_pass.rst).

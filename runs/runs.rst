@@ -639,3 +639,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 2,792,271 with the macros (global route)
      - Seventh pass
+   * - eighth pass, base and ECO revision (clean clone, no stop)
+     - 1d8731b
+     - sign-off (SIGNOFF OPEN: antenna, both revisions; record check passes)
+     - +0.055 at sign-off (ECO +0.061)
+     - 0
+     - +0.384 at ss, +0.051 at ff (ECO +0.052)
+     - 194 at global route; router 0 violations
+     - 0 (kit deck); LVS clean; 187 antenna nets
+     - 266,069 (ECO 267,440)
+     - Eighth pass

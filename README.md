@@ -15,7 +15,8 @@ targets open, antennas and clock insertion, each missed by three recorded attemp
 runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle macro row between the two coding lanes,
 the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
 ports (runs/floorplan_study.rst). The sixth pass (runs/sixth_pass.rst) is the first `make signoff` from a clean
-clone. Sign-off of the base gives SIGNOFF OPEN with every check passed but antennas: 187 nets stay over the antenna
+clone, and the eighth pass repeated it without a stop from a clean clone of commit 1d8731b, figure for figure
+(runs/eighth_pass.rst). Sign-off of the base gives SIGNOFF OPEN with every check passed but antennas: 187 nets stay over the antenna
 ratio, 153 of whose gates are SRAM inputs 50 to 465 µm from any row. The ECO revision, built on that base in the
 same run, adds or moves 209 cells, is proved equivalent to its changed RTL, and gives SIGNOFF OPEN on antennas alone
 as well (187 nets) with runs/signoff.csv renewed from this pass. The project's own clock check misses insertion
@@ -26,27 +27,27 @@ tree missed skew (runs/seventh_pass.rst). The figures below name the run that ga
 
 | Target (the specification's) | Base revision | ECO revision (revision 2) | Run |
 |---|---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.055 ns | met: +0.061 ns | sixth pass |
-| Hold 50 ps at ss and ff | met: +0.384 ns at ss, +0.144 ns at tt, +0.051 ns at ff | met: +0.388, +0.144, +0.052 ns | sixth pass |
-| Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | the same | sixth pass |
-| Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) | met; port-register skew 0.152 ns at ss against 0.5 ns | met; 0.155 ns | sixth pass |
-| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | skew 0.320 ns met; insertion 3.106 ns at ss not met | tree frozen from the base | sixth pass |
-| Ring clock 20 MHz, asynchronous; scan chains by domain | crossings pass; chain 7 holds the 81 ring flops | crossings pass | sixth pass |
-| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +19.21 ns at ss; scan shift check passes | the same; scan shift check passes | sixth pass |
-| Slew, capacitance, fanout | met at ss, tt and ff | met at ss, tt and ff | sixth pass |
-| About 34,000 cells, lane count set by trial synthesis | 32,630 synthesized cells with two lanes; 37,386 placed | 31,645 synthesized; 37,541 placed | sixth pass |
-| Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | the same outline | sixth pass |
-| Pins: symbols west, streams east, ring north | met, by the floorplan check | unchanged | CI; sixth pass (frozen) |
-| Signals on met1 to met4, met5 power only | met; sign-off's routing check passes | met | sixth pass |
-| Static IR drop at most 2% per rail | 0.79% (14.1 mV) at the workload's 125.5 mW | 0.79% (14.2 mV) at 125.9 mW | sixth pass |
-| Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | 0 router violations, DRC and LVS clean | sixth pass |
-| Antennas | 187 nets over the ratio | 187 nets | sixth pass |
-| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | 0.7294 | sixth pass; runs/model_rate.rst |
-| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 209 added or moved (203 added, 6 moved; 12 resized and 55 removed beside them), frozen items hold, equivalent to the patched netlist, update paths +0.219 ns on extracted parasitics | sixth pass; runs/eco_trial.rst |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.055 ns | met: +0.061 ns | sixth and eighth passes |
+| Hold 50 ps at ss and ff | met: +0.384 ns at ss, +0.144 ns at tt, +0.051 ns at ff | met: +0.388, +0.144, +0.052 ns | sixth and eighth passes |
+| Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | the same | sixth and eighth passes |
+| Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) | met; port-register skew 0.152 ns at ss against 0.5 ns | met; 0.155 ns | sixth and eighth passes |
+| Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | skew 0.320 ns met; insertion 3.106 ns at ss not met | tree frozen from the base | sixth and eighth passes |
+| Ring clock 20 MHz, asynchronous; scan chains by domain | crossings pass; chain 7 holds the 81 ring flops | crossings pass | sixth and eighth passes |
+| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +19.21 ns at ss; scan shift check passes | the same; scan shift check passes | sixth and eighth passes |
+| Slew, capacitance, fanout | met at ss, tt and ff | met at ss, tt and ff | sixth and eighth passes |
+| About 34,000 cells, lane count set by trial synthesis | 32,630 synthesized cells with two lanes; 37,386 placed | 31,645 synthesized; 37,541 placed | sixth and eighth passes |
+| Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4), 48.98% | the same outline | sixth and eighth passes |
+| Pins: symbols west, streams east, ring north | met, by the floorplan check | unchanged | CI; sixth and eighth passes (frozen) |
+| Signals on met1 to met4, met5 power only | met; sign-off's routing check passes | met | sixth and eighth passes |
+| Static IR drop at most 2% per rail | 0.79% (14.1 mV) at the workload's 125.5 mW | 0.79% (14.2 mV) at 125.9 mW | sixth and eighth passes |
+| Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | 0 router violations, DRC and LVS clean | sixth and eighth passes |
+| Antennas | 187 nets over the ratio | 187 nets | sixth and eighth passes |
+| At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | 0.7294 | sixth and eighth passes; runs/model_rate.rst |
+| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 209 added or moved (203 added, 6 moved; 12 resized and 55 removed beside them), frozen items hold, equivalent to the patched netlist, update paths +0.219 ns on extracted parasitics | sixth and eighth passes; runs/eco_trial.rst |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing. The sixth pass was stopped twice between stages to take fixes found on
-the way, and each stage that changed ran again from the stage before it (runs/sixth_pass.rst).
+the way; the eighth pass ran the final flow without a stop and gave the same figures (runs/eighth_pass.rst).
 
 ## Closed and open
 
@@ -84,9 +85,6 @@ Open:
   and 3.296 ns (skew 0.848 ns), and routed re-tuning did not recover it; relays ahead of distant leaves made the tree
   later (runs/seventh_pass.rst). The latest spoke without padding, for lane 1's leaves at the west end of the upper
   channel, stood at 2.969 ns routed on the seventh pass.
-- The sixth pass was stopped twice between stages to take fixes (one antenna round, no round in the routed repair,
-  the ECO's fill, a setup margin in the routed repair and a third ECO repair), so its later stages ran at later
-  commits than its first ones. Each stage ran from the scripts of the commit that it names in runs/sixth_pass.rst.
 - Port registers (F9, P4). 160 of the 232 stream ports that end on a register have none within 100 µm.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices; its
   loop misses by up to 0.221 ns at global route (F6, P2).
