@@ -53,8 +53,9 @@ with the clock check passing at ff in both modes and the scan shift check
 passing on the ECO database as well. ``make signoff`` therefore ends with an
 error, on the clock check alone.
 
-Not run
--------
+Release run
+-----------
 
-The release run (runs/release.rst) was made on the sixth pass's databases and
-not repeated on these.
+``signoff run --release`` on these databases at commit 35300cb gives SIGNOFF
+FAIL on antennas alone for both revisions, as on the sixth pass's
+(runs/release.rst).

@@ -2,7 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 hands over both revisions from the databases of the sixth pass
-(runs/sixth_pass.rst), the best routed databases so far, with the flow and
+(runs/sixth_pass.rst), which the eighth pass rebuilt without a stop and
+figure for figure, the best routed databases so far, with the flow and
 sign-off configuration of commit 8fda0f3, whose flow scripts are those on which
 the sixth pass ended. The block is not signed off: both revisions fail
 sign-off's antenna check, and the project's clock check misses insertion.
@@ -23,7 +24,9 @@ holds the check open and it fails::
             fail nets: 187 nets break an antenna rule: buffer_write_address[2] on met3 at u_lane0/u_reverse_buffer.u_macro/addr0[2] (ratio 1227.47, at most 400.00), ...
     SIGNOFF FAIL rans_enc-eco (not signed off): 30 passed; failed: antenna; not applicable: rebuilt, levels, faults
 
-Every other group passes on both revisions, the record check included (16 of
+The same two runs at commit 35300cb on the eighth pass's databases, built
+without a stop (runs/eighth_pass.rst), gave the same verdicts, 29 and 30 groups
+passed and antennas failed on each. Every other group passes on both revisions, the record check included (16 of
 16 and 19 of 19 items against runs/signoff.csv). The figures that the base's run
 reports::
 
