@@ -9,8 +9,8 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 
 ![routed layout of placement 37 on the sixth pass](runs/images/route_sixth.png)
 
-The design is **not signed off**. Release 1.0 hands both revisions over from the sixth pass's databases with two
-targets open, antennas and clock insertion, each missed by three recorded attempts. Its release run of sign-off fails on antennas alone for both revisions
+The design is **not signed off**. Release 1.0 hands both revisions over from the databases that `make signoff` built
+at commit 1d8731b (the eighth pass, equal to the sixth pass's), with two targets open, antennas and clock insertion, each missed by three recorded attempts. Its release run of sign-off fails on antennas alone for both revisions
 (runs/release.rst). The RTL is frozen (commit 1121984,
 runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle macro row between the two coding lanes,
 the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
