@@ -49,12 +49,13 @@ OPENROAD := openroad -no_init -exit
 # Run-time copies of the SRAM views
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all sram-views synth floorplan scan grid global_place detail_place ci early check-floorplan image report route-trial report-growth report-channels power-sources clean FORCE
+.PHONY: all sram-views synth floorplan scan grid pin_cells global_place detail_place ci early check-floorplan image report route-trial report-growth report-channels power-sources clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 grid: $(BUILD)/grid/$(TOP).odb
+pin_cells: $(BUILD)/pin_cells/$(TOP).odb
 global_place: $(BUILD)/global_place/$(TOP).odb
 detail_place: $(BUILD)/detail_place/$(TOP).odb
 
@@ -67,7 +68,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	@grep -E "cells$$|Chip area" $(BUILD)/synth/$(TOP).stat.txt
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pin_rows.tcl flow/pin_queries.tcl flow/pins.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/floorplan.log
 
@@ -77,12 +78,17 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
 
 $(BUILD)/grid/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/grid.tcl $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/grid.tcl flow/pin_queries.tcl $(COMMON)
 $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/grid/grid.log
 
-$(BUILD)/global_place/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/stitch.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/pin_cells/inputs.sha: $(BUILD)/grid/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/pin_cells.tcl flow/pin_queries.tcl flow/open.tcl $(CONSTRAINTS) $(COMMON)
+$(BUILD)/pin_cells/$(TOP).odb: $(BUILD)/pin_cells/inputs.sha
+	$(OPENROAD) flow/pin_cells.tcl 2>&1 | tee $(BUILD)/pin_cells/pin_cells.log
+
+$(BUILD)/global_place/inputs.sha: $(BUILD)/pin_cells/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/pin_queries.tcl flow/stitch.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/global_place/$(TOP).odb: $(BUILD)/global_place/inputs.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place/global_place.log
 
@@ -116,7 +122,7 @@ $(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).odb flow/image.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tail -3
 
 clean:
-	rm -rf $(BUILD)/lib $(BUILD)/lef $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/antenna $(BUILD)/repair_route $(BUILD)/repair_route2 $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/lib $(BUILD)/lef $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/pin_cells $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/antenna $(BUILD)/repair_route $(BUILD)/repair_route2 $(BUILD)/route $(BUILD)/final
 
 FORCE:
 

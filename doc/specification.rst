@@ -473,13 +473,13 @@ Core size
 ---------
 
 Starting utilization is the standard-cell area of the synthesized netlist over
-the placement-row area. Every macro has a keep-out of 40 µm on its east and
-west sides and 35 µm on its north and south sides. The keep-outs carry no rows,
-so the 80 µm gaps between macros in a row serve as routing channels to the
-macros' side pins. The core is sized from the macro rows, the channels and the
-east column, and the rows are then cut to the target utilization: each channel
-keeps a band of rows in its middle, and each east gap keeps rows at the east
-edge for the units beside its pins.
+the area of the placer's rows. Every macro has a keep-out of 40 µm on its east
+and west sides and 35 µm on its north and south sides. The keep-outs carry no
+placer rows, only the pin rows below, so the 80 µm gaps between macros in a row
+serve as routing channels to the macros' side pins. The core is sized from the
+macro rows, the channels and the east column, and the rows are then cut to the
+target utilization: each channel keeps a band of rows in its middle, and each
+east gap keeps rows at the east edge for the units beside its pins.
 
 .. list-table::
    :header-rows: 1
@@ -488,13 +488,9 @@ edge for the units beside its pins.
    * - Quantity
      - Value
    * - standard-cell area of the synthesized netlist
-     - 198,940 µm² (32,630 cells)
+     - 201,730 µm² (33,872 cells)
    * - with every flop as its scan twin
-     - 215,779 µm²
-   * - placement rows for 48% (with 0.2 points of margin)
-     - 198,940 / 0.482 = 412,738 µm²
-   * - average density of the rows at the start, with the scan twins
-     - 215,779 / 412,738 = 0.523
+     - 218,570 µm²
    * - width that the top and bottom rows need
      - 3 x 683.1 µm, two gaps and the west edge channel, 2,301.2 µm once the
        macros snap to the strap grid
@@ -502,15 +498,109 @@ edge for the units beside its pins.
      - 2,301.2 µm and the 170 µm east column: 2,441.2 x 1,661.9 µm
    * - die
      - 2,501.9 x 1,721.8 µm, 4,307,740 µm², 1.45:1
-   * - placement rows
-     - 406,152 µm²
+   * - placer's rows
+     - 419,434 µm²
    * - starting utilization
-     - 48.98%
+     - 48.10% (0.10 points above the target)
+   * - average density of the placer's rows at the start, with the scan twins
+     - 218,570 / 418,526 = 0.522 (the rows before taps)
 
 The height is the three macro rows, two channels of 150 µm from macro edge to
 macro edge and the 35 µm edge channels. The die adds a 30 µm ring for the power
 straps. The outline's bound of 4,400,000 µm² leaves 92,000 µm² of it unused.
 The flow prints each figure in its floorplan log.
+
+Pin rows and pin cells
+----------------------
+
+An SRAM input has a gate of 0.06 µm², so its wire must be short. With its
+driver's diffusion on the wire it tolerates about 110 µm of met3 or met4, and a
+met3 stub that reaches the driver only through met4 about 15 µm. The keep-outs
+put most SRAM inputs far beyond that from any row: each 512x32 macro of the top
+and bottom rows turns its 40 port-0 inputs (``din0``, ``wmask0``,
+``addr0[1:0]``, and port 1's address bits 7 and 8) to the die edge, 465 µm from
+the nearest row, and the side pins face the 80 µm gaps, which are keep-out from
+wall to wall. Even the pins that face a channel lie 35 µm or more from its band.
+
+Every SRAM signal input therefore gets a cell of its own within 30 µm of the pin
+(``pin_reach``), and the floorplan check holds the driver of every input to
+40 µm. A pin tied to a constant gets a tie cell, every other pin a
+``buf_4`` with a ``diode_2`` on its input, which protects the wire from the
+logic. The clock pins are left to the clock tree. The flow's pin step places
+these cells in rows cut into the keep-outs beside the pins (pin rows), where no
+placer row lies within reach, and fixes them there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Pin rows
+     - Size
+     - Serve
+   * - band along a north or south edge
+     - two rows (5.44 µm), from 8 µm before the first pin of a run to 8 µm
+       past its last, at least one strap pitch (28.74 µm) long
+     - the port-0 inputs on the die-edge side of the top and bottom rows,
+       the slices' port-0 inputs facing the lower channel, and the read
+       address bits on the channel side
+   * - column beside an east or west edge
+     - 6.44 µm wide (a tap, a ``buf_4`` and a ``diode_2``), as tall as the run
+       of pins and 8 µm more at each end
+     - the side pins, in the gaps and at the row ends
+
+A run is a group of pins on one macro edge with no more than 30 µm between
+neighbours. Each band and column stands 5 µm from its macro and carries a tap
+every 14 µm. The grid brings its met4 straps to within 2 µm of a macro on each
+edge that has pin rows, so that both supplies reach every pin row, and each band
+spans a strap pitch so that straps of both nets cross it. A hard placement
+blockage covers each pin row during global placement. After it, fixed filler
+cells take every free site of the pin rows, because the legalizer counts no
+site under a blockage as part of a row. Only the pin step fills them, and the
+clock tree leaves them out. A tie cell stands within 12 µm of its pin, since a
+tie cell's output brings no diffusion to the wire and a bare met3 or met4 stub
+of about 15 µm already reaches the ratio.
+
+With the netlist of this revision the pin step gives every one of the 470
+SRAM signal inputs a cell of its own (438 buffers, 32 tie cells), none farther
+than 12.6 µm from its pin. The pin rows take 22,251 µm², sized from those pins
+and not as spare room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - standard-cell area of the synthesized netlist
+     - 201,730 µm² (33,872 cells)
+   * - placer's rows
+     - 419,434 µm²
+   * - starting utilization over the placer's rows (the target's measure)
+     - 48.10%
+   * - pin rows
+     - 22,251 µm² in 644 rows
+   * - starting utilization over all rows
+     - 45.67%
+
+Port registers
+--------------
+
+Every stream port has a register within 100 µm of its pin, on both sides of
+every handshake. A port's registers are those that every path from the port
+reaches within two gates (buffers not counted), or that drive the port alone
+through as many. The pin step fixes one of them beside each pin, at most
+100 µm away, before global placement, so that the placer arranges the logic
+round it. After global placement the registers are released to the legalizer,
+since repair may resize them, and the floorplan check measures every such port
+on the placed and on the final database. On this revision 216 ports have a register so placed. Of the 33
+without one, 18 are the record bits tied low by the record format, and the
+others feed logic that runs on beyond two gates: the ready inputs
+``m_rec_tready`` and ``m_code_tready``, which stall their pipelines, and the
+symbol controls ``s_sym_tvalid``, ``s_sym_tlast``, ``s_sym_tkeep`` and
+``s_sym_tuser``, which the symbol input decodes before it registers them.
+The symbol pins face the upper channel's band of rows and 25 µm past each end
+of it, every second met3 track, so that 64 data registers and the other port
+registers fit within reach of the west edge.
 
 Channels, bands and the east column
 -----------------------------------
@@ -654,7 +744,8 @@ Pins
    * - west
      - ``s_sym_*``
      - 78
-     - facing the upper channel
+     - facing the upper channel's band of rows and 25 µm past each end of it,
+       every second track
    * - east
      - ``m_rec_*`` (67), ``s_ret_*`` (67), ``m_code_*`` (39)
      - 173

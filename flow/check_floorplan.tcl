@@ -22,19 +22,29 @@ proc pass {message} {
     puts "pass $message"
 }
 
-# Starting utilization
+# Starting utilization over the placer's rows, and over all rows with the pin rows
+source flow/pin_queries.tcl
 set rows 0.0
+set pin_rows 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set rows [expr {$rows + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+    set area [expr {[$box dx] * [$box dy] / double($dbu * $dbu)}]
+    if {[pin_row $row]} {
+        set pin_rows [expr {$pin_rows + $area}]
+    } else {
+        set rows [expr {$rows + $area}]
+    }
 }
 set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
 if {$property eq "NULL"} {
     fail "the database does not record the synthesized cell area"
 } else {
     set start [expr {[$property getValue] / $rows}]
-    set message [format "starting utilization %.2f%% over %.0f um2 of rows, target at least 48%%" [expr {100 * $start}] $rows]
+    set message [format "starting utilization %.2f%% over %.0f um2 of the placer's rows, target at least 48%%" \
+        [expr {100 * $start}] $rows]
     if {$start >= 0.48 && $utilization >= 0.48} { pass $message } else { fail $message }
+    puts [format "info starting utilization %.2f%% over all %.0f um2 of rows, %.0f um2 of them pin rows" \
+        [expr {100 * [$property getValue] / ($rows + $pin_rows)}] [expr {$rows + $pin_rows}] $pin_rows]
 }
 
 # Keep-outs
@@ -55,6 +65,7 @@ foreach inst $macros {
     set x2 [expr {[$box xMax] + $halo_x}]
     set y2 [expr {[$box yMax] + $halo_y}]
     foreach row [$block getRows] {
+        if {[pin_row $row]} continue
         set row_box [$row getBBox]
         if {[$row_box xMin] < $x2 && $x1 < [$row_box xMax] && [$row_box yMin] < $y2 && $y1 < [$row_box yMax]} {
             fail "row [$row getName] reaches into the keep-out of [$inst getName]"
@@ -63,7 +74,160 @@ foreach inst $macros {
         }
     }
 }
-if {!$short} { pass "[llength $macros] macros keep $keepout_x um (west, east) and $keepout_y um (south, north) clear of rows" }
+if {!$short} { pass "[llength $macros] macros keep $keepout_x um (west, east) and $keepout_y um (south, north) clear of the placer's rows" }
+
+# Pin rows hold only pin cells, taps and fillers, with no free site
+set intruders 0
+set pin_boxes [lmap row [lsearch -all -inline -not [lmap row [$block getRows] {expr {[pin_row $row] ? $row : ""}}] ""] {$row getBBox}]
+set filled 0.0
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach pin_box $pin_boxes {
+        if {[$box xMin] < [$pin_box xMax] && [$pin_box xMin] < [$box xMax] && [$box yMin] < [$pin_box yMax] && [$pin_box yMin] < [$box yMax]} {
+            if {![regexp {^pin_(buffer|diode|tie|fill)_\d+$|^pin_row_\d+_tap_\d+$} [$inst getName]]} {
+                fail "[$inst getName] stands in a pin row"
+                incr intruders
+            }
+            set filled [expr {$filled + [$box getDX] * double([$box getDY])}]
+            break
+        }
+    }
+}
+set pin_area [expr {[tcl::mathop::+ 0.0 {*}[lmap box $pin_boxes {expr {[$box dx] * double([$box dy])}}]]}]
+if {$filled < $pin_area} {
+    fail [format "the pin rows keep %.0f um2 of free sites" [expr {($pin_area - $filled) / ($dbu * $dbu)}]]
+} elseif {!$intruders} {
+    pass "[llength $pin_boxes] pin rows hold only pin cells, taps and fillers"
+}
+
+# SRAM inputs driven from within reach
+# Each input's driver must stand within pin_check_reach of the pin, measured from the pin to the driver's
+# output pin, and a tie cell within tie_check_reach, since its output brings no diffusion.
+set tie_limit [expr {round($tie_check_reach * $dbu)}]
+set far 0
+set worst 0
+set inputs [sram_inputs]
+foreach iterm $inputs {
+    lassign [$iterm getAvgXY] found x y
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq ""} {
+        fail "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no driver"
+        incr far
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    set limit [expr {round($pin_check_reach * $dbu)}]
+    if {[string match *conb* [[[$driver getInst] getMaster] getName]]} {
+        set limit $tie_limit
+    }
+    if {$distance > $limit} {
+        fail [format "%s/%s is driven from %.1f um away by %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [expr {$distance / double($dbu)}] [[$driver getInst] getName]]
+        incr far
+    }
+}
+if {!$far} {
+    pass [format "%d SRAM inputs driven from within %.0f um (tie cells %.0f um), the farthest from %.1f um" \
+        [llength $inputs] $pin_check_reach $tie_check_reach [expr {$worst / double($dbu)}]]
+}
+
+# SRAM outputs to their nearest loads, reported only
+# The read data is not buffered at the pins, since the read-to-update path has no room for a buffer.
+set worst 0
+set worst_name ""
+set outputs [sram_outputs]
+foreach iterm $outputs {
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal]} continue
+        lassign [$other getAvgXY] found load_x load_y
+        set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest ne "" && $nearest > $worst} {
+        set worst $nearest
+        set worst_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+puts [format "info %d SRAM outputs, the farthest nearest load %.1f um from %s" [llength $outputs] \
+    [expr {$worst / double($dbu)}] $worst_name]
+
+# Stream port registers within reach of their pins
+set limit [expr {round($port_check_reach * $dbu)}]
+set far 0
+set registered 0
+set without {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set stream 0
+    foreach pattern $stream_ports {
+        if {[string match $pattern $name]} {
+            set stream 1
+        }
+    }
+    if {!$stream || [$bterm getNet] eq "NULL"} continue
+    set registers [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
+    if {![llength $registers]} {
+        lappend without $name
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set nearest ""
+    foreach inst $registers {
+        set box [$inst getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    incr registered
+    set placed_here 0
+    foreach inst $registers {
+        if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"} {
+            set placed_here 1
+        }
+    }
+    foreach inst $registers {
+        if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"} {
+            set found_registers([$inst getName]) 1
+        }
+    }
+    if {!$placed_here} {
+        fail "port $name has registers that the pin step did not place: [lmap inst $registers {$inst getName}]"
+        incr far
+    }
+    if {$nearest > $limit} {
+        fail [format "port %s has its nearest register %.1f um away" $name [expr {$nearest / double($dbu)}]]
+        incr far
+    }
+}
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"
+        && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        incr fixed
+    }
+}
+set recorded [odb::dbStringProperty_find $block ports_without_register]
+if {[array size found_registers] != $fixed} {
+    fail "the ports reach [array size found_registers] of the $fixed port registers that the pin step placed"
+} elseif {$recorded eq "NULL" || [$recorded getValue] ne [lsort $without]} {
+    fail "the ports without a register of their own differ from the pin step's: [lsort $without]"
+} elseif {!$far} {
+    pass "$registered stream ports each have a register within $port_check_reach um, through $fixed port registers"
+}
+puts "info [llength $without] stream ports have no register of their own: [lsort -dictionary $without]"
 
 # Macro rows and orientations
 set order 0

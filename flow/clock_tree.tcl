@@ -2,10 +2,12 @@
 
 # Find the bands of rows
 # A band is a run of abutting rows of equal extent, such as a channel between macro rows or a strip beside
-# them. Buffers stay inside the band of their loads, so that no clock net is estimated across a macro.
+# them. Buffers stay inside the band of their loads, so that no clock net is estimated across a macro. The
+# pin rows are left out, since they are kept for the pin cells.
 proc row_bands {} {
     set rows {}
     foreach row [[ord::get_db_block] getRows] {
+        if {[string match pin_row_* [$row getName]]} continue
         set box [$row getBBox]
         lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

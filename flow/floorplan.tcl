@@ -58,21 +58,33 @@ foreach row [$block getRows] {
 # Fence the lanes and cut the channels' rows to their bands
 source flow/regions.tcl
 
+
 # Insert taps, and leave the keep-outs without blockages
 # The global placer fills every area without rows with dummy cells of its own, so hardly any cell lands in a
 # keep-out. Hard blockages there would also be charged against every placement fence as fixed area, which made
 # the placer diverge.
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
-# Measure the starting utilization
+# Cut the pin rows
+# They are cut after the taps, since tapcell drops every row inside a keep-out or under a blockage.
+source flow/pin_rows.tcl
+
+# Measure the starting utilization over the placer's rows and over all rows
 set row_area 0.0
+set placer_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+    set area [expr {[$box dx] * [$box dy] / double($dbu * $dbu)}]
+    set row_area [expr {$row_area + $area}]
+    if {![pin_row $row]} {
+        set placer_area [expr {$placer_area + $area}]
+    }
 }
-set start_utilization [expr {$cell_area / $row_area}]
-puts [format "floorplan: starting utilization %.2f%% (%.0f um2 of cells over %.0f um2 of rows)" \
-    [expr {100 * $start_utilization}] $cell_area $row_area]
+set start_utilization [expr {$cell_area / $placer_area}]
+puts [format "floorplan: starting utilization %.2f%% (%.0f um2 of cells over %.0f um2 of the placer's rows)" \
+    [expr {100 * $start_utilization}] $cell_area $placer_area]
+puts [format "floorplan: %.2f%% over all %.0f um2 of rows, pin rows included" \
+    [expr {100 * $cell_area / $row_area}] $row_area]
 if {$start_utilization < $utilization} {
     puts "floorplan: WARNING starting utilization is below the target of [expr {100 * $utilization}]%"
 }

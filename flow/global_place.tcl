@@ -1,5 +1,5 @@
 # Global placement
-set previous_stage grid
+set previous_stage pin_cells
 source flow/open.tcl
 set out $build/global_place
 file mkdir $out
@@ -8,6 +8,69 @@ file mkdir $out
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density
+
+# Fill the free sites of the pin rows
+# The global placer needs the blockages over the pin rows, but the legalizer takes no site under a blockage
+# for part of a row, so the blockages go here and fixed filler cells take every free site, which keeps the
+# rows for the pin cells.
+source flow/pin_queries.tcl
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+set site_step [expr {round($site_width * $dbu)}]
+set fill_masters [lmap size {8 4 2 1} {[ord::get_db] findMaster sky130_fd_sc_hd__fill_$size}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_step} {
+        set taken([$box yMin],$x) 1
+    }
+}
+set fills 0
+foreach row [$block getRows] {
+    if {![pin_row $row]} continue
+    set box [$row getBBox]
+    set x [$box xMin]
+    while {$x < [$box xMax]} {
+        if {[info exists taken([$box yMin],$x)]} {
+            incr x $site_step
+            continue
+        }
+        set free 0
+        while {$x + $free * $site_step < [$box xMax] && ![info exists taken([$box yMin],[expr {$x + $free * $site_step}])]} {
+            incr free
+        }
+        foreach master $fill_masters {
+            set width [expr {[$master getWidth] / $site_step}]
+            while {$free >= $width} {
+                set fill [odb::dbInst_create $block $master pin_fill_$fills]
+                $fill setOrient [$row getOrient]
+                $fill setLocation $x [$box yMin]
+                $fill setPlacementStatus FIRM
+                incr fills
+                incr x [expr {$width * $site_step}]
+                incr free -$width
+            }
+        }
+    }
+}
+global_connect
+puts "global_place: $fills filler cells take the free sites of the pin rows"
+
+# Release the port registers
+# They stood fixed while the placer arranged the logic round them. Repair may resize them from here on, so
+# the legalizer must be free to move them, which it does only as far as it needs. The pin cells stay fixed.
+set released 0
+foreach inst [$block getInsts] {
+    if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"
+        && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+        incr released
+    }
+}
+puts "global_place: $released port registers released to the legalizer"
 
 # Stitch the scan chains
 source flow/stitch.tcl
@@ -24,6 +87,9 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
+
+# Legalize the buffers that repair added, so that the placed database holds no cell in a pin row
+legalize
 global_connect
 
 # Report

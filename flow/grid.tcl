@@ -21,12 +21,39 @@ add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -of
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# SRAM grid
-# The met5 straps join each SRAM's met4 vccd1 and vssd1 rings wherever they cross them; core straps stay out of
-# the keep-out.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -grid_over_boundary \
-    -halo [list $keepout_x $keepout_y $keepout_x $keepout_y]
-add_pdn_connect -grid sram -layers {met4 met5}
+# SRAM grids
+# The met5 straps join each SRAM's met4 vccd1 and vssd1 rings wherever they cross them. Core straps stay out
+# of the keep-out, except on an edge with pin rows, where they come within pin_grid_halo of the macro to
+# feed those rows.
+source flow/pin_queries.tcl
+set reach_out [expr {round(max($keepout_x, $keepout_y) * $dbu)}]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [dict create west $keepout_x south $keepout_y east $keepout_x north $keepout_y]
+    foreach row [$block getRows] {
+        if {![pin_row $row]} continue
+        set row_box [$row getBBox]
+        set overlap_x [expr {min([$row_box xMax], [$box xMax]) > max([$row_box xMin], [$box xMin])}]
+        set overlap_y [expr {min([$row_box yMax], [$box yMax]) > max([$row_box yMin], [$box yMin])}]
+        foreach {side near} [list \
+            west  [expr {$overlap_y && [$row_box xMax] <= [$box xMin] && [$box xMin] - [$row_box xMax] < $reach_out}] \
+            east  [expr {$overlap_y && [$row_box xMin] >= [$box xMax] && [$row_box xMin] - [$box xMax] < $reach_out}] \
+            south [expr {$overlap_x && [$row_box yMax] <= [$box yMin] && [$box yMin] - [$row_box yMax] < $reach_out}] \
+            north [expr {$overlap_x && [$row_box yMin] >= [$box yMax] && [$row_box yMin] - [$box yMax] < $reach_out}]] {
+            if {$near} {
+                dict set halo $side $pin_grid_halo
+            }
+        }
+    }
+    set name sram_$index
+    incr index
+    define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list [$inst getName]] -grid_over_boundary \
+        -halo [list [dict get $halo west] [dict get $halo south] [dict get $halo east] [dict get $halo north]]
+    add_pdn_connect -grid $name -layers {met4 met5}
+    puts "grid: [$inst getName] halo west [dict get $halo west] south [dict get $halo south] east [dict get $halo east] north [dict get $halo north] um"
+}
 pdngen
 
 # Block supply pins at the west and east edges

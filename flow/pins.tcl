@@ -71,8 +71,24 @@ set middle_low [extent $row_macros(middle) y Min]
 set middle_high [extent $row_macros(middle) y Max]
 
 # Symbol stream, west, facing the symbol input in the upper channel or in a row's west pocket
+# In the upper channel the pins face its band of rows, so that every symbol port has a register within
+# port_reach of its pin.
 if {$symbol_pin_span eq "upper"} {
-    place_side west [ports_of {s_sym_*}] $upper_low $upper_high
+    set band_low ""
+    set band_high ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_low [expr {[$box yMin] / double($dbu)}]
+        set row_high [expr {[$box yMax] / double($dbu)}]
+        if {$row_low < $upper_low || $row_high > $upper_high || [$box xMin] != [[$block getCoreArea] xMin]} continue
+        set band_low [expr {$band_low eq "" ? $row_low : min($band_low, $row_low)}]
+        set band_high [expr {$band_high eq "" ? $row_high : max($band_high, $row_high)}]
+    }
+    if {$band_low eq ""} {
+        error "pins: the upper channel has no rows at the west edge"
+    }
+    place_side west [ports_of {s_sym_*}] [expr {max($upper_low, $band_low - $symbol_pin_margin)}] \
+        [expr {min($upper_high, $band_high + $symbol_pin_margin)}]
 } else {
     place_side west [ports_of {s_sym_*}] [extent $row_macros($symbol_pin_span) y Min] \
         [extent $row_macros($symbol_pin_span) y Max]

@@ -58,6 +58,27 @@ set channel_heights {upper 150.0 lower 150.0}
 # here and holds only the rows of the units beside the pins.
 set east_gap 170.0
 set mouth_depth 15.0
+# Pin rows and pin cells
+# An SRAM input's gate tolerates about 110 um of met3 or met4 when its driver's diffusion is on the wire, and
+# about 15 um on a met3 stub that reaches the driver only through met4, so each input gets a cell of its
+# own within pin_reach. The rows stand pin_row_gap from the macro, outside the grid's own pin-side halo,
+# and run pin_row_margin past the first and last pin of a run.
+set pin_reach 30.0
+set pin_tie_reach 12.0
+set pin_row_gap 5.0
+set pin_row_margin 8.0
+set pin_band_rows 2
+set pin_column_width 6.44
+set pin_grid_halo 2.0
+set pin_buffer sky130_fd_sc_hd__buf_4
+set pin_diode sky130_fd_sc_hd__diode_2
+# Port registers stand within port_reach of their pins, on both sides of every stream handshake
+set stream_ports {s_sym_* m_rec_* s_ret_* m_code_*}
+set port_reach 100.0
+# Limits that the floorplan check holds the placed design to
+set pin_check_reach 40.0
+set tie_check_reach 15.0
+set port_check_reach 100.0
 # Fences, bands and east-gap rows
 # The lanes are not fenced: each lane's pins lie on both sides of its channel (its reverse buffer's read port
 # and one port of every slice), so global placement keeps it there, and fences stalled global placement in
@@ -107,6 +128,7 @@ set pin_sides {
 }
 # Symbol pins on the west edge facing the upper channel, or the span of a macro row
 set symbol_pin_span upper
+set symbol_pin_margin 25.0
 # Stream pins on the east edge by the macro row whose east gap serves them
 set east_pins {middle {s_ret_* m_code_*} bottom {m_rec_*}}
 set horizontal_pin_layer met3

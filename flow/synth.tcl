@@ -21,9 +21,11 @@ setattr -set keep_hierarchy 1 $top/c:u_* $top/c:*.u_*
 setattr -unset keep_hierarchy $top/c:*reset_sync*
 
 # Map coarse logic
-# Adders get a Kogge-Stone carry tree and multipliers Booth encoding, because ripple chains of the kit's full
-# adder cells are too slow at the slow corner.
-synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# Adders get a Kogge-Stone carry tree, because ripple chains of the kit's full adder cells are too slow at the
+# slow corner. The lanes' one inferred product (quotient by gap) is left unencoded: with Booth encoding its
+# upper sum bits differed in structure from the RTL's and sign-off could prove them only by simulation, and
+# the reciprocal product is written as Booth rows in the RTL already.
+synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Name each flop after the register bit that it holds
