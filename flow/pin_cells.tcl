@@ -163,7 +163,7 @@ foreach entry [lsort -integer -decreasing -index 1 $ports] {
     }
     lassign [$bterm getFirstPinLocation] found x y
     set inst [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] 0]
-    if {![$inst isFixed]} {
+    if {$fix_port_registers && ![$inst isFixed]} {
         place_near $inst $x $y $port_limit 0
         incr placed
     }

@@ -59,7 +59,8 @@ proc box_distance {box x y} {
 
 # Find a stream port's registers
 # They are the registers that every path from the port reaches within two gates, such as the gates of a
-# register's hold multiplexer, or that drive the port alone through as many. Buffers do not count as gates.
+# register's hold multiplexer, or that drive the port alone through as many. Buffers and the delay cells of
+# hold repair do not count as gates.
 # A port whose paths run on, such as a ready input that stalls a pipeline, has none.
 proc port_registers {net input} {
     set frontier [list $net]
@@ -82,7 +83,7 @@ proc port_registers {net input} {
                     lappend flops $inst
                     continue
                 }
-                set buffer [string match sky130_fd_sc_hd__buf_* [$master getName]]
+                set buffer [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]
                 foreach other [$inst getITerms] {
                     set other_net [$other getNet]
                     if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue

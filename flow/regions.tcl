@@ -225,6 +225,13 @@ foreach name {upper lower} {
         set rest_length [expr {$rest_length + $length}]
     }
 }
+# The upper channel keeps its full height of rows at its west end, where the symbol input stands beside its
+# pins, and the bands give up that area.
+set pocket_width [expr {min($symbol_pocket_width, ([dict get $lane_west upper] - [$core xMin]) / double($dbu))}]
+if {$pocket_width > 0 && ![dict exists $band_height upper]} {
+    set band_rows [expr {$band_rows - $pocket_width * [dict get $channel upper height]}]
+    set rest_length [expr {$rest_length - $pocket_width}]
+}
 foreach name {upper lower} {
     if {![dict exists $band_height $name]} {
         dict set band_height $name [expr {$band_rows / $rest_length}]
@@ -258,8 +265,14 @@ foreach name {upper lower} {
     set kept [lrange $levels $first [expr {$first + $count - 1}]]
     set low [lindex $kept 0]
     set high [expr {[lindex $kept end] + round($row_height * $dbu)}]
-    clear_rows [$core xMin] $floor $west $low
-    clear_rows [$core xMin] $high $west $roof
+    set start [$core xMin]
+    if {$name eq "upper" && $pocket_width > 0} {
+        set start [expr {[$core xMin] + round($pocket_width / $site_width) * round($site_width * $dbu)}]
+        puts [format "regions: the upper channel keeps its full height of rows west of x %.1f um" \
+            [expr {$start / double($dbu)}]]
+    }
+    clear_rows $start $floor $west $low
+    clear_rows $start $high $west $roof
     puts [format "regions: the %s channel keeps a band of %d rows west of x %.1f um" $name [llength $kept] \
         [expr {$west / double($dbu)}]]
 }

@@ -74,6 +74,7 @@ set pin_buffer sky130_fd_sc_hd__buf_4
 set pin_diode sky130_fd_sc_hd__diode_2
 # Port registers stand within port_reach of their pins, on both sides of every stream handshake
 set stream_ports {s_sym_* m_rec_* s_ret_* m_code_*}
+set fix_port_registers 1
 set port_reach 100.0
 # Limits that the floorplan check holds the placed design to
 set pin_check_reach 40.0
@@ -85,6 +86,9 @@ set port_check_reach 100.0
 # placements 13 to 28. The bands of the two channels share the rows equally. Each east gap keeps rows at the
 # east edge for the units beside its pins.
 set lane_channels {}
+# Width of the upper channel's west end that keeps rows over the channel's full height, for the symbol
+# input's port registers and entries
+set symbol_pocket_width 0.0
 set band_units {}
 set pocket_units {}
 set gap_units {
