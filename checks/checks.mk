@@ -1,6 +1,6 @@
 # Project checks outside sign-off
 
-.PHONY: own-checks check-scan check-xreset check-utilization check-clocks check-proofs
+.PHONY: own-checks check-scan check-xreset check-utilization check-ports check-clocks check-proofs
 CHECK_RESULTS := $(BUILD)/checks
 
 # Scan shift through every chain of the final netlist
@@ -15,6 +15,11 @@ check-xreset: $(BUILD)/synth/$(TOP).v
 # Starting utilization of the floorplan
 check-utilization: $(BUILD)/floorplan/$(TOP).odb
 	CHECK_DB=$< $(OPENROAD) checks/utilization.tcl
+
+# A register within reach of every stream port that ends on one
+PORTS_DB ?= $(BUILD)/route/$(TOP).odb
+check-ports:
+	CHECK_DB=$(PORTS_DB) $(OPENROAD) checks/ports.tcl
 
 # Clock skew and insertion delay at each corner and mode, each in its own session
 CLOCKS_DB ?= $(BUILD)/route/$(TOP).odb
@@ -34,7 +39,7 @@ check-proofs:
 # Every check, each run even when another fails
 own-checks:
 	@failed=0; \
-	for check in check-xreset check-utilization check-scan check-clocks; do \
+	for check in check-xreset check-utilization check-scan check-ports check-clocks; do \
 	    $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed failed"; \

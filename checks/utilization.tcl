@@ -13,18 +13,27 @@ run_check utilization {
     }
     set dbu [$block getDbUnitsPerMicron]
 
-    # Sum the placement rows
+    # Sum the placer's rows and the pin rows
+    # The pin rows beside the SRAM pins hold only the pin cells, so the target is measured over the placer's rows.
     set row_area 0.0
+    set pin_area 0.0
     set rows 0
+    set pin_rows 0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set row_area [expr {$row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
-        incr rows
+        set area [expr {[$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+        if {[string match pin_row_* [$row getName]]} {
+            set pin_area [expr {$pin_area + $area}]
+            incr pin_rows
+        } else {
+            set row_area [expr {$row_area + $area}]
+            incr rows
+        }
     }
     if {!$rows} {
         error "the database has no placement rows"
     }
-    puts [format "utilization: %d rows of %.0f um2" $rows $row_area]
+    puts [format "utilization: %d placer rows of %.0f um2, %d pin rows of %.0f um2" $rows $row_area $pin_rows $pin_area]
 
     # Read the synthesized cell area that the floorplan stored
     set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
@@ -52,8 +61,9 @@ run_check utilization {
 
     # Compare with the target
     set measured [expr {$cell_area / $row_area}]
-    puts [format "utilization: starting utilization %.2f%%, target at least %.2f%%" [expr {100 * $measured}] \
-        [expr {100 * $target}]]
+    puts [format "utilization: starting utilization %.2f%% over the placer's rows, target at least %.2f%%" \
+        [expr {100 * $measured}] [expr {100 * $target}]]
+    puts [format "utilization: %.2f%% over all rows, pin rows included" [expr {100 * $cell_area / ($row_area + $pin_area)}]]
     if {$measured < $target} {
         error [format "starting utilization %.2f%% is below %.2f%%" [expr {100 * $measured}] [expr {100 * $target}]]
     }

@@ -20,7 +20,11 @@ ECO's form (the warm-up formed from the rebuilt count, *Revision-2 ECO trial*,
 section Second attempt on placement 34) by a reviewer who had no part in it,
 in which no other case worked through the patched RTL failed. K1 to K4 come
 from a review of the clock island of the seventh pass (the root buffer in three
-short rows above the clock pin) by a reviewer who had no part in it. F1 to F10 are
+short rows above the clock pin) by a reviewer who had no part in it. V1 to V7
+come from a review of release 1.0 (the sixth to eighth passes, the layout and
+the pending list), and N1 to N9 from a review of the floorplan revision that
+answers it (pin rows and pin cells at the SRAM pins, port registers beside
+their pins, runs/ninth_pass.rst) by a reviewer who had no part in it. F1 to F10 are
 open unless their row says otherwise. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
@@ -533,3 +537,137 @@ that covers the finding.
        register before one capture edge fails at record 1, and the patched
        model's assertion fires on the word. With a core reset after the
        capture, every word is uniform when the sweep ends and the run passes.
+   * - V1
+     - The three antenna repairs of release 1.0 were one kind of repair: every
+       one added diffusion beside gates that stood 50 to 465 µm from any row.
+       153 of the 196 gates left on the sixth pass were SRAM inputs, and each
+       512x32 macro of the top and bottom rows turned its 40 port-0 inputs to
+       the die edge, 465 µm from the nearest row.
+     - serious
+     - Fixed by the floorplan revision: rows cut into the keep-outs beside
+       the pins and a cell of its own at every SRAM signal input
+       (specification, section Pin rows and pin cells).
+     - the antenna stage and sign-off's antenna check of the ninth pass
+   * - V2
+     - No cell stood at an SRAM pin: the 64 inputs that failed on met4 alone
+       were driven from 108 to 1,144 µm away.
+     - serious
+     - Fixed for the inputs: the flow's pin step finds every SRAM signal input
+       by query and drives it from a buffer or tie cell of its own, which the
+       floorplan check measures (40 µm for a met3 pin, 80 µm for a met4 pin,
+       15 µm for a tie cell). The outputs are not buffered, since the bank
+       read-to-update path has no room for a buffer; the check reports their
+       nearest loads.
+     - ``make check-floorplan`` in CI
+   * - V3
+     - Rows at the pin edges counted as ordinary rows would come out of the
+       channels' bands and raise their starting density.
+     - serious
+     - Fixed: the pin rows are apart from the placer's rows, blocked to the
+       global placer and filled with fixed fillers after it, and sized from
+       the pins that they serve. Starting utilization stays 48.10% over the
+       placer's rows (46.0% over all rows), and the outline is unchanged.
+     - ``make check-utilization``; ``make check-floorplan``
+   * - V4
+     - The clock pin stands 533 µm below the first row, and the root's wire
+       took 0.37 ns of the insertion on the fifth pass.
+     - serious
+     - Open. This revision changes no part of the tree. The specification's
+       clocking section now states what the 3.0 ns limit protects.
+     - ``make check-clocks``
+   * - V5
+     - 160 of the 232 stream ports that end on a register had none within
+       100 µm, and ``m_rec_tready`` reaches 57 registers.
+     - serious
+     - Open. Port registers fixed beside their pins before global placement
+       (trial s9a) and with a taller west end of the upper channel (trial
+       vB) made the clock tree 0.3 to 0.45 ns later and doubled the overflow
+       at the west end, so the flow leaves them to the placer. ``make
+       check-ports`` measures every port.
+     - ``make check-ports``; runs/ninth_pass.rst
+   * - V6
+     - Two dense spots decided the rest of the antenna residue: the west end
+       of the upper channel and the rows beside the clock root.
+     - minor
+     - Read on the trials' congestion reports: both spots still carry the
+       largest overflow (runs/ninth_pass.rst). The SRAM pins that failed there
+       now have their own cells.
+     - runs/ninth_pass.rst
+   * - V7
+     - Sign-off's rtl check proved 2,825 of 2,842 registers and left 17 to
+       random simulation, lane 1's ``flush_state[5]`` to ``[7]`` among them,
+       and the README called it a full proof.
+     - minor
+     - Cause found: synthesis mapped the lanes' one inferred product (quotient
+       by gap) to a Booth multiplier, whose upper sum bits differ in
+       structure from the RTL's (both lanes, 11 registers), and six record
+       packer registers of bit 22, which load only 0, stay undecided. The
+       synthesis script no longer asks for Booth encoding, and the README
+       states what the check proves.
+     - sign-off's rtl check of the ninth pass
+   * - N1
+     - Hard blockages over the pin rows took their sites out of the
+       legalizer's grid: ``DPL-0004 Placed in rows check failed (1913)``, of
+       which 1,848 were pin-row cells.
+     - serious
+     - Fixed: the blockages serve global placement only, and fixed fillers
+       take the pin rows' free sites after it. An exclusive region was tried
+       first; the global placer diverged on it (``GPL-0304``) and
+       ``check_placement`` failed on it with a range error.
+     - the detail placement check of trial s9b
+   * - N2
+     - Repair resized fixed port registers in place and pushed 65 of them past
+       the core edge (sdfxtp_1 to sdfxtp_4 at x 2,461.92 µm).
+     - serious
+     - Fixed: port registers are released to the legalizer after global
+       placement. Keeping them from repair was tried; a cell kept from repair
+       stops repair_design from buffering the net that feeds it
+       (``RSZ-3006``).
+     - the detail placement check
+   * - N3
+     - The legalizer pads each tie cell by a site on each side, and two fixed
+       pin ties stood flush against their neighbours (``DPL-0011``).
+     - serious
+     - Fixed: the pin step keeps those sites free.
+     - the detail placement check
+   * - N4
+     - The SRAM clock pins have no pin row; bank clk0 pins stand about 422 µm
+       from the nearest row.
+     - serious
+     - Not taken: on the sixth pass no SRAM clock pin was among the 206 pins
+       over the ratio, since each is driven by a clkbuf_16 with a large
+       diffusion. The antenna check of the ninth pass covers them.
+     - sign-off's antenna check
+   * - N5
+     - A tie cell's output has no diffusion, so a tied pin tolerates about
+       15 µm of wire, while the reach allowed 30 µm.
+     - minor
+     - Fixed: a tie cell stands within 12 µm and the check holds it to 15 µm;
+       where no site is that close, a buffer fed by its own tie cell drives
+       the pin.
+     - ``make check-floorplan``
+   * - N6
+     - The port test passed with any count of registered ports.
+     - minor
+     - Superseded: port registers are no longer fixed, and ``make
+       check-ports`` measures every port that ends on a register.
+     - ``make check-ports``
+   * - N7
+     - The specification's port rule, a register on both sides of every
+       handshake, contradicts the 15 ports without one (``s_sym_tvalid``, the
+       ready inputs, the symbol controls).
+     - minor
+     - Open with V5; the specification lists them.
+     - ``make check-ports``
+   * - N8
+     - The global placer raises the target density from 0.60 to 0.62, since
+       fixed cells take part of the rows.
+     - minor
+     - Noted in the specification; the placer's own adjustment stands.
+     - the global placement log
+   * - N9
+     - The specification's core size table still gave the old netlist's
+       figures.
+     - minor
+     - Fixed.
+     - reading

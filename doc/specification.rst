@@ -513,22 +513,25 @@ The flow prints each figure in its floorplan log.
 Pin rows and pin cells
 ----------------------
 
-An SRAM input has a gate of 0.06 µm², so its wire must be short. With its
-driver's diffusion on the wire it tolerates about 110 µm of met3 or met4, and a
-met3 stub that reaches the driver only through met4 about 15 µm. The keep-outs
-put most SRAM inputs far beyond that from any row: each 512x32 macro of the top
-and bottom rows turns its 40 port-0 inputs (``din0``, ``wmask0``,
-``addr0[1:0]``, and port 1's address bits 7 and 8) to the die edge, 465 µm from
-the nearest row, and the side pins face the 80 µm gaps, which are keep-out from
-wall to wall. Even the pins that face a channel lie 35 µm or more from its band.
+An SRAM input has a gate of 0.06 µm², so its wire must be short. A met4 pin (a
+north or south pin) reaches its driver's diffusion on met4 whatever the route,
+since no signal runs above met4, and with that diffusion on the wire it
+tolerates about 110 µm of met4. A met3 pin (an east or west pin) may be reached
+through met4, which leaves its met3 stub without the driver's diffusion, and
+such a stub tolerates about 15 µm. The keep-outs put most SRAM inputs far
+beyond that from any row: each 512x32 macro of the top and bottom rows turns
+its 40 port-0 inputs (``din0``, ``wmask0``, ``addr0[1:0]``, and port 1's
+address bits 7 and 8) to the die edge, 465 µm from the nearest row, and the
+side pins face the 80 µm gaps, which are keep-out from wall to wall.
 
-Every SRAM signal input therefore gets a cell of its own within 30 µm of the pin
-(``pin_reach``), and the floorplan check holds the driver of every input to
-40 µm. A pin tied to a constant gets a tie cell, every other pin a
-``buf_4`` with a ``diode_2`` on its input, which protects the wire from the
-logic. The clock pins are left to the clock tree. The flow's pin step places
-these cells in rows cut into the keep-outs beside the pins (pin rows), where no
-placer row lies within reach, and fixes them there.
+Every SRAM signal input therefore gets a cell of its own: a ``buf_4`` with a
+``diode_2`` on its input, which protects the long wire from the logic, within
+30 µm of a met3 pin or 60 µm of a met4 pin. A pin tied to a constant gets a tie
+cell within 12 µm, since a tie cell's output brings no diffusion, or where no
+site is that close a buffer fed by a tie cell of its own. The clock pins are
+left to the clock tree. The flow's pin step places these cells before global
+placement and fixes them. Where no placer row lies within reach of a pin, it
+uses rows cut into the keep-out beside the pins (pin rows).
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +543,8 @@ placer row lies within reach, and fixes them there.
    * - band along a north or south edge
      - two rows (5.44 µm), from 8 µm before the first pin of a run to 8 µm
        past its last, at least one strap pitch (28.74 µm) long
-     - the port-0 inputs on the die-edge side of the top and bottom rows,
-       the slices' port-0 inputs facing the lower channel, and the read
-       address bits on the channel side
+     - the port-0 inputs and port 1's address bits 7 and 8 on the die-edge
+       side of the top and bottom rows
    * - column beside an east or west edge
      - 6.44 µm wide (a tap, a ``buf_4`` and a ``diode_2``), as tall as the run
        of pins and 8 µm more at each end
@@ -550,20 +552,22 @@ placer row lies within reach, and fixes them there.
 
 A run is a group of pins on one macro edge with no more than 30 µm between
 neighbours. Each band and column stands 5 µm from its macro and carries a tap
-every 14 µm. The grid brings its met4 straps to within 2 µm of a macro on each
-edge that has pin rows, so that both supplies reach every pin row, and each band
-spans a strap pitch so that straps of both nets cross it. A hard placement
-blockage covers each pin row during global placement. After it, fixed filler
-cells take every free site of the pin rows, because the legalizer counts no
-site under a blockage as part of a row. Only the pin step fills them, and the
-clock tree leaves them out. A tie cell stands within 12 µm of its pin, since a
-tie cell's output brings no diffusion to the wire and a bare met3 or met4 stub
-of about 15 µm already reaches the ratio.
+every 14 µm. The pins that face a channel lie 46.5 µm from its band of rows
+(the 35 µm keep-out and the band's routing margin), within a met4 pin's reach,
+so their cells stand in the band and they need no pin row. The grid brings its
+met4 straps to within 2 µm of every macro, so that both supplies reach every
+pin row, and each band spans a strap pitch so that straps of both nets cross
+it. A hard placement blockage covers each pin row during global placement.
+After it, fixed filler cells take every free site of the pin rows, because the
+legalizer counts no site under a blockage as part of a row, and the clock tree
+leaves the pin rows out. Only the pin step fills them.
 
-With the netlist of this revision the pin step gives every one of the 470
-SRAM signal inputs a cell of its own (438 buffers, 32 tie cells), none farther
-than 12.6 µm from its pin. The pin rows take 22,251 µm², sized from those pins
-and not as spare room.
+With the netlist of this revision the pin step gives each of the 470 SRAM
+signal inputs a cell of its own: 442 buffers, 72 of them in the channels'
+bands, and 28 tie cells, with 4 more tie cells feeding the buffers of tied pins
+that face a channel. No pin cell stands farther than 51.2 µm from its pin. The
+pin rows take 18,903 µm² in 616 rows, sized from those pins and not as spare
+room.
 
 .. list-table::
    :header-rows: 1
@@ -578,29 +582,33 @@ and not as spare room.
    * - starting utilization over the placer's rows (the target's measure)
      - 48.10%
    * - pin rows
-     - 22,251 µm² in 644 rows
+     - 18,903 µm² in 616 rows
    * - starting utilization over all rows
-     - 45.67%
+     - 46.02%
 
 Port registers
 --------------
 
-Every stream port has a register within 100 µm of its pin, on both sides of
-every handshake. A port's registers are those that every path from the port
-reaches within two gates (buffers not counted), or that drive the port alone
-through as many. The pin step fixes one of them beside each pin, at most
-100 µm away, before global placement, so that the placer arranges the logic
-round it. After global placement the registers are released to the legalizer,
-since repair may resize them, and the floorplan check measures every such port
-on the placed and on the final database. On this revision 216 ports have a register so placed. Of the 33
-without one, 18 are the record bits tied low by the record format, and the
-others feed logic that runs on beyond two gates: the ready inputs
-``m_rec_tready`` and ``m_code_tready``, which stall their pipelines, and the
-symbol controls ``s_sym_tvalid``, ``s_sym_tlast``, ``s_sym_tkeep`` and
-``s_sym_tuser``, which the symbol input decodes before it registers them.
-The symbol pins face the upper channel's band of rows and 25 µm past each end
-of it, every second met3 track, so that 64 data registers and the other port
-registers fit within reach of the west edge.
+Every stream port should have a register within 100 µm of its pin, on both
+sides of every handshake. A port's registers are those that every path from
+the port reaches within two gates (buffers and hold delay cells not counted),
+or that drive the port alone through as many. ``make check-ports`` measures
+each such port on the final database. Of the 251 stream ports, 218 have
+registers by that rule. The 33 without are the 18 record bits tied low by the
+record format, and the ports that feed logic running on beyond two gates: the
+ready inputs ``m_rec_tready`` and ``m_code_tready``, which stall their
+pipelines, and the symbol controls ``s_sym_tvalid``, ``s_sym_tlast``,
+``s_sym_tkeep`` and ``s_sym_tuser``, which the symbol input decodes before it
+registers them.
+
+The flow can fix one register of each port beside its pin before global
+placement (``fix_port_registers`` in flow/settings.tcl), but leaves them to the
+placer. Fixed there, they drew the stream units and the lanes' ends to the die
+edges: the clock tree came out 0.3 to 0.45 ns later at ss and the west end of
+the upper channel took twice its overflow (runs/ninth_pass.rst). The rule is
+therefore open. The symbol pins face the upper channel's band of rows and
+25 µm past each end of it, every second met3 track, which keeps that option
+open.
 
 Channels, bands and the east column
 -----------------------------------
@@ -815,6 +823,14 @@ final layout. They are checked by ``make check-clocks``.
    * - SRAM clock pin from the registers' mean arrival plus its planned
        offset, early or late
      - 0.5 ns
+
+The insertion limit protects the stream interfaces at the chip level. The DMA's
+registers sit on another branch of the chip's tree, which must be delayed by the
+block's insertion to stay balanced with the block's port registers, and every
+stream path then pays the 5% derate on both unshared branches. At 3.0 ns that
+is 0.15 ns on each side, 0.3 ns a path, on top of the port budgets. A later
+tree costs the chip's tree the same delay again on the DMA's branch and the
+stream paths more derate.
 
 The SDC sets no slew limit on clock paths, so the clock-pin slew is held only by
 sign-off's own clock check.

@@ -111,7 +111,7 @@ signoff: $(ECO_VIEWS)
 
 # Sign-off of the ECO revision against the base of the same build, and the scan shift through its chains
 eco-signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -D revision=eco -D eco_build=$(ECO_DIR) --out $(BUILD)/signoff/$(TOP)-eco
+	signoff run $(SIGNOFF_CONFIG) -D revision=eco -D eco_build=$(ECO_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-eco
 eco-check-scan:
 	python3 checks/scan.py --db $(ECO_DIR)/$(TOP).odb --stitch-log $(BUILD)/global_place/global_place.log \
 	    --out $(CHECK_RESULTS)/scan-eco

@@ -119,5 +119,6 @@ signoff: $(VIEWS)
 	$(MAKE) --no-print-directory -k signoff-run own-checks eco-signoff-run eco-check-scan
 
 # Sign-off alone, on the files as they are
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the main figures.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

@@ -102,8 +102,9 @@ if {$filled < $pin_area} {
 }
 
 # SRAM inputs driven from within reach
-# Each input's driver must stand within pin_check_reach of the pin, measured from the pin to the driver's
-# output pin, and a tie cell within tie_check_reach, since its output brings no diffusion.
+# Each input's driver must stand within pin_check_reach of a met3 pin or pin_check_reach_met4 of a met4 pin,
+# measured from the pin to the driver's output pin, and a tie cell within tie_check_reach, since its output
+# brings no diffusion.
 set tie_limit [expr {round($tie_check_reach * $dbu)}]
 set far 0
 set worst 0
@@ -124,7 +125,7 @@ foreach iterm $inputs {
     lassign [$driver getAvgXY] found driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     set worst [expr {max($worst, $distance)}]
-    set limit [expr {round($pin_check_reach * $dbu)}]
+    set limit [expr {round(([pin_layer $iterm] eq "met4" ? $pin_check_reach_met4 : $pin_check_reach) * $dbu)}]
     if {[string match *conb* [[[$driver getInst] getMaster] getName]]} {
         set limit $tie_limit
     }
@@ -135,8 +136,8 @@ foreach iterm $inputs {
     }
 }
 if {!$far} {
-    pass [format "%d SRAM inputs driven from within %.0f um (tie cells %.0f um), the farthest from %.1f um" \
-        [llength $inputs] $pin_check_reach $tie_check_reach [expr {$worst / double($dbu)}]]
+    pass [format "%d SRAM inputs driven from within %.0f um of met3 pins and %.0f um of met4 pins (tie cells %.0f um), the farthest from %.1f um" \
+        [llength $inputs] $pin_check_reach $pin_check_reach_met4 $tie_check_reach [expr {$worst / double($dbu)}]]
 }
 
 # SRAM outputs to their nearest loads, reported only
@@ -162,72 +163,6 @@ foreach iterm $outputs {
 }
 puts [format "info %d SRAM outputs, the farthest nearest load %.1f um from %s" [llength $outputs] \
     [expr {$worst / double($dbu)}] $worst_name]
-
-# Stream port registers within reach of their pins
-set limit [expr {round($port_check_reach * $dbu)}]
-set far 0
-set registered 0
-set without {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set stream 0
-    foreach pattern $stream_ports {
-        if {[string match $pattern $name]} {
-            set stream 1
-        }
-    }
-    if {!$stream || [$bterm getNet] eq "NULL"} continue
-    set registers [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]]
-    if {![llength $registers]} {
-        lappend without $name
-        continue
-    }
-    lassign [$bterm getFirstPinLocation] found x y
-    set nearest ""
-    foreach inst $registers {
-        set box [$inst getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-        }
-    }
-    incr registered
-    set placed_here 0
-    foreach inst $registers {
-        if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"} {
-            set placed_here 1
-        }
-    }
-    foreach inst $registers {
-        if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"} {
-            set found_registers([$inst getName]) 1
-        }
-    }
-    if {!$placed_here} {
-        fail "port $name has registers that the pin step did not place: [lmap inst $registers {$inst getName}]"
-        incr far
-    }
-    if {$nearest > $limit} {
-        fail [format "port %s has its nearest register %.1f um away" $name [expr {$nearest / double($dbu)}]]
-        incr far
-    }
-}
-set fixed 0
-foreach inst [$block getInsts] {
-    if {[odb::dbBoolProperty_find $inst placed_by_pin_step] ne "NULL"
-        && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
-        incr fixed
-    }
-}
-set recorded [odb::dbStringProperty_find $block ports_without_register]
-if {[array size found_registers] != $fixed} {
-    fail "the ports reach [array size found_registers] of the $fixed port registers that the pin step placed"
-} elseif {$recorded eq "NULL" || [$recorded getValue] ne [lsort $without]} {
-    fail "the ports without a register of their own differ from the pin step's: [lsort $without]"
-} elseif {!$far} {
-    pass "$registered stream ports each have a register within $port_check_reach um, through $fixed port registers"
-}
-puts "info [llength $without] stream ports have no register of their own: [lsort -dictionary $without]"
 
 # Macro rows and orientations
 set order 0

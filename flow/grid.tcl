@@ -24,7 +24,8 @@ add_pdn_connect -grid core -layers {met4 met5}
 # SRAM grids
 # The met5 straps join each SRAM's met4 vccd1 and vssd1 rings wherever they cross them. Core straps stay out
 # of the keep-out, except on an edge with pin rows, where they come within pin_grid_halo of the macro to
-# feed those rows.
+# feed those rows. pdngen reads a macro's halo in the macro's own frame, so each die side is turned to the
+# side of the master that faces it.
 source flow/pin_queries.tcl
 set reach_out [expr {round(max($keepout_x, $keepout_y) * $dbu)}]
 set index 0
@@ -47,12 +48,21 @@ foreach inst [$block getInsts] {
             }
         }
     }
+    set frame $halo
+    if {[$inst getOrient] in {MX R180}} {
+        dict set frame north [dict get $halo south]
+        dict set frame south [dict get $halo north]
+    }
+    if {[$inst getOrient] in {MY R180}} {
+        dict set frame east [dict get $halo west]
+        dict set frame west [dict get $halo east]
+    }
     set name sram_$index
     incr index
     define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list [$inst getName]] -grid_over_boundary \
-        -halo [list [dict get $halo west] [dict get $halo south] [dict get $halo east] [dict get $halo north]]
+        -halo [list [dict get $frame west] [dict get $frame south] [dict get $frame east] [dict get $frame north]]
     add_pdn_connect -grid $name -layers {met4 met5}
-    puts "grid: [$inst getName] halo west [dict get $halo west] south [dict get $halo south] east [dict get $halo east] north [dict get $halo north] um"
+    puts "grid: [$inst getName] ([$inst getOrient]) halo west [dict get $halo west] south [dict get $halo south] east [dict get $halo east] north [dict get $halo north] um"
 }
 pdngen
 

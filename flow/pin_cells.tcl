@@ -81,7 +81,8 @@ proc driver_of {net} {
 
 # Give each SRAM input a cell of its own beside the pin
 # A pin tied to a constant gets a tie cell of its own, closer than a buffer, since a tie cell's output has no
-# diffusion to protect the wire. Any other pin gets a buffer with a diode at its input,
+# diffusion to protect the wire, or where no site is that close, a buffer fed by its own tie cell. Any other
+# pin gets a buffer with a diode at its input,
 # which protects the long wire from the logic in the channels. The net from the cell to the pin is kept from
 # repair, which would otherwise buffer it. The cells themselves are not, since repair must be free to buffer
 # the nets that feed them.
@@ -93,37 +94,50 @@ set ties 0
 set farthest 0
 set untouched {}
 foreach iterm [sram_inputs] {
-    set diode ""
     set net [$iterm getNet]
     set driver [driver_of $net]
     lassign [$iterm getAvgXY] found x y
     set index [expr {$buffers + $ties}]
     set pin_net [odb::dbNet_create $block pin_net_$index]
-    if {$driver ne "" && [[$driver getInst] getMaster] eq $tie_master} {
-        set cell [odb::dbInst_create $block $tie_master pin_tie_$index]
-        $iterm disconnect
-        $iterm connect $pin_net
-        [$cell findITerm [[$driver getMTerm] getName]] connect $pin_net
-        incr ties
-    } else {
-        set cell [odb::dbInst_create $block $buffer_master pin_buffer_$index]
-        $iterm disconnect
-        $iterm connect $pin_net
-        [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $pin_net
-        set diode [odb::dbInst_create $block $diode_master pin_diode_$index]
-        [$diode findITerm DIODE] connect $net
-        incr buffers
-    }
+    $iterm disconnect
+    $iterm connect $pin_net
     lappend untouched $pin_net
-    set farthest [expr {max($farthest, [place_near $cell $x $y [expr {$diode eq "" ? $tie_reach : $reach}]])}]
-    if {$diode ne ""} {
-        set box [$cell getBBox]
-        place_near $diode [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] $reach
+    set tied [expr {$driver ne "" && [[$driver getInst] getMaster] eq $tie_master}]
+
+    # Tie the pin from beside it where a site is that close
+    if {$tied} {
+        set cell [odb::dbInst_create $block $tie_master pin_tie_$index]
+        [$cell findITerm [[$driver getMTerm] getName]] connect $pin_net
+        if {![catch {place_near $cell $x $y $tie_reach} distance]} {
+            set farthest [expr {max($farthest, $distance)}]
+            incr ties
+            continue
+        }
+
+        # Otherwise drive it from a buffer whose input the tie cell holds
+        [$cell findITerm [[$driver getMTerm] getName]] disconnect
+        set net [odb::dbNet_create $block pin_tie_net_$index]
+        [$cell findITerm [[$driver getMTerm] getName]] connect $net
+        lappend untouched $net
     }
+
+    # Buffer the pin, with a diode at the buffer's input
+    set buffer [odb::dbInst_create $block $buffer_master pin_buffer_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    set diode [odb::dbInst_create $block $diode_master pin_diode_$index]
+    [$diode findITerm DIODE] connect $net
+    set farthest [expr {max($farthest, [place_near $buffer $x $y [expr {round([pin_reach_of $iterm] * $dbu)}]])}]
+    set box [$buffer getBBox]
+    place_near $diode [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] $reach
+    if {$tied} {
+        place_near $cell [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}] $reach
+        incr ties
+    }
+    incr buffers
 }
-puts [format "pin_cells: %d SRAM inputs buffered and %d tied by cells of their own, the farthest %.1f um from its pin" \
-    $buffers $ties [expr {$farthest / double($dbu)}]]
+puts [format "pin_cells: the farthest pin cell stands %.1f um from its pin" [expr {$farthest / double($dbu)}]]
+puts "pin_cells: $buffers SRAM inputs have buffers of their own and $ties tie cells of their own"
 
 # Put each stream port's register beside its pin
 # The registers are those of port_registers. Where a port bit feeds two registers, as the symbol input's two

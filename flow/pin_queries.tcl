@@ -30,6 +30,26 @@ proc sram_outputs {} {
     return $pins
 }
 
+# Find the layer of a pin's shapes
+proc pin_layer {iterm} {
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne "NULL"} {
+                return [[$box getTechLayer] getName]
+            }
+        }
+    }
+    return ""
+}
+
+# Find how far a pin's own cell may stand
+# A met4 pin's wire reaches its driver's diffusion on met4 whatever the route, so the driver's output
+# protects it over about 110 um. A met3 pin's stub may reach the driver only through met4, which leaves it
+# unprotected on met3 beyond about 15 um, so its cell stands close.
+proc pin_reach_of {iterm} {
+    expr {[pin_layer $iterm] eq "met4" ? $::pin_reach_met4 : $::pin_reach}
+}
+
 # Find the macro edge that a pin lies on
 proc pin_side {iterm} {
     lassign [$iterm getAvgXY] found x y

@@ -38,7 +38,7 @@ foreach iterm [sram_inputs] {
             set nearest $distance
         }
     }
-    if {$nearest > $reach} {
+    if {$nearest > round([pin_reach_of $iterm] * $dbu)} {
         dict lappend far "[[$iterm getInst] getName] [pin_side $iterm]" [list $x $y]
     }
 }

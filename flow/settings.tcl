@@ -61,9 +61,10 @@ set mouth_depth 15.0
 # Pin rows and pin cells
 # An SRAM input's gate tolerates about 110 um of met3 or met4 when its driver's diffusion is on the wire, and
 # about 15 um on a met3 stub that reaches the driver only through met4, so each input gets a cell of its
-# own within pin_reach. The rows stand pin_row_gap from the macro, outside the grid's own pin-side halo,
-# and run pin_row_margin past the first and last pin of a run.
+# own within pin_reach of a met3 pin or pin_reach_met4 of a met4 pin. The rows stand pin_row_gap from the
+# macro, outside the grid's own pin-side halo, and run pin_row_margin past the first and last pin of a run.
 set pin_reach 30.0
+set pin_reach_met4 60.0
 set pin_tie_reach 12.0
 set pin_row_gap 5.0
 set pin_row_margin 8.0
@@ -74,10 +75,11 @@ set pin_buffer sky130_fd_sc_hd__buf_4
 set pin_diode sky130_fd_sc_hd__diode_2
 # Port registers stand within port_reach of their pins, on both sides of every stream handshake
 set stream_ports {s_sym_* m_rec_* s_ret_* m_code_*}
-set fix_port_registers 1
+set fix_port_registers 0
 set port_reach 100.0
 # Limits that the floorplan check holds the placed design to
 set pin_check_reach 40.0
+set pin_check_reach_met4 80.0
 set tie_check_reach 15.0
 set port_check_reach 100.0
 # Fences, bands and east-gap rows
