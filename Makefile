@@ -78,7 +78,7 @@ $(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/scan/scan.log
 
 $(BUILD)/grid/inputs.sha: $(BUILD)/scan/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/grid.tcl flow/pin_queries.tcl $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/grid.tcl $(COMMON)
 $(BUILD)/grid/$(TOP).odb: $(BUILD)/grid/inputs.sha
 	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(BUILD)/grid/grid.log
 
@@ -88,7 +88,7 @@ $(BUILD)/pin_cells/$(TOP).odb: $(BUILD)/pin_cells/inputs.sha
 	$(OPENROAD) flow/pin_cells.tcl 2>&1 | tee $(BUILD)/pin_cells/pin_cells.log
 
 $(BUILD)/global_place/inputs.sha: $(BUILD)/pin_cells/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/pin_queries.tcl flow/clock_tree.tcl flow/stitch.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS)" $< flow/global_place.tcl flow/pin_queries.tcl flow/stitch.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/global_place/$(TOP).odb: $(BUILD)/global_place/inputs.sha
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place/global_place.log
 

@@ -4,23 +4,6 @@ source flow/open.tcl
 set out $build/global_place
 file mkdir $out
 
-# Keep room for the clock hub
-# The tree stage stands the root, the clock gates, the head buffer and every spoke beside the root, at the
-# point of the band nearest the clock pin (flow/cts.tcl). The legalizer then pushes the logic there aside, and
-# on trial s9b the router jammed in that spot with 126 violations in a 20 um square, so the placer fills the
-# hub's stretch of the band only partly.
-source flow/clock_tree.tcl
-set clock_bands [row_bands]
-lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
-lassign [band_point $pin_x $pin_y] band hub_x hub_y
-lassign [lindex $clock_bands $band] band_x1 band_y1 band_x2 band_y2
-lassign $clock_hub_extent hub_west hub_east
-set hub_box [list [expr {max($band_x1, $hub_x - round($hub_west * $dbu)) / double($dbu)}] [expr {$band_y1 / double($dbu)}] \
-    [expr {min($band_x2, $hub_x + round($hub_east * $dbu)) / double($dbu)}] [expr {$band_y2 / double($dbu)}]]
-create_blockage -region $hub_box -soft -max_density $clock_hub_density
-puts [format "global_place: the clock hub's stretch %.1f %.1f to %.1f %.1f um is filled to at most %d%%" {*}$hub_box \
-    $clock_hub_density]
-
 # Place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

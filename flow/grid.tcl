@@ -21,49 +21,14 @@ add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch -of
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# SRAM grids
-# The met5 straps join each SRAM's met4 vccd1 and vssd1 rings wherever they cross them. Core straps stay out
-# of the keep-out, except on an edge with pin rows, where they come within pin_grid_halo of the macro to
-# feed those rows. pdngen reads a macro's halo in the macro's own frame, so each die side is turned to the
-# side of the master that faces it.
-source flow/pin_queries.tcl
-set reach_out [expr {round(max($keepout_x, $keepout_y) * $dbu)}]
-set index 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set halo [dict create west $keepout_x south $keepout_y east $keepout_x north $keepout_y]
-    foreach row [$block getRows] {
-        if {![pin_row $row]} continue
-        set row_box [$row getBBox]
-        set overlap_x [expr {min([$row_box xMax], [$box xMax]) > max([$row_box xMin], [$box xMin])}]
-        set overlap_y [expr {min([$row_box yMax], [$box yMax]) > max([$row_box yMin], [$box yMin])}]
-        foreach {side near} [list \
-            west  [expr {$overlap_y && [$row_box xMax] <= [$box xMin] && [$box xMin] - [$row_box xMax] < $reach_out}] \
-            east  [expr {$overlap_y && [$row_box xMin] >= [$box xMax] && [$row_box xMin] - [$box xMax] < $reach_out}] \
-            south [expr {$overlap_x && [$row_box yMax] <= [$box yMin] && [$box yMin] - [$row_box yMax] < $reach_out}] \
-            north [expr {$overlap_x && [$row_box yMin] >= [$box yMax] && [$row_box yMin] - [$box yMax] < $reach_out}]] {
-            if {$near} {
-                dict set halo $side $pin_grid_halo
-            }
-        }
-    }
-    set frame $halo
-    if {[$inst getOrient] in {MX R180}} {
-        dict set frame north [dict get $halo south]
-        dict set frame south [dict get $halo north]
-    }
-    if {[$inst getOrient] in {MY R180}} {
-        dict set frame east [dict get $halo west]
-        dict set frame west [dict get $halo east]
-    }
-    set name sram_$index
-    incr index
-    define_pdn_grid -name $name -voltage_domains CORE -macro -instances [list [$inst getName]] -grid_over_boundary \
-        -halo [list [dict get $frame west] [dict get $frame south] [dict get $frame east] [dict get $frame north]]
-    add_pdn_connect -grid $name -layers {met4 met5}
-    puts "grid: [$inst getName] ([$inst getOrient]) halo west [dict get $halo west] south [dict get $halo south] east [dict get $halo east] north [dict get $halo north] um"
-}
+# SRAM grid
+# The met5 straps join each SRAM's met4 vccd1 and vssd1 rings wherever they cross them. Core straps come
+# within pin_grid_halo of the macros, through the keep-outs, so that both supplies reach the pin rows there.
+# A halo kept at the keep-out on the edges without pin rows left pdngen unable to repair the channels
+# beside the die-edge bands.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -grid_over_boundary \
+    -halo [list $pin_grid_halo $pin_grid_halo $pin_grid_halo $pin_grid_halo]
+add_pdn_connect -grid sram -layers {met4 met5}
 pdngen
 
 # Block supply pins at the west and east edges

@@ -178,7 +178,3 @@ set eco_reserve_cells {u_model/bypass_word* u_model/update_word*}
 
 # Placement
 set place_density 0.60
-# Stretch of the clock root's band, west and east of the root in um, that the placer fills only partly, and
-# the density it may fill there to
-set clock_hub_extent {40.0 80.0}
-set clock_hub_density 50
