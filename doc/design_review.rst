@@ -589,9 +589,17 @@ that covers the finding.
      - Two dense spots decided the rest of the antenna residue: the west end
        of the upper channel and the rows beside the clock root.
      - minor
-     - Read on the trials' congestion reports: both spots still carry the
-       largest overflow (runs/ninth_pass.rst). The SRAM pins that failed there
-       now have their own cells.
+     - Open. The trials' congestion reports and router logs were read for
+       both spots. At the clock root the tree stage stands the root, four
+       gates, the head buffer and about 40 spokes at one point of the lower
+       channel's band, and the legalizer packs lane 0's logic round them:
+       trial s9b's router held 126 violations there, all in a 20 µm square,
+       for ten iterations before it cleared them. A stretch of the band that
+       the placer filled to half only (trial s9e) made the tree 0.2 ns later
+       and the global route's overflow 709 against 409, so it was not taken.
+       The west end of the upper channel carries less overflow than on the
+       sixth pass once the port registers are left to the placer. The SRAM
+       pins that failed in both spots now have their own cells.
      - runs/ninth_pass.rst
    * - V7
      - Sign-off's rtl check proved 2,825 of 2,842 registers and left 17 to

@@ -92,7 +92,7 @@ proc insert_clock_buffer {net loads cell x y name} {
 # Drive groups of loads from buffers
 # The loads of each band are split into groups, and each group gets a buffer at its centre, or at the point
 # given. Returns the inputs of the new buffers, which take the loads' place on the net.
-proc buffer_level {net loads size span cell name {at ""}} {
+proc buffer_level {net loads size span cell name {at ""} {spread 0.0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set by_band {}
     foreach iterm $loads {
@@ -105,7 +105,13 @@ proc buffer_level {net loads size span cell name {at ""}} {
             set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
             if {[llength $at]} {
-                lassign $at x y
+                # Spread the buffers from the point towards their loads, by a quarter of the way and at most
+                # spread um, within the point's band, so that they do not pile up on one spot
+                lassign $at at_x at_y
+                set limit [expr {$spread * $dbu}]
+                set x [expr {$at_x + max(-$limit, min($limit, ($x - $at_x) / 4.0))}]
+                set y [expr {$at_y + max(-$limit, min($limit, ($y - $at_y) / 4.0))}]
+                lassign [band_point [expr {round($x)}] [expr {round($y)}] [lindex [band_point $at_x $at_y] 0]] band x y
             } else {
                 lassign [band_point $x $y $band] band x y
             }

@@ -102,7 +102,8 @@ foreach net $domains {
     if {$net eq $free_net} {
         set leaves [concat $leaves $sram_drivers]
     }
-    set spokes [buffer_level $net $leaves 16 1500 sky130_fd_sc_hd__clkbuf_16 clock_spoke [list $root_x $root_y]]
+    set spokes [buffer_level $net $leaves 16 1500 sky130_fd_sc_hd__clkbuf_16 clock_spoke [list $root_x $root_y] \
+        $clock_spoke_spread]
     $net setSigType CLOCK
     puts [format "cts: %s drives %d registers through %d leaves and %d spokes" [$net getName] \
         [llength $registers] [llength $leaves] [llength $spokes]]

@@ -71,7 +71,10 @@ set pin_row_margin 8.0
 set pin_band_rows 2
 set pin_column_width 6.44
 set pin_grid_halo 2.0
-set pin_buffer sky130_fd_sc_hd__buf_4
+# The pin buffer is a buf_8, whose 0.74 um2 input gate keeps the wire from the channels within the ratio with
+# one diode: on trial s9b's global route 77 buf_4 inputs (0.25 um2) were over it, the worst at 5,986 against
+# 3,308, and the pin rows have no free site for more diodes.
+set pin_buffer sky130_fd_sc_hd__buf_8
 set pin_diode sky130_fd_sc_hd__diode_2
 # Port registers stand within port_reach of their pins, on both sides of every stream handshake
 set stream_ports {s_sym_* m_rec_* s_ret_* m_code_*}
@@ -153,6 +156,8 @@ set clock_layers met3-met4
 set clock_wire_layers {met3 met4}
 # Length of a routed clock wire over its placement estimate
 set clock_wire_detour 1.3
+# Farthest that a spoke stands from the root, in um, towards its leaves
+set clock_spoke_spread 60.0
 # Share of each layer's tracks that global routing leaves free
 # The global placer reads these too and inflates cells by them, so they are applied from global routing on.
 # They keep most of met1 and met2 for the cells' pins: with 0.45 and 0.35, placement 32's detailed route was
