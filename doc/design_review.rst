@@ -24,7 +24,7 @@ short rows above the clock pin) by a reviewer who had no part in it. V1 to V7
 come from a review of release 1.0 (the sixth to eighth passes, the layout and
 the pending list), and N1 to N9 from a review of the floorplan revision that
 answers it (pin rows and pin cells at the SRAM pins, port registers beside
-their pins, runs/ninth_pass.rst) by a reviewer who had no part in it. F1 to F10 are
+their pins, runs/pin_row_trials.rst) by a reviewer who had no part in it. F1 to F10 are
 open unless their row says otherwise. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
@@ -584,7 +584,7 @@ that covers the finding.
        vB) made the clock tree 0.3 to 0.45 ns later and doubled the overflow
        at the west end, so the flow leaves them to the placer. ``make
        check-ports`` measures every port.
-     - ``make check-ports``; runs/ninth_pass.rst
+     - ``make check-ports``; runs/pin_row_trials.rst
    * - V6
      - Two dense spots decided the rest of the antenna residue: the west end
        of the upper channel and the rows beside the clock root.
@@ -594,13 +594,16 @@ that covers the finding.
        gates, the head buffer and about 40 spokes at one point of the lower
        channel's band, and the legalizer packs lane 0's logic round them:
        trial s9b's router held 126 violations there, all in a 20 µm square,
-       for ten iterations before it cleared them. A stretch of the band that
-       the placer filled to half only (trial s9e) made the tree 0.2 ns later
-       and the global route's overflow 709 against 409, so it was not taken.
-       The west end of the upper channel carries less overflow than on the
-       sixth pass once the port registers are left to the placer. The SRAM
-       pins that failed in both spots now have their own cells.
-     - runs/ninth_pass.rst
+       and then three for twenty iterations. A stretch of the band that the
+       placer filled to half only (trial s9e) made the tree 0.2 ns later and
+       the global route's overflow 709 against 409, so it was not taken. The
+       tree stage now stands each spoke a quarter of the way from the root
+       towards its leaves, at most 60 µm, so that the hub's buffers do not
+       pile up on one spot. The west end of the upper channel carries less
+       overflow than on the sixth pass once the port registers are left to
+       the placer. The SRAM pins that failed in both spots now have their own
+       cells.
+     - runs/pin_row_trials.rst
    * - V7
      - Sign-off's rtl check proved 2,825 of 2,842 registers and left 17 to
        random simulation, lane 1's ``flush_state[5]`` to ``[7]`` among them,

@@ -524,12 +524,16 @@ its 40 port-0 inputs (``din0``, ``wmask0``, ``addr0[1:0]``, and port 1's
 address bits 7 and 8) to the die edge, 465 µm from the nearest row, and the
 side pins face the 80 µm gaps, which are keep-out from wall to wall.
 
-Every SRAM signal input therefore gets a cell of its own: a ``buf_4`` with a
+Every SRAM signal input therefore gets a cell of its own: a ``buf_8`` with a
 ``diode_2`` on its input, which protects the long wire from the logic, within
 30 µm of a met3 pin or 60 µm of a met4 pin. A pin tied to a constant gets a tie
 cell within 12 µm, since a tie cell's output brings no diffusion, or where no
 site is that close a buffer fed by a tie cell of its own. The clock pins are
-left to the clock tree. The flow's pin step places these cells before global
+left to the clock tree. The buffer is a ``buf_8`` because the wire from the
+channels to a die-edge pin runs 450 µm or more: with a ``buf_4`` (an input gate
+of 0.25 µm²) and one diode, 77 such inputs stood over the ratio on a trial's
+global route, the worst at 5,986 against 3,308, and a ``buf_8`` has three
+times the gate. The flow's pin step places these cells before global
 placement and fixes them. Where no placer row lies within reach of a pin, it
 uses rows cut into the keep-out beside the pins (pin rows).
 
@@ -546,8 +550,8 @@ uses rows cut into the keep-out beside the pins (pin rows).
      - the port-0 inputs and port 1's address bits 7 and 8 on the die-edge
        side of the top and bottom rows
    * - column beside an east or west edge
-     - 6.44 µm wide (a tap, a ``buf_4`` and a ``diode_2``), as tall as the run
-       of pins and 8 µm more at each end
+     - 6.44 µm wide (a tap and a ``buf_8``, with the ``diode_2`` in the next
+       row), as tall as the run of pins and 8 µm more at each end
      - the side pins, in the gaps and at the row ends
 
 A run is a group of pins on one macro edge with no more than 30 µm between
@@ -565,7 +569,7 @@ leaves the pin rows out. Only the pin step fills them.
 With the netlist of this revision the pin step gives each of the 470 SRAM
 signal inputs a cell of its own: 442 buffers, 72 of them in the channels'
 bands, and 28 tie cells, with 4 more tie cells feeding the buffers of tied pins
-that face a channel. No pin cell stands farther than 51.2 µm from its pin. The
+that face a channel. No pin cell stands farther than 53.8 µm from its pin. The
 pin rows take 18,903 µm² in 616 rows, sized from those pins and not as spare
 room.
 
@@ -605,7 +609,7 @@ The flow can fix one register of each port beside its pin before global
 placement (``fix_port_registers`` in flow/settings.tcl), but leaves them to the
 placer. Fixed there, they drew the stream units and the lanes' ends to the die
 edges: the clock tree came out 0.3 to 0.45 ns later at ss and the west end of
-the upper channel took twice its overflow (runs/ninth_pass.rst). The rule is
+the upper channel took twice its overflow (runs/pin_row_trials.rst). The rule is
 therefore open. The symbol pins face the upper channel's band of rows and
 25 µm past each end of it, every second met3 track, which keeps that option
 open.
@@ -788,7 +792,10 @@ banks and the stream ports are clocked without a gate. The registers at the
 ports are clocked near the mean arrival of their clock.
 
 Each gate and the head buffer drive spokes, and each spoke drives the leaves
-of one band. The free spokes that would arrive after every gated spoke hang on
+of one band. A spoke stands a quarter of the way from the root towards its
+leaves, at most 60 µm from it, within the root's band, so that the forty-odd
+spokes do not pile up on the root's spot, where the legalizer would pack lane
+0's logic too tightly to route. The free spokes that would arrive after every gated spoke hang on
 the root buffer's net instead, so that they do not set the arrival that the
 other spokes are padded to. Padding stands at the spokes' inputs beside the
 root, never at the far end of a spoke, and it is tuned on the global routes

@@ -649,3 +649,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 187 antenna nets
      - 266,069 (ECO 267,440)
      - Eighth pass
+   * - pin-row trials s9a, vA, vB, s9b, s9c, vD and s9e
+     - ebd4895 to e2a6e1c (working trees)
+     - global route (s9b also detailed routing, stopped at iteration 39)
+     - -0.269 to -1.185 at global route
+     - -1.1 to -19.5
+     - +0.150 to +0.467 at ss (vB not kept)
+     - 340 to 1,381 at global route; s9b's router 3 violations when stopped
+     - not run
+     - 2,805,893 to 2,807,096 with the macros (global route, s9a to s9e)
+     - Pin rows and pin cells: trials
