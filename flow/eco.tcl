@@ -475,6 +475,12 @@ if {$trial} {
 }
 repair_new_paths "ECO placed"
 count_changes
+
+# Check the placement without the tie cells' padding
+# The legalizer can leave a new tie cell flush against a locked neighbour, where its padding cannot be kept (on
+# the pin-row floorplan a tie of the model against a diode in the east column), and the finish stage lets fill
+# abut the tie cells anyway.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # Check the edited netlist against the patched one
