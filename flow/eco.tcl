@@ -430,7 +430,10 @@ proc repair_new_paths {label} {
 }
 
 # Count the changed cells
-# A resized cell that legalization moved is counted as moved too, as sign-off's frozen check counts it.
+# A resized cell that legalization moved is counted as moved too, as sign-off's frozen check counts it. A
+# cell that an earlier round resized and a later one gave back its master stays a changed cell: on the ninth
+# pass such a cell was moved by the last legalization and would otherwise count as an unchanged cell moved.
+set resized_before [dict create]
 proc count_changes {} {
     set block [ord::get_db_block]
     set inserted 0
@@ -450,6 +453,11 @@ proc count_changes {} {
         if {[[$inst getMaster] getName] ne $master} {
             incr resized
             incr resized_moved $shifted
+            lappend ::changed_cells $inst
+            dict set ::resized_before $name 1
+        } elseif {$shifted && [dict exists $::resized_before $name]} {
+            incr resized
+            incr resized_moved
             lappend ::changed_cells $inst
         } elseif {$shifted} {
             incr moved

@@ -7,21 +7,19 @@ SRAM banks issues two symbols a cycle and sends one record per symbol to DRAM. T
 reciprocal table in four 1024x8 SRAMs. The block is one flat hardened level in sky130 (sky130hd cells, ten sky130
 SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz register ring.
 
-![routed layout of placement 37 on the sixth pass](runs/images/route_sixth.png)
+![routed layout of the ninth pass, with the pin rows along the macros' die-edge and side pins](runs/images/route_ninth.png)
 
-The design is **not signed off**. Release 1.0 hands both revisions over from the databases that `make signoff` built
-at commit 1d8731b (the eighth pass, equal to the sixth pass's), with two targets open, antennas and clock insertion, each missed by three recorded attempts. Its release run of sign-off fails on antennas alone for both revisions
-(runs/release.rst). The RTL is frozen (commit 1121984,
-runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle macro row between the two coding lanes,
-the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers' write
-ports (runs/floorplan_study.rst). The sixth pass (runs/sixth_pass.rst) is the first `make signoff` from a clean
-clone, and the eighth pass repeated it without a stop from a clean clone of commit 1d8731b, figure for figure
-(runs/eighth_pass.rst). Sign-off of the base gives SIGNOFF OPEN with every check passed but antennas: 187 nets stay over the antenna
-ratio, 153 of whose gates are SRAM inputs 50 to 465 µm from any row. The ECO revision, built on that base in the
-same run, adds or moves 209 cells, is proved equivalent to its changed RTL, and gives SIGNOFF OPEN on antennas alone
-as well (187 nets) with runs/signoff.csv renewed from this pass. The project's own clock check misses insertion
-(3.106 ns against 3.0 ns at ss). The seventh pass stood the clock root beside its pin and was dropped, since its routed
-tree missed skew (runs/seventh_pass.rst). The figures below name the run that gave each.
+The design is **not signed off**. Release 1.0 still hands both revisions over from the databases that `make signoff`
+built at commit 1d8731b (the eighth pass), with two targets open, antennas and clock insertion (runs/release.rst).
+Main now holds the floorplan revision that answers release 1.0's antenna residue: every SRAM signal input is driven
+by a cell of its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no
+placer row lies near (doc/specification.rst, section Pin rows and pin cells). Its first routed pass, the ninth
+(runs/ninth_pass.rst), leaves no SRAM pin over the antenna ratio and 63 nets in all (187 on release 1.0), but misses
+setup by 0.251 ns on one path into a bank's read select, and one pin each of slew and capacitance, so it is not
+released. The trials that led to it are in runs/pin_row_trials.rst. The RTL is frozen (commit 1121984,
+runs/rtl_freeze.rst). The floorplan stands the reciprocal slices in the middle macro row between the two coding
+lanes, the banks in two columns at the west, and a 170 µm east column for the stream pins and both reverse buffers'
+write ports (runs/floorplan_study.rst). The figures below name the run that gave each.
 
 ## Targets and results
 
