@@ -430,16 +430,14 @@ proc repair_new_paths {label} {
 }
 
 # Count the changed cells
-# A resized cell that legalization moved is counted as moved too, as sign-off's frozen check counts it. A
-# cell that an earlier round resized and a later one gave back its master stays a changed cell: on the ninth
-# pass such a cell was moved by the last legalization and would otherwise count as an unchanged cell moved.
-set resized_before [dict create]
+# A resized cell that legalization moved is counted as moved too, as sign-off's frozen check counts it.
 proc count_changes {} {
     set block [ord::get_db_block]
     set inserted 0
     set resized 0
     set moved 0
     set resized_moved 0
+    set moved_names {}
     set ::changed_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -454,21 +452,18 @@ proc count_changes {} {
             incr resized
             incr resized_moved $shifted
             lappend ::changed_cells $inst
-            dict set ::resized_before $name 1
-        } elseif {$shifted && [dict exists $::resized_before $name]} {
-            incr resized
-            incr resized_moved
-            lappend ::changed_cells $inst
         } elseif {$shifted} {
             incr moved
             lappend ::changed_cells $inst
+            lappend moved_names [format "%s from %.2f %.2f to %.2f %.2f" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+                {*}[lmap value [$inst getLocation] {expr {$value / 1000.0}}]]
         }
     }
     set removed [expr {[dict size $::cells] + $inserted - [llength [$block getInsts]]}]
     puts "$::stage: ECO CELLS added $inserted, removed $removed, resized $resized, moved $moved,\
         resized and moved $resized_moved, added or moved [expr {$inserted + $moved + $resized_moved}]"
     if {$moved} {
-        error "$::stage: legalization moved $moved unchanged cells"
+        error "$::stage: legalization moved $moved unchanged cells: [join [lrange $moved_names 0 9] {, }]"
     }
 }
 
