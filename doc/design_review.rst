@@ -572,8 +572,11 @@ that covers the finding.
      - The clock pin stands 533 µm below the first row, and the root's wire
        took 0.37 ns of the insertion on the fifth pass.
      - serious
-     - Open. This revision changes no part of the tree. The specification's
-       clocking section now states what the 3.0 ns limit protects.
+     - Open. The root stays in the lower channel. The spokes now stand up to
+       60 µm from the root (V6), and on the ninth pass the tree reached
+       3.440 ns with 0.558 ns of skew at ss, later and wider than release
+       1.0's. The specification's clocking section now states what the 3.0 ns
+       limit protects.
      - ``make check-clocks``
    * - V5
      - 160 of the 232 stream ports that end on a register had none within
@@ -599,7 +602,8 @@ that covers the finding.
        the global route's overflow 709 against 409, so it was not taken. The
        tree stage now stands each spoke a quarter of the way from the root
        towards its leaves, at most 60 µm, so that the hub's buffers do not
-       pile up on one spot. The west end of the upper channel carries less
+       pile up on one spot; on the ninth pass the router then finished in 14
+       iterations, but the tree stage's mean arrival rose by 0.17 ns. The west end of the upper channel carries less
        overflow than on the sixth pass once the port registers are left to
        the placer. The SRAM pins that failed in both spots now have their own
        cells.

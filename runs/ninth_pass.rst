@@ -144,6 +144,38 @@ its 64 random runs of 20,000 cycles are the record packer's bit-22 registers
 (``pending_record[22]`` and ``queue[0..4][22]``), which load only zeros. Both
 lanes' registers are proved, where release 1.0 left eleven of them.
 
+Full sign-off of the base
+-------------------------
+
+``make -k signoff-run own-checks SIGNOFF_FLAGS=--record`` on the same
+databases::
+
+    PASS  lvs          11 of 11 items passed, 346 s
+    PASS  drc          3 of 3 items passed, 518 s
+    SIGNOFF FAIL rans_enc (not signed off): 25 passed; failed: slack, electrical; open: antenna; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The run read the pending list of commit 79e5dc5, which had no rows for slack
+and electrical; signoff/pending now lists both. DRC and LVS are clean with the
+kit's decks, the static drop is 0.36% (6.57 mV) on VDD at the workload's
+129.1 mW (0.79% on release 1.0, whose grid kept its straps out of the
+keep-outs), and the bench, coverage, mutants, gate-level runs, equivalence,
+crossings, placement and routing checks pass. The run renewed the base's rows
+of runs/signoff.csv; the ECO revision's rows are still release 1.0's. The
+project's own checks in the same run::
+
+    CHECK xreset PASS
+    CHECK utilization PASS
+    CHECK scan PASS
+    CHECK ports FAIL: 156 stream ports have no register within 100 um, the farthest 975.5 um (s_ret_tdata[27])
+    clocks: func slow core_clk flops 2609 2.883 3.440 3.192 0.558
+    CHECK clocks FAIL: func slow: core_clk skew 0.558 ns over 2609 registers, limit 0.500; core_clk insertion 3.440 ns at flops, limit 3.000; core_clk insertion 3.320 ns at macros, limit 3.000; core_clk u_model/u_bank3.u_macro/clk1 -1.262 ns from the registers' mean 3.192, planned -0.600, limit 0.500
+
+The clock check passes at ff in both modes. The tree is later and wider than
+release 1.0's (3.106 ns, skew 0.320 ns): the tree stage's mean arrival rose
+from 2.911 ns on trial s9b to 3.079 ns here, where the spokes stand up to
+60 µm from the root, and the global routing stage's padding swap aimed at
+3.285 ns.
+
 The ECO stage
 -------------
 
@@ -159,3 +191,19 @@ The legalizer had left a new tie cell flush against a locked diode in the east
 column, where the tie's padding of one site could not be kept. Fill may abut
 tie cells, as the finish stage already lets it, so the ECO now checks its
 placement without that padding (commit e5e6c39).
+
+The second ``make signoff`` got through the ECO's placement, first routed
+repair and antenna round, and stopped in its last repair::
+
+    eco: ECO CELLS added 211, removed 69, resized 10, moved 0, resized and moved 8, added or moved 219
+    eco: ECO CELLS added 213, removed 68, resized 10, moved 1, resized and moved 9, added or moved 223
+    Error: eco.tcl, 691 eco: legalization moved 1 unchanged cells
+
+A cell that the stage had not changed was moved by the legalization after that
+repair, which the stage refuses, since the frozen items must hold. A count that
+took a cell resized by the first repair and restored by the second for a
+changed one (commit 8f4d28e) stopped the stage the same way, so that was not the
+cause; the stage now names the cells that it finds moved (commit 371c711).
+The ECO revision has therefore no routed database and no sign-off on this
+floorplan yet. The base's full sign-off ran on its own (``make -k signoff-run
+own-checks SIGNOFF_FLAGS=--record``).

@@ -659,3 +659,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - not run
      - 2,805,893 to 2,807,096 with the macros (global route, s9a to s9e)
      - Pin rows and pin cells: trials
+   * - ninth pass, base (pin-row floorplan, clean clone)
+     - 79e5dc5 (ECO stage at e5e6c39 and 371c711)
+     - sign-off of the base (SIGNOFF FAIL: slack, electrical; antenna open); the ECO stage stops in its last repair
+     - -0.251 at sign-off
+     - -0.334
+     - +0.268 at ss, +0.054 at ff
+     - 760 at global route; router 0 violations
+     - 0 (kit deck); LVS clean; 63 antenna nets
+     - 285,668
+     - Ninth pass
