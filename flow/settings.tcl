@@ -76,7 +76,9 @@ set pin_grid_halo 2.0
 # 3,308, and the pin rows have no free site for more diodes.
 set pin_buffer sky130_fd_sc_hd__buf_8
 set pin_diode sky130_fd_sc_hd__diode_2
-# Port registers stand within port_reach of their pins, on both sides of every stream handshake
+# Stream ports, and the pin step's option to fix one register of each within port_reach of its pin
+# The option is off: on trials s9a and vB the fixed registers drew the stream units and the lanes' ends to the
+# die edges, made the clock tree 0.3 to 0.45 ns later and doubled the overflow at the west end.
 set stream_ports {s_sym_* m_rec_* s_ret_* m_code_*}
 set fix_port_registers 0
 set port_reach 100.0
@@ -92,7 +94,7 @@ set port_check_reach 100.0
 # east edge for the units beside its pins.
 set lane_channels {}
 # Width of the upper channel's west end that keeps rows over the channel's full height, for the symbol
-# input's port registers and entries
+# input's port registers and entries; none, since it served only the fixed port registers (trial vB)
 set symbol_pocket_width 0.0
 set band_units {}
 set pocket_units {}
