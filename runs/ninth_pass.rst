@@ -203,7 +203,14 @@ A cell that the stage had not changed was moved by the legalization after that
 repair, which the stage refuses, since the frozen items must hold. A count that
 took a cell resized by the first repair and restored by the second for a
 changed one (commit 8f4d28e) stopped the stage the same way, so that was not the
-cause; the stage now names the cells that it finds moved (commit 371c711).
-The ECO revision has therefore no routed database and no sign-off on this
+cause; the stage now names the cells that it finds moved (commit 371c711). A
+third run of the stage named it::
+
+    Error: eco.tcl, 694 eco: legalization moved 1 unchanged cells: gate_diode_518 from 2403.04 1574.88 to 291.64 584.80
+
+A diode of the base's global-route round in the top row's east gap was carried
+about 2,900 µm to the lower channel, so it cannot have been locked with the
+other unchanged cells before that legalization. Why it was not is the next
+step. The ECO revision has therefore no routed database and no sign-off on this
 floorplan yet. The base's full sign-off ran on its own (``make -k signoff-run
 own-checks SIGNOFF_FLAGS=--record``).
