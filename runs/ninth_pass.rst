@@ -209,8 +209,8 @@ third run of the stage named it::
     Error: eco.tcl, 694 eco: legalization moved 1 unchanged cells: gate_diode_518 from 2403.04 1574.88 to 291.64 584.80
 
 A diode of the base's global-route round in the top row's east gap was carried
-about 2,900 µm to the lower channel, so it cannot have been locked with the
-other unchanged cells before that legalization. Why it was not is the next
+2,112 µm west and 990 µm south to the lower channel, so it cannot have been
+locked with the other unchanged cells before that legalization. Why it was not is the next
 step. The ECO revision has therefore no routed database and no sign-off on this
 floorplan yet. The base's full sign-off ran on its own (``make -k signoff-run
 own-checks SIGNOFF_FLAGS=--record``).
