@@ -681,6 +681,20 @@ while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} 
         puts "$stage: antenna repair found nothing to change"
         break
     }
+
+    # Rename the new diodes that took the name of a removed base cell
+    # A round names each diode after the first free index, which can be that of a base diode that the ECO
+    # removed with its cone, and the new diode would then count as that base cell moved (ninth pass:
+    # gate_diode_518, from the top row's east gap to the model's rows).
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match gate_diode_* $name] || ![dict exists $::cells $name]} continue
+        lassign [dict get $::cells $name] master x y orient
+        if {[$inst getLocation] ne [list $x $y]} {
+            $inst rename eco_$name
+            puts "$stage: new diode $name renamed eco_$name, since the name was a removed base cell's"
+        }
+    }
     route_changes $route_options
     puts "$stage: the router left [drt::detailed_route_num_drvs] violations after antenna round $antenna_rounds"
 }
