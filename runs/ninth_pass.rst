@@ -210,11 +210,12 @@ third run of the stage named it::
 
 A diode of the base's global-route round in the top row's east gap was carried
 2,112 µm west and 990 µm south to the lower channel, so it cannot have been
-locked with the other unchanged cells before that legalization. Reading the antenna round of
-flow/antennas.tcl gives the cause: a round names each new diode after the
-first free index, and the ECO had removed the base's ``gate_diode_518`` with
-its cone, so the round's new diode on one of the ECO's nets in the model's rows
-took that name, and the count took it for the base cell moved. The stage now
+locked with the other unchanged cells before that legalization. The likely cause, read from
+the antenna round of flow/antennas.tcl and not yet confirmed on a database: a
+round names each new diode after the first free index, so if the ECO removed
+the base's ``gate_diode_518`` with its cone, the round's new diode on one of the
+ECO's nets in the model's rows took that name, and the count took it for the
+base cell moved. The stage now
 renames such a diode (commit 268866b). That change has not been run. The ECO
 revision has therefore no routed database and no sign-off on this floorplan
 yet. The base's full sign-off ran on its own (``make -k signoff-run
