@@ -9,9 +9,9 @@ THREADS ?= 4
 # The router runs apart from the placement stages, whose results depend on the thread count
 ROUTE_THREADS ?= 8
 BUILD ?= build
-# One antenna round after routing: on the sixth pass a second round put 30 diodes on 18 nets and left the
-# router stuck at 394 violations in the crowded west end of the upper channel
-ANTENNA_ROUNDS ?= 1
+# Two antenna rounds after routing: on a copy of the ninth pass's route a second round put 29 diodes on 18 nets
+# and the router ended clean, where on the sixth pass, before the pin rows, it stuck at 394 violations
+ANTENNA_ROUNDS ?= 2
 export BUILD THREADS ANTENNA_ROUNDS
 
 # RTL in the order of design.json, else every file in rtl/

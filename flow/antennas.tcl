@@ -136,7 +136,11 @@ proc insert_gate_diodes {report label {only_nets {}}} {
                 incr index
             }
             set diode [odb::dbInst_create $block $master gate_diode_$index]
-            [$diode findITerm DIODE] connect [$iterm getNet]
+            set net [$iterm getNet]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            [$diode findITerm DIODE] connect $net
+            $net setDoNotTouch $kept
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
             lappend diodes [list $diode $x $y]

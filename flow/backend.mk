@@ -28,34 +28,33 @@ RCX_RULES := $(foreach side,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules
 
 # A trial with DETAIL_ROUTE_ITERATIONS set changes the stamp, so that the full route runs again after it
 $(BUILD)/detail_route/inputs.sha: $(BUILD)/global_route/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< flow/detail_route.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/detail_route/$(TOP).odb: $(BUILD)/detail_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/detail_route/detail_route.log
+$(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef: $(BUILD)/detail_route/$(TOP).odb ;
 
-# Antenna repair on the routed wires, with the parasitics that repair reads
-$(BUILD)/antenna/inputs.sha: $(BUILD)/detail_route/$(TOP).odb FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
-$(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
-$(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).odb ;
-
-# Repair on the routed database reads the SPEF files of the antenna stage and counts DETAIL_ROUTE_ITERATIONS as
-# detail_route does
-$(BUILD)/repair_route/inputs.sha: $(BUILD)/antenna/$(TOP).odb $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+# Repair on the routed database reads the SPEF files of the stage before it and counts DETAIL_ROUTE_ITERATIONS
+# as detail_route does
+$(BUILD)/repair_route/inputs.sha: $(BUILD)/detail_route/$(TOP).odb $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/detail_route/slow.spef $(BUILD)/detail_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route/$(TOP).odb: $(BUILD)/repair_route/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route/repair_route.log
 $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef: $(BUILD)/repair_route/$(TOP).odb ;
 
 # A second round of repair on the parasitics extracted after the first round's reroute
 $(BUILD)/repair_route2/inputs.sha: $(BUILD)/repair_route/$(TOP).odb $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef FORCE
-	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route2/$(TOP).odb: $(BUILD)/repair_route2/inputs.sha
 	REPAIR_ROUND=2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route2/repair_route.log
-$(BUILD)/repair_route2/slow.spef $(BUILD)/repair_route2/fast.spef: $(BUILD)/repair_route2/$(TOP).odb ;
+
+# Antenna repair last, on every routed wire, rerouted ones too
+$(BUILD)/antenna/inputs.sha: $(BUILD)/repair_route2/$(TOP).odb FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
 
 # The finish stage writes its database last, after the DEF and the netlists
-$(BUILD)/route/inputs.sha: $(BUILD)/repair_route2/$(TOP).odb FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/antenna/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/finish.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/route/finish.log

@@ -46,3 +46,23 @@ check_macros
 check_supplies
 check_constrained
 write_db $out/$top.odb
+
+# Report timing on extracted parasitics
+# OpenRCX extracts one rule file at a time, so each corner is extracted and written in turn and both are read
+# back. Repair on the routed database reads these files.
+set rule_files [dict create slow max fast min]
+foreach corner {slow fast} {
+    extract_parasitics -ext_model_file \
+        $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rule_files $corner].calibre
+    write_spef $out/$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/$corner.spef
+}
+report_parasitic_annotation
+report_corners detail_route
+foreach corner {slow fast} {
+    puts "detail_route: worst setup and hold paths at the $corner corner"
+    report_checks -scenes $corner -path_delay max -format end -group_path_count 5 -digits 3
+    report_checks -scenes $corner -path_delay min -format end -group_path_count 5 -digits 3
+}

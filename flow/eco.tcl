@@ -383,13 +383,16 @@ proc repair_new_paths {label} {
             }
         }
     }
+    set held_cells {}
     foreach inst [$block getInsts] {
-        if {![dict exists $free_cells [$inst getName]]} {
+        if {![dict exists $free_cells [$inst getName]] && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
+            lappend held_cells $inst
         }
     }
+    set held_nets {}
     foreach net [$block getNets] {
-        if {![signal_net $net] || [dict exists $free_nets [$net getName]]} continue
+        if {![signal_net $net] || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} continue
         set held 1
         foreach iterm [$net getITerms] {
             if {[dict exists $free_cells [[$iterm getInst] getName]]} {
@@ -399,6 +402,7 @@ proc repair_new_paths {label} {
         }
         if {$held} {
             $net setDoNotTouch 1
+            lappend held_nets $net
         }
     }
     puts "$::stage: $label, repair may change [dict size $free_cells] cells"
@@ -406,10 +410,11 @@ proc repair_new_paths {label} {
     repair_design -max_utilization 85
     repair_timing -setup -sequence sizeup -setup_margin 0.3 -max_utilization 85 -max_passes 10
     report_update_paths "$label, after repair"
-    foreach inst [$block getInsts] {
+    # Free only what this step held, since the pin and port nets stay kept from repair
+    foreach inst $held_cells {
         $inst setDoNotTouch 0
     }
-    foreach net [$block getNets] {
+    foreach net $held_nets {
         $net setDoNotTouch 0
     }
 

@@ -1,5 +1,5 @@
 # Fill and final database
-set previous_stage repair_route2
+set previous_stage antenna
 source flow/open.tcl
 set out $build/route
 file mkdir $out

@@ -88,6 +88,29 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 
+# Give each input port's buffer a diode, and keep the port nets from repair
+# A port brings no diffusion to its wire. On the ninth pass hold repair put a delay cell straight on each
+# symbol port, 34 to 63 um from its pin, and 26 of those gates stayed over the antenna ratio with no free
+# site for a diode near them. With the port net kept from repair, hold and setup repair work behind the
+# port buffer, whose diode stands beside it.
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+    if {[sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    set box [[[lindex $loads 0] getInst] getBBox]
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $pin_diode] port_diode_$port_diodes]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    incr port_diodes
+}
+puts "global_place: $port_diodes input ports have a diode beside their buffer, and their nets are kept from repair"
+
 # Legalize the buffers that repair added, so that the placed database holds no cell in a pin row
 legalize
 global_connect

@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 # The second round repairs again on the parasitics that the first extracted after its reroute. On the fifth
 # pass the first round reached +0.030 ns on placement estimates and the rerouted wires took it back to -0.119 ns.
 set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
-set previous_stage [dict get {1 antenna 2 repair_route} $round]
+set previous_stage [dict get {1 detail_route 2 repair_route} $round]
 source flow/open_corners.tcl
 source flow/antennas.tcl
 set out $build/[dict get {1 repair_route 2 repair_route2} $round]
@@ -160,7 +160,9 @@ global_route -start_incremental -congestion_iterations 10
 est::set_parasitics_src placement
 
 # Repair slew, capacitance and fanout
-repair_design
+# The margins take in pins just under their limits on the routed wires, which sign-off then read just over
+# them (ninth pass: a slew of 1.5 ns at pin_buffer_356/A and 40.59 fF against 40.29 at u_lane0/_13400_/Y).
+repair_design -slew_margin 5 -cap_margin 5
 puts "repair_route: design repaired ([elapsed])"
 
 # Split the nets whose routed wires still break the slew limit
@@ -233,10 +235,10 @@ proc pin_center {iterm} {
 split_slow_nets
 
 # Repair setup
-# Buffer removal stops incremental global routing (GRT-0703), so it is skipped. The margin covers the gap to
-# sign-off's timing: on the sixth pass the flow read +0.001 ns at u_word_merger/m_code_tdata[4]_reg and sign-off
-# -0.013 ns.
-repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -max_utilization 85
+# Buffer removal stops incremental global routing (GRT-0703), so it is skipped. The margin covers what the
+# reroute takes from the repaired paths: on the ninth pass the second round reached +0.057 ns on estimates and
+# -0.234 ns once routed, at bank 3's csb1.
+repair_timing -setup -skip_buffer_removal -setup_margin 0.3 -max_utilization 85
 puts "repair_route: setup repaired ([elapsed])"
 
 # Repair hold at both corners
@@ -356,9 +358,8 @@ route_changes $route_options
 puts "repair_route: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
 
 # Report the antennas
-# The rerouted nets are left as routed. On the sixth pass they added 6 nets over the antenna ratio to the 181
-# that the antenna stage left, and a round of diodes on 29 of them jammed the router at over 300 violations
-# beside the clock root and at the west end of the upper channel, where the cells are densest.
+# The antenna stage repairs them after the second round, so that the nets that repair reroutes get diodes too
+# (on the ninth pass, with the antenna stage ahead of repair, they added 12 nets to the 51 that it left).
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
 puts "repair_route: $antenna_nets nets break the antenna rules ([elapsed])"
 
