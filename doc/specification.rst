@@ -614,6 +614,13 @@ therefore open. The symbol pins face the upper channel's band of rows and
 25 µm past each end of it, every second met3 track, which keeps that option
 open.
 
+Every input port other than the two clocks gets a buffer at global placement,
+in the nearest row to its pin, with a diode beside it, and the net from the pin
+to the buffer is kept from repair. A port brings no diffusion to its wire, and
+without that rule hold repair put a delay cell straight on each symbol port, 34
+to 63 µm from its pin, where 26 of those gates stayed over the antenna ratio
+(runs/ninth_pass.rst). Hold and setup repair now work behind the port buffer.
+
 Channels, bands and the east column
 -----------------------------------
 
@@ -731,8 +738,9 @@ one or two beside each gate that the global routes leave over the ratio and
 none farther than 50 µm from its gate, so that they cost no placement change.
 Placement 37 takes 1,046 of them, where repair_antennas wanted 2,706 and
 placement 35's 3,910 had slowed the detailed route. What the routed wires still
-break gets one more such round after detailed routing. ``make report-growth``
-gives the growth of any stage by kind and unit.
+break gets two more such rounds after the two rounds of repair on the routed
+database, so that the nets that repair reroutes are covered too. ``make
+report-growth`` gives the growth of any stage by kind and unit.
 
 The macros' address and mask pins carry a 40 ps slew limit that no cell meets
 at the slow corner. They are listed as macro pins with a reason and held to the

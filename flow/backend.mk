@@ -52,6 +52,7 @@ $(BUILD)/antenna/inputs.sha: $(BUILD)/repair_route2/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
+$(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).odb ;
 
 # The finish stage writes its database last, after the DEF and the netlists
 $(BUILD)/route/inputs.sha: $(BUILD)/antenna/$(TOP).odb FORCE
