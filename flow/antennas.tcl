@@ -169,7 +169,11 @@ proc insert_gate_diodes {report label {only_nets {}}} {
         lassign [$diode getLocation] diode_x diode_y
         set distance [expr {(abs($diode_x - $x) + abs($diode_y - $y)) / double($dbu)}]
         if {[$diode getName] in $unplaced || $distance > 50} {
+            set net [[$diode findITerm DIODE] getNet]
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             odb::dbInst_destroy $diode
+            $net setDoNotTouch $kept
             incr removed
         } else {
             incr kept
