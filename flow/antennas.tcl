@@ -137,10 +137,10 @@ proc insert_gate_diodes {report label {only_nets {}}} {
             }
             set diode [odb::dbInst_create $block $master gate_diode_$index]
             set net [$iterm getNet]
-            set kept [$net isDoNotTouch]
+            set held [$net isDoNotTouch]
             $net setDoNotTouch 0
             [$diode findITerm DIODE] connect $net
-            $net setDoNotTouch $kept
+            $net setDoNotTouch $held
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
             lappend diodes [list $diode $x $y]
@@ -170,10 +170,10 @@ proc insert_gate_diodes {report label {only_nets {}}} {
         set distance [expr {(abs($diode_x - $x) + abs($diode_y - $y)) / double($dbu)}]
         if {[$diode getName] in $unplaced || $distance > 50} {
             set net [[$diode findITerm DIODE] getNet]
-            set kept [$net isDoNotTouch]
+            set held [$net isDoNotTouch]
             $net setDoNotTouch 0
             odb::dbInst_destroy $diode
-            $net setDoNotTouch $kept
+            $net setDoNotTouch $held
             incr removed
         } else {
             incr kept
