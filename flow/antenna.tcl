@@ -1,6 +1,6 @@
 # Antenna repair on the routed database
 set ::clock_tree_built 1
-set previous_stage repair_route2
+set previous_stage repair_route3
 source flow/open_corners.tcl
 source flow/antennas.tcl
 set out $build/antenna

@@ -16,11 +16,12 @@ $(BUILD)/global_route/$(TOP).odb: $(BUILD)/global_route/inputs.sha
 
 # Detailed routing, repair, fill, GDS and the hand-off views
 
-.PHONY: detail_route antenna repair_route repair_route2 finish gds views signoff signoff-run
+.PHONY: detail_route antenna repair_route repair_route2 repair_route3 finish gds views signoff signoff-run
 detail_route: $(BUILD)/detail_route/$(TOP).odb
 antenna: $(BUILD)/antenna/$(TOP).odb
 repair_route: $(BUILD)/repair_route/$(TOP).odb
 repair_route2: $(BUILD)/repair_route2/$(TOP).odb
+repair_route3: $(BUILD)/repair_route3/$(TOP).odb
 finish: $(BUILD)/route/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 
@@ -46,9 +47,16 @@ $(BUILD)/repair_route2/inputs.sha: $(BUILD)/repair_route/$(TOP).odb $(BUILD)/rep
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/repair_route/slow.spef $(BUILD)/repair_route/fast.spef flow/repair_route.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/repair_route2/$(TOP).odb: $(BUILD)/repair_route2/inputs.sha
 	REPAIR_ROUND=2 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route2/repair_route.log
+$(BUILD)/repair_route2/slow.spef $(BUILD)/repair_route2/fast.spef: $(BUILD)/repair_route2/$(TOP).odb ;
+
+# A third round, which also trims the early clock leaves
+$(BUILD)/repair_route3/inputs.sha: $(BUILD)/repair_route2/$(TOP).odb $(BUILD)/repair_route2/slow.spef $(BUILD)/repair_route2/fast.spef FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS)" $< $(BUILD)/repair_route2/slow.spef $(BUILD)/repair_route2/fast.spef flow/repair_route.tcl flow/clock_tree.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/repair_route3/$(TOP).odb: $(BUILD)/repair_route3/inputs.sha
+	REPAIR_ROUND=3 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/repair_route.tcl 2>&1 | tee $(BUILD)/repair_route3/repair_route.log
 
 # Antenna repair last, on every routed wire, rerouted ones too
-$(BUILD)/antenna/inputs.sha: $(BUILD)/repair_route2/$(TOP).odb FORCE
+$(BUILD)/antenna/inputs.sha: $(BUILD)/repair_route3/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ANTENNA_ROUNDS)" $< flow/antenna.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log

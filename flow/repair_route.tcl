@@ -2,13 +2,15 @@
 set ::clock_tree_built 1
 
 # Round of repair
-# The second round repairs again on the parasitics that the first extracted after its reroute. On the fifth
+# Each later round repairs again on the parasitics that the one before extracted after its reroute. On the fifth
 # pass the first round reached +0.030 ns on placement estimates and the rerouted wires took it back to -0.119 ns.
+# On the tenth pass the second round's rerouted nets left 52 pins over the slew limit at sign-off, so a third
+# round follows, which also trims the early clock leaves.
 set round [expr {[info exists ::env(REPAIR_ROUND)] ? $::env(REPAIR_ROUND) : 1}]
-set previous_stage [dict get {1 detail_route 2 repair_route} $round]
+set previous_stage [dict get {1 detail_route 2 repair_route 3 repair_route2} $round]
 source flow/open_corners.tcl
 source flow/antennas.tcl
-set out $build/[dict get {1 repair_route 2 repair_route2} $round]
+set out $build/[dict get {1 repair_route 2 repair_route2 3 repair_route3} $round]
 file mkdir $out
 set start [clock seconds]
 
@@ -158,6 +160,66 @@ global_route -start_incremental -congestion_iterations 10
 # The other nets keep their SPEF values. The source is set directly, since estimate_parasitics -placement would
 # replace every net's values, and the global-routing source fails on the routed guides (RSZ-0074).
 est::set_parasitics_src placement
+
+# Trim the early clock leaves
+# A leaf whose earliest register is clocked more than clock_trim_window before the registers' mean gets a
+# padding cell between it and its registers, the slowest that leaves it no later than that mean less
+# clock_trim_left and keeps its latest register within the tree's latest arrival. Only the leaf's own small
+# net is routed again, and the spokes keep their wires. On the tenth pass one symbol-input port register
+# stood 0.507 ns before the port registers' mean at sign-off, against its port-skew limit of 0.5 ns.
+set clock_trim_window 0.4
+set clock_trim_left 0.2
+if {$round == 3} {
+    source flow/clock_tree.tcl
+    sta::worst_slack_cmd max
+    set leaves {}
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_leaf\d+$} [local_name $inst]]} continue
+        set times {}
+        foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lappend times [clock_arrival [timing_pin $iterm] slow]
+        }
+        if {![llength $times]} continue
+        lappend leaves [list $inst [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        lappend arrivals {*}$times
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set trimmed 0
+    foreach entry $leaves {
+        lassign $entry leaf first last
+        if {$first >= $mean - $clock_trim_window} continue
+        set chosen ""
+        foreach {cell delay} $clock_padding {
+            if {$first + $delay <= $mean - $clock_trim_left && $last + $delay <= $latest} {
+                set chosen $cell
+            }
+        }
+        if {$chosen eq ""} continue
+        set index 1
+        while {[$block findInst clock_trim$index] ne "NULL"} {
+            incr index
+        }
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] clock_trim$index]
+        set feed [odb::dbNet_create $block clock_trim_net$index]
+        $feed setSigType CLOCK
+        set output [$leaf findITerm X]
+        set net [$output getNet]
+        $output disconnect
+        $output connect $feed
+        [$pad findITerm A] connect $feed
+        [$pad findITerm X] connect $net
+        $pad setLocation {*}[$leaf getLocation]
+        $pad setPlacementStatus PLACED
+        puts [format "repair_route: %s trimmed with %s, its registers at %.3f to %.3f ns against a mean of %.3f" \
+            [$leaf getName] $chosen $first $last $mean]
+        incr trimmed
+    }
+    puts [format "repair_route: %d clock leaves trimmed, registers' mean %.3f ns, latest %.3f ns at ss" \
+        $trimmed $mean $latest]
+}
 
 # Repair slew, capacitance and fanout
 # The margins take in pins just under their limits on the routed wires, which sign-off then read just over

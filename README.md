@@ -130,7 +130,7 @@ Open:
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan with the pin rows, scan, power grid, the pin step (`make pin_cells`: a cell of its own at every SRAM signal input), global and detailed placement under build/ |
 | `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics, diodes beside the gates that its routes leave over the antenna ratio, and the tree's padding tuned on the final route |
-| `make detail_route`, `make repair_route`, `make repair_route2`, `make antenna`, `make finish`, `make gds`, `make views` | detailed routing with extraction, two rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, the second on the parasitics extracted after the first, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
+| `make detail_route`, `make repair_route`, `make repair_route2`, `make repair_route3`, `make antenna`, `make finish`, `make gds`, `make views` | detailed routing with extraction, three rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, each on the parasitics extracted after the one before, the third also padding the clock leaves whose registers are clocked more than 0.4 ns before the registers' mean, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
 | `make signoff` | everything from a clean checkout to the views of both revisions, then `signoff run` on the base and on the ECO revision, the project's own checks and the scan shift through the ECO database (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization (over the placer's rows and over all rows), scan shift, port registers within 100 µm of their pins (`make check-ports`), clock skew and insertion |
