@@ -23,6 +23,194 @@ if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIO
     puts "antenna: trial run, the router ends at iteration $::env(DETAIL_ROUTE_ITERATIONS)"
 }
 
+# Read the gate area of every cell input from the cell LEF
+proc cell_gate_areas {} {
+    set areas [dict create]
+    set channel [open $::cell_lef]
+    set master ""
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+        if {[regexp {^\s+PIN\s+(\S+)} $line -> pin]} continue
+        if {[regexp {^\s+ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+            dict set areas $master/$pin $area
+        }
+    }
+    close $channel
+    return $areas
+}
+
+# Tell the cells that may make room for a sized gate
+# Only logic cells move, so that no clock pin, pin cell or tree cell changes its wires.
+proc movable_cell {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[$inst getPlacementStatus] eq "PLACED" && ![regexp {__(sdf|df|dl|clk|conb|diode)} $name]
+        && ![string match clock_* [lindex [split [$inst getName] /] end]]}
+}
+
+# Size up the gates over the antenna ratio where a larger cell of the same kind has enough gate area
+# The ratio falls as the gate area grows, and a buf_8 has three times the gate of a buf_4. On the tenth pass
+# 15 of the 18 gates left over the ratio were buffers, 11 of them the symbol ports' own buffers, in rows where
+# the diode rounds found no free site within 50 um. A gate is sized where the ratio over its limit, with a
+# fifth to spare, is covered. Each sized cell is legalized in turn with the logic cells within 10 um of it,
+# every other cell locked, and goes back to its own cell where that fails or carries it more than 20 um.
+# Returns the sized cells and the cells that moved.
+proc size_up_gates {report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set areas [cell_gate_areas]
+    set gates [dict create]
+    set channel [open $report]
+    set pin ""
+    set ratio 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            set pin [string map {\\ ""} $pin]
+            continue
+        }
+        regexp {area ratio:\s+([0-9.]+)} $line -> ratio
+        if {[regexp {Required ratio:\s+([0-9.]+)} $line -> required] && [string match *VIOLATED* $line] &&
+            $required > 0} {
+            set need [expr {$ratio / $required}]
+            if {![dict exists $gates $pin] || [dict get $gates $pin] < $need} {
+                dict set gates $pin $need
+            }
+        }
+    }
+    close $channel
+    set instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set instances [string map {\\ ""} [$inst getName]] $inst
+    }
+
+    # Size each gate, narrowest larger cell of the same kind first
+    set changed {}
+    set sized 0
+    set refused 0
+    dict for {pin need} $gates {
+        set terminal [file tail $pin]
+        if {![dict exists $instances [file dirname $pin]]} {
+            error "antenna: no instance for $pin"
+        }
+        set inst [dict get $instances [file dirname $pin]]
+        if {[lsearch -exact $changed $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![dict exists $areas $name/$terminal] || ![regexp {^(.*)_[0-9]+$} $name -> kind]} continue
+        set wanted [expr {[dict get $areas $name/$terminal] * $need * 1.2}]
+        set best ""
+        foreach size {0 1 2 3 4 6 8 12 16} {
+            set candidate [[ord::get_db] findMaster ${kind}_$size]
+            if {$candidate eq "NULL"} continue
+            set candidate_name [$candidate getName]
+            if {$candidate_name in $::dont_use || ![dict exists $areas $candidate_name/$terminal]} continue
+            if {[dict get $areas $candidate_name/$terminal] < $wanted} continue
+            if {[llength [$candidate getMTerms]] != [llength [$master getMTerms]]} continue
+            if {$best eq "" || [$candidate getWidth] < [$best getWidth]} {
+                set best $candidate
+            }
+        }
+        if {$best eq ""} continue
+
+        # Free the logic cells round it, and lock the rest
+        lassign [$inst getLocation] x y
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - 10 * $dbu}]
+        set y0 [expr {[$box yMin] - 10 * $dbu}]
+        set x1 [expr {[$box xMax] + 10 * $dbu}]
+        set y1 [expr {[$box yMax] + 10 * $dbu}]
+        swap_cell $inst $best
+        set free [list [list $inst $x $y]]
+        set locked {}
+        foreach other [$block getInsts] {
+            if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
+            set other_box [$other getBBox]
+            if {[movable_cell $other] && [$other_box xMax] > $x0 && [$other_box xMin] < $x1 &&
+                [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
+                lappend free [list $other {*}[$other getLocation]]
+            } else {
+                $other setPlacementStatus LOCKED
+                lappend locked $other
+            }
+        }
+        set failed [catch {detailed_placement -max_displacement {50 10}} message]
+        foreach other $locked {
+            $other setPlacementStatus PLACED
+        }
+        if {$failed && $message ne "DPL-0036"} {
+            error $message
+        }
+        lassign [$inst getLocation] new_x new_y
+        if {$failed || abs($new_x - $x) + abs($new_y - $y) > 20 * $dbu} {
+            swap_cell $inst $master
+            foreach entry $free {
+                lassign $entry cell cell_x cell_y
+                $cell setLocation $cell_x $cell_y
+                $cell setPlacementStatus PLACED
+            }
+            incr refused
+            continue
+        }
+        incr sized
+        foreach entry $free {
+            lassign $entry cell cell_x cell_y
+            if {$cell eq $inst || [$cell getLocation] ne [list $cell_x $cell_y]} {
+                lappend changed $cell
+            }
+        }
+    }
+    puts "antenna: $sized gates sized up, $refused left for want of room, [expr {[llength $changed] - $sized}] cells moved round them"
+    return [lsort -unique $changed]
+}
+
+# Swap a cell's master, across kept nets too
+proc swap_cell {inst master} {
+    set held {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    $inst swapMaster $master
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
+
+# Size up gates on the routed wires, and route the changed nets
+proc size_up_round {} {
+    release_fences
+    global_route -start_incremental -congestion_iterations 10
+    set report $::out/antennas_sizing.rpt
+    check_antennas -report_file $report
+    set changed [size_up_gates $report]
+    set nets [dict create]
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [signal_net $net]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "antenna: wires of [dict size $nets] nets of the changed cells destroyed"
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+    return [llength $changed]
+}
+
+# Size up the gates that a larger cell can protect, before the diodes
+if {[check_antennas] && $antenna_round_limit > 0 && [size_up_round]} {
+    detailed_route {*}$route_options
+    puts "antenna: the router left [drt::detailed_route_num_drvs] violations after sizing"
+}
+
 # Repair while nets break the rules, three rounds at most unless ANTENNA_ROUNDS says otherwise
 # On routed wires repair_antennas takes a single iteration (GRT-0121), so the rounds stand in for more.
 set rounds 0
