@@ -88,12 +88,13 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design
 
-# Give each input port's buffer a diode, and keep the port nets from repair
-# A port brings no diffusion to its wire. On the ninth pass hold repair put a delay cell straight on each
-# symbol port, 34 to 63 um from its pin, and 26 of those gates stayed over the antenna ratio with no free
-# site for a diode near them. With the port net kept from repair, hold and setup repair work behind the
-# port buffer, whose diode stands beside it.
+# Give each remaining input port's buffer a diode, and keep the port nets from repair
+# These are the ports that the pin step found no row for (the south edge's). A port brings no diffusion to its
+# wire. On the ninth pass hold repair put a delay cell straight on each symbol port, 34 to 63 um from its pin,
+# and 26 of those gates stayed over the antenna ratio with no free site for a diode near them. With the port
+# net kept from repair, hold and setup repair work behind the port buffer, whose diode stands beside it.
 set port_diodes 0
+set index 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
     set net [$bterm getNet]
@@ -102,7 +103,10 @@ foreach bterm [$block getBTerms] {
     set loads [$net getITerms]
     if {[llength $loads] == 0} continue
     set box [[[lindex $loads 0] getInst] getBBox]
-    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $pin_diode] port_diode_$port_diodes]
+    while {[$block findInst port_diode_$index] ne "NULL"} {
+        incr index
+    }
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster $pin_diode] port_diode_$index]
     [$diode findITerm DIODE] connect $net
     $diode setLocation [$box xMin] [$box yMin]
     $diode setPlacementStatus PLACED

@@ -139,12 +139,52 @@ foreach iterm [sram_inputs] {
 puts [format "pin_cells: the farthest pin cell stands %.1f um from its pin" [expr {$farthest / double($dbu)}]]
 puts "pin_cells: $buffers SRAM inputs have buffers of their own and $ties tie cells of their own"
 
+# Give each input port a buffer and a diode of its own beside its pin
+# A port brings no diffusion to its wire, and the rows beside the symbol pins fill up before repair's cells
+# come: on the tenth pass the diodes that global placement put beside the symbol ports' buffers landed up to
+# 40 um away, joined the net only above met3, and 11 of the buffers stayed over the antenna ratio. Here the
+# rows are still empty, so the buffer stands in the nearest row with its diode at its input, and the net
+# from the pin is kept from repair, so that hold and setup repair work behind the buffer. The clock inputs
+# are left to the tree, and a port with no row within port_reach to global placement's port buffers.
+set port_buffer_master [[ord::get_db] findMaster $pin_buffer]
+set port_limit [expr {round($port_reach * $dbu)}]
+set port_buffers 0
+set far_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    if {[sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+    if {[catch {place_near $buffer $x $y $port_limit} distance]} {
+        odb::dbInst_destroy $buffer
+        lappend far_ports [$bterm getName]
+        continue
+    }
+    set loads [$net getITerms]
+    set port_net [odb::dbNet_create $block port_net_$port_buffers]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+    set diode [odb::dbInst_create $block $diode_master port_diode_$port_buffers]
+    [$diode findITerm DIODE] connect $net
+    set box [$buffer getBBox]
+    place_near $diode [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] $reach
+    lappend untouched $net
+    incr port_buffers
+}
+puts "pin_cells: $port_buffers input ports have a buffer and a diode of their own"
+puts "pin_cells: [llength $far_ports] input ports have no row within $port_reach um: [lsort $far_ports]"
+
 # Put each stream port's register beside its pin
 # The registers are those of port_registers. Where a port bit feeds two registers, as the symbol input's two
 # entries do, one of them is fixed beside the pin and the placer brings the other. The port's own buffer is
 # added at global placement, between the pin and the register.
 # Serve the ports farthest from any row first, since they have the fewest sites within reach.
-set port_limit [expr {round($port_reach * $dbu)}]
 set placed 0
 set without {}
 set ports {}
