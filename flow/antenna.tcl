@@ -205,12 +205,6 @@ proc size_up_round {} {
     return [llength $changed]
 }
 
-# Size up the gates that a larger cell can protect, before the diodes
-if {[check_antennas] && $antenna_round_limit > 0 && [size_up_round]} {
-    detailed_route {*}$route_options
-    puts "antenna: the router left [drt::detailed_route_num_drvs] violations after sizing"
-}
-
 # Repair while nets break the rules, three rounds at most unless ANTENNA_ROUNDS says otherwise
 # On routed wires repair_antennas takes a single iteration (GRT-0121), so the rounds stand in for more.
 set rounds 0
@@ -223,6 +217,14 @@ while {[set antenna_nets [check_antennas]] && $rounds < $antenna_round_limit} {
     }
     detailed_route {*}$route_options
     puts "antenna: the router left [drt::detailed_route_num_drvs] violations after round $rounds"
+}
+
+# Size up the gates that the diodes left, where a larger cell can protect them
+# Sizing comes last, so that it changes only the few cells that found no site for a diode, since a larger
+# gate also loads its driver more.
+if {[check_antennas] && $antenna_round_limit > 0 && [size_up_round]} {
+    detailed_route {*}$route_options
+    puts "antenna: the router left [drt::detailed_route_num_drvs] violations after sizing"
 }
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
 puts "antenna: $antenna_nets nets break the antenna rules after $rounds rounds"
@@ -279,6 +281,7 @@ foreach corner {slow fast} {
 }
 report_parasitic_annotation
 report_corners antenna
+puts "antenna: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 foreach corner {slow fast} {
     puts "antenna: worst setup and hold paths at the $corner corner"
     report_checks -scenes $corner -path_delay max -format end -group_path_count 5 -digits 3
