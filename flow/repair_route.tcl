@@ -243,6 +243,10 @@ proc split_slow_nets {} {
         if {$pin eq ""} {
             set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         }
+        if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+            puts "repair_route: port $name is over the slew limit, which only its own net's repair can mend"
+            continue
+        }
         if {$pin eq ""} {
             error "repair_route: no pin $name"
         }
