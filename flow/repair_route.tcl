@@ -219,6 +219,37 @@ if {$round == 3} {
     }
     puts [format "repair_route: %d clock leaves trimmed, registers' mean %.3f ns, latest %.3f ns at ss" \
         $trimmed $mean $latest]
+
+    # Buffer a clock input over the slew limit beside its pin
+    # The port's own driver then sees only the short wire to the buffer. On trial p11 the ring clock's pin
+    # drove 0.48 pF of wire to three branch buffers, one of them 1,500 um away at the east edge, and reached
+    # 2.06 ns of slew against 1.5 ns.
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set slow_ports [dict create]
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+            dict set slow_ports $name $slew
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || ![dict exists $slow_ports [$bterm getName]]} continue
+        if {![sta::is_clock_src [sta::get_port_pin [get_ports [$bterm getName]]]]} continue
+        set slew [dict get $slow_ports [$bterm getName]]
+        set net [$bterm getNet]
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_port_[$bterm getName]]
+        set feed [odb::dbNet_create $block clock_port_net_[$bterm getName]]
+        $feed setSigType CLOCK
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        [$root findITerm A] connect $net
+        [$root findITerm X] connect $feed
+        lassign [$bterm getFirstPinLocation] found x y
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        puts [format "repair_route: clock input %s at %.2f ns of slew buffered beside its pin" [$bterm getName] $slew]
+    }
 }
 
 # Repair slew, capacitance and fanout
