@@ -122,7 +122,7 @@ $(BUILD)/detail_place/$(TOP).png: $(BUILD)/detail_place/$(TOP).odb flow/image.tc
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl 2>&1 | tail -3
 
 clean:
-	rm -rf $(BUILD)/lib $(BUILD)/lef $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/pin_cells $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/antenna $(BUILD)/repair_route $(BUILD)/repair_route2 $(BUILD)/repair_route3 $(BUILD)/route $(BUILD)/final
+	rm -rf $(BUILD)/lib $(BUILD)/lef $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/grid $(BUILD)/pin_cells $(BUILD)/global_place $(BUILD)/detail_place $(BUILD)/cts $(BUILD)/global_route $(BUILD)/detail_route $(BUILD)/antenna $(BUILD)/repair_route $(BUILD)/repair_route2 $(BUILD)/repair_route3 $(BUILD)/closure $(BUILD)/route $(BUILD)/final
 
 FORCE:
 

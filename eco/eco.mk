@@ -54,7 +54,7 @@ eco-function: $(ECO_TREE)/design.json
 # ECO_BASE and ECO_SPEF name another base and its extracted parasitics. DETAIL_ROUTE_ITERATIONS bounds the
 # router for a base whose own route is unfinished, and make counts it in the stamp.
 ECO_BASE ?= $(BUILD)/route/$(TOP).odb
-ECO_SPEF ?= $(BUILD)/antenna
+ECO_SPEF ?= $(BUILD)/closure
 ECO_SCRIPTS := flow/eco.tcl flow/eco_cones.py flow/legalize.tcl flow/antennas.tcl
 
 .PHONY: eco eco-gds eco-timing eco-trial

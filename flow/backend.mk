@@ -16,9 +16,10 @@ $(BUILD)/global_route/$(TOP).odb: $(BUILD)/global_route/inputs.sha
 
 # Detailed routing, repair, fill, GDS and the hand-off views
 
-.PHONY: detail_route antenna repair_route repair_route2 repair_route3 finish gds views signoff signoff-run
+.PHONY: detail_route antenna closure repair_route repair_route2 repair_route3 finish gds views signoff signoff-run
 detail_route: $(BUILD)/detail_route/$(TOP).odb
 antenna: $(BUILD)/antenna/$(TOP).odb
+closure: $(BUILD)/closure/$(TOP).odb
 repair_route: $(BUILD)/repair_route/$(TOP).odb
 repair_route2: $(BUILD)/repair_route2/$(TOP).odb
 repair_route3: $(BUILD)/repair_route3/$(TOP).odb
@@ -62,8 +63,15 @@ $(BUILD)/antenna/$(TOP).odb: $(BUILD)/antenna/inputs.sha
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/antenna.tcl 2>&1 | tee $(BUILD)/antenna/antenna.log
 $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef: $(BUILD)/antenna/$(TOP).odb ;
 
+# Last repairs of slew, capacitance and antennas on the routed database
+$(BUILD)/closure/inputs.sha: $(BUILD)/antenna/$(TOP).odb $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(ROUTE_THREADS)" $< $(BUILD)/antenna/slow.spef $(BUILD)/antenna/fast.spef flow/closure.tcl flow/antennas.tcl flow/open_corners.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/closure/$(TOP).odb: $(BUILD)/closure/inputs.sha
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/closure.tcl 2>&1 | tee $(BUILD)/closure/closure.log
+$(BUILD)/closure/slow.spef $(BUILD)/closure/fast.spef: $(BUILD)/closure/$(TOP).odb ;
+
 # The finish stage writes its database last, after the DEF and the netlists
-$(BUILD)/route/inputs.sha: $(BUILD)/antenna/$(TOP).odb FORCE
+$(BUILD)/route/inputs.sha: $(BUILD)/closure/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/finish.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/route/finish.log

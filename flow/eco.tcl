@@ -134,7 +134,7 @@ if {$trial} {
     estimate_parasitics -global_routing
     report_update_paths "base on global-route parasitics"
 } else {
-    set base_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build/antenna"}]
+    set base_spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build/closure"}]
     foreach corner {slow fast} {
         read_spef -corner $corner $base_spef/$corner.spef
     }

@@ -1,5 +1,5 @@
 # Fill and final database
-set previous_stage antenna
+set previous_stage closure
 source flow/open.tcl
 set out $build/route
 file mkdir $out

@@ -130,13 +130,13 @@ Open:
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan with the pin rows, scan, power grid, the pin step (`make pin_cells`: a cell of its own at every SRAM signal input), global and detailed placement under build/ |
 | `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics, diodes beside the gates that its routes leave over the antenna ratio, and the tree's padding tuned on the final route |
-| `make detail_route`, `make repair_route`, `make repair_route2`, `make repair_route3`, `make antenna`, `make finish`, `make gds`, `make views` | detailed routing with extraction, three rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, each on the parasitics extracted after the one before, the third also padding the clock leaves whose registers are clocked more than 0.4 ns before the registers' mean, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
+| `make detail_route`, `make repair_route`, `make repair_route2`, `make repair_route3`, `make antenna`, `make closure`, `make finish`, `make gds`, `make views` | detailed routing with extraction, three rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, each on the parasitics extracted after the one before, the third also padding the clock leaves whose registers are clocked more than 0.4 ns before the registers' mean, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), then larger cells for the gates that found no site for a diode, a last repair stage that sizes up the drivers still over a slew or capacitance limit and gives the gates still over the antenna ratio more diodes, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
 | `make signoff` | everything from a clean checkout to the views of both revisions, then `signoff run` on the base and on the ECO revision, the project's own checks and the scan shift through the ECO database (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization (over the placer's rows and over all rows), scan shift, port registers within 100 µm of their pins (`make check-ports`), clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
 | `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
-| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/antenna): the changed cones of the patched netlist copied in, the new cells placed around the locked ones and sized up where their paths need it, the changed nets routed, repaired on their extracted parasitics and routed again, one antenna round on the ECO's own nets, a last repair on the extracted final wires, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
+| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones and sized up where their paths need it, the changed nets routed, repaired on their extracted parasitics and routed again, one antenna round on the ECO's own nets, a last repair on the extracted final wires, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
 | `make eco-views` | the ECO revision's hand-off views under build/eco/final, by the base's scripts |
 | `make eco-gds`, `make eco-timing` | the ECO revision's GDS, and setup and hold of the base and the ECO in both modes at ss and ff on extracted parasitics, with the bank-read-to-update paths |
 | `make eco-trial` | the same takeover, placement and repair on an unrouted base (`ECO_TRIAL_BASE`, the global route's by default), timed on global-route parasitics, into build/eco/trial |
