@@ -174,6 +174,74 @@ while {[set antenna_nets [check_antennas]] && $rounds < 2} {
     detailed_route {*}$route_options
     puts "closure: the router left [drt::detailed_route_num_drvs] violations after antenna round $rounds"
 }
+
+# Put a buffer beside each gate still over the antenna ratio
+# The long wire then ends on the buffer's larger gate, beside the diodes that the net already has, and the
+# buffer's output drives the gate over a short stub. On the eleventh pass two scan gates stayed over after
+# the diode rounds: a flop's SCD at 6,170 against 5,764 and the counters' clock gate's SCE at 7,466 against
+# 4,339. Those are shift paths, with tens of nanoseconds to spare, and the delay helps their hold.
+set antenna_buffers 0
+if {[check_antennas -report_file $out/antennas_left.rpt]} {
+    set gates {}
+    set channel [open $out/antennas_left.rpt]
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+        if {[string match *VIOLATED* $line] && $pin ni $gates} {
+            lappend gates $pin
+        }
+    }
+    close $channel
+    release_fences
+    global_route -start_incremental -congestion_iterations 10
+    set buffers {}
+    foreach name $gates {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {\\ ""} $name]]
+        }
+        if {$pin eq ""} {
+            error "closure: no pin $name"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 \
+            -net [get_nets [$net getName]] -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}]] -buffer_name antenna_buffer_$antenna_buffers]]
+        lappend buffers $buffer
+        incr antenna_buffers
+        puts "closure: [get_full_name $pin] fed through [$buffer getName]"
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {50 10}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set nets [dict create]
+    foreach inst $buffers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [signal_net $net]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+    detailed_route {*}$route_options
+    puts "closure: the router left [drt::detailed_route_num_drvs] violations after $antenna_buffers antenna buffers"
+}
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
 
 # Stop on a signal net without wires
