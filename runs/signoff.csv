@@ -1,18 +1,18 @@
 name,figure,value
 rans_enc,bench_symbols_per_lane_cycle,0.7294
-rans_enc,cell_area_um2,285668
+rans_enc,cell_area_um2,284288
 rans_enc,core_area_um2,4.05711e+06
 rans_enc,die_area_um2,4.30774e+06
 rans_enc,excepted_endpoints,1296
 rans_enc,exceptions,12
-rans_enc,hold_slack_ns,0.053892
+rans_enc,hold_slack_ns,0.039652
 rans_enc,max_delays_ns,63.333
 rans_enc,period_ns,13.333
-rans_enc,power_mw,129.063
-rans_enc,setup_slack_ns,-0.250967
+rans_enc,power_mw,127.649
+rans_enc,setup_slack_ns,0.116208
 rans_enc,synth_cells,33862
 rans_enc,timed_endpoints,13064
-rans_enc,wire_length_um,2.90027e+06
+rans_enc,wire_length_um,2.69164e+06
 rans_enc-eco,bench_symbols_per_lane_cycle,0.7294
 rans_enc-eco,cell_area_um2,267440
 rans_enc-eco,core_area_um2,4.05711e+06
