@@ -546,8 +546,12 @@ that covers the finding.
      - serious
      - Fixed by the floorplan revision: rows cut into the keep-outs beside
        the pins and a cell of its own at every SRAM signal input
-       (specification, section Pin rows and pin cells).
-     - the antenna stage and sign-off's antenna check of the ninth pass
+       (specification, section Pin rows and pin cells). The ninth pass left
+       no SRAM pin over the ratio and 63 nets in all. Input ports got a
+       buffer and diode of their own from the pin step, the antenna stage
+       moved after the routed repair, and a closure stage gives the last
+       gates more diodes or a buffer: release 1.1 has 0 nets over the ratio.
+     - sign-off's antenna check of the ninth and eleventh passes
    * - V2
      - No cell stood at an SRAM pin: the 64 inputs that failed on met4 alone
        were driven from 108 to 1,144 µm away.
@@ -575,8 +579,11 @@ that covers the finding.
      - Open. The root stays in the lower channel. The spokes now stand up to
        60 µm from the root (V6), and on the ninth pass the tree reached
        3.440 ns with 0.558 ns of skew at ss, later and wider than release
-       1.0's. The specification's clocking section now states what the 3.0 ns
-       limit protects.
+       1.0's. Release 1.1 reaches 3.251 ns with 0.516 ns of skew; its
+       routed repair pads the early leaves, which keeps sign-off's
+       port-register skew within 0.5 ns (0.242 ns) but cannot lower the
+       latest register. The specification's clocking section now states
+       what the 3.0 ns limit protects.
      - ``make check-clocks``
    * - V5
      - 160 of the 232 stream ports that end on a register had none within
@@ -586,7 +593,8 @@ that covers the finding.
        (trial s9a) and with a taller west end of the upper channel (trial
        vB) made the clock tree 0.3 to 0.45 ns later and doubled the overflow
        at the west end, so the flow leaves them to the placer. ``make
-       check-ports`` measures every port.
+       check-ports`` measures every port: 176 of 218 have none on release
+       1.1.
      - ``make check-ports``; runs/pin_row_trials.rst
    * - V6
      - Two dense spots decided the rest of the antenna residue: the west end
@@ -606,7 +614,10 @@ that covers the finding.
        iterations, but the tree stage's mean arrival rose by 0.17 ns. The west end of the upper channel carries less
        overflow than on the sixth pass once the port registers are left to
        the placer. The SRAM pins that failed in both spots now have their own
-       cells.
+       cells. On the eleventh pass the symbol ports' own buffers, placed by
+       the pin step while the rows were empty, took the crowding out of the
+       west end: every diode found a site and the global route's overflow
+       fell from 760 to 380.
      - runs/pin_row_trials.rst
    * - V7
      - Sign-off's rtl check proved 2,825 of 2,842 registers and left 17 to

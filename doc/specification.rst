@@ -614,12 +614,18 @@ therefore open. The symbol pins face the upper channel's band of rows and
 25 µm past each end of it, every second met3 track, which keeps that option
 open.
 
-Every input port other than the two clocks gets a buffer at global placement,
-in the nearest row to its pin, with a diode beside it, and the net from the pin
-to the buffer is kept from repair. A port brings no diffusion to its wire, and
-without that rule hold repair put a delay cell straight on each symbol port, 34
-to 63 µm from its pin, where 26 of those gates stayed over the antenna ratio
-(runs/ninth_pass.rst). Hold and setup repair now work behind the port buffer.
+Every input port other than the two clocks gets a buf_8 of its own from the
+pin step, in the nearest row within 100 µm of its pin, with a diode at its
+input, and the net from the pin to the buffer is kept from repair. A port
+brings no diffusion to its wire, and without that rule hold repair put a delay
+cell straight on each symbol port, 34 to 63 µm from its pin, where 26 of those
+gates stayed over the antenna ratio (runs/ninth_pass.rst). Placed later, at
+global placement, the diodes landed up to 40 µm from their buffers and 11 of
+them stayed over (runs/tenth_pass.rst). Hold and setup repair now work behind
+the port buffer. The three ports on the south edge (``rst_n``, ``scan_en``,
+``test_mode``) have no row that near and keep global placement's buffer and
+diode. A clock input whose pin wire is over the slew limit after routing gets a
+clkbuf_16 beside its pin (the ring clock on the eleventh pass).
 
 Channels, bands and the east column
 -----------------------------------

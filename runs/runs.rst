@@ -669,3 +669,33 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 63 antenna nets
      - 285,668
      - Ninth pass
+   * - tenth pass, first base (port diodes at global placement, repair before antennas)
+     - 198606e
+     - finish; sign-off's antenna, timing, electrical and routing groups; ECO stage
+     - +0.209 at sign-off
+     - 0
+     - +0.048 at ff
+     - 798 at global route; router 0 violations
+     - not run; 18 antenna nets, 52 slew pins, port skew 0.507 ns
+     - not read
+     - Tenth pass
+   * - tenth pass, second base (third routed round, sizing ahead of diodes)
+     - f0973f1
+     - antenna stage; finish stopped on PSM-0069 (a cell put back flipped)
+     - +0.058 in the flow
+     - 0
+     - +0.049 at ff in the flow
+     - router 0 violations
+     - not run; 17 antenna nets in the flow
+     - not read
+     - Tenth pass
+   * - eleventh pass, base (port cells from the pin step, closure stage), release 1.1
+     - 5d8a4e8 to 0b6a9b8 (restarts at the stage that changed), sign-off at 0868ebc
+     - sign-off of the base: SIGNOFF PASS; own clock and port checks fail
+     - +0.116 at sign-off
+     - 0
+     - +0.367 at ss, +0.040 at ff
+     - 380 at global route; router 0 violations
+     - 0 (kit deck); LVS clean; 0 antenna nets
+     - 284,288
+     - Eleventh pass
