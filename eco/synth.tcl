@@ -19,7 +19,9 @@ setattr -set keep_hierarchy 1 $top/c:u_* $top/c:*.u_*
 setattr -unset keep_hierarchy $top/c:*reset_sync*
 
 # Map coarse logic and flops as the base synthesis does
-synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
+# Without Booth encoding, as in the base: with it the lanes' product differed in structure from the base's
+# and sign-off's equivalence check left eight of their registers undecided (eleventh pass).
+synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 set dont_use_args [concat {*}[lmap cell $dont_use {list -dont_use $cell}]]

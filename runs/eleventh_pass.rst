@@ -85,3 +85,60 @@ finished database before the closure stage (``--out build/signoff/trial11``)
 passed slack (+0.116 ns, hold +0.040 ns), clocks and routing, and left three
 antenna nets and one driver 0.3 fF over its capacitance limit, which the
 closure stage was written for.
+
+Sign-off of the base
+--------------------
+
+``make -k signoff-run own-checks SIGNOFF_FLAGS="--record -j 6"`` at commit
+be90018, whose pending list no longer held the antenna, slack and electrical
+rows (with them in place the first start failed on ``nothing fails under the
+pending row rans_enc:antenna: remove the row`` and was stopped)::
+
+    PASS  antenna      1 of 1 items passed, 43 s
+    PASS  electrical   19 of 19 items passed, 131 s
+    PASS  slack        48 of 48 items passed, 131 s
+    PASS  clocks       16 of 16 items passed, 204 s
+    PASS  drc          3 of 3 items passed, 495 s
+    figures: ... cell_area_um2=2.8429e+05 wire_length_um=2.6916e+06 power_mw=127.65 period_ns=13.333 setup_slack_ns=0.11621 hold_slack_ns=0.039652 ...
+    SIGNOFF PASS rans_enc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup is +0.116 ns at ss, hold +0.367 ns at ss, +0.109 ns at tt and +0.040 ns
+at ff, shift setup +19.20 ns, port-register skew 0.242 ns, static drop 0.34%
+(6.18 mV) at 127.6 mW. The rtl check proves 2,836 of 2,842 registers' next
+states, as on the ninth pass. The project's own checks on the same databases::
+
+    CHECK xreset PASS
+    CHECK utilization PASS
+    CHECK scan PASS
+    CHECK ports FAIL: 176 stream ports have no register within 100 um, the farthest 894.4 um (s_ret_tdata[43])
+    CHECK clocks FAIL: func slow: core_clk skew 0.516 ns over 2609 registers, limit 0.500; core_clk insertion 3.251 ns at flops, limit 3.000; core_clk insertion 3.213 ns at macros, limit 3.000; ...
+
+The clock check also finds banks 2 and 3's clk1 pins 1.148 and 1.214 ns before
+the registers' mean of 3.087 ns, against their planned 0.600 ns. The tree is
+earlier than on the ninth pass (3.251 against 3.440 ns, skew 0.516 against
+0.558 ns) but still over both limits, and port registers are still left to the
+placer (176 ports against 156 on the ninth pass).
+
+The ECO revision
+----------------
+
+``make eco`` on the finished base (26.7 minutes)::
+
+    eco: base on extracted parasitics, bank read to update setup slack 0.869 ns at u_model/bypass_word[0][39]_reg/D
+    eco: ECO placed, after repair, bank read to update setup slack 0.029 ns at u_model/bypass_word[0][2]_reg/D
+    eco: ECO routed, before its repair, bank read to update setup slack -1.361 ns at u_model/bypass_word[0][40]_reg/D
+    eco: ECO routed, after repair, bank read to update setup slack -0.325 ns at u_model/bypass_word[0][36]_reg/D
+    eco: ECO CELLS added 225, removed 66, resized 12, moved 0, resized and moved 10, added or moved 235
+    eco: ROUTER VIOLATIONS 0, antenna nets 0
+    eco: ECO on extracted parasitics, bank read to update setup slack -0.436 ns at u_model/bypass_word[0][36]_reg/D
+
+The stage stays within the cell limit (235 of 300), routes clean and leaves no
+antenna net, but misses setup on four bank-read-to-update endpoints (-0.436 to
+-0.06 ns). The worst path leaves bank 1's ``dout1[2]`` through four repair
+buffers that the base placed on its long wire (0.95 ns) and ends in the
+revision-2 cells, a mux2_4 (0.61 ns), an a22oi_4 and a nand3_2 (1.22 ns in all),
+against the base's 0.869 ns there. The stage's repair may only size up its own
+cells, and they are at their sizes. On the tenth pass's first base, whose bank
+read left 1.008 ns, the same stage ended at +0.163 ns. This is listed as
+``rans_enc-eco:slack`` in signoff/pending; a repair of the base's read wire
+ahead of the ECO, or buffering of the ECO's own nets, is the next attempt.
