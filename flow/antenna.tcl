@@ -120,14 +120,14 @@ proc size_up_gates {report} {
         set x1 [expr {[$box xMax] + 10 * $dbu}]
         set y1 [expr {[$box yMax] + 10 * $dbu}]
         swap_cell $inst $best
-        set free [list [list $inst $x $y]]
+        set free [list [list $inst $x $y [$inst getOrient]]]
         set locked {}
         foreach other [$block getInsts] {
             if {$other eq $inst || [$other getPlacementStatus] ne "PLACED"} continue
             set other_box [$other getBBox]
             if {[movable_cell $other] && [$other_box xMax] > $x0 && [$other_box xMin] < $x1 &&
                 [$other_box yMax] > $y0 && [$other_box yMin] < $y1} {
-                lappend free [list $other {*}[$other getLocation]]
+                lappend free [list $other {*}[$other getLocation] [$other getOrient]]
             } else {
                 $other setPlacementStatus LOCKED
                 lappend locked $other
@@ -144,8 +144,9 @@ proc size_up_gates {report} {
         if {$failed || abs($new_x - $x) + abs($new_y - $y) > 20 * $dbu} {
             swap_cell $inst $master
             foreach entry $free {
-                lassign $entry cell cell_x cell_y
+                lassign $entry cell cell_x cell_y cell_orient
                 $cell setLocation $cell_x $cell_y
+                $cell setOrient $cell_orient
                 $cell setPlacementStatus PLACED
             }
             incr refused
@@ -153,7 +154,7 @@ proc size_up_gates {report} {
         }
         incr sized
         foreach entry $free {
-            lassign $entry cell cell_x cell_y
+            lassign $entry cell cell_x cell_y cell_orient
             if {$cell eq $inst || [$cell getLocation] ne [list $cell_x $cell_y]} {
                 lappend changed $cell
             }
