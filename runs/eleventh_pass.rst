@@ -142,3 +142,33 @@ cells, and they are at their sizes. On the tenth pass's first base, whose bank
 read left 1.008 ns, the same stage ended at +0.163 ns. This is listed as
 ``rans_enc-eco:slack`` in signoff/pending; a repair of the base's read wire
 ahead of the ECO, or buffering of the ECO's own nets, is the next attempt.
+
+Sign-off's equivalence check of that first ECO database against the patched
+netlist then left eight lane registers undecided (``8 of 2690 registers' next
+states are undecided: second_lane.u_lane1.flush_state[6]_reg, ...``), since
+the revision-2 synthesis still asked for Booth encoding, which the base's had
+dropped (review V7). With eco/synth.tcl matching the base (commit 1f0830c) the
+stage ran again::
+
+    eco: ECO routed, after repair, bank read to update setup slack -0.041 ns at u_model/bypass_word[0][36]_reg/D
+    eco: ECO routed again, after repair, bank read to update setup slack -0.207 ns at u_model/bypass_word[0][36]_reg/D
+    eco: ROUTER VIOLATIONS 0, antenna nets 2
+    eco: ECO on extracted parasitics, bank read to update setup slack -0.208 ns at u_model/bypass_word[0][36]_reg/D
+
+and ``make -k eco-signoff-run eco-check-scan SIGNOFF_FLAGS="--record -j 10"``
+on it, with the pending list of commit 38c3eca::
+
+    OPEN  antenna      0 of 1 items passed, 68 s
+    OPEN  slack        47 of 48 items passed, 78 s
+    PASS  equiv        6 of 6 items passed, 94 s
+    figures: ... cell_area_um2=2.8581e+05 ... power_mw=128.03 period_ns=13.333 setup_slack_ns=-0.20771 hold_slack_ns=0.045371 ... eco_cells_added_moved=222 eco_cells_resized=11 eco_cells_removed=67
+    SIGNOFF OPEN rans_enc-eco (not signed off): 28 passed; open: antenna, slack; not applicable: rebuilt, levels, faults, record
+    CHECK scan PASS
+
+The equivalence is now a full proof (2,690 of 2,690 registers), the frozen
+items hold, and the scan shift passes through the ECO database. The two
+antenna nets (``u_model/net9553`` at ``_4574_/B``, 671 against 400, and
+``u_model/net11354``, 439) are base nets in the model's rows whose routes the
+ECO changed; the stage's diode rounds take only the nets that it routed, so
+its second round found nothing to change. Both misses stand in
+signoff/pending under ``rans_enc-eco``.

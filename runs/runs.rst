@@ -699,3 +699,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 0 antenna nets
      - 284,288
      - Eleventh pass
+   * - eleventh pass, ECO revision (release 1.1)
+     - 1f0830c (first run at 0b6a9b8 with a Booth-encoded patched netlist: -0.436, 8 registers undecided)
+     - sign-off of the ECO revision: SIGNOFF OPEN (slack, antenna)
+     - -0.208 at sign-off
+     - not read
+     - +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - 0 (kit deck); LVS clean; 2 antenna nets
+     - 285,810
+     - Eleventh pass
