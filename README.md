@@ -12,8 +12,8 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 Release 1.1 hands over both revisions from the eleventh pass (runs/eleventh_pass.rst), built by the flow of commit
 1f0830c. `signoff run` gives **SIGNOFF PASS** for the base (`rans_enc`), and its release run (`--release`) passes
 (runs/release_1_1.rst). The ECO revision (`rans_enc-eco`) is not signed off: it misses setup by 0.208 ns on its
-bank-read-to-update paths and leaves two nets over the antenna ratio (SIGNOFF OPEN), and every other sign-off group
-passes on it. Two targets that only the project's own
+bank-read-to-update paths and leaves two nets over the antenna ratio (SIGNOFF OPEN, and its release run fails on both), and
+every other sign-off group passes on it. Two targets that only the project's own
 checks measure are missed on both revisions: the clock tree's insertion and skew at ss, and a register within 100 µm
 of each stream pin. By the specification's rule the design is therefore **not yet signed off**; each miss stands in
 signoff/pending with its figure. Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
