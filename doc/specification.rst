@@ -971,7 +971,16 @@ this rebuilt count, u[0] and the direction of each count, and u[1] selects
 between it and the revision-1 result, whose adders stay untouched. The ECO's
 synthesis maps that select as one 2:1 multiplexer per bit, apart from the rest,
 and each base net that feeds two or more new cells gets a buffer of its own at
-its driver, so that u[1] adds one multiplexer to the update path. The records
+its driver, so that u[1] adds one multiplexer to the update path. Once the new
+cells are placed, and again on their routed wires, the ECO stage replaces each
+multiplexer on a path under 0.1 ns of slack by two levels of NAND2 gates (a
+NAND2 of the revision-1 bit and u[1], a NAND2B of the warm-up bit and u[1],
+and a NAND2 of the two), worst path first. The multiplexer took 0.62 ns into
+0.042 pF at the slow corner, and the two levels take about 0.3 ns. Each split
+costs two cells, so the split stops at 262 new cells, which leaves room under
+the limit of 300 for the antenna diodes and the resized cells that
+legalization moves. The same repair may also size up the base gates on a
+failing path, since the ECO's wires load some of them more than the base did. The records
 equal those of the rule in *rans_enc interface*, section Revision 2, for every
 word that the block can write. A word written any other way would be updated
 wrongly. Neither revision has such a write in the functional mode (a scan capture

@@ -357,6 +357,72 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Split the slow selects into two levels of NAND gates
+# The final select of each moved bit is a mux2, which took 0.62 ns into 0.042 pF at the slow corner on the
+# eleventh pass, and two NAND2 levels take about half of that. Each new mux2 on a path under the slack limit
+# becomes NAND2(NAND2(A1, S), NAND2B(S, A0)), two cells more, where the NAND2B's inverted input takes the
+# select. The worst paths go first, and the split stops where the ECO would have more than eco_cell_budget
+# new cells, which leaves room under the limit of 300 for the diodes and the cells that legalization moves.
+set eco_cell_budget 262
+proc split_slow_selects {label slack_limit} {
+    set block [ord::get_db_block]
+    set new_cells 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $::cells [$inst getName]]} {
+            incr new_cells
+        }
+    }
+    set muxes [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 \
+        -slack_max $slack_limit -scenes slow] {
+        set slack [get_property $path slack]
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set inst [$iterm getInst]
+            if {[dict exists $::cells [$inst getName]] ||
+                ![string match sky130_fd_sc_hd__mux2_* [[$inst getMaster] getName]]} continue
+            if {![dict exists $muxes [$inst getName]] || [dict get $muxes [$inst getName]] > $slack} {
+                dict set muxes [$inst getName] $slack
+            }
+        }
+    }
+    set nand [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_2]
+    set nand_b [[ord::get_db] findMaster sky130_fd_sc_hd__nand2b_2]
+    set split 0
+    foreach {name slack} [lsort -real -stride 2 -index 1 $muxes] {
+        if {$new_cells + 2 > $::eco_cell_budget} {
+            puts "$::stage: $label, the cell budget stops the split at $name ([format %.3f $slack] ns)"
+            break
+        }
+
+        # Replace the mux by the three gates at its place
+        # The nets are named apart from the gates, since a net named as a cell turns its SPEF nodes
+        # (net:index) into that cell's pins.
+        set mux [$block findInst $name]
+        lassign [lmap pin {A1 A0 S X} {[$mux findITerm $pin] getNet}] high_input low_input select output
+        set location [$mux getLocation]
+        odb::dbInst_destroy $mux
+        set high_net [odb::dbNet_create $block ${name}_high_y]
+        set low_net [odb::dbNet_create $block ${name}_low_y]
+        foreach {suffix master pins} [list \
+            high $nand [list A $high_input B $select Y $high_net] \
+            low $nand_b [list A_N $select B $low_input Y $low_net] \
+            join $nand [list A $high_net B $low_net Y $output]] {
+            set gate [odb::dbInst_create $block $master ${name}_$suffix]
+            foreach {pin net} $pins {
+                [$gate findITerm $pin] connect $net
+            }
+            $gate setLocation {*}$location
+            $gate setPlacementStatus PLACED
+        }
+        incr new_cells 2
+        incr split
+        puts [format "%s: %s, %s split at %.3f ns" $::stage $label $name $slack]
+    }
+    puts "$::stage: $label, $split selects split into NAND gates, $new_cells new cells"
+}
+
 # Repair the new paths
 # The new cells come at the patched netlist's sizes, placed where the rows had room, so their nets are longer
 # than synthesis saw. Every cell that is not new or on a net of a new cell is held by dont_touch while the
@@ -407,7 +473,43 @@ proc repair_new_paths {label} {
     }
     puts "$::stage: $label, repair may change [dict size $free_cells] cells"
     report_update_paths "$label, before repair"
+    split_slow_selects $label 0.1
     repair_design -max_utilization 85
+
+    # Free the base cells on the failing paths for sizing
+    # The base keeps no failing path, so every path under 0 ns runs through the ECO. Its base gates were sized
+    # for the base's loads, and the ECO's wires can load them more (eleventh pass: a nand3_2 into 0.032 pF took
+    # 0.40 ns, and the and2_4 behind its 0.45 ns slew 0.46 ns). Timing repair only sizes up, so their nets are
+    # freed for the resized pins alone.
+    set held_cell_names [dict create]
+    foreach inst $held_cells {
+        dict set held_cell_names [$inst getName] 1
+    }
+    set held_net_names [dict create]
+    foreach net $held_nets {
+        dict set held_net_names [$net getName] 1
+    }
+    set freed 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max 0 \
+        -scenes slow] {
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || $iterm eq ""} continue
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] && [dict exists $held_cell_names [$inst getName]] &&
+                ![[$inst getMaster] isSequential] && ![string match clock* [$inst getName]]} {
+                $inst setDoNotTouch 0
+                incr freed
+                foreach inst_term [$inst getITerms] {
+                    set net [$inst_term getNet]
+                    if {$net ne "NULL" && [dict exists $held_net_names [$net getName]]} {
+                        $net setDoNotTouch 0
+                    }
+                }
+            }
+        }
+    }
+    puts "$::stage: $label, $freed base cells on failing paths freed for sizing"
     repair_timing -setup -sequence sizeup -setup_margin 0.3 -max_utilization 85 -max_passes 10
     report_update_paths "$label, after repair"
     # Free only what this step held, since the pin and port nets stay kept from repair
@@ -669,50 +771,65 @@ proc repair_routed {label prefix} {
     puts "$::stage: $label, the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
     dict keys $rerouted
 }
-set rerouted [repair_routed "ECO routed" first_route_]
-
 # Repair antennas on the rerouted wires, and route again
 # Rerouted long nets can break the antenna rules again, so repair and routing alternate, three rounds at most
-# unless ANTENNA_ROUNDS says otherwise. Every placed cell is locked, and only the nets that the ECO routed get
-# diodes. A bounded route ends with the router's own violations, which antenna repair cannot clear, so it only
-# reports the antennas.
-set routed_by_eco [lsort -unique [concat [dict keys $touched_nets] $rerouted]]
-set antenna_rounds 0
+# unless ANTENNA_ROUNDS says otherwise. Every placed cell is locked. Every net over the ratio gets diodes, base
+# nets too, since the router reroutes base nets beside the ECO's (eleventh pass: two base nets of the model
+# broke the rule and the rounds, kept to the ECO's own nets, left them). A bounded route ends with the
+# router's own violations, which antenna repair cannot clear, so it only reports the antennas.
 set antenna_limit [expr {$bounded ? 0 : $antenna_round_limit}]
-while {[set antenna_nets [check_antennas]] && $antenna_rounds < $antenna_limit} {
-    incr antenna_rounds
-    puts "$stage: antenna round $antenna_rounds on $antenna_nets nets, diodes only on the [llength $routed_by_eco] nets of the ECO"
-    if {![repair_antennas_in_place "$stage: antenna round $antenna_rounds" $routed_by_eco]} {
-        puts "$stage: antenna repair found nothing to change"
-        break
-    }
-
-    # Rename the new diodes that took the name of a removed base cell
-    # A round names each diode after the first free index, which can be that of a base diode that the ECO
-    # removed with its cone, and the new diode would then count as that base cell moved (ninth pass:
-    # gate_diode_518, from the top row's east gap to the model's rows).
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![string match gate_diode_* $name] || ![dict exists $::cells $name]} continue
-        lassign [dict get $::cells $name] master x y orient
-        if {[$inst getLocation] ne [list $x $y]} {
-            $inst rename eco_$name
-            puts "$stage: new diode $name renamed eco_$name, since the name was a removed base cell's"
+proc repair_eco_antennas {label} {
+    set block [ord::get_db_block]
+    set rounds 0
+    while {[set antenna_nets [check_antennas]] && $rounds < $::antenna_limit} {
+        incr rounds
+        puts "$::stage: $label, antenna round $rounds on $antenna_nets nets"
+        if {![repair_antennas_in_place "$::stage: $label, antenna round $rounds"]} {
+            puts "$::stage: $label, antenna repair found nothing to change"
+            break
         }
+
+        # Rename the new diodes that took the name of a removed base cell
+        # A round names each diode after the first free index, which can be that of a base diode that the ECO
+        # removed with its cone, and the new diode would then count as that base cell moved (ninth pass:
+        # gate_diode_518, from the top row's east gap to the model's rows).
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match gate_diode_* $name] || ![dict exists $::cells $name]} continue
+            lassign [dict get $::cells $name] master x y orient
+            if {[$inst getLocation] ne [list $x $y]} {
+                $inst rename eco_$name
+                puts "$::stage: new diode $name renamed eco_$name, since the name was a removed base cell's"
+            }
+        }
+        route_changes $::route_options
+        puts "$::stage: $label, the router left [drt::detailed_route_num_drvs] violations after antenna round $rounds"
     }
-    route_changes $route_options
-    puts "$stage: the router left [drt::detailed_route_num_drvs] violations after antenna round $antenna_rounds"
 }
 
-# Repair a last time on the parasitics of the final wires
+# Repair timing and antennas twice on the routed wires
 # On the sixth pass the ECO's update paths read +0.178 ns after the second repair and -0.019 ns once the
-# rerouted and repaired nets were extracted. The nets that this round routes again are not repaired for
-# antennas, as in the routed repair stage of the base.
+# rerouted and repaired nets were extracted, so the second repair reads the wires that the first one left.
+# The antenna rounds follow each repair, since a repair reroutes nets too (eleventh pass: two nets over the
+# ratio after the last repair, with no round left to take them).
+repair_routed "ECO routed" first_route_
+repair_eco_antennas "ECO routed"
 if {!$bounded} {
     repair_routed "ECO routed again" second_route_
+    repair_eco_antennas "ECO routed again"
+
+    # Repair a third time where the final wires still fail
+    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns.
+    extract_corners third_route_
+    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    puts [format "%s: after the second repair, slow setup WNS %.3f ns" $stage $worst]
+    if {$worst < 0} {
+        repair_routed "ECO routed a third time" third_route_
+        repair_eco_antennas "ECO routed a third time"
+    }
 }
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
-puts "$stage: $antenna_nets nets break the antenna rules after $antenna_rounds rounds ([elapsed])"
+puts "$stage: $antenna_nets nets break the antenna rules ([elapsed])"
 
 # Put the old fill back where it still fits, then fill the rest
 # Fill may abut the tie cells, as in the finish stage, so their legalization padding is dropped first.
