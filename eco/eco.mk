@@ -55,7 +55,7 @@ eco-function: $(ECO_TREE)/design.json
 # router for a base whose own route is unfinished, and make counts it in the stamp.
 ECO_BASE ?= $(BUILD)/route/$(TOP).odb
 ECO_SPEF ?= $(BUILD)/closure
-ECO_SCRIPTS := flow/eco.tcl flow/eco_cones.py flow/legalize.tcl flow/antennas.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_check.tcl flow/eco_cones.py flow/legalize.tcl flow/antennas.tcl
 
 .PHONY: eco eco-gds eco-timing eco-trial
 eco: $(ECO_DIR)/$(TOP).odb

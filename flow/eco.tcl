@@ -819,9 +819,14 @@ if {!$bounded} {
     repair_eco_antennas "ECO routed again"
 
     # Repair a third time where the final wires still fail
-    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns.
-    extract_corners third_route_
-    set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns. The wires are extracted
+    # in a session of their own, since extraction drops the router's patches, and the sign-off routing
+    # check then found 1,743 met3 areas under the minimum.
+    write_db $out/second_route.odb
+    set check_log [exec env ECO_CHECK_DB=$out/second_route.odb openroad -no_init -exit flow/eco_check.tcl 2>@ stderr]
+    if {![regexp {eco_check: slow setup WNS (-?[0-9.]+) ns} $check_log -> worst]} {
+        error "$stage: the setup check of the second repair printed no slack"
+    }
     puts [format "%s: after the second repair, slow setup WNS %.3f ns" $stage $worst]
     if {$worst < 0} {
         repair_routed "ECO routed a third time" third_route_
