@@ -551,7 +551,11 @@ that covers the finding.
        buffer and diode of their own from the pin step, the antenna stage
        moved after the routed repair, and a closure stage gives the last
        gates more diodes or a buffer: release 1.1 has 0 nets over the ratio.
-     - sign-off's antenna check of the ninth and eleventh passes
+       On the ECO revision, the stage's diode rounds now take every net over
+       the ratio after each routed repair, base nets that its routes
+       changed among them, and leave none.
+     - sign-off's antenna check of the ninth and eleventh passes and of the
+       ECO revision (runs/eco_selects.rst)
    * - V2
      - No cell stood at an SRAM pin: the 64 inputs that failed on met4 alone
        were driven from 108 to 1,144 µm away.
@@ -592,10 +596,14 @@ that covers the finding.
      - Open. Port registers fixed beside their pins before global placement
        (trial s9a) and with a taller west end of the upper channel (trial
        vB) made the clock tree 0.3 to 0.45 ns later and doubled the overflow
-       at the west end, so the flow leaves them to the placer. ``make
+       at the west end. Moved beside their pins after the first
+       legalization instead, 198 of 218 met the rule and the tree stayed as
+       early, but the global route's overflow rose from 380 to 1,552 in the
+       edge columns, so the flow leaves them to the placer. ``make
        check-ports`` measures every port: 176 of 218 have none on release
        1.1.
-     - ``make check-ports``; runs/pin_row_trials.rst
+     - ``make check-ports``; runs/pin_row_trials.rst,
+       runs/port_register_moves.rst
    * - V6
      - Two dense spots decided the rest of the antenna residue: the west end
        of the upper channel and the rows beside the clock root.

@@ -709,3 +709,33 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 2 antenna nets
      - 285,810
      - Eleventh pass
+   * - port registers moved beside their pins after the first legalization (trial)
+     - 2d70fd2 (working tree)
+     - global route
+     - -0.887 at global route
+     - -23.1
+     - +0.305 at ss
+     - 1,552 at global route
+     - not run
+     - not read
+     - Port registers moved after placement: trial
+   * - ECO stage runs e1, e2, e3 and e3b on the eleventh pass's base
+     - fc040a2 (e3), working trees
+     - ECO stage; sign-off of e3 (setup passes, routing and DRC fail on 1,743 met3 areas)
+     - -0.118 (not valid), -0.004, +0.025 and stopped in the stage; e3 +0.0248 at sign-off
+     - not read
+     - +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - e3: 1,743 m3.6 (patches dropped); 0 antenna nets
+     - 286,080 (e3, sign-off)
+     - ECO revision on the eleventh pass's base: split selects
+   * - ECO stage e4 on the eleventh pass's base, release 1.1's ECO revision (e4b beside it)
+     - cbad46f
+     - sign-off of the ECO revision: SIGNOFF PASS
+     - +0.008 at sign-off (e4b +0.016 in the stage)
+     - 0
+     - +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - 0 (kit deck); LVS clean; 0 antenna nets
+     - 286,046
+     - ECO revision on the eleventh pass's base: split selects
