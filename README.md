@@ -9,14 +9,15 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 
 ![routed layout of the eleventh pass, release 1.1's base](runs/images/route_eleventh.png)
 
-Release 1.1 hands over both revisions from the eleventh pass (runs/eleventh_pass.rst), built by the flow of commit
-1f0830c. `signoff run` gives **SIGNOFF PASS** for the base (`rans_enc`), and its release run (`--release`) passes
-(runs/release_1_1.rst). The ECO revision (`rans_enc-eco`) is not signed off: it misses setup by 0.208 ns on its
-bank-read-to-update paths and leaves two nets over the antenna ratio (SIGNOFF OPEN, and its release run fails on both), and
-every other sign-off group passes on it. Two targets that only the project's own
-checks measure are missed on both revisions: the clock tree's insertion and skew at ss, and a register within 100 µm
-of each stream pin. By the specification's rule the design is therefore **not yet signed off**; each miss stands in
-signoff/pending with its figure. Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
+Release 1.1 hands over both revisions from the eleventh pass (runs/eleventh_pass.rst): the base built by the flow of
+commit 1f0830c, and the ECO revision rebuilt on that base by the ECO stage of commit cbad46f (runs/eco_selects.rst).
+`signoff run` gives **SIGNOFF PASS** for the base (`rans_enc`) and for the ECO revision (`rans_enc-eco`), and the release
+run (`--release`) passes for both at commit 717211b (runs/release_1_1.rst). The ECO revision's setup slack is +0.008 ns,
+a thin margin. Two targets that only the project's own checks measure are missed on both revisions: the clock tree's
+insertion and skew at ss, and a register within 100 µm of each stream pin. By the specification's rule the design is
+therefore **not yet signed off**; each miss stands in signoff/pending with its figure, its cause and the attempts made.
+Release 1.1 was first declared at commit 2d70fd2 with the ECO revision failing setup and antennas; this build replaces
+that ECO revision. Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
 
 Release 1.1 keeps the pin-row floorplan of the ninth pass, in which every SRAM signal input is driven by a cell of
 its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no placer row lies
@@ -34,23 +35,23 @@ databases, unless the row says otherwise.
 
 | Target (the specification's) | Release 1.1, base | Release 1.1, ECO revision |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.116 ns | not met: -0.208 ns on the bank-read-to-update paths |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.116 ns | met: +0.008 ns, on the bank-read-to-update paths |
 | Hold 50 ps at ss and ff | met: +0.367 ns at ss, +0.109 ns at tt, +0.040 ns at ff | met: +0.371 ns at ss, +0.114 ns at tt, +0.045 ns at ff |
 | Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | the same |
 | Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) | met; port-register skew 0.242 ns at ss against 0.5 ns | met; port-register skew 0.242 ns |
 | A register within 100 µm of each stream port (the specification's budgets) | not met: 176 of 218 ports have none, the farthest 894.4 µm (`make check-ports`) | the same placement |
 | Clock skew 0.5 ns and insertion 3.0 ns (the specification's clocking section) | not met at ss: skew 0.516 ns, insertion 3.251 ns at registers and 3.213 ns at SRAM pins; ff passes (`make check-clocks`) | tree frozen from the base |
-| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +19.20 ns at ss; scan shift check passes | both timed; shift setup +18.13 ns at ss; scan shift check passes |
+| Modes: functional, scan shift at 20 MHz | both timed at ss, tt and ff; shift setup +19.20 ns at ss; scan shift check passes | both timed; shift setup +18.34 ns at ss; scan shift check passes |
 | Slew, capacitance, fanout | met at ss, tt and ff | met at ss, tt and ff |
 | About 34,000 cells, lane count set by trial synthesis | 33,862 synthesized cells with two lanes | 32,707 synthesized (patched netlist) |
 | Rectangle about 1.4:1 at 48% starting utilization | die 2,501.9 x 1,721.8 µm (1.45:1, 4.31 mm² against the bound of 4.4); 48.10% over the placer's rows, 46.02% with the pin rows | the same outline |
 | Pins: symbols west, streams east, ring north | met, by the floorplan check | unchanged |
 | Signals on met1 to met4, met5 power only | met; sign-off's routing check passes | met |
 | Routing, DRC, LVS | 0 router violations, DRC and LVS clean with the kit's decks | 0 router violations, DRC and LVS clean |
-| Static IR drop at most 2% per rail | 0.34% (6.2 mV) at the workload's 127.6 mW | 0.34% (6.2 mV) at 128.0 mW |
-| Antennas | 0 nets over the ratio | not met: 2 nets, base nets in the model's rows that the ECO's routes changed |
+| Static IR drop at most 2% per rail | 0.34% (6.2 mV) at the workload's 127.6 mW | 0.34% (6.2 mV) at 128.1 mW |
+| Antennas | 0 nets over the ratio | 0 nets over the ratio |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | 0.7294 |
-| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 222 added or moved by sign-off's count (11 resized and 67 removed beside them), frozen items hold, equivalent to the patched netlist by a full proof |
+| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 275 added or moved by sign-off's count, which leaves out the antenna diodes, and 291 by the ECO stage's count with them (18 resized and 67 removed beside them); frozen items hold; equivalent to the patched netlist by a full proof |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing. Sign-off's rtl check proves 2,836 of the 2,842 registers' next states
@@ -69,21 +70,15 @@ through detailed routing, routed repair, antenna repair, closure, fill, GDS and 
 check with chains checked by clock domain, revision 2's specification, model, RTL patch, bench and ECO stage within
 the cell limit (runs/eco_trial.rst), the integration notes, and the floorplan study with its reviews
 (doc/design_review.rst, findings C1 to C8, P1 to P6, E1, V1 to V7 and N1 to N9). Every sign-off group passes on
-release 1.1's base, antennas included, which release 1.0 left open with 187 nets, and on its ECO revision every
-group but slack and antennas. The project's own four-state reset, starting utilization and scan shift checks pass on the same
-databases.
+both revisions of release 1.1, antennas included, which release 1.0 left open with 187 nets. The project's own
+four-state reset, starting utilization and scan shift checks pass on the same databases (scan shift on both).
 
 Open:
 
-- The ECO revision's setup and antennas (`rans_enc-eco:slack`, `rans_enc-eco:antenna`). On release 1.1's base the
-  ECO stage stays within the cell limit and routes clean, but its bank-read-to-update paths miss by 0.208 ns at ss,
-  and two base nets in the model's rows that its routes changed are over the antenna ratio, which the stage's diode
-  rounds, limited to its own nets, leave alone. On the first ECO run on this base (-0.436 ns) the worst path left
-  bank 1's `dout1[2]` through four repair buffers that the base placed on its long wire (0.95 ns) and ended in the
-  revision-2 cells (1.22 ns), against the 0.869 ns that the base keeps there; the stage may only size up its own
-  cells. On the tenth pass's first base, with 1.008 ns there,
-  the same stage ended at +0.163 ns (runs/tenth_pass.rst). The next attempt is to repair the base's read wire ahead
-  of the ECO, or to let the ECO buffer its own nets.
+- The ECO revision's setup margin is +0.008 ns. The ECO stage splits the revision-2 multiplexers on the failing
+  paths into NAND2 levels and sizes the base gates on them (runs/eco_selects.rst). Its detailed routing is not exactly
+  repeatable: two runs of the same commit from the same databases ended at +0.008 and +0.016 ns, so a rebuild can land
+  a few tens of picoseconds either side.
 - Clock insertion and skew (review C5, P3, V4). On release 1.1 the tree reaches 3.251 ns at the registers at ss
   with 0.516 ns of skew, and banks 2 and 3's clk1 pins stand 1.148 and 1.214 ns before the registers' mean against
   their planned 0.600 ns; ff passes, and sign-off's own clock group (port-register skew, clock slew) passes. Release
@@ -97,8 +92,10 @@ Open:
 - Port registers (F9, P4, V5). 176 of the 218 stream ports that end on a register have none within 100 µm on
   release 1.1. Fixed beside their pins before global placement (runs/pin_row_trials.rst, trials s9a and vB), they
   drew the stream units and the lanes' ends to the die edges, made the tree 0.3 to 0.45 ns later and doubled the
-  overflow at the west end, so the flow leaves them to the placer; `make check-ports` measures the rule on the final
-  database. The ready inputs and the symbol controls have no register of their own by the RTL.
+  overflow at the west end. Moved beside their pins after the first legalization (runs/port_register_moves.rst),
+  198 of 218 met the rule and the tree stayed as early, but the global route's overflow rose from 380 to 1,552 in
+  the edge columns, where the registers' nets run back into the units. The flow leaves them to the placer, and
+  `make check-ports` measures the rule on the final database. The ready inputs and the symbol controls have no register of their own by the RTL.
 - Equivalence to the RTL is not a full proof for six registers (above).
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
@@ -124,7 +121,7 @@ Open:
 | `make own-checks` | the project's own checks: four-state reset, starting utilization (over the placer's rows and over all rows), scan shift, port registers within 100 µm of their pins (`make check-ports`), clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
 | `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
-| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones and sized up where their paths need it, the changed nets routed, repaired on their extracted parasitics and routed again, two antenna rounds on the ECO's own nets, a last repair on the extracted final wires, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
+| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones, the multiplexers on failing paths split into NAND2 levels and the new cells and the base gates on failing paths sized up, the changed nets routed, then twice (three times where the second leaves a failing path) repaired on their extracted parasitics, routed again and given diodes on every net over the antenna ratio, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
 | `make eco-views` | the ECO revision's hand-off views under build/eco/final, by the base's scripts |
 | `make eco-gds`, `make eco-timing` | the ECO revision's GDS, and setup and hold of the base and the ECO in both modes at ss and ff on extracted parasitics, with the bank-read-to-update paths |
 | `make eco-trial` | the same takeover, placement and repair on an unrouted base (`ECO_TRIAL_BASE`, the global route's by default), timed on global-route parasitics, into build/eco/trial |
