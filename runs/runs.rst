@@ -699,7 +699,7 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 0 antenna nets
      - 284,288
      - Eleventh pass
-   * - eleventh pass, ECO revision (release 1.1)
+   * - eleventh pass, ECO revision (release 1.1 as first declared)
      - 1f0830c (first run at 0b6a9b8 with a Booth-encoded patched netlist: -0.436, 8 registers undecided)
      - sign-off of the ECO revision: SIGNOFF OPEN (slack, antenna)
      - -0.208 at sign-off
