@@ -19,13 +19,14 @@ Cause
 On the release's ECO database the worst path leaves bank 1's ``dout1[2]``,
 crosses the block to the west end of the lower channel through four repair
 buffers and a buf_16 (1.32 ns), runs through the base's update cone, and ends
-in the revision-2 cells::
+in the revision-2 cells (fanout, capacitance, slew, delay and time, from
+``report_checks`` on its SPEF)::
 
-    0.361   14.193 v u_model/_4970_/X (sky130_fd_sc_hd__and2_4)
-    0.624   14.818 v u_model/eco_3204_/X (sky130_fd_sc_hd__mux2_4)
-    0.403   15.225 ^ u_model/eco_2348_/Y (sky130_fd_sc_hd__a22oi_4)
-    0.211   15.437 v u_model/eco_2349_/Y (sky130_fd_sc_hd__nand3_2)
-                    -0.208   slack (VIOLATED)
+         1    0.011    0.065    0.361   14.193 v u_model/_4970_/X (sky130_fd_sc_hd__and2_4)
+         3    0.042    0.171    0.624   14.818 v u_model/eco_3204_/X (sky130_fd_sc_hd__mux2_4)
+         1    0.016    0.302    0.403   15.225 ^ u_model/eco_2348_/Y (sky130_fd_sc_hd__a22oi_4)
+         1    0.005    0.130    0.211   15.437 v u_model/eco_2349_/Y (sky130_fd_sc_hd__nand3_2)
+                                        -0.208   slack (VIOLATED)
 
 The multiplexer on u[1], which the ECO's synthesis maps apart so that u[1]
 adds one level, takes 0.62 ns into 0.042 pF. Three trials on that database, in
@@ -155,7 +156,7 @@ SIGNOFF_FLAGS="--record -j 8"`` in the release clone::
 
     PASS  antenna      1 of 1 items passed, 67 s
     PASS  frozen       5 of 5 items passed, 114 s
-    figures: ... cell_area_um2=2.8605e+05 ... power_mw=128.07 period_ns=13.333 setup_slack_ns=0.007793 hold_slack_ns=0.045307 ... eco_cells_added_moved=275 eco_cells_resized=18 eco_cells_removed=67
+    figures: bench_symbols_per_lane_cycle=0.7294 synth_cells=32707 die_area_um2=4.3077e+06 core_area_um2=4.0571e+06 cell_area_um2=2.8605e+05 wire_length_um=2.7128e+06 power_mw=128.07 period_ns=13.333 setup_slack_ns=0.007793 hold_slack_ns=0.045307 timed_endpoints=13064 exceptions=12 excepted_endpoints=1296 max_delays_ns=63.333 eco_cells_added_moved=275 eco_cells_resized=18 eco_cells_removed=67
     SIGNOFF PASS rans_enc-eco: 30 passed; not applicable: rebuilt, levels, faults, record
     CHECK scan PASS
 
@@ -184,7 +185,8 @@ SIGNOFF_FLAGS="--record -j 8"`` in the release clone::
      - 285,813
      - 286,046
 
-Sign-off's count leaves the antenna diodes out; the stage's own count, with
-them, is the one that its split budget holds under 300. Setup passes by
+Sign-off's count leaves the antenna diodes out: e4 placed 16 diodes, and the
+stage's own count, with them, is 291. The split budget holds that count under
+300. Setup passes by
 8 ps, so the margin is thin, and the router's spread above is of the same
 order: a rebuild may land on either side of zero.

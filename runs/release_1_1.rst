@@ -53,7 +53,7 @@ shift pass; the clock check (skew 0.516 ns, insertion 3.251 ns at ss) and the
 port-register check (176 of 218 ports) fail::
 
     CHECK ports FAIL: 176 stream ports have no register within 100 um, the farthest 894.4 um (s_ret_tdata[43])
-    CHECK clocks FAIL: func slow: core_clk skew 0.516 ns over 2609 registers, limit 0.500; core_clk insertion 3.251 ns at flops, limit 3.000; ...
+    CHECK clocks FAIL: func slow: core_clk skew 0.516 ns over 2609 registers, limit 0.500; core_clk insertion 3.251 ns at flops, limit 3.000; core_clk insertion 3.213 ns at macros, limit 3.000; core_clk u_model/u_bank2.u_macro/clk1 -1.148 ns from the registers' mean 3.087, planned -0.600, limit 0.500; core_clk u_model/u_bank3.u_macro/clk1 -1.214 ns from the registers' mean 3.087, planned -0.600, limit 0.500
 
 ECO revision
 ~~~~~~~~~~~~
@@ -71,7 +71,7 @@ release run:
 The release run passes every group, and compares the lock and the recorded
 figures too::
 
-    figures: ... cell_area_um2=2.8605e+05 wire_length_um=2.7128e+06 power_mw=128.07 period_ns=13.333 setup_slack_ns=0.007793 hold_slack_ns=0.045307 ... eco_cells_added_moved=275 ...
+    figures: bench_symbols_per_lane_cycle=0.7294 synth_cells=32707 die_area_um2=4.3077e+06 core_area_um2=4.0571e+06 cell_area_um2=2.8605e+05 wire_length_um=2.7128e+06 power_mw=128.07 period_ns=13.333 setup_slack_ns=0.007793 hold_slack_ns=0.045307 timed_endpoints=13064 exceptions=12 excepted_endpoints=1296 max_delays_ns=63.333 eco_cells_added_moved=275 eco_cells_resized=18 eco_cells_removed=67
     SIGNOFF PASS rans_enc-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 The scan shift check passes through the ECO database.
