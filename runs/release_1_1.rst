@@ -30,8 +30,31 @@ ran again. Then:
   build/signoff/release`` and ``signoff run signoff/rans_enc.toml --release -j 6
   -D revision=eco -D eco_build=build/eco --out build/signoff/release-eco``.
 
-No stage ran from a clean checkout in this release. Every database came from a
-stage whose input hashes match the committed files.
+The release's databases came from stages whose input hashes match the
+committed files, not from a clean checkout. A ``make signoff THREADS=4
+ROUTE_THREADS=8`` from a clean clone of commit 37b30ca then ran beside this
+record. It wrote databases identical byte for byte (md5) to the release
+build's through the third routed repair. The antenna stage's database differed
+in its bytes, and the closure stage printed the same figures::
+
+    closure: ROUTER VIOLATIONS 0, antenna nets 0 (reports build/closure/drc.rpt and build/closure/antennas.rpt)
+    closure: slow setup WNS 0.069 ns TNS 0.000 ns, hold WNS 0.371 ns TNS 0.000 ns
+    closure: fast setup WNS 3.263 ns TNS 0.000 ns, hold WNS 0.045 ns TNS 0.000 ns
+
+On that clean build the base's release run and the project's own checks gave
+the same results as below::
+
+    SIGNOFF PASS rans_enc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    own checks: 2 failed
+
+Its ECO stage was stopped for the end of the session before the ECO
+revision's views and sign-off, so the ECO revision has not been signed off
+from a clean checkout. Its ECO stage read
+-0.040 ns after the second repair and was in its third round, at 298 cells by
+its own count, when it was stopped::
+
+    eco: after the second repair, slow setup WNS -0.040 ns
+    eco: ECO CELLS added 282, removed 67, resized 22, moved 0, resized and moved 16, added or moved 298
 
 Base revision
 ~~~~~~~~~~~~~

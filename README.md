@@ -17,7 +17,10 @@ a thin margin. Two targets that only the project's own checks measure are missed
 insertion and skew at ss, and a register within 100 µm of each stream pin. By the specification's rule the design is
 therefore **not yet signed off**; each miss stands in signoff/pending with its figure, its cause and the attempts made.
 Release 1.1 was first declared at commit 2d70fd2 with the ECO revision failing setup and antennas; this build replaces
-that ECO revision. Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
+that ECO revision. The release databases come from stages whose input hashes match the committed files. A `make signoff`
+from a clean clone of commit 37b30ca rebuilt the base (identical databases through the third routed repair, the same
+closure figures) and passed the base's release run; it was stopped in the ECO stage's third round (-0.040 ns after the second, 298 cells by the stage's own count),
+so the ECO revision has not been signed off from a clean checkout. Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
 
 Release 1.1 keeps the pin-row floorplan of the ninth pass, in which every SRAM signal input is driven by a cell of
 its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no placer row lies
