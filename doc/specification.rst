@@ -977,9 +977,12 @@ multiplexer on a path under 0.1 ns of slack by two levels of NAND2 gates (a
 NAND2 of the revision-1 bit and u[1], a NAND2B of the warm-up bit and u[1],
 and a NAND2 of the two), worst path first. The multiplexer took 0.62 ns into
 0.042 pF at the slow corner, and the two levels take about 0.3 ns. Each split
-costs two cells, so the split stops at 262 new cells, which leaves room under
-the limit of 300 for the antenna diodes and the resized cells that
-legalization moves. The same repair may also size up the base gates on a
+costs two cells, so the split stops where sign-off's count of added and moved
+cells (antenna diodes aside) reaches 288, which leaves 12 of the limit of 300
+for the resized cells that later legalization moves. Repair takes slew and
+capacitance to 80% of their limits, because each split puts two loads a bit on
+the select net and the placement estimate of that net fell short of its routed
+wires. The same repair may also size up the base gates on a
 failing path, since the ECO's wires load some of them more than the base did. The records
 equal those of the rule in *rans_enc interface*, section Revision 2, for every
 word that the block can write. A word written any other way would be updated

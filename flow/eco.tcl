@@ -357,21 +357,37 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Count the cells as sign-off counts them
+# Sign-off's figure counts the added cells and the base cells that moved, resized or not, and leaves the
+# antenna diodes out, as it does fill.
+proc signoff_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells $name]} {
+            if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+                incr count
+            }
+            continue
+        }
+        lassign [dict get $::cells $name] master x y orient
+        if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # Split the slow selects into two levels of NAND gates
 # The final select of each moved bit is a mux2, which took 0.62 ns into 0.042 pF at the slow corner on the
 # eleventh pass, and two NAND2 levels take about half of that. Each new mux2 on a path under the slack limit
 # becomes NAND2(NAND2(A1, S), NAND2B(S, A0)), two cells more, where the NAND2B's inverted input takes the
-# select. The worst paths go first, and the split stops where the ECO would have more than eco_cell_budget
-# new cells, which leaves room under the limit of 300 for the diodes and the cells that legalization moves.
-set eco_cell_budget 262
+# select. The worst paths go first, and the split stops where sign-off would count more than eco_cell_budget
+# cells added or moved, which leaves 12 of the limit of 300 for resized cells that later legalization moves.
+set eco_cell_budget 288
 proc split_slow_selects {label slack_limit} {
     set block [ord::get_db_block]
-    set new_cells 0
-    foreach inst [$block getInsts] {
-        if {![dict exists $::cells [$inst getName]]} {
-            incr new_cells
-        }
-    }
+    set new_cells [signoff_count]
     set muxes [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 \
         -slack_max $slack_limit -scenes slow] {
@@ -420,7 +436,7 @@ proc split_slow_selects {label slack_limit} {
         incr split
         puts [format "%s: %s, %s split at %.3f ns" $::stage $label $name $slack]
     }
-    puts "$::stage: $label, $split selects split into NAND gates, $new_cells new cells"
+    puts "$::stage: $label, $split selects split into NAND gates, $new_cells cells added or moved by sign-off's count"
 }
 
 # Repair the new paths
@@ -474,7 +490,11 @@ proc repair_new_paths {label} {
     puts "$::stage: $label, repair may change [dict size $free_cells] cells"
     report_update_paths "$label, before repair"
     split_slow_selects $label 0.1
-    repair_design -max_utilization 85
+
+    # Repair slew and capacitance to 80% of their limits
+    # The split gives each select net two loads a bit, and its placement estimate fell short of its routed
+    # wires (run e5c: the u[1] tap of the model at 362 fF against 353 fF, 68 pins at 1.612 ns against 1.5 ns).
+    repair_design -max_utilization 85 -slew_margin 20 -cap_margin 20
 
     # Free the base cells on the failing paths for sizing
     # The base keeps no failing path, so every path under 0 ns runs through the ECO. Its base gates were sized
@@ -568,7 +588,8 @@ proc count_changes {} {
     }
     set removed [expr {[dict size $::cells] + $inserted - [llength [$block getInsts]]}]
     puts "$::stage: ECO CELLS added $inserted, removed $removed, resized $resized, moved $moved,\
-        resized and moved $resized_moved, added or moved [expr {$inserted + $moved + $resized_moved}]"
+        resized and moved $resized_moved, added or moved [expr {$inserted + $moved + $resized_moved}],\
+        [signoff_count] by sign-off's count"
     if {$moved} {
         error "$::stage: legalization moved $moved unchanged cells: [join [lrange $moved_names 0 9] {, }]"
     }
@@ -819,7 +840,8 @@ if {!$bounded} {
     repair_eco_antennas "ECO routed again"
 
     # Repair a third time where the final wires still fail
-    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns. The wires are extracted
+    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns, and on run e5c a select
+    # net over its slew and capacitance limits. The wires are extracted
     # in a session of their own, since extraction drops the router's patches, and the sign-off routing
     # check then found 1,743 met3 areas under the minimum.
     write_db $out/second_route.odb
@@ -827,8 +849,12 @@ if {!$bounded} {
     if {![regexp {eco_check: slow setup WNS (-?[0-9.]+) ns} $check_log -> worst]} {
         error "$stage: the setup check of the second repair printed no slack"
     }
-    puts [format "%s: after the second repair, slow setup WNS %.3f ns" $stage $worst]
-    if {$worst < 0} {
+    if {![regexp {eco_check: (\d+) slew and (\d+) capacitance violations} $check_log -> slew capacitance]} {
+        error "$stage: the electrical check of the second repair printed no counts"
+    }
+    puts [format "%s: after the second repair, slow setup WNS %.3f ns, %d slew and %d capacitance violations" \
+        $stage $worst $slew $capacitance]
+    if {$worst < 0 || $slew || $capacitance} {
         repair_routed "ECO routed a third time" third_route_
         repair_eco_antennas "ECO routed a third time"
     }

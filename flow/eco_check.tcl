@@ -1,4 +1,4 @@
-# ECO setup check
+# ECO setup and electrical check
 source flow/settings.tcl
 source flow/checks.tcl
 set_thread_count $threads
@@ -28,3 +28,7 @@ write_spef $spef
 read_spef $spef
 report_parasitic_annotation
 puts [format "eco_check: slow setup WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Count the slew and capacitance violations
+report_check_types -max_slew -max_capacitance -violators
+puts "eco_check: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
