@@ -978,8 +978,10 @@ NAND2 of the revision-1 bit and u[1], a NAND2B of the warm-up bit and u[1],
 and a NAND2 of the two), worst path first. The multiplexer took 0.62 ns into
 0.042 pF at the slow corner, and the two levels take about 0.3 ns. Each split
 costs two cells, so the split stops where sign-off's count of added and moved
-cells (antenna diodes aside) reaches 288, which leaves 12 of the limit of 300
-for the resized cells that later legalization moves. Repair takes slew and
+cells (antenna diodes aside) reaches 282, which leaves 18 of the limit of 300
+for the buffers and the moved resized cells of later repairs. Where the
+routed wires still fail after the second routed repair, up to two more rounds
+run while that count stays at 296 or below. Repair takes slew and
 capacitance to 80% of their limits, because each split puts two loads a bit on
 the select net and the placement estimate of that net fell short of its routed
 wires. The same repair may also size up the base gates on a

@@ -383,8 +383,9 @@ proc signoff_count {} {
 # eleventh pass, and two NAND2 levels take about half of that. Each new mux2 on a path under the slack limit
 # becomes NAND2(NAND2(A1, S), NAND2B(S, A0)), two cells more, where the NAND2B's inverted input takes the
 # select. The worst paths go first, and the split stops where sign-off would count more than eco_cell_budget
-# cells added or moved, which leaves 12 of the limit of 300 for resized cells that later legalization moves.
-set eco_cell_budget 288
+# cells added or moved. The 18 cells left of the limit of 300 are for later repairs, which add buffers and
+# resized cells that legalization moves (run e6: 13 in three rounds after its split stopped at 287).
+set eco_cell_budget 282
 proc split_slow_selects {label slack_limit} {
     set block [ord::get_db_block]
     set new_cells [signoff_count]
@@ -828,7 +829,7 @@ proc repair_eco_antennas {label} {
     }
 }
 
-# Repair timing and antennas twice on the routed wires
+# Repair timing and antennas at least twice on the routed wires
 # On the sixth pass the ECO's update paths read +0.178 ns after the second repair and -0.019 ns once the
 # rerouted and repaired nets were extracted, so the second repair reads the wires that the first one left.
 # The antenna rounds follow each repair, since a repair reroutes nets too (eleventh pass: two nets over the
@@ -839,24 +840,34 @@ if {!$bounded} {
     repair_routed "ECO routed again" second_route_
     repair_eco_antennas "ECO routed again"
 
-    # Repair a third time where the final wires still fail
-    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns, and on run e5c a select
-    # net over its slew and capacitance limits. The wires are extracted
-    # in a session of their own, since extraction drops the router's patches, and the sign-off routing
-    # check then found 1,743 met3 areas under the minimum.
-    write_db $out/second_route.odb
-    set check_log [exec env ECO_CHECK_DB=$out/second_route.odb openroad -no_init -exit flow/eco_check.tcl 2>@ stderr]
-    if {![regexp {eco_check: slow setup WNS (-?[0-9.]+) ns} $check_log -> worst]} {
-        error "$stage: the setup check of the second repair printed no slack"
-    }
-    if {![regexp {eco_check: (\d+) slew and (\d+) capacitance violations} $check_log -> slew capacitance]} {
-        error "$stage: the electrical check of the second repair printed no counts"
-    }
-    puts [format "%s: after the second repair, slow setup WNS %.3f ns, %d slew and %d capacitance violations" \
-        $stage $worst $slew $capacitance]
-    if {$worst < 0 || $slew || $capacitance} {
-        repair_routed "ECO routed a third time" third_route_
-        repair_eco_antennas "ECO routed a third time"
+    # Repair up to twice more while the final wires still fail
+    # On the eleventh pass's base the second repair left one endpoint at -0.004 ns, on run e5c a select net
+    # was over its slew and capacitance limits, and on run e6 the third repair started from -0.034 ns. The wires
+    # are extracted in a session of their own, since extraction drops the router's patches, and the sign-off
+    # routing check then found 1,743 met3 areas under the minimum. A round starts only while sign-off's count
+    # leaves 4 cells of the limit for its buffers and moved cells (run e6: 3 cells a round).
+    set repairs {{} {} second third fourth}
+    set repair 2
+    while 1 {
+        set check_db $out/[lindex $repairs $repair]_route.odb
+        write_db $check_db
+        set check_log [exec env ECO_CHECK_DB=$check_db openroad -no_init -exit flow/eco_check.tcl 2>@ stderr]
+        if {![regexp {eco_check: slow setup WNS (-?[0-9.]+) ns} $check_log -> worst]} {
+            error "$stage: the setup check of the [lindex $repairs $repair] repair printed no slack"
+        }
+        if {![regexp {eco_check: (\d+) slew and (\d+) capacitance violations} $check_log -> slew capacitance]} {
+            error "$stage: the electrical check of the [lindex $repairs $repair] repair printed no counts"
+        }
+        puts [format "%s: after the %s repair, slow setup WNS %.3f ns, %d slew and %d capacitance violations" \
+            $stage [lindex $repairs $repair] $worst $slew $capacitance]
+        if {$worst >= 0 && !$slew && !$capacitance} break
+        if {$repair == 4 || [signoff_count] > 296} {
+            puts "$stage: no repair round left, with [signoff_count] cells by sign-off's count"
+            break
+        }
+        incr repair
+        repair_routed "ECO routed a [lindex $repairs $repair] time" [lindex $repairs $repair]_route_
+        repair_eco_antennas "ECO routed a [lindex $repairs $repair] time"
     }
 }
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]
