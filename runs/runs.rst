@@ -739,3 +739,43 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 0 antenna nets
      - 286,046
      - ECO revision on the eleventh pass's base: split selects
+   * - ECO stage e5a and e5c on the eleventh pass's base: budget of 288 on sign-off's count, e5c with pin swaps
+     - working tree
+     - ECO stage; e5c also sign-off's frozen, timing and antenna groups
+     - +0.057 and +0.058 in the stage
+     - 0
+     - +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - 0 antenna nets; e5c fails sign-off's electrical group (68 slew pins, 2 capacitance)
+     - n/a
+     - ECO revision: split budget on sign-off's count
+   * - ECO stage e6 on the eleventh pass's base: 80% slew and capacitance margins, electrical check
+     - a20e236
+     - ECO stage, third round; sign-off's frozen, timing and antenna groups pass
+     - +0.0615 at sign-off (-0.034 after the second repair)
+     - 0
+     - +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - 0 antenna nets; 300 cells by sign-off's count
+     - n/a
+     - ECO revision: split budget on sign-off's count
+   * - ECO stage e7 on the eleventh pass's base: budget 282, up to four routed repairs
+     - 3215d77
+     - ECO stage, third round; sign-off's frozen, timing and antenna groups pass
+     - +0.0220 at sign-off (-0.042 after the second repair)
+     - 0
+     - +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - 0 antenna nets; 291 cells by sign-off's count
+     - n/a
+     - ECO revision: split budget on sign-off's count
+   * - release 1.1, built by make signoff in a clean clone (make views at 8569281, make signoff at 3215d77)
+     - 3215d77
+     - sign-off and release run of both revisions: SIGNOFF PASS on both
+     - base +0.116, ECO revision +0.0097 at sign-off
+     - 0
+     - base +0.367 at ss, +0.040 at ff; ECO revision +0.371 at ss, +0.045 at ff
+     - router 0 violations
+     - 0 (kit deck); LVS clean; 0 antenna nets on both
+     - 284,288 and 286,196
+     - Release 1.1

@@ -9,18 +9,20 @@ SRAM macros) at 75 MHz, with its configuration and counters on the chip's 20 MHz
 
 ![routed layout of the eleventh pass, release 1.1's base](runs/images/route_eleventh.png)
 
-Release 1.1 hands over both revisions from the eleventh pass (runs/eleventh_pass.rst): the base built by the flow of
-commit 1f0830c, and the ECO revision rebuilt on that base by the ECO stage of commit cbad46f (runs/eco_selects.rst).
-`signoff run` gives **SIGNOFF PASS** for the base (`rans_enc`) and for the ECO revision (`rans_enc-eco`), and the release
-run (`--release`) passes for both at commit 717211b (runs/release_1_1.rst). The ECO revision's setup slack is +0.008 ns,
-a thin margin. Two targets that only the project's own checks measure are missed on both revisions: the clock tree's
-insertion and skew at ss, and a register within 100 µm of each stream pin. By the specification's rule the design is
-therefore **not yet signed off**; each miss stands in signoff/pending with its figure, its cause and the attempts made.
-Release 1.1 was first declared at commit 2d70fd2 with the ECO revision failing setup and antennas; this build replaces
-that ECO revision. The release databases come from stages whose input hashes match the committed files. A `make signoff`
-from a clean clone of commit 37b30ca rebuilt the base (identical databases through the third routed repair, the same
-closure figures) and passed the base's release run; it was stopped in the ECO stage's third round (-0.040 ns after the second, 298 cells by the stage's own count),
-so the ECO revision has not been signed off from a clean checkout. Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
+Release 1.1 hands over both revisions as built by `make signoff` in a clean clone of main. The base comes from the
+flow of the eleventh pass (runs/eleventh_pass.rst), and the ECO revision from the ECO stage of commit 3215d77, whose
+split budget counts cells as sign-off does (runs/eco_margin.rst). `signoff run` gives **SIGNOFF PASS** for the base
+(`rans_enc`) and for the ECO revision (`rans_enc-eco`), and the release run (`--release`) passes for both on the same
+build (runs/release_1_1.rst). The clone ran `make views` at commit 8569281 and then `make signoff` at commit 3215d77,
+which changes only the ECO stage's scripts and documents, so no base stage ran again. The base's databases are
+identical (md5) to those of an earlier clean build of commit 37b30ca. The ECO revision's setup slack is +0.010 ns, a
+thin margin, and its detailed routing is not exactly repeatable. Two targets that only the project's own checks
+measure are missed on both revisions: the clock tree's insertion and skew at ss, and a register within 100 µm of each
+stream pin. By the specification's rule the design is therefore **not yet signed off**. Each miss stands in
+signoff/pending with its figure, its cause and the attempts made. Release 1.1 was first declared at commit 2d70fd2
+with the ECO revision failing setup and antennas, and then at 122e391 with an ECO revision that passed at +0.008 ns
+on a base built from stages that matched the committed files but not from a clean clone. This build replaces both.
+Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
 
 Release 1.1 keeps the pin-row floorplan of the ninth pass, in which every SRAM signal input is driven by a cell of
 its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no placer row lies
@@ -33,12 +35,12 @@ reverse buffers' write ports (runs/floorplan_study.rst).
 
 ## Targets and results
 
-Figures are from the release runs of release 1.1 (runs/release_1_1.rst) and from `make own-checks` on the same
-databases, unless the row says otherwise.
+Figures are from the release runs of release 1.1 and from the project's own checks in the same `make signoff`
+(runs/release_1_1.rst), unless the row says otherwise.
 
 | Target (the specification's) | Release 1.1, base | Release 1.1, ECO revision |
 |---|---|---|
-| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.116 ns | met: +0.008 ns, on the bank-read-to-update paths |
+| Core clock 75 MHz (13.333 ns) at ss, 1.60 V, 100 C, 5% OCV | met: +0.116 ns | met: +0.010 ns, on the bank-read-to-update paths |
 | Hold 50 ps at ss and ff | met: +0.367 ns at ss, +0.109 ns at tt, +0.040 ns at ff | met: +0.371 ns at ss, +0.114 ns at tt, +0.045 ns at ff |
 | Setup uncertainty 400 ps (ring 1.5 ns), hold 50 ps | in the SDC of both modes; sign-off's sdc and corners checks pass | the same |
 | Port budgets (symbols 5.3 ns, records 6.0 ns, return and coded words 6.7 ns, ring 20 ns) | met; port-register skew 0.242 ns at ss against 0.5 ns | met; port-register skew 0.242 ns |
@@ -54,7 +56,7 @@ databases, unless the row says otherwise.
 | Static IR drop at most 2% per rail | 0.34% (6.2 mV) at the workload's 127.6 mW | 0.34% (6.2 mV) at 128.1 mW |
 | Antennas | 0 nets over the ratio | 0 nets over the ratio |
 | At least 0.7 symbols per cycle per lane | 0.7294 (testbench workload run); model 0.7301 | 0.7294 |
-| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 275 added or moved by sign-off's count, which leaves out the antenna diodes, and 291 by the ECO stage's count with them (18 resized and 67 removed beside them); frozen items hold; equivalent to the patched netlist by a full proof |
+| Revision 2 as an ECO: at most 300 cells added or moved, frozen floorplan, pins, grid and tree | n/a | 291 added or moved by sign-off's count, which leaves out the 16 antenna diodes (17 resized and 67 removed beside them); frozen items hold; equivalent to the patched netlist by a full proof |
 
 Slack rests on the SRAMs' typical-only Liberty with a 10% derate and is an estimate. The design is one flat level,
 so its sign-off timing is its flat timing. Sign-off's rtl check proves 2,836 of the 2,842 registers' next states
@@ -78,10 +80,12 @@ four-state reset, starting utilization and scan shift checks pass on the same da
 
 Open:
 
-- The ECO revision's setup margin is +0.008 ns. The ECO stage splits the revision-2 multiplexers on the failing
-  paths into NAND2 levels and sizes the base gates on them (runs/eco_selects.rst). Its detailed routing is not exactly
-  repeatable: two runs of the same commit from the same databases ended at +0.008 and +0.016 ns, so a rebuild can land
-  a few tens of picoseconds either side.
+- The ECO revision's setup margin is +0.010 ns. The ECO stage splits the revision-2 multiplexers on the failing
+  paths into NAND2 levels, within a budget of 282 cells by sign-off's count, and sizes the base gates on them
+  (runs/eco_selects.rst, runs/eco_margin.rst). Its detailed routing is not exactly repeatable, so each run from the
+  same base ends differently: five runs of the budget on sign-off's count ended between +0.010 and +0.062 ns in the
+  stage, two of them after a third routed repair. A rebuild can still land below zero, and the stage then runs up
+  to two more repairs while the cell count leaves room.
 - Clock insertion and skew (review C5, P3, V4). On release 1.1 the tree reaches 3.251 ns at the registers at ss
   with 0.516 ns of skew, and banks 2 and 3's clk1 pins stand 1.148 and 1.214 ns before the registers' mean against
   their planned 0.600 ns; ff passes, and sign-off's own clock group (port-register skew, clock slew) passes. Release
@@ -124,7 +128,7 @@ Open:
 | `make own-checks` | the project's own checks: four-state reset, starting utilization (over the placer's rows and over all rows), scan shift, port registers within 100 µm of their pins (`make check-ports`), clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
 | `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
-| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones, the multiplexers on failing paths split into NAND2 levels and the new cells and the base gates on failing paths sized up, the changed nets routed, then twice (three times where the second leaves a failing path) repaired on their extracted parasitics, routed again and given diodes on every net over the antenna ratio, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
+| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones, the multiplexers on failing paths split into NAND2 levels and the new cells and the base gates on failing paths sized up, the changed nets routed, then twice (up to four times while a failing path or a slew or capacitance violation is left and the cell count leaves room) repaired on their extracted parasitics, routed again and given diodes on every net over the antenna ratio, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
 | `make eco-views` | the ECO revision's hand-off views under build/eco/final, by the base's scripts |
 | `make eco-gds`, `make eco-timing` | the ECO revision's GDS, and setup and hold of the base and the ECO in both modes at ss and ff on extracted parasitics, with the bank-read-to-update paths |
 | `make eco-trial` | the same takeover, placement and repair on an unrouted base (`ECO_TRIAL_BASE`, the global route's by default), timed on global-route parasitics, into build/eco/trial |
