@@ -555,7 +555,7 @@ that covers the finding.
        the ratio after each routed repair, base nets that its routes
        changed among them, and leave none.
      - sign-off's antenna check of the ninth and eleventh passes and of the
-       ECO revision (runs/eco_selects.rst)
+       ECO revision (runs/eco_selects.rst, runs/release_1_1.rst)
    * - V2
      - No cell stood at an SRAM pin: the 64 inputs that failed on met4 alone
        were driven from 108 to 1,144 µm away.
