@@ -106,6 +106,13 @@ Runs
      - +0.010
      - 291
      - all: PASS, +0.0097 ns (runs/release_1_1.rst)
+   * - second clean build
+     - 3215d77
+     - the same, in a fresh clone on a base identical to the release build's
+     - -0.042, so a third round
+     - +0.022
+     - 291
+     - stopped in the base's sign-off at the end of the session
 
 E5a and e5c show that the larger budget is what gained the margin: at their
 first routed repair every multiplexer on a failing path was split, and the
@@ -129,6 +136,21 @@ the first route left every run at +0.077 or +0.078 ns on the placement
 estimates of its changed nets (the base's own worst path), and the next route
 read -0.178 to -0.365 ns. The repair after the second route left +0.038 to
 +0.078 ns, and the next route read -0.042 to +0.066 ns.
+
+A second ``make signoff`` from a fresh clone of commit 3215d77 rebuilt the
+base into databases identical (md5) to the release build's, and its ECO stage
+then printed exactly e7's lines, not the release build's, from the first
+detailed route on (``ECO routed, before its repair, slow setup WNS -1.158
+ns``, against -1.220 ns on the release build). The ECO stage therefore parts
+between runs from identical databases, as e3 and e3b did
+(runs/eco_selects.rst)::
+
+    eco: after the second repair, slow setup WNS -0.042 ns, 0 slew and 0 capacitance violations
+    eco: after the third repair, slow setup WNS 0.022 ns, 0 slew and 0 capacitance violations
+    eco: ECO on extracted parasitics, slow setup WNS 0.022 ns, hold WNS 0.371 ns
+
+That build was stopped during the base's sign-off run, at the end of the
+session, so its ECO revision has no sign-off run.
 
 Not checked: the trials ran sign-off's frozen, timing and antenna groups
 only. The release build ran every group, and its release run passed.

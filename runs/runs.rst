@@ -779,3 +779,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 (kit deck); LVS clean; 0 antenna nets on both
      - 284,288 and 286,196
      - Release 1.1
+   * - second clean build of release 1.1 (fresh clone, make signoff at 3215d77)
+     - 3215d77
+     - ECO stage after a third round; stopped in the base's sign-off run at the end of the session
+     - ECO revision +0.022 in the stage (-0.042 after the second repair)
+     - 0
+     - +0.371 at ss, +0.045 at ff (stage)
+     - router 0 violations
+     - 0 antenna nets; 291 cells by sign-off's count
+     - n/a
+     - ECO revision: split budget on sign-off's count

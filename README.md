@@ -82,9 +82,9 @@ Open:
 
 - The ECO revision's setup margin is +0.010 ns. The ECO stage splits the revision-2 multiplexers on the failing
   paths into NAND2 levels, within a budget of 282 cells by sign-off's count, and sizes the base gates on them
-  (runs/eco_selects.rst, runs/eco_margin.rst). Its detailed routing is not exactly repeatable, so each run from the
-  same base ends differently: five runs of the budget on sign-off's count ended between +0.010 and +0.062 ns in the
-  stage, two of them after a third routed repair. A rebuild can still land below zero, and the stage then runs up
+  (runs/eco_selects.rst, runs/eco_margin.rst). Its detailed routing is not exactly repeatable, so runs from identical
+  databases can end differently: six runs of the budget on sign-off's count ended between +0.010 and +0.062 ns in the
+  stage, three of them after a third routed repair. A rebuild can still land below zero, and the stage then runs up
   to two more repairs while the cell count leaves room.
 - Clock insertion and skew (review C5, P3, V4). On release 1.1 the tree reaches 3.251 ns at the registers at ss
   with 0.516 ns of skew, and banks 2 and 3's clk1 pins stand 1.148 and 1.214 ns before the registers' mean against
