@@ -2,8 +2,8 @@ Release 1.1
 ===========
 
 Release 1.1 hands over both revisions as one ``make signoff`` built them in a
-clean clone of main under /var/cache, with ``../shared/lock`` in place so that
-the lock check compares the limits. The base comes from the flow of the
+clean clone of main under /var/cache, with a copy of the locked limits beside
+the clone so that the lock check compares them. The base comes from the flow of the
 eleventh pass (runs/eleventh_pass.rst) and the ECO revision from the ECO stage
 of commit 3215d77 (runs/eco_margin.rst). Sign-off passes on both revisions, in
 the full run and in the release run. The project's own clock check and
