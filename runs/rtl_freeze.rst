@@ -26,3 +26,37 @@ The units' ports and the top level's ports are unchanged. From this commit on,
 a change to rtl/ needs a reason from a report, a review finding or a failing
 test, written in its commit message, and must keep the stored port checksums
 unless the change of cycle behaviour is itself the reason.
+
+Change after freeze: the lower record's pad bit
+-----------------------------------------------
+
+Sign-off's rtl check on release 1.1 proved 2,836 of 2,842 registers of each
+revision and left six to random cycles::
+
+    not a full proof: 6 of 8857 compare points rest on 20000 random cycles (u_record_packer.pending_record[22], u_record_packer.queue[0][22], u_record_packer.queue[1][22] and 3 more)
+
+Bit 22 of a record is the pad flag, which only the packer sets, and only in the
+upper record of a beat. The packer still took bit 22 of both incoming records
+into ``pending_record`` and into the lower half of each queue entry, so those
+six registers only ever loaded 0. They have no reset, synthesis removed them,
+and the check could not decide their next state from an unknown start. The
+packer now takes records as 22 bits and writes a constant 0 as the lower
+record's bit 22, so a queue entry is 45 bits. The port behaviour is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run --only lock,design,bench,coverage,mutants``
+     - all pass, every run's port checksums equal to the stored ones,
+       ``bench_symbols_per_lane_cycle`` 0.7294, the same three survivors
+   * - ``signoff run -D revision=eco --only bench`` after ``make eco-synth``
+     - 16 of 16 items pass, eco/rtl.patch applies unchanged
+   * - ``make check-xreset`` on the synthesized netlist
+     - passes, 18,500 core cycles without an unknown control output
+   * - ``signoff run --only rtl`` on the new netlist after the scan stage
+     - 6 of 6 items pass, with no register left to random cycles
+   * - synthesis
+     - 33,945 cells, 2,721,840 µm² with the macros (33,872 cells and
+       2,722,054 µm² before)
