@@ -14,6 +14,9 @@ run_check clocks {
     if {![info exists bank_clock_advance] || ![dict exists $bank_clock_advance $corner]} {
         error "flow/settings.tcl plans no bank clock advance for the $corner corner"
     }
+    if {![info exists bank_clock_tolerance] || ![dict exists $bank_clock_tolerance $corner]} {
+        error "flow/settings.tcl gives no bank clock tolerance for the $corner corner"
+    }
 
     # Read the corner's views and the database
     set libraries [dict create slow $slow_lib fast $fast_lib]
@@ -114,11 +117,13 @@ run_check clocks {
             if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
                 lappend macros $arrival
                 set offset 0.0
+                set limit $max_macro_offset
                 if {[string match $bank_instances [get_full_name [$pin instance]]]} {
                     set offset [expr {0.0 - [dict get $bank_clock_advance $corner]}]
+                    set limit [dict get $bank_clock_tolerance $corner]
                     incr banks
                 }
-                lappend planned [list [get_full_name $pin] $arrival $offset]
+                lappend planned [list [get_full_name $pin] $arrival $offset $limit]
             } else {
                 lappend flops $arrival
             }
@@ -147,14 +152,14 @@ run_check clocks {
             }
             if {$kind eq "macros"} {
                 foreach item $planned {
-                    lassign $item name arrival offset
+                    lassign $item name arrival offset limit
                     set off [expr {$arrival - $mean - $offset}]
                     puts $table [format "%s pin %s %.3f %.3f %.3f" $clock_name $name $arrival $offset $off]
                     puts [format "clocks: %s %s %s %s at %.3f ns, planned %+.3f from the mean, off by %+.3f" $mode \
                         $corner $clock_name $name $arrival $offset $off]
-                    if {abs($off) > $max_macro_offset} {
+                    if {abs($off) > $limit} {
                         lappend problems [format "%s %s %+.3f ns from the registers' mean %.3f, planned %+.3f, limit %.3f" \
-                            $clock_name $name [expr {$arrival - $mean}] $mean $offset $max_macro_offset]
+                            $clock_name $name [expr {$arrival - $mean}] $mean $offset $limit]
                     }
                 }
             }

@@ -24,7 +24,11 @@ short rows above the clock pin) by a reviewer who had no part in it. V1 to V7
 come from a review of release 1.0 (the sixth to eighth passes, the layout and
 the pending list), and N1 to N9 from a review of the floorplan revision that
 answers it (pin rows and pin cells at the SRAM pins, port registers beside
-their pins, runs/pin_row_trials.rst) by a reviewer who had no part in it. F1 to F10 are
+their pins, runs/pin_row_trials.rst) by a reviewer who had no part in it. W1 to W5
+come from a review of release 1.1 (its records, the pending list, the layout and
+one ``make signoff`` of commit fdd629a in a clean clone), and B1 to B6 from a
+review of the bank clock plan that answers W2 (specification, sections Clocking
+and Timing budgets at the slow corner) by a reviewer who had no part in it. F1 to F10 are
 open unless their row says otherwise. Placements 9 and 13 carry part
 of the fixes for F1, F2 and F4. The specification
 carries every fix. The last column names the testbench run, check or flow run
@@ -704,4 +708,117 @@ that covers the finding.
        figures.
      - minor
      - Fixed.
+     - reading
+   * - W1
+     - Sign-off's rtl check left six registers of both revisions to 20,000
+       random cycles: the record packer's copies of the lower record's bit 22
+       (``pending_record[22]``, ``queue[0][22]`` to ``queue[4][22]``). Bit 22
+       is the pad flag, which the packer sets only in a beat's upper record,
+       so these registers only ever loaded 0, had no reset, and synthesis
+       removed them, which left the check an unknown start to prove against.
+     - serious
+     - Fixed in the RTL after freeze (runs/rtl_freeze.rst): records enter the
+       packer without bit 22 and the lower record's bit 22 is a constant 0.
+       The bench's port checksums are unchanged and eco/rtl.patch applies as
+       it is. Sign-off's rtl check of the new netlist against the new RTL
+       proves every register (6 of 6 items, no note of random cycles).
+     - sign-off's rtl check on release 1.2 (runs/release_1_2.rst)
+   * - W2
+     - The ECO's setup margin rested on banks 2 and 3's clocks, which arrived
+       1.148 and 1.214 ns before the registers' mean against the plan's
+       0.600 ns, and the project's clock check failed on both. The plan's
+       reason, that the address paths into the banks had several nanoseconds
+       to spare, held for the write port only: the read address paths kept
+       0.12 to 1.15 ns.
+     - serious
+     - Fixed in the plan: the advance is derived from the address,
+       read-to-update, write and hold paths of both revisions by bank
+       (specification, section Clocking) and is 0.90 ns at ss. Each bank pin
+       is padded at its own clock buffer, early bank pins are trimmed on the
+       routed database, and the clock check holds each bank pin to the plan
+       within 0.15 ns at ss and 0.06 ns at ff. Reviewed as B1 to B6.
+     - ``make check-clocks`` on release 1.2, and the slack by bank in
+       runs/release_1_2.rst
+   * - W3
+     - The ECO stage did not repeat: from equal base databases, runs parted at
+       the first incremental global route and, once that was fixed, at the
+       first track assignment of the detailed route.
+     - serious
+     - Fixed: the stage works on one thread apart from detailed routing, and
+       each detailed route runs in a process of its own on the written
+       database, whose wires are copied back (runs/eco_repeat.rst).
+     - two ECO stage runs from one base in runs/eco_repeat.rst
+   * - W4
+     - Clock skew at ss was 0.516 ns against 0.5 ns: three spokes that the
+       global route left early put 145 registers 0.37 to 0.52 ns before the
+       latest.
+     - serious
+     - Fixed: after the second routed repair every leaf more than 0.4 ns
+       before the latest register gets a clock buffer behind it, timed so
+       that its registers stay 0.15 ns before the latest. A trial on release
+       1.1's database gave 0.399 ns. Insertion (3.251 ns against 3.0 ns)
+       stays listed.
+     - ``make check-clocks`` on release 1.2
+   * - W5
+     - Release 1.1's figures came from ``make views`` at one commit and
+       ``make signoff`` at another.
+     - minor
+     - Release 1.2's figures come from one ``make signoff`` of the commit that
+       declares it, in a clean clone.
+     - runs/release_1_2.rst
+   * - B1
+     - A tolerance of 0.30 ns at ss was wider than the margins that a plan of
+       1.00 ns left: bank 3's ``clk1`` 0.30 ns late gives revision 2's
+       read-to-update path -0.786 + 0.70 = -0.086 ns, and bank 1's ``clk1``
+       0.15 ns early gives its address path -0.065 ns in the base. Bank 1 keeps
+       both paths positive only from 0.73 to 1.04 ns, and nothing after
+       routing moves a late pin.
+     - serious
+     - Fixed: the plan is 0.90 ns, the centre of the balance (0.91 ns), with a
+       tolerance of 0.15 ns at ss, which keeps bank 1 inside its window. The
+       routed trim of early bank pins aims 0.10 ns before the plan.
+     - ``make check-clocks`` on release 1.2
+   * - B2
+     - The write port's ``clk0`` arrived 0.11 to 0.15 ns after the same
+       bank's ``clk1``, so the write paths keep 3.24 ns at a plan of 1.00 ns,
+       not the 3.3 ns stated.
+     - minor
+     - Fixed in the text: at least 3.2 ns at the plan of 0.90 ns, and the
+       ``clk0`` offset is stated.
+     - reading
+   * - B3
+     - The stated cause of release 1.1's bank miss, padding towards the latest
+       pin of a spoke, explains at most 0.17 ns of it. The pins were 0.13 to
+       0.30 ns early on the tree's global route, under the 0.175 ns at which a
+       spoke is padded, and the routed wires moved them 0.31 ns further. One
+       trim buffer adds only 0.17 to 0.21 ns.
+     - minor
+     - Fixed in the text, and the routed trim acts on the drift.
+     - ``make check-clocks`` on release 1.2
+   * - B4
+     - The trim re-estimated the sink net, which put the write clock pins 0.10
+       to 0.12 ns earlier than their extracted timing, and kept the first
+       buffer that fitted rather than the slowest.
+     - minor
+     - Fixed: each buffer is tried and the one nearest the aim is kept. The
+       sink net must still be estimated, because its extracted parasitics no
+       longer hold once its driver changes (a trial that kept them put bank
+       2's ``clk0`` 0.25 ns later on the routed wires than timed, and with
+       both estimated the trimmed pins came 0.07 to 0.19 ns later than
+       timed), so the bank trim aims 0.10 ns before the plan.
+     - ``make check-clocks`` on release 1.2
+   * - B5
+     - The ff tolerance of 0.15 ns did not follow the ss one by the same
+       ratio (0.35) as the advance, so it never bound.
+     - minor
+     - Fixed: 0.06 ns at ff against 0.15 ns at ss.
+     - ``make check-clocks`` on release 1.2
+   * - B6
+     - Passages contradicted the new plan: the read-to-update budget row
+       assumed no advance, the ECO readiness section still left useful skew
+       to a trial, the read data was said to leave on the rising edge, a
+       parenthesis had its signs reversed, and hold into banks 2 and 3 was
+       said to gain the advance.
+     - minor
+     - Fixed in the text.
      - reading

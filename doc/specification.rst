@@ -815,14 +815,97 @@ other spokes are padded to. Padding stands at the spokes' inputs beside the
 root, never at the far end of a spoke, and it is tuned on the global routes
 that the detailed router follows.
 
-The four banks' clock pins are clocked 0.60 ns before the registers' mean
-arrival at ss, which is 0.25 ns at ff (useful skew). The bank's read data
-comes half a cycle after its clock, and the placed read-to-update path had
-only 0.44 ns of the 0.8 ns that the shift select of revision 2 needs, while
-the address path into the banks and the write-back had more than 5 ns to
-spare. The amount is ``bank_clock_advance`` in flow/settings.tcl, and the
-choice is made in the base because the ECO freezes the tree. The other six
+The four banks' clock pins are clocked 0.90 ns before the registers' mean
+arrival at ss, which is 0.32 ns at ff (useful skew), and each may stand
+0.15 ns (0.06 ns at ff) from that plan, early or late. The amounts are
+``bank_clock_advance`` and ``bank_clock_tolerance`` in flow/settings.tcl, and
+the choice is made in the base because the ECO freezes the tree. The other six
 SRAMs are clocked at the registers' mean arrival.
+
+A bank sits inside the model's one-cycle loop. Its read address is captured at
+the rising edge of ``clk1``, and its read data follows the falling edge of the
+same clock, so an advance takes time from the issue-to-address path and gives
+the same time to the read-to-update path. The sum of the two is set by their
+logic and wires. The write port is captured at ``clk0``, which arrived 0.11 to
+0.15 ns after the same bank's ``clk1`` on release 1.1. The table gives the
+worst slack of each path through each bank on release 1.1 (the clean build of
+commit 3215d77), setup at ss and hold at ff, with the ``clk1`` advance that
+each bank had there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 19 19 12 13 13
+
+   * - Bank
+     - ``clk1`` advance
+     - Address setup, base and revision 2
+     - Read to update, base and revision 2
+     - Write setup, base
+     - Hold into the bank
+     - Hold of the read data
+   * - 0
+     - 0.683 ns
+     - 1.145, 1.096 ns
+     - 1.093, 0.210 ns
+     - 3.674 ns
+     - 0.852 ns
+     - 7.053 ns
+   * - 1
+     - 0.742 ns
+     - 0.343, 0.299 ns
+     - 0.869, 0.010 ns
+     - 3.861 ns
+     - 0.908 ns
+     - 7.182 ns
+   * - 2
+     - 1.148 ns
+     - 0.882, 0.830 ns
+     - 2.075, 1.242 ns
+     - 4.138 ns
+     - 0.935 ns
+     - 6.680 ns
+   * - 3
+     - 1.214 ns
+     - 0.122, 0.380 ns
+     - 1.186, 0.428 ns
+     - 3.992 ns
+     - 0.961 ns
+     - 6.968 ns
+
+Without any advance the address paths would keep 1.04 to 2.03 ns (each slack
+plus its bank's advance) and the read-to-update paths -0.79 to +0.93 ns (each
+slack less its bank's advance). The worst of each are bank 1's address path and
+bank 3's read-to-update path, both in revision 2, at 1.04 and -0.79 ns, so an
+advance of 0.91 ns leaves 0.13 ns on both. Bank 1 alone keeps both paths
+positive in both revisions from 0.73 to 1.04 ns. The plan takes 0.90 ns, and the
+tolerance of 0.15 ns keeps bank 1 inside that window. On release 1.1's logic
+and wires, every address path would keep 0.14 ns and every read-to-update path
+0.11 ns at the plan, the write paths at least 3.2 ns, and hold at ff at
+least 0.79 ns into the banks and 6.5 ns out of them (ff values are the same
+cells' delays, 0.35 times those at ss). Release 1.1 planned 0.60 ns on the
+estimate that the address paths had several nanoseconds to spare, which holds
+for the write port only. Its banks 2 and 3 ended 0.55 and 0.61 ns before that
+plan: their pins were already 0.13 to 0.30 ns early on the tree's global route,
+under the 0.175 ns at which a spoke is padded, and the routed wires moved them
+0.31 ns further.
+
+Each bank pin is therefore padded at its own clock buffer on the tree's global
+routes, and tuned again with the spokes on the final global route. A pin that
+the routed wires leave late cannot be corrected after routing. After the second
+repair on the routed database the tree is trimmed on its extracted wires. A
+leaf whose earliest register is more than 0.4 ns before the latest register
+gets a clock buffer between it and its registers, the one of ``clkbuf_2`` to
+``clkbuf_16`` that brings its latest register nearest to 0.15 ns before the
+latest without passing it. A bank pin more than 0.075 ns before its plan gets
+one behind its own clock buffer in the same way, aimed at 0.10 ns before the
+plan. Both nets that change are timed on placement estimates, because a net's
+extracted parasitics no longer hold once its driver changes, and on release
+1.1's database the routed wires put the trimmed bank pins 0.07 to 0.19 ns
+later than those estimates, which the aim takes in. One buffer adds 0.17 to
+0.21 ns. On
+release 1.1 three spokes that the global route left early put 145 registers
+0.37 to 0.52 ns before the latest, and the skew was 0.516 ns. A trial of the
+trim on that database's second repair gave 0.399 ns.
 
 ``ring_clk`` has its own small tree from its pin on the north edge to the ring
 node and the ring side of the crossing.
@@ -841,9 +924,12 @@ final layout. They are checked by ``make check-clocks``.
      - 0.5 ns
    * - insertion delay at any register or SRAM clock pin
      - 3.0 ns
-   * - SRAM clock pin from the registers' mean arrival plus its planned
-       offset, early or late
+   * - SRAM clock pin other than a bank's from the registers' mean
+       arrival, early or late
      - 0.5 ns
+   * - bank clock pin from the registers' mean arrival less the bank
+       advance, early or late
+     - 0.15 ns at ss, 0.06 ns at ff
 
 The insertion limit protects the stream interfaces at the chip level. The DMA's
 registers sit on another branch of the chip's tree, which must be delayed by the
@@ -912,15 +998,17 @@ estimates.
        13.333 - 7.25 - 0.4 = 5.68 ns. After the 5% derate and the scan mux,
        about 5.2 ns remain for logic and setup. The one-hot select among four
        banks and two bypass registers takes about 1.5 ns, one carry chain
-       2.5 ns and setup 0.3 ns, 4.3 ns in all. Of the 0.9 ns left, 0.8 ns is
-       kept for the shift select of revision 2.
+       2.5 ns and setup 0.3 ns, 4.3 ns in all. The bank clock advance of
+       section `Clocking`_ adds 0.9 ns, and 0.8 ns of what is left is kept
+       for the shift select of revision 2.
    * - issue to bank address
      - A whole cycle from the registered window and issue count to the
        address pins, about 12.3 ns after clock-to-output, uncertainty and the
        macro's setup. It carries the window shift, the five-symbol XOR, the
        bank compare and the address select for four banks, and up to 1.4 mm of
-       wire to the farthest bank. It has several nanoseconds to spare, which
-       useful skew on the bank clocks would draw on.
+       wire to the farthest bank. It ends at the bank's ``clk1``, so the
+       bank clock advance of section `Clocking`_ is taken from it. It kept
+       0.12 to 1.15 ns on release 1.1.
    * - lane state loop
      - Three cycles, one a stage. Each stage has 13.333 - 0.5 - 0.3 - 0.4 -
        0.18 = 11.95 ns, about 11.4 ns of logic after the derate. The
@@ -954,9 +1042,8 @@ both update paths, and the ``REVISION`` constant. That is on the order of 100
 cells. Because the rewrite of section `The update in one carry chain`_ holds
 for every shift, each count stays one carry chain with a select in front of it.
 The select costs about one mux level, 0.8 to 1.2 ns at the slow corner, against
-the slack left in the base (+0.338 ns on placement 32's global route). Useful
-skew on the bank clocks is the margin, and a trial ECO on the base decides
-whether it is needed. The lower channel's band around the model has free sites
+the 0.8 ns reserve that the base keeps on the update registers and the bank
+clock advance of section `Clocking`_. The lower channel's band around the model has free sites
 for the new cells.
 
 Written that way, the patch costs about 1,000 cells, because synthesis maps

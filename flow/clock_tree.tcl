@@ -369,8 +369,10 @@ proc balance_level {level target} {
 
 # Pad the SRAM clock pins to their planned arrival
 # A bank pin's plan is the registers' mean arrival less the bank advance, any other pin's the mean. The banks
-# are padded ahead of their spokes, beside the root, towards their latest pin. Every other SRAM pin has a
-# buffer of its own, which is padded. Returns the registers' mean arrival and the number of changes.
+# are padded ahead of their spokes, beside the root, towards their latest pin, and then each SRAM pin at the
+# buffer of its own, banks too, so that no bank pin stays early behind a later one on its spoke (on the
+# eleventh pass banks 2 and 3 ended 0.55 and 0.61 ns before their plan). Returns the registers' mean arrival
+# and the number of changes.
 proc balance_srams {} {
     sta::worst_slack_cmd max
     set arrivals {}
@@ -385,11 +387,15 @@ proc balance_srams {} {
         set planned [expr {$mean - [dict get $::bank_clock_advance slow]}]
         incr changes [pad_subtree $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
     }
+    estimate_clock_wires
+    sta::worst_slack_cmd max
     foreach iterm [level_inputs clock_sram] {
         set sram [[lindex [net_loads [[[$iterm getInst] findITerm X] getNet]] 0] getInst]
-        if {![string match $::bank_instances [$sram getName]]} {
-            incr changes [pad_subtree $iterm [expr {$mean - [latest_arrival $iterm 1]}]]
+        set planned $mean
+        if {[string match $::bank_instances [$sram getName]]} {
+            set planned [expr {$mean - [dict get $::bank_clock_advance slow]}]
         }
+        incr changes [pad_subtree $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
     }
     estimate_clock_wires
     list $mean $changes

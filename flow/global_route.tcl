@@ -69,8 +69,9 @@ global_connect
 # Tune the tree's padding on the final route
 # The detailed router follows these routes closely (the spokes of placement 34 held 1.04 times the
 # capacitance of their saved global routes, with a spread of 7%), while each new global route moves a spoke by
-# up to 0.2 ns. The padding cell next to each spoke and bank spoke is therefore swapped in place, or taken
-# out, towards the latest spoke without padding, or the banks' plan, and nothing is routed again.
+# up to 0.2 ns. The padding cell next to each spoke, bank spoke and SRAM pin buffer is therefore swapped in
+# place, or taken out, towards the latest spoke without padding, or the SRAM pin's plan, and nothing is routed
+# again.
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
 set arrivals {}
@@ -92,6 +93,16 @@ foreach iterm [level_inputs clock_spoke] {
 }
 foreach iterm [level_inputs clock_bank] {
     set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+    incr swaps [tune_padding $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
+}
+estimate_parasitics -global_routing
+sta::worst_slack_cmd max
+foreach iterm [level_inputs clock_sram] {
+    set sram [[lindex [net_loads [[[$iterm getInst] findITerm X] getNet]] 0] getInst]
+    set planned $mean
+    if {[string match $bank_instances [$sram getName]]} {
+        set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+    }
     incr swaps [tune_padding $iterm [expr {$planned - [latest_arrival $iterm 1]}]]
 }
 puts [format "global_route: %d padding cells swapped towards %.3f ns at ss" $swaps $target]

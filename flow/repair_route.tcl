@@ -161,64 +161,144 @@ global_route -start_incremental -congestion_iterations 10
 # replace every net's values, and the global-routing source fails on the routed guides (RSZ-0074).
 est::set_parasitics_src placement
 
-# Trim the early clock leaves
-# A leaf whose earliest register is clocked more than clock_trim_window before the registers' mean gets a
-# padding cell between it and its registers, the slowest that leaves it no later than that mean less
-# clock_trim_left and keeps its latest register within the tree's latest arrival. Only the leaf's own small
-# net is routed again, and the spokes keep their wires. On the tenth pass one symbol-input port register
-# stood 0.507 ns before the port registers' mean at sign-off, against its port-skew limit of 0.5 ns.
+# Trim the early clock leaves and bank clock pins
+# A leaf whose earliest register is clocked more than clock_trim_window before the tree's latest register gets
+# a clock buffer between it and its registers, the one that brings its latest register nearest to
+# clock_trim_left before the tree's latest. The buffer stands at the leaf and drives the leaf's routed net, so
+# only that net and the short one from the leaf are routed again, and the spokes keep their wires. On the
+# eleventh pass three spokes that the global route left early put 145 registers 0.37 to 0.52 ns before the
+# latest, and the skew was 0.516 ns. A bank clock pin more than half its tolerance before its plan gets a
+# buffer behind its own clock buffer in the same way, aimed at bank_trim_aim from the plan.
+# Both changed nets are timed on placement estimates, since the extracted parasitics of a net no longer hold
+# once its driver changes. Trials on the eleventh pass's database found the routed arrivals later than these
+# estimates: behind leaves by 0.01 to 0.27 ns with clkbuf_1, which is left out, and behind the banks' clock
+# pins by 0.07 to 0.19 ns, which the aim takes in.
 set clock_trim_window 0.4
-set clock_trim_left 0.2
+set clock_trim_left 0.15
+set bank_trim_aim -0.10
+set clock_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
+    sky130_fd_sc_hd__clkbuf_16}
 if {$round == 3} {
     source flow/clock_tree.tcl
+
+    # Time the sinks of a clock net
+    proc net_arrivals {net {macros 0}} {
+        set times {}
+        foreach iterm [net_loads $net] {
+            if {!$macros && [[[$iterm getInst] getMaster] isBlock]} continue
+            lappend times [clock_arrival [timing_pin $iterm] slow]
+        }
+        return $times
+    }
+
+    # Put a buffer between a clock cell and its sinks
+    # Each cell is tried, and the one whose latest sink comes nearest the limit without passing it stays.
+    # Returns the cell kept, or nothing when each one overshoots, and then the net is left as it was.
+    proc trim_behind {driver limit macros} {
+        global clock_trim_cells
+        set block [ord::get_db_block]
+        set net [[$driver findITerm X] getNet]
+        set index 1
+        while {[$block findInst clock_trim$index] ne "NULL"} {
+            incr index
+        }
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_trim_cells 0]] \
+            clock_trim$index]
+        set feed [odb::dbNet_create $block clock_trim_net$index]
+        $feed setSigType CLOCK
+        set output [$driver findITerm X]
+        $output disconnect
+        $output connect $feed
+        [$pad findITerm A] connect $feed
+        [$pad findITerm X] connect $net
+        $pad setLocation {*}[$driver getLocation]
+        $pad setPlacementStatus PLACED
+        set chosen ""
+        set best 0.0
+        foreach cell $clock_trim_cells {
+            $pad swapMaster [[ord::get_db] findMaster $cell]
+            foreach changed [list $net $feed] {
+                est::estimate_parasitic_net [get_nets [$changed getName]]
+            }
+            sta::worst_slack_cmd max
+            set arrival [tcl::mathfunc::max {*}[net_arrivals $net $macros]]
+            if {$arrival <= $limit && $arrival > $best} {
+                set chosen $cell
+                set best $arrival
+            }
+        }
+        if {$chosen ne ""} {
+            $pad swapMaster [[ord::get_db] findMaster $chosen]
+            foreach changed [list $net $feed] {
+                est::estimate_parasitic_net [get_nets [$changed getName]]
+            }
+            return $chosen
+        }
+        odb::dbInst_destroy $pad
+        $output disconnect
+        $output connect $net
+        odb::dbNet_destroy $feed
+        return ""
+    }
+
+    # Time the leaves
     sta::worst_slack_cmd max
     set leaves {}
     set arrivals {}
     foreach inst [$block getInsts] {
         if {![regexp {^clock_leaf\d+$} [local_name $inst]]} continue
-        set times {}
-        foreach iterm [net_loads [[$inst findITerm X] getNet]] {
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
-            lappend times [clock_arrival [timing_pin $iterm] slow]
-        }
+        set net [[$inst findITerm X] getNet]
+        set times [net_arrivals $net]
         if {![llength $times]} continue
-        lappend leaves [list $inst [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        lappend leaves [list $inst $net [tcl::mathfunc::min {*}$times]]
         lappend arrivals {*}$times
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+
+    # Trim the leaves, earliest first
     set trimmed 0
-    foreach entry $leaves {
-        lassign $entry leaf first last
-        if {$first >= $mean - $clock_trim_window} continue
-        set chosen ""
-        foreach {cell delay} $clock_padding {
-            if {$first + $delay <= $mean - $clock_trim_left && $last + $delay <= $latest} {
-                set chosen $cell
-            }
+    foreach entry [lsort -real -index 2 $leaves] {
+        lassign $entry leaf net first
+        if {$first >= $latest - $clock_trim_window} continue
+        set cell [trim_behind $leaf [expr {$latest - $clock_trim_left}] 0]
+        if {$cell eq ""} {
+            puts [format "repair_route: %s left alone, every buffer behind it overshoots %.3f ns" [$leaf getName] \
+                [expr {$latest - $clock_trim_left}]]
+            continue
         }
-        if {$chosen eq ""} continue
-        set index 1
-        while {[$block findInst clock_trim$index] ne "NULL"} {
-            incr index
-        }
-        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] clock_trim$index]
-        set feed [odb::dbNet_create $block clock_trim_net$index]
-        $feed setSigType CLOCK
-        set output [$leaf findITerm X]
-        set net [$output getNet]
-        $output disconnect
-        $output connect $feed
-        [$pad findITerm A] connect $feed
-        [$pad findITerm X] connect $net
-        $pad setLocation {*}[$leaf getLocation]
-        $pad setPlacementStatus PLACED
-        puts [format "repair_route: %s trimmed with %s, its registers at %.3f to %.3f ns against a mean of %.3f" \
-            [$leaf getName] $chosen $first $last $mean]
+        set times [net_arrivals $net]
+        puts [format "repair_route: %s trimmed with %s, its registers from %.3f to %.3f to %.3f ns at ss" \
+            [$leaf getName] $cell $first [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
         incr trimmed
     }
-    puts [format "repair_route: %d clock leaves trimmed, registers' mean %.3f ns, latest %.3f ns at ss" \
-        $trimmed $mean $latest]
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach entry $leaves {
+        lappend arrivals {*}[net_arrivals [lindex $entry 1]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts [format "repair_route: %d clock leaves trimmed, registers from %.3f to %.3f ns at ss before, %.3f to %.3f after" \
+        $trimmed $earliest $latest [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+    # Trim the early bank clock pins
+    set planned [expr {$mean - [dict get $bank_clock_advance slow]}]
+    set tolerance [dict get $bank_clock_tolerance slow]
+    foreach inst [$block getInsts] {
+        if {![regexp {^clock_sram\d+$} [local_name $inst]]} continue
+        set net [[$inst findITerm X] getNet]
+        set sram [[lindex [net_loads $net] 0] getInst]
+        if {![string match $bank_instances [$sram getName]]} continue
+        set arrival [tcl::mathfunc::max {*}[net_arrivals $net 1]]
+        if {$arrival >= $planned - $tolerance / 2.0} {
+            puts [format "repair_route: %s at %.3f ns at ss, planned %.3f" [$sram getName] $arrival $planned]
+            continue
+        }
+        set cell [trim_behind $inst [expr {$planned + $bank_trim_aim}] 1]
+        puts [format "repair_route: %s at %.3f ns at ss, planned %.3f, trimmed with %s to %.3f ns" \
+            [$sram getName] $arrival $planned [expr {$cell eq "" ? "none" : $cell}] \
+            [tcl::mathfunc::max {*}[net_arrivals $net 1]]]
+    }
 
     # Buffer a clock input over the slew limit beside its pin
     # The port's own driver then sees only the short wire to the buffer. On trial p11 the ring clock's pin

@@ -172,11 +172,13 @@ set routing_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 # repair.
 set signal_wire_layer met3
 
-# Bank clock advance, ns before the registers' mean arrival
+# Bank clock advance, ns before the registers' mean arrival, and how far a bank clock pin may stand from it
 # The model banks are clocked early so that their read data, which comes half a cycle after the clock, keeps
-# the 0.8 ns reserve on its way into the update registers. The fast value is the same cells' delay at ff.
+# the 0.8 ns reserve on its way into the update registers. The advance is derived in the specification,
+# section Clocking. The fast values are the same cells' delays at ff.
 set bank_instances u_model/u_bank*
-set bank_clock_advance {slow 0.60 fast 0.25}
+set bank_clock_advance {slow 0.90 fast 0.32}
+set bank_clock_tolerance {slow 0.15 fast 0.06}
 
 # Revision-2 reserve on the model's loop, ns of setup beyond the SDC's 0.4 ns at the update registers
 set core_setup_uncertainty 0.4
