@@ -55,7 +55,7 @@ eco-function: $(ECO_TREE)/design.json
 # router for a base whose own route is unfinished, and make counts it in the stamp.
 ECO_BASE ?= $(BUILD)/route/$(TOP).odb
 ECO_SPEF ?= $(BUILD)/closure
-ECO_SCRIPTS := flow/eco.tcl flow/eco_check.tcl flow/eco_cones.py flow/legalize.tcl flow/antennas.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_cones.py flow/legalize.tcl flow/antennas.tcl
 
 .PHONY: eco eco-gds eco-timing eco-trial
 eco: $(ECO_DIR)/$(TOP).odb
@@ -65,7 +65,8 @@ $(ECO_DIR)/inputs.sha: $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef $
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ANTENNA_ROUNDS)" $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef \
 	    $(ECO_DIR)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	ECO_BASE=$(ECO_BASE) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log
+	ECO_BASE=$(ECO_BASE) ECO_SPEF=$(ECO_SPEF) setarch $(shell uname -m) -R $(OPENROAD) flow/eco.tcl 2>&1 | \
+	    tee $(ECO_DIR)/eco.log
 $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP)_power.v $(ECO_DIR)/slow.spef $(ECO_DIR)/fast.spef: $(ECO_DIR)/$(TOP).odb ;
 
 # GDS of the ECO revision

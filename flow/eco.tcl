@@ -3,7 +3,13 @@ source flow/settings.tcl
 source flow/checks.tcl
 source flow/legalize.tcl
 source flow/antennas.tcl
-set_thread_count $threads
+
+# Work on one thread, except in detailed routing
+# From one base, runs on several threads parted at the first incremental global route, and runs on one thread
+# wrote equal routes but databases whose new nets stood in a different order, which the router then followed.
+# On one thread, and with address randomization off (make runs the stage under setarch -R), the databases
+# written before each route are equal (runs/eco_repeat.rst).
+set_thread_count 1
 set base_db [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build/route/$top.odb"}]
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne "" && $::env(ECO_TRIAL) ne "0"}]
 set out [expr {$trial ? "$build/eco/trial" : "$build/eco"}]
@@ -648,8 +654,23 @@ dict for {name net} $touched_nets {
 }
 puts "$stage: wires of $destroyed nets destroyed, [dict size $touched_nets] nets to route ([elapsed])"
 
+# Save the edited design ahead of routing when asked
+# ECO_STOP_BEFORE_ROUTE compares two runs from one base: the stage writes the edited design, routes it
+# globally, writes the guides and the database, and stops before detailed routing.
+set stop_before_route [expr {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) ne ""}]
+if {$stop_before_route} {
+    write_def $out/edited.def
+}
+
 # Close incremental global routing
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
+if {$stop_before_route} {
+    write_guides $out/before_route.guide
+    write_db $out/before_route.odb
+    write_def $out/before_route.def
+    puts "$stage: stopped before detailed routing ([elapsed])"
+    exit
+}
 
 # Time the trial on global-route parasitics, and stop there
 if {$trial} {
@@ -678,42 +699,51 @@ if {$trial} {
     exit
 }
 
-# Route, and route again past DRT-1231
-# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that the ECO did not
-# touch. The wires of the nets that the message names are destroyed too and the router runs again, twice at most.
+# Route in a process of its own
+# The router does not repeat inside this session: two runs with equal databases and guides parted at the first
+# track assignment, while two routers started afresh on the written database wrote equal results
+# (runs/eco_repeat.rst). The design is therefore written, routed by flow/eco_route.tcl in a new process, and
+# every signal wire of its result is copied back here, with any via that the router made.
+set route_round 0
 proc route_changes {options} {
     set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable log [list detailed_route {*}$options]} message]} {
-            return
-        }
-        if {$message ne "DRT-1231" || $attempt > 2} {
-            error $message
-        }
-        set nets [dict create]
-        foreach line [split $log \n] {
-            if {![string match *DRT-1231* $line]} continue
-            foreach word [string map {( { } ) { } , { }} $line] {
-                set net [$block findNet $word]
-                if {$net eq "NULL"} {
-                    set iterm [$block findITerm $word]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-        if {![dict size $nets]} {
-            error "$::stage: DRT-1231 names no routed net"
-        }
-        dict for {name net} $nets {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "$::stage: DRT-1231 on [dict keys $nets], their wires destroyed, routing again"
+    incr ::route_round
+    set input $::out/route_in.odb
+    set output $::out/route_out.odb
+    write_db $input
+    puts "$::stage: detailed route $::route_round in its own process ([elapsed])"
+    set log [exec env ECO_ROUTE_IN=$input ECO_ROUTE_OUT=$output ECO_ROUTE_OPTIONS=$options \
+        openroad -no_init -exit flow/eco_route.tcl 2>@ stderr]
+    puts $log
+    if {![regexp {eco_route: the router left (\d+) violations} $log -> ::route_violations]} {
+        error "$::stage: the router's process reported no violation count"
     }
+
+    # Take the wires back
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $output
+    set routed_block [[$routed getChip] getBlock]
+    foreach via [$routed_block getVias] {
+        if {[$block findVia [$via getName]] eq "NULL"} {
+            odb::dbVia_copy $block $via
+        }
+    }
+    set copied 0
+    foreach net [$routed_block getNets] {
+        set target [$block findNet [$net getName]]
+        if {$target eq "NULL"} {
+            error "$::stage: routed net [$net getName] is not in the design"
+        }
+        if {[$target getWire] ne "NULL"} {
+            odb::dbWire_destroy [$target getWire]
+        }
+        if {[$net getWire] eq "NULL"} continue
+        [odb::dbWire_create $target] append [$net getWire]
+        incr copied
+    }
+    odb::dbDatabase_destroy $routed
+    file delete $input $output
+    puts "$::stage: wires of $copied nets taken back from the router ([elapsed])"
 }
 
 # Route the changed nets
@@ -726,7 +756,7 @@ if {$bounded} {
     puts "$stage: the router ends at iteration $::env(DETAIL_ROUTE_ITERATIONS)"
 }
 route_changes $route_options
-puts "$stage: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
+puts "$stage: the router left $::route_violations violations ([elapsed])"
 
 # Extract both corners of the routed block
 set rule_files [dict create slow max fast min]
@@ -790,7 +820,7 @@ proc repair_routed {label prefix} {
     puts "$::stage: $label, [dict size $rerouted] nets to route again ([elapsed])"
     global_route -end_incremental -allow_congestion -congestion_iterations 10
     route_changes $::route_options
-    puts "$::stage: $label, the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
+    puts "$::stage: $label, the router left $::route_violations violations ([elapsed])"
     dict keys $rerouted
 }
 # Repair antennas on the rerouted wires, and route again
@@ -825,7 +855,7 @@ proc repair_eco_antennas {label} {
             }
         }
         route_changes $::route_options
-        puts "$::stage: $label, the router left [drt::detailed_route_num_drvs] violations after antenna round $rounds"
+        puts "$::stage: $label, the router left $::route_violations violations after antenna round $rounds"
     }
 }
 
@@ -986,7 +1016,7 @@ foreach net [$block getNets] {
 if {$unrouted} {
     error "$stage: $unrouted nets are not routed"
 }
-puts "$stage: ROUTER VIOLATIONS [drt::detailed_route_num_drvs], antenna nets $antenna_nets"
+puts "$stage: ROUTER VIOLATIONS $::route_violations, antenna nets $antenna_nets"
 report_design_area
 
 # Write the netlists, the DEF and the database
