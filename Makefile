@@ -49,7 +49,7 @@ OPENROAD := openroad -no_init -exit
 # Run-time copies of the SRAM views
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all sram-views synth floorplan scan grid pin_cells global_place detail_place ci early check-floorplan image report route-trial report-growth report-channels power-sources clean FORCE
+.PHONY: all sram-views synth floorplan scan grid pin_cells global_place detail_place ci early check-floorplan image report route-trial report-growth report-channels report-banks power-sources clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -152,3 +152,8 @@ report-channels: CHECK_DB = $(BUILD)/global_route/$(TOP).odb
 endif
 report-channels:
 	CHECK_DB=$(CHECK_DB) $(OPENROAD) flow/report_channels.tcl
+
+# Clock advance and worst paths of each model bank on a routed database and its parasitics
+# BANKS_DB and BANKS_SPEF name another database and the folder of its slow.spef and fast.spef.
+report-banks:
+	$(OPENROAD) flow/report_banks.tcl
