@@ -830,7 +830,7 @@ logic and wires. The write port is captured at ``clk0``, which arrived 0.11 to
 0.15 ns after the same bank's ``clk1`` on release 1.1. The table gives the
 worst slack of each path through each bank on release 1.1 (the clean build of
 commit 3215d77), setup at ss and hold at ff, with the ``clk1`` advance that
-each bank had there.
+each bank had there, as ``make report-banks`` gives them.
 
 .. list-table::
    :header-rows: 1

@@ -699,29 +699,12 @@ if {$trial} {
     exit
 }
 
-# Route in a process of its own
-# The router does not repeat inside this session: two runs with equal databases and guides parted at the first
-# track assignment, while two routers started afresh on the written database wrote equal results
-# (runs/eco_repeat.rst). The design is therefore written, routed by flow/eco_route.tcl in a new process, and
-# every signal wire of its result is copied back here, with any via that the router made.
-set route_round 0
-proc route_changes {options} {
+# Copy the signal wires of a routed database into the design
+# Any via that the router made comes too.
+proc take_wires {file} {
     set block [ord::get_db_block]
-    incr ::route_round
-    set input $::out/route_in.odb
-    set output $::out/route_out.odb
-    write_db $input
-    puts "$::stage: detailed route $::route_round in its own process ([elapsed])"
-    set log [exec env ECO_ROUTE_IN=$input ECO_ROUTE_OUT=$output ECO_ROUTE_OPTIONS=$options \
-        openroad -no_init -exit flow/eco_route.tcl 2>@ stderr]
-    puts $log
-    if {![regexp {eco_route: the router left (\d+) violations} $log -> ::route_violations]} {
-        error "$::stage: the router's process reported no violation count"
-    }
-
-    # Take the wires back
     set routed [odb::dbDatabase_create]
-    odb::read_db $routed $output
+    odb::read_db $routed $file
     set routed_block [[$routed getChip] getBlock]
     foreach via [$routed_block getVias] {
         if {[$block findVia [$via getName]] eq "NULL"} {
@@ -742,8 +725,30 @@ proc route_changes {options} {
         incr copied
     }
     odb::dbDatabase_destroy $routed
-    file delete $input $output
-    puts "$::stage: wires of $copied nets taken back from the router ([elapsed])"
+    return $copied
+}
+
+# Route in a process of its own
+# The router does not repeat inside this session: two runs with equal databases and guides parted at the first
+# track assignment, while two routers started afresh on the written database wrote equal results
+# (runs/eco_repeat.rst). The design is therefore written, routed by flow/eco_route.tcl in a new process, and
+# every signal wire of its result is copied back.
+set route_round 0
+set routed_db ""
+proc route_changes {options} {
+    incr ::route_round
+    set input $::out/route_in.odb
+    set ::routed_db $::out/route_out.odb
+    write_db $input
+    puts "$::stage: detailed route $::route_round in its own process ([elapsed])"
+    set log [exec env ECO_ROUTE_IN=$input ECO_ROUTE_OUT=$::routed_db ECO_ROUTE_OPTIONS=$options \
+        openroad -no_init -exit flow/eco_route.tcl 2>@ stderr]
+    puts $log
+    if {![regexp {eco_route: the router left (\d+) violations} $log -> ::route_violations]} {
+        error "$::stage: the router's process reported no violation count"
+    }
+    file delete $input
+    puts "$::stage: wires of [take_wires $::routed_db] nets taken back from the router ([elapsed])"
 }
 
 # Route the changed nets
@@ -760,11 +765,16 @@ puts "$stage: the router left $::route_violations violations ([elapsed])"
 
 # Extract both corners of the routed block
 set rule_files [dict create slow max fast min]
+# Extraction rewrites the wires that it reads and drops the router's patches, and a router started on such
+# wires stopped with DRT-1010 (a wire that is not orthogonal), so the routed wires are taken back afterwards.
 proc extract_corners {prefix} {
     foreach corner {slow fast} {
         extract_parasitics -ext_model_file \
             $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::rule_files $corner].calibre
         write_spef $::out/$prefix$corner.spef
+    }
+    if {$::routed_db ne ""} {
+        take_wires $::routed_db
     }
     foreach corner {slow fast} {
         read_spef -corner $corner $::out/$prefix$corner.spef
