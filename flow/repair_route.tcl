@@ -79,7 +79,8 @@ proc route_changes {options} {
         set nets [dict create]
         foreach line [split $log \n] {
             if {![string match *DRT-1231* $line]} continue
-            foreach word [string map {( { } ) { } , { }} $line] {
+            # Split on spaces rather than as a list, so that escaped brackets stay in a name (records_out\[1\]_reg)
+            foreach word [split [string map {( { } ) { } , { }} $line] " "] {
                 set net [$block findNet $word]
                 if {$net eq "NULL"} {
                     set iterm [$block findITerm $word]
