@@ -789,3 +789,33 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 antenna nets; 291 cells by sign-off's count
      - n/a
      - ECO revision: split budget on sign-off's count
+   * - trim trials rr3 to rr3e: round 3 of the routed repair on release 1.1's base with the leaf and bank-pin trim
+     - 8d7a58f (working tree)
+     - routed repair round 3 and the clock check
+     - n/a
+     - n/a
+     - n/a
+     - router 0 violations
+     - skew at ss 0.591 (rr3), 0.399 (rr3c), 0.398 (rr3d, rr3e)
+     - n/a
+     - Bank clock plan and tree trim: trials on release 1.1
+   * - ECO stage F5 and F6 on release 1.1's base: one thread, setarch -R, router in its own process
+     - c59515a
+     - ECO stage; equal databases by md5
+     - -0.086 in the stage, both
+     - n/a
+     - +0.371 at ss, +0.045 at ff (stage)
+     - router 0 violations
+     - 0 antenna nets; 304 cells by sign-off's count
+     - n/a
+     - ECO stage: repeatable runs
+   * - first clean build of release 1.2 (clean clone of c59515a)
+     - c59515a
+     - routed repair round 2: stopped on DRT-1231, whose retry found no net
+     - -1.325 after detailed routing
+     - -33.181
+     - -0.362 at ss
+     - router 0 violations after detailed routing
+     - n/a
+     - n/a
+     - Release 1.2
