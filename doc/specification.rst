@@ -894,15 +894,16 @@ routes, and tuned again with the spokes on the final global route. A pin that
 the routed wires leave late cannot be corrected after routing. After the second
 repair on the routed database the tree is trimmed on its extracted wires. A
 leaf whose earliest register is more than 0.4 ns before the latest register
-gets a clock buffer between it and its registers, the one of ``clkbuf_2`` to
-``clkbuf_16`` that brings its latest register nearest to 0.15 ns before the
-latest without passing it. A bank pin more than 0.075 ns before its plan gets
+gets a clock buffer or delay cell between it and its registers, the one of
+``clkbuf_2`` to ``clkbuf_16`` and ``clkdlybuf4s15_2`` to ``clkdlybuf4s50_2``
+that brings its latest register nearest to 0.15 ns before the latest without
+passing it. A bank pin more than 0.075 ns before its plan gets
 one behind its own clock buffer in the same way, aimed at 0.10 ns before the
 plan. Both nets that change are timed on placement estimates, because a net's
 extracted parasitics no longer hold once its driver changes, and on release
 1.1's database the routed wires put the trimmed bank pins 0.07 to 0.19 ns
 later than those estimates, which the aim takes in. One buffer adds 0.17 to
-0.21 ns. On
+0.21 ns and a delay cell up to about 0.95 ns. On
 release 1.1 three spokes that the global route left early put 145 registers
 0.37 to 0.52 ns before the latest, and the skew was 0.516 ns. A trial of the
 trim on that database's second repair gave 0.399 ns.

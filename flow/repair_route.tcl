@@ -177,8 +177,11 @@ est::set_parasitics_src placement
 set clock_trim_window 0.4
 set clock_trim_left 0.15
 set bank_trim_aim -0.10
+# The delay cells reach leaves up to about 1 ns early: the first clean build of release 1.2 left 28 leaves 0.4
+# to 1.1 ns before the latest register, and one buffer adds at most 0.2 ns.
 set clock_trim_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 \
-    sky130_fd_sc_hd__clkbuf_16}
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 \
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 if {$round == 3} {
     source flow/clock_tree.tcl
 
