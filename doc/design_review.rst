@@ -720,9 +720,10 @@ that covers the finding.
      - Fixed in the RTL after freeze (runs/rtl_freeze.rst): records enter the
        packer without bit 22 and the lower record's bit 22 is a constant 0.
        The bench's port checksums are unchanged and eco/rtl.patch applies as
-       it is. Sign-off's rtl check of the new netlist against the new RTL
-       proves every register (6 of 6 items, no note of random cycles).
-     - sign-off's rtl check on release 1.2 (runs/release_1_2.rst)
+       it is. Sign-off's rtl check of the new netlist after the scan stage
+       against the new RTL proves every register (6 of 6 items, no note of
+       random cycles). Not yet run on a final database of either revision.
+     - sign-off's rtl check on the scan stage's database (runs/rtl_freeze.rst)
    * - W2
      - The ECO's setup margin rested on banks 2 and 3's clocks, which arrived
        1.148 and 1.214 ns before the registers' mean against the plan's
@@ -736,9 +737,11 @@ that covers the finding.
        (specification, section Clocking) and is 0.90 ns at ss. Each bank pin
        is padded at its own clock buffer, early bank pins are trimmed on the
        routed database, and the clock check holds each bank pin to the plan
-       within 0.15 ns at ss and 0.06 ns at ff. Reviewed as B1 to B6.
-     - ``make check-clocks`` on release 1.2, and the slack by bank in
-       runs/release_1_2.rst
+       within 0.15 ns at ss and 0.06 ns at ff. Reviewed as B1 to B6. Open:
+       on trial t7 of the first clean build, seven of eight bank pins met the
+       plan at ss and bank 2's ``clk0`` stood 0.166 ns late.
+     - ``make check-clocks`` on trial t7 (runs/release_1_2.rst); no ECO on
+       the new base yet
    * - W3
      - The ECO stage did not repeat: from equal base databases, runs parted at
        the first incremental global route and, once that was fixed, at the
@@ -746,25 +749,30 @@ that covers the finding.
      - serious
      - Fixed: the stage works on one thread apart from detailed routing, and
        each detailed route runs in a process of its own on the written
-       database, whose wires are copied back (runs/eco_repeat.rst).
-     - two ECO stage runs from one base in runs/eco_repeat.rst
+       database, whose wires are copied back (runs/eco_repeat.rst). Two runs
+       from release 1.1's base wrote databases equal by md5.
+     - ECO stage runs F5 and F6 (runs/eco_repeat.rst)
    * - W4
      - Clock skew at ss was 0.516 ns against 0.5 ns: three spokes that the
        global route left early put 145 registers 0.37 to 0.52 ns before the
        latest.
      - serious
-     - Fixed: after the second routed repair every leaf more than 0.4 ns
-       before the latest register gets a clock buffer behind it, timed so
-       that its registers stay 0.15 ns before the latest. A trial on release
-       1.1's database gave 0.399 ns. Insertion (3.251 ns against 3.0 ns)
-       stays listed.
-     - ``make check-clocks`` on release 1.2
+     - After the second routed repair every leaf more than 0.4 ns before the
+       latest register gets a clock buffer or delay cell behind it, timed so
+       that its registers stay 0.15 ns before the latest. Trials gave
+       0.398 ns on release 1.1's database and 0.432 ns on the first clean
+       build of the new tree, whose registers spread from 2.314 to 3.421 ns
+       before the trim. Open until a full build passes. Insertion (3.421 ns on
+       that build) stays listed.
+     - ``make check-clocks`` on trials rr3e and t7 (runs/bank_clocks.rst,
+       runs/release_1_2.rst)
    * - W5
      - Release 1.1's figures came from ``make views`` at one commit and
        ``make signoff`` at another.
      - minor
-     - Release 1.2's figures come from one ``make signoff`` of the commit that
-       declares it, in a clean clone.
+     - Open: release 1.2's figures must come from one ``make signoff`` of the
+       commit that declares it, in a clean clone. No such build has passed
+       yet.
      - runs/release_1_2.rst
    * - B1
      - A tolerance of 0.30 ns at ss was wider than the margins that a plan of
@@ -777,7 +785,7 @@ that covers the finding.
      - Fixed: the plan is 0.90 ns, the centre of the balance (0.91 ns), with a
        tolerance of 0.15 ns at ss, which keeps bank 1 inside its window. The
        routed trim of early bank pins aims 0.10 ns before the plan.
-     - ``make check-clocks`` on release 1.2
+     - ``make check-clocks`` on trial t7 (runs/release_1_2.rst)
    * - B2
      - The write port's ``clk0`` arrived 0.11 to 0.15 ns after the same
        bank's ``clk1``, so the write paths keep 3.24 ns at a plan of 1.00 ns,
@@ -794,7 +802,7 @@ that covers the finding.
        trim buffer adds only 0.17 to 0.21 ns.
      - minor
      - Fixed in the text, and the routed trim acts on the drift.
-     - ``make check-clocks`` on release 1.2
+     - ``make check-clocks`` on trial t7 (runs/release_1_2.rst)
    * - B4
      - The trim re-estimated the sink net, which put the write clock pins 0.10
        to 0.12 ns earlier than their extracted timing, and kept the first
@@ -806,13 +814,13 @@ that covers the finding.
        2's ``clk0`` 0.25 ns later on the routed wires than timed, and with
        both estimated the trimmed pins came 0.07 to 0.19 ns later than
        timed), so the bank trim aims 0.10 ns before the plan.
-     - ``make check-clocks`` on release 1.2
+     - ``make check-clocks`` on trial t7 (runs/release_1_2.rst)
    * - B5
      - The ff tolerance of 0.15 ns did not follow the ss one by the same
        ratio (0.35) as the advance, so it never bound.
      - minor
      - Fixed: 0.06 ns at ff against 0.15 ns at ss.
-     - ``make check-clocks`` on release 1.2
+     - ``make check-clocks`` on trial t7 (runs/release_1_2.rst)
    * - B6
      - Passages contradicted the new plan: the read-to-update budget row
        assumed no advance, the ECO readiness section still left useful skew

@@ -113,3 +113,13 @@ release 1.1's routed wires the same path without its padding cell would have
 put banks 0 and 1 0.85 to 1.02 ns early and banks 2 and 3 1.04 to 1.21 ns
 early, so a plan of 1.00 ns would have left banks 0 and 1 late, which led to
 the plan of 0.90 ns together with the review finding B1.
+
+On the new netlist
+------------------
+
+The first clean build of these changes (clean9, runs/release_1_2.rst) grew a
+far wider tree on its changed placement, 2.314 to 3.421 ns at ss before the
+trim, and one buffer of at most 0.2 ns left it at 2.532 ns on estimates. Delay
+cells among the trim's choices (commit 85ad89c) brought trial t7 on that
+build's database to 0.432 ns of skew at ss and 0.201 ns at ff on the routed
+wires, with seven of the eight bank pins within 0.15 ns of the plan at ss.

@@ -24,6 +24,16 @@ with the ECO revision failing setup and antennas, and then at 122e391 with an EC
 on a base built from stages that matched the committed files but not from a clean clone. This build replaces both.
 Release 1.0 (commit e278933) stays buildable and is described in runs/release.rst.
 
+Release 1.2 is in progress and not yet built. Its changes have landed: the record packer no longer keeps six
+registers that only ever loaded 0, so sign-off's rtl check proves every register of the new netlist
+(runs/rtl_freeze.rst); the model banks are clocked 0.90 ns before the registers' mean at ss, an advance derived from
+the bank paths of both revisions, and the routed repair trims early clock leaves and bank pins
+(doc/specification.rst, section Clocking; runs/bank_clocks.rst); and the ECO stage repeats, since it works on one
+thread outside detailed routing with address randomization off and routes in a process of its own (two runs from
+one base wrote equal databases, runs/eco_repeat.rst). The first clean build of these changes did not close the
+base's setup after the routed repair (-0.68 ns in lane 0's multiplier rows) and grew a wider clock tree on its
+changed placement (runs/release_1_2.rst), so the figures below remain release 1.1's.
+
 Release 1.1 keeps the pin-row floorplan of the ninth pass, in which every SRAM signal input is driven by a cell of
 its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no placer row lies
 near (doc/specification.rst, section Pin rows and pin cells). The pin step also gives every input port a buffer and
@@ -80,12 +90,15 @@ four-state reset, starting utilization and scan shift checks pass on the same da
 
 Open:
 
-- The ECO revision's setup margin is +0.010 ns. The ECO stage splits the revision-2 multiplexers on the failing
-  paths into NAND2 levels, within a budget of 282 cells by sign-off's count, and sizes the base gates on them
-  (runs/eco_selects.rst, runs/eco_margin.rst). Its detailed routing is not exactly repeatable, so runs from identical
-  databases can end differently: six runs of the budget on sign-off's count ended between +0.010 and +0.062 ns in the
-  stage, three of them after a third routed repair. A rebuild can still land below zero, and the stage then runs up
-  to two more repairs while the cell count leaves room.
+- The ECO revision's setup margin is +0.010 ns on release 1.1. The ECO stage splits the revision-2 multiplexers on
+  the failing paths into NAND2 levels, within a budget of 282 cells by sign-off's count, and sizes the base gates on
+  them (runs/eco_selects.rst, runs/eco_margin.rst). Release 1.1's stage did not repeat from identical databases; the
+  stage of commit c59515a does (runs/eco_repeat.rst), but on release 1.1's base it ends at -0.086 ns with 304 cells by
+  sign-off's count, because its second routed repair has no cap on the cells that it adds or moves. The new bank
+  clock plan is meant to give these paths more room, and no ECO has yet run on a base built with it.
+- Release 1.2's first clean build (runs/release_1_2.rst): the routed repair leaves lane 0's multiplier rows at
+  -0.68 ns, its estimates reading them as met, and the tree spreads from 2.314 to 3.421 ns before the trim, against
+  2.737 to 3.255 ns on release 1.1. The cause is not yet found.
 - Clock insertion and skew (review C5, P3, V4). On release 1.1 the tree reaches 3.251 ns at the registers at ss
   with 0.516 ns of skew, and banks 2 and 3's clk1 pins stand 1.148 and 1.214 ns before the registers' mean against
   their planned 0.600 ns; ff passes, and sign-off's own clock group (port-register skew, clock slew) passes. Release
@@ -103,7 +116,9 @@ Open:
   198 of 218 met the rule and the tree stayed as early, but the global route's overflow rose from 380 to 1,552 in
   the edge columns, where the registers' nets run back into the units. The flow leaves them to the placer, and
   `make check-ports` measures the rule on the final database. The ready inputs and the symbol controls have no register of their own by the RTL.
-- Equivalence to the RTL is not a full proof for six registers (above).
+- Equivalence to the RTL is not a full proof for six registers on release 1.1 (above). The RTL change of release 1.2
+  removes them, and sign-off's rtl check proves every register of the new netlist on the scan stage's database; no
+  final database of the new netlist exists yet.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
@@ -122,13 +137,13 @@ Open:
 | `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan with the pin rows, scan, power grid, the pin step (`make pin_cells`: a cell of its own at every SRAM signal input), global and detailed placement under build/ |
 | `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics, diodes beside the gates that its routes leave over the antenna ratio, and the tree's padding tuned on the final route |
-| `make detail_route`, `make repair_route`, `make repair_route2`, `make repair_route3`, `make antenna`, `make closure`, `make finish`, `make gds`, `make views` | detailed routing with extraction, three rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, each on the parasitics extracted after the one before, the third also padding the clock leaves whose registers are clocked more than 0.4 ns before the registers' mean, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), then larger cells for the gates that found no site for a diode, a last repair stage that sizes up the drivers still over a slew or capacitance limit and gives the gates still over the antenna ratio more diodes and then a buffer of their own, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
+| `make detail_route`, `make repair_route`, `make repair_route2`, `make repair_route3`, `make antenna`, `make closure`, `make finish`, `make gds`, `make views` | detailed routing with extraction, three rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, each on the parasitics extracted after the one before, the third also trimming the clock leaves whose registers are clocked more than 0.4 ns before the latest register, and the bank clock pins before their plan, with a clock buffer or delay cell behind them, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), then larger cells for the gates that found no site for a diode, a last repair stage that sizes up the drivers still over a slew or capacitance limit and gives the gates still over the antenna ratio more diodes and then a buffer of their own, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
 | `make signoff` | everything from a clean checkout to the views of both revisions, then `signoff run` on the base and on the ECO revision, the project's own checks and the scan shift through the ECO database (hours; outside CI). Placement runs at `THREADS` (4, at which its results repeat) and the router at `ROUTE_THREADS` (8); with `DETAIL_ROUTE_ITERATIONS=N` the router stops after iteration N, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
 | `make power-sources` | rewrites signoff/power_sources.toml (generated) from the grid database after a floorplan change |
 | `make own-checks` | the project's own checks: four-state reset, starting utilization (over the placer's rows and over all rows), scan shift, port registers within 100 µm of their pins (`make check-ports`), clock skew and insertion |
 | `make eco-tree`, `make eco-synth` | the revision-2 tree under build/eco/tree (copies of rtl/, tb/, tests/cases/ and design.json with eco/rtl.patch and then every other patch in eco/ applied), and its synthesis by the flow's own script into build/eco/synth |
 | `make eco-function` | sign-off's design, bench, coverage and mutant checks on that tree, as revision eco of signoff/rans_enc.toml (`-D revision=eco`, run name rans_enc-eco) |
-| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones, the multiplexers on failing paths split into NAND2 levels and the new cells and the base gates on failing paths sized up, the changed nets routed, then twice (up to four times while a failing path or a slew or capacitance violation is left and the cell count leaves room) repaired on their extracted parasitics, routed again and given diodes on every net over the antenna ratio, and fill put back, into build/eco (database, DEF, netlists, SPEF) |
+| `make eco` | the revision-2 ECO on the routed base database (build/route, with the SPEF of build/closure): the changed cones of the patched netlist copied in, the new cells placed around the locked ones, the multiplexers on failing paths split into NAND2 levels and the new cells and the base gates on failing paths sized up, the changed nets routed, then twice (up to four times while a failing path or a slew or capacitance violation is left and the cell count leaves room) repaired on their extracted parasitics, routed again and given diodes on every net over the antenna ratio, and fill put back, into build/eco (database, DEF, netlists, SPEF). It runs on one thread under `setarch -R`, each detailed route in a process of its own (flow/eco_route.tcl) at `THREADS`, so that runs from one base repeat |
 | `make eco-views` | the ECO revision's hand-off views under build/eco/final, by the base's scripts |
 | `make eco-gds`, `make eco-timing` | the ECO revision's GDS, and setup and hold of the base and the ECO in both modes at ss and ff on extracted parasitics, with the bank-read-to-update paths |
 | `make eco-trial` | the same takeover, placement and repair on an unrouted base (`ECO_TRIAL_BASE`, the global route's by default), timed on global-route parasitics, into build/eco/trial |
@@ -137,6 +152,7 @@ Open:
 | `make route-trial` | placed timing and a global route trial for congestion |
 | `make report-growth` | standard-cell area of a stage database (`CHECK_DB`, the global route's by default) against the synthesized netlist, by kind and by unit, with the density of the lane fences (runs/cell_growth.rst) |
 | `make report-channels` | for each channel, gap and edge column of the macro placement, the nets that must cross it at its fullest cut against the tracks it offers after the layer adjustments and supply straps, beside the route guides' own crossings (`CHECK_DB`, the global route's by default; runs/channel_widths.rst) |
+| `make report-banks` | each model bank's clock advance and its worst address, read-to-update and write setup at ss and hold at ff, on the routed database and the closure stage's parasitics (`BANKS_DB`, `BANKS_SPEF` for another build, such as the ECO revision's) |
 | `make check-floorplan` | floorplan and scan targets on the placed database, with the pin rows and each SRAM input's distance to its driver |
 | `tests/renew_checksums.sh` | runs the bench and rewrites the stored port checksums, only after an intended change of the cycle behaviour |
 | `python3 model/rans_model.py selftest` | the reference model's round-trip self-test (also `rate`, `reciprocal`); each takes `--revision 2` for format revision 2 |
@@ -146,7 +162,7 @@ Each flow stage saves its database under build/ and runs again only when the has
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, together with Yosys (with read_slang),
-OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, the sky130A PDK with sky130_fd_sc_hd and
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3, `setarch` (util-linux, for the ECO stage), the sky130A PDK with sky130_fd_sc_hd and
 sky130_sram_macros under `$PDK_ROOT`, and the sky130hd platform views of OpenROAD-flow-scripts under `$FLOW_HOME`.
 Only SIGNOFF PASS counts as signed off.
 
