@@ -118,8 +118,20 @@ estimates and missed them on the routed wires::
     u_lane0/divide_rows[35]_reg/D (sky130_fd_sc_hd__sdfxtp_1)   15.527   16.242   -0.715 (VIOLATED)
 
 Release 1.1's base read +0.017 ns after the same round. Trial t7 with the delay
-cells read -0.669 ns, so the trim is not the cause. The cause, whether the
-wider tree or the new placement of lane 0, is not yet found.
+cells read -0.669 ns, so the trim is not the cause. The worst path after round
+3 (``report_checks`` on clean9's ``repair_route3`` database and SPEF at ss)
+runs from ``u_lane0/flush_state[23]_reg`` through the reciprocal multiply to
+``u_lane0/divide_rows[35]_reg``. Its launch clock arrives at 3.319 ns and its
+capture clock at 3.003 ns, so the tree's spread takes 0.316 ns from it, and it
+drives three long wires of 0.258 to 0.525 pF through repair buffers, after one
+of which an ``o22ai_4`` takes 1.320 ns::
+
+     3    0.378    0.146    0.368   10.967 v u_lane0/place9475/X (sky130_fd_sc_hd__buf_16)
+     2    0.019    0.380    1.320   12.287 ^ u_lane0/_14238_/Y (sky130_fd_sc_hd__o22ai_4)
+                                    -0.681   slack (VIOLATED)
+
+Both the wider tree and lane 0's longer wires on the new placement take part,
+and which one a fix should start from is not yet decided.
 
 Not run
 -------
