@@ -88,7 +88,17 @@ came out far wider than release 1.1's:
 
 Each padding pass routes the whole design again and moves the spokes by up to
 0.3 ns, and the third pass left spokes 0.63 ns past its target without
-measuring them again. The trim of commit 8d7a58f, one buffer of at most
+measuring them again. A trial of the tree stage with six passes on clean9's
+placed database (t8) showed that more passes do not help: the passes alternate
+between two states, with only four or five padding cells changed in each::
+
+    cts: pass 3 on the global route, spokes 2.860 to 3.712 ns at ss against 3.079, registers' mean 2.983 ns, 4 padding cells changed
+    cts: pass 4 on the global route, spokes 2.260 to 3.341 ns at ss against 3.112, registers' mean 3.031 ns, 5 padding cells changed
+    cts: pass 5 on the global route, spokes 2.663 to 3.730 ns at ss against 3.058, registers' mean 2.961 ns, 5 padding cells changed
+    cts: pass 6 on the global route, spokes 2.245 to 3.306 ns at ss against 3.062, registers' mean 2.984 ns, 4 padding cells changed
+
+Which spokes stay off their target, and why the padding leaves them, is not
+yet found. The trim of commit 8d7a58f, one buffer of at most
 0.2 ns, could not close that spread: clean9's round 3 put its registers between
 2.532 and 3.421 ns on estimates. With delay cells among the trim's choices
 (commit 85ad89c) the same round on clean9's ``repair_route2`` database (trial
