@@ -216,7 +216,7 @@ while {[set antenna_nets [check_antennas]] && $rounds < $antenna_round_limit} {
         puts "antenna: repair found nothing to change"
         break
     }
-    detailed_route {*}$route_options
+    route_past_pin_access antenna $route_options
     puts "antenna: the router left [drt::detailed_route_num_drvs] violations after round $rounds"
 }
 
@@ -224,7 +224,7 @@ while {[set antenna_nets [check_antennas]] && $rounds < $antenna_round_limit} {
 # Sizing comes last, so that it changes only the few cells that found no site for a diode, since a larger
 # gate also loads its driver more.
 if {[check_antennas] && $antenna_round_limit > 0 && [size_up_round]} {
-    detailed_route {*}$route_options
+    route_past_pin_access antenna $route_options
     puts "antenna: the router left [drt::detailed_route_num_drvs] violations after sizing"
 }
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]

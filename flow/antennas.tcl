@@ -182,3 +182,43 @@ proc insert_gate_diodes {report label {only_nets {}}} {
     puts "$label: $kept diodes placed, $removed without a site within 50 um taken out"
     return $kept
 }
+
+# Route, and route again past DRT-1231
+# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that the stage did
+# not touch, as in round 2 of the routed repair on clean9 and in the closure stage on clean11. The wires of the
+# nets that the message names are destroyed too and the router runs again, twice at most.
+proc route_past_pin_access {stage options} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable log [list detailed_route {*}$options]} message]} {
+            return
+        }
+        if {$message ne "DRT-1231" || $attempt > 2} {
+            error $message
+        }
+        set nets [dict create]
+        foreach line [split $log \n] {
+            if {![string match *DRT-1231* $line]} continue
+            # Split on spaces rather than as a list, so that escaped brackets stay in a name (records_out\[1\]_reg)
+            foreach word [split [string map {( { } ) { } , { }} $line] " "] {
+                set net [$block findNet $word]
+                if {$net eq "NULL"} {
+                    set iterm [$block findITerm $word]
+                    if {$iterm ne "NULL"} {
+                        set net [$iterm getNet]
+                    }
+                }
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        if {![dict size $nets]} {
+            error "$stage: DRT-1231 names no routed net"
+        }
+        dict for {name net} $nets {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "$stage: DRT-1231 on [dict keys $nets], their wires destroyed, routing again"
+    }
+}

@@ -156,7 +156,7 @@ dict for {name net} $nets {
 puts "closure: [llength $changed] cells changed, wires of [dict size $nets] nets destroyed"
 global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
 if {[dict size $nets]} {
-    detailed_route {*}$route_options
+    route_past_pin_access closure $route_options
     puts "closure: the router left [drt::detailed_route_num_drvs] violations after sizing"
 }
 
@@ -171,7 +171,7 @@ while {[set antenna_nets [check_antennas]] && $rounds < 2} {
         puts "closure: antenna repair found nothing to change"
         break
     }
-    detailed_route {*}$route_options
+    route_past_pin_access closure $route_options
     puts "closure: the router left [drt::detailed_route_num_drvs] violations after antenna round $rounds"
 }
 
@@ -239,7 +239,7 @@ if {[check_antennas -report_file $out/antennas_left.rpt]} {
         }
     }
     global_route -end_incremental -allow_congestion -congestion_iterations 10 -verbose
-    detailed_route {*}$route_options
+    route_past_pin_access closure $route_options
     puts "closure: the router left [drt::detailed_route_num_drvs] violations after $antenna_buffers antenna buffers"
 }
 set antenna_nets [check_antennas -report_file $out/antennas.rpt]

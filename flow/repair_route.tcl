@@ -63,46 +63,6 @@ proc check_placement_against_input {step} {
     puts "repair_route: the placement checks name no new cell after $step"
 }
 
-# Route, and route again past DRT-1231
-# On a routed block the router can stop with DRT-1231 (a pin without access point) on nets that the repair did
-# not touch. The wires of the nets that the message names are destroyed too and the router runs again, twice at
-# most.
-proc route_changes {options} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable log [list detailed_route {*}$options]} message]} {
-            return
-        }
-        if {$message ne "DRT-1231" || $attempt > 2} {
-            error $message
-        }
-        set nets [dict create]
-        foreach line [split $log \n] {
-            if {![string match *DRT-1231* $line]} continue
-            # Split on spaces rather than as a list, so that escaped brackets stay in a name (records_out\[1\]_reg)
-            foreach word [split [string map {( { } ) { } , { }} $line] " "] {
-                set net [$block findNet $word]
-                if {$net eq "NULL"} {
-                    set iterm [$block findITerm $word]
-                    if {$iterm ne "NULL"} {
-                        set net [$iterm getNet]
-                    }
-                }
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-        if {![dict size $nets]} {
-            error "repair_route: DRT-1231 names no routed net"
-        }
-        dict for {name net} $nets {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "repair_route: DRT-1231 on [dict keys $nets], their wires destroyed, routing again"
-    }
-}
-
 # Read the parasitics of the routed database
 # These are the SPEF files that the previous stage extracted with OpenRCX from this database. Extraction rewrites
 # every wire and drops the router's patches (7,290 on placement 9), so it is not run again before the ECO.
@@ -271,6 +231,7 @@ if {$round == 3} {
                 [expr {$latest - $clock_trim_left}]]
             continue
         }
+        sta::worst_slack_cmd max
         set times [net_arrivals $net]
         puts [format "repair_route: %s trimmed with %s, its registers from %.3f to %.3f to %.3f ns at ss" \
             [$leaf getName] $cell $first [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -446,6 +407,44 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# Put back the resized cells that legalization carried away
+# Repair is timed before legalization, and a resized cell with no room beside it is carried to the nearest
+# gap. On the second clean build of release 1.2 (clean11) the three rounds carried 32, 42 and 44 resized cells
+# more than 20 um, up to 210 um, and the routed setup fell from -0.608 to -2.055 ns over the rounds, one net
+# of 49 um routing 597 um to a nor2_2 moved beside it. A resized cell carried more than resize_reach goes back
+# to its old master and place, and the other new and resized cells are legalized again round it.
+set resize_reach 10.0
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    lassign [dict get $cells $name] master x y orient
+    if {[[$inst getMaster] getName] eq $master} continue
+    lassign [$inst getLocation] new_x new_y
+    if {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu) <= $resize_reach} continue
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+}
+if {$restored} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "repair_route: $restored resized cells carried over $resize_reach um put back to their old master and place"
+report_corners "repair_route: after legalization"
+
 # Count the changed cells
 set inserted 0
 set resized 0
@@ -535,7 +534,7 @@ if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)] && $::env(DETAIL_ROUTE_ITERATIO
     puts "repair_route: trial run, the router ends at iteration $::env(DETAIL_ROUTE_ITERATIONS)"
 }
 puts "repair_route: routing on $signal_layers with $threads threads"
-route_changes $route_options
+route_past_pin_access repair_route $route_options
 puts "repair_route: the router left [drt::detailed_route_num_drvs] violations ([elapsed])"
 
 # Report the antennas
