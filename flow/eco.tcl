@@ -501,7 +501,24 @@ proc repair_new_paths {label} {
     # Repair slew and capacitance to 80% of their limits
     # The split gives each select net two loads a bit, and its placement estimate fell short of its routed
     # wires (run e5c: the u[1] tap of the model at 362 fF against 353 fF, 68 pins at 1.612 ns against 1.5 ns).
-    repair_design -max_utilization 85 -slew_margin 20 -cap_margin 20
+    # A base net whose driver is free but whose loads are held cannot take a buffer, and the resizer stops on it
+    # with RSZ-3006 (trial on base s5: u_registers/_1457_, whose load u_registers/_4114_ was held). Such a net
+    # is kept from repair for this step only and the repair runs again, since the sizing that follows needs it
+    # free.
+    set kept_nets {}
+    while {[catch {tee -variable log {repair_design -max_utilization 85 -slew_margin 20 -cap_margin 20}} message]} {
+        if {$message ne "RSZ-3006" || [llength $kept_nets] >= 20 ||
+            ![regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $log -> name] ||
+            [set net [$block findNet $name]] eq "NULL"} {
+            error $message
+        }
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+        puts "$::stage: $label, $name has held loads, kept from repair_design"
+    }
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
+    }
 
     # Free the base cells on the failing paths for sizing
     # The base keeps no failing path, so every path under 0 ns runs through the ECO. Its base gates were sized

@@ -40,6 +40,12 @@ Builds
      - clock tree
      - stopped by hand to leave the machine to clean9, since it could not
        finish within the session
+   * - clean11
+     - b32fc92
+     - closure
+     - the routed repair left the base at -2.055 ns, and the closure stage
+       stopped on DRT-1231, which only the routed repair could retry then
+       (below)
 
 clean8 and clean9 wrote the same detailed route, as every clean build of the
 same base inputs has so far (``detail_route: slow setup WNS -1.325 ns TNS
@@ -142,6 +148,235 @@ of which an ``o22ai_4`` takes 1.320 ns::
 
 Both the wider tree and lane 0's longer wires on the new placement take part,
 and which one a fix should start from is not yet decided.
+
+Stray buffers of placement repair
+---------------------------------
+
+The worst path on clean9 ran through ``u_lane0/place9627``, a ``buf_12`` that
+``repair_design`` had put at the south-east corner (2,447, 34 um) between a
+driver at (2,379, 991 um) and loads at x 1,430 to 1,490 um in the lower
+channel, so its two nets routed 1,290 and 1,521 um. A dump of the global
+placement before and after legalization showed that the resizer, not the
+legalizer, had put it there, and 85 buffers stood more than 20 um outside the
+box of their driver and loads after detailed placement, 32 of them over
+100 um. Release 1.1's placement had 40, the farthest 242 um.
+
+Legalization now first moves each free buffer that lies more than 20 um
+outside that box to the nearest point of it (commit b32fc92), which is no
+farther from any of its pins. On clean11::
+
+    legalize: 110 buffers pulled into the box of their pins, the farthest by 793.9 um
+
+After detailed placement 11 such buffers remain, the farthest 145 um, all on
+nets whose box covers the slices' row, where the legalizer finds no site.
+About 17 of them are pulled again at each later legalization and carried back
+by the legalizer, which costs nothing but log lines. ``place9627`` now stands
+at (2,380, 557 um). The placed slack did not move much (-0.50 ns at detailed
+placement against clean9's -0.39 ns, -0.647 ns on the global route against
+-0.637 ns), and the same lane 0 path stayed the worst on the global route.
+
+Global routes of the tree stage
+-------------------------------
+
+The tree stage's padding passes alternate between two states (trial t8,
+above). The cause is the global router: on clean11's tree database, two calls
+of ``global_route`` in one session, with nothing changed between them, gave
+different spokes::
+
+    GRT first spokes 2.638 to 3.115
+    GRT second spokes 2.622 to 3.500
+    [INFO GRT-0237] Net clock_spoke_net13267 global route wire length: 1835.40um
+    [INFO GRT-0237] Net clock_spoke_net13267 global route wire length: 3374.10um
+
+Eight spokes moved by more than 0.05 ns, one by 0.45 ns. Clearing the route
+guides (``grt::clear_route_guides``) or setting the layer adjustments again
+before the second call gave exactly the same second route, so the state that
+the router keeps between calls is not one that a script can reset. Each pass
+therefore pads the spokes on a route that the next pass does not reproduce.
+The global route stage routes first in a fresh session, and its first route
+matches the first call above. A fix would time each pass on a route made in a
+session of its own; it is not written yet.
+
+Routed repair on clean11
+------------------------
+
+.. image:: images/route_clean11.png
+   :alt: clean11 after the antenna stage
+
+clean11 reached detailed routing with setup at -1.201 ns (clean9 -1.325 ns)
+and hold at +0.250 ns at ss (clean9 -0.362 ns). Its routed repair then lost
+ground with each round::
+
+    repair_route: after repair, before routing: slow setup WNS 0.103 ns TNS 0.000 ns
+    repair_route: after routing: slow setup WNS -0.608 ns TNS -7.396 ns
+    repair_route: after repair, before routing: slow setup WNS -0.043 ns TNS -0.108 ns
+    repair_route: after routing: slow setup WNS -1.337 ns TNS -29.870 ns
+    repair_route: after repair, before routing: slow setup WNS -0.926 ns TNS -7.371 ns
+    repair_route: after routing: slow setup WNS -2.055 ns TNS -71.328 ns
+
+The failing endpoints after round 3 are the model's update registers, whose
+flow timing carries the 0.8 ns ECO reserve on top of the 0.4 ns uncertainty.
+On the worst of them a ``nor2_2`` drove a net of 49 um between its pins that
+the router took 597 um round (2.046 ns of slew). The repair is timed before
+legalization, and legalization had carried 32, 42 and 44 resized cells more
+than 20 um in the three rounds, the farthest 124, 196 and 210 um; release
+1.1's rounds carried 6, 8 and 3, at most 77 um. The incremental global routes
+of the changed nets also ended with overflow (96, 32 and 46) where release
+1.1's had none, since the new placement asks about 5% more of the routing
+resources (415,639 against 395,629 on the global route stage's last route).
+
+Two trials ran the rounds again from clean11's detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Round 1 (ns)
+     - Round 2 (ns)
+     - Round 3 (ns)
+   * - clean11
+     - none
+     - -0.608
+     - -1.337
+     - -2.055
+   * - s4
+     - changed nets estimated with wires 1.35 times the met3 values
+     - -1.071 (TNS -45.3)
+     - not run
+     - not run
+   * - s5
+     - resized cells carried over 10 um put back
+     - -0.794
+     - -0.701
+     - -0.724
+
+The longer estimated wires of s4 made the repair add more (95 cells and 354
+resized against 61 and 264) and the routed result worse, so that idea was
+dropped. s5's change (commit 18b6748) put back 78, 84 and 82 resized cells and
+stopped the loss from round to round, but it does not close the base. After
+its round 3 the worst path is again lane 0's state loop, from
+``u_lane0/flush_state[23]_reg`` to ``u_lane0/divide_rows[39]_reg``, with 0.35
+ns of clock skew against it and two nets of lane 0 routed at twice their
+half-perimeter::
+
+    NET u_lane0/place9594   sky130_fd_sc_hd__buf_16  pins  3 hpwl  1060.8 routed  2014.0 arr   9.245
+    NET u_lane0/place9485   sky130_fd_sc_hd__buf_16  pins  4 hpwl   942.2 routed  1898.7 arr  10.482
+
+Lane 0 fills about 1,000 um of the lower channel, so its multiplier's nets run
+along the channel, and on this placement the router detours them through the
+congested channel. That is the cause to work on next: the lane's placement in
+its channel and the congestion there, ahead of any further repair.
+
+Trial s5 through the closure stage
+----------------------------------
+
+.. image:: images/route_trial_s5.png
+   :alt: trial s5 after the finish stage
+
+s5's round 3 database went on through the antenna, closure and finish stages
+(run by hand on the scripts of commit 18b6748, six threads for routing), which
+left no router violation and no net over the antenna ratio::
+
+    closure: ROUTER VIOLATIONS 0, antenna nets 0
+    closure: slow setup WNS -0.638 ns TNS -5.234 ns, hold WNS 0.363 ns TNS 0.000 ns
+    closure: fast setup WNS 3.244 ns TNS 0.000 ns, hold WNS 0.058 ns TNS 0.000 ns
+
+All failing endpoints are in lane 0's ``divide_rows`` (-0.638 to -0.290 ns).
+On this trial base the project's clock check (checks/clocks.tcl, functional
+mode) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers (ns)
+     - Skew (ns)
+     - Bank pins off their plan (ns)
+   * - ss
+     - 2.904 to 3.279, mean 3.138
+     - 0.376 (limit 0.5)
+     - clk1 -0.105 to +0.069; clk0 +0.084 to +0.186 (limit 0.15)
+   * - ff
+     - 1.049 to 1.189, mean 1.119
+     - 0.141
+     - clk1 -0.046 to +0.026; clk0 +0.039 to +0.083 (limit 0.06)
+
+Skew meets the limit at both corners, insertion (3.279 ns) does not, and the
+bank pins fail where they are late, which no trim can mend: the ``clk0`` pins
+of banks 0, 1 and 2 at ss and of banks 0, 1 and 2 at ff. ``make report-banks``
+on the same database (base revision)::
+
+    banks: bank clk1_advance clk0_advance address_setup read_to_update_setup write_setup hold_in hold_out
+    banks: 0 0.831 0.735 0.359 0.742 2.427 0.772 7.056
+    banks: 1 0.905 0.741 0.046 0.525 2.452 0.889 7.132
+    banks: 2 0.908 0.714 0.973 1.134 3.418 0.823 6.755
+    banks: 3 1.005 0.816 0.049 0.729 3.146 0.805 7.061
+
+The ECO stage on this base stopped in its first repair::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_registers/_4114_/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_registers/_1457_
+
+The stage frees the cells on the new nets and holds the rest, and a base net
+whose driver is free but whose loads are held stays free for sizing; here
+``repair_design`` chose to buffer one. Such a net is now kept from
+``repair_design`` for that step and the repair runs again.
+
+Routability-driven placement (trial s7)
+---------------------------------------
+
+Since the routed detours in lane 0's channel decide the base, one trial
+placed clean11's database with ``global_placement -timing_driven
+-routability_driven`` and took it through the global route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At ss
+     - clean11
+     - s7
+   * - global placement, before timing repair (WNS / TNS, ns)
+     - -4.31 / -650
+     - -2.23 / -136
+   * - detailed placement (WNS / TNS, ns)
+     - -0.50 / -31.4
+     - -0.38 / -21.4
+   * - global route stage, last route: overflow
+     - 517
+     - 1,930
+   * - global route stage, last route: WNS / TNS (ns)
+     - -0.647 / -12.6
+     - -3.535 / -58.0
+
+The placed timing improved, but the global route overflowed nearly four times
+as much and lost 2.9 ns, so the mode was not taken up.
+
+Closure and DRT-1231
+--------------------
+
+clean11's closure stage stopped on the router::
+
+    [ERROR DRT-1231] Pin u_registers/conflict_cycles\[19\]_reg/RESET_B does not have access point
+    Error: closure.tcl, 176 DRT-1231
+
+Only the routed repair retried past this message. The retry now lives in
+flow/antennas.tcl as ``route_past_pin_access``, used by the routed repair, the
+antenna stage and the closure stage (commit 18b6748). Trial s6 ran that
+closure stage again on clean11's antenna database at the same eight threads.
+The retry took the message, but the router then left 31 violations (24 metal
+spacing, 7 shorts) in the register bank at x 2,449 to 2,457 um, y 1,283 to
+1,411 um::
+
+    closure: DRT-1231 on net11559, their wires destroyed, routing again
+    closure: the router left 31 violations after antenna round 2
+
+The second antenna round had just put two diodes on ``net12524``
+(``place11897/A``), one of the nets in those violations. A further trial that
+destroyed the wires of the 11 nets named in the violations and routed them
+again left the same 31, so the wires are not the cause, and that code was not
+kept. The diodes' places beside the register bank's pins are the next thing
+to look at; the closure stage does not yet pass on this database.
 
 Not run
 -------

@@ -819,3 +819,53 @@ otherwise. Area is the standard-cell area from the stage's report.
      - n/a
      - n/a
      - Release 1.2
+   * - second clean build of release 1.2 (clean clone of b32fc92, clean11)
+     - b32fc92
+     - closure: stopped on DRT-1231
+     - -1.201 after detailed routing, -2.055 after the routed repair, -2.029 after the antenna stage
+     - -68.927 (antenna stage)
+     - +0.344 at ss, +0.054 at ff (antenna stage)
+     - global route 517; router 0 violations after the antenna stage
+     - n/a
+     - 2,798,655 (detailed placement, with the SRAMs)
+     - Release 1.2
+   * - routed repair trial s4 from clean11's detailed route: changed nets estimated with 1.35 times the wire values
+     - b32fc92 (working tree)
+     - routed repair round 1
+     - -1.071
+     - -45.336
+     - +0.367 at ss
+     - router 0 violations
+     - n/a
+     - n/a
+     - Release 1.2
+   * - routed repair trial s5 from clean11's detailed route: carried resized cells put back
+     - 18b6748 (working tree, before a change of one log line)
+     - routed repair rounds 1 to 3
+     - -0.794, -0.701, -0.724
+     - -7.798 (round 3)
+     - +0.346 at ss (round 3)
+     - router 0 violations
+     - n/a
+     - n/a
+     - Release 1.2
+   * - trial s5 on through the antenna, closure and finish stages
+     - 18b6748
+     - closure and finish; ECO stage stopped on RSZ-3006
+     - -0.638 (lane 0)
+     - -5.234
+     - +0.363 at ss, +0.058 at ff
+     - router 0 violations
+     - 0 antenna nets; clock skew 0.376 at ss, 0.141 at ff
+     - 2,822,686 (closure, with the SRAMs)
+     - Release 1.2
+   * - placement trial s7 from clean11's pin step: routability-driven global placement
+     - 18b6748 (working tree)
+     - global route
+     - -3.535 (-0.38 at detailed placement)
+     - -58.017
+     - +0.300 at ss
+     - 1,930
+     - n/a
+     - n/a
+     - Release 1.2

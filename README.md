@@ -30,9 +30,13 @@ registers that only ever loaded 0, so sign-off's rtl check proves every register
 the bank paths of both revisions, and the routed repair trims early clock leaves and bank pins
 (doc/specification.rst, section Clocking; runs/bank_clocks.rst); and the ECO stage repeats, since it works on one
 thread outside detailed routing with address randomization off and routes in a process of its own (two runs from
-one base wrote equal databases, runs/eco_repeat.rst). The first clean build of these changes did not close the
-base's setup after the routed repair (-0.68 ns in lane 0's multiplier rows) and grew a wider clock tree on its
-changed placement (runs/release_1_2.rst), so the figures below remain release 1.1's.
+one base wrote equal databases, runs/eco_repeat.rst); its routed repairs now put moved base cells back while
+sign-off's count is over 296, which only a made-up case on release 1.1's base has exercised. Two clean builds of these changes did not close the base (runs/release_1_2.rst). On the second (clean11),
+the routed repair lost ground with each round, down to -2.055 ns, because legalization carried resized cells up to
+210 µm from their nets; with those cells put back (trial s5) the base reaches -0.638 ns after the closure stage,
+all in lane 0's state loop, whose nets the router detours to twice their length in the lower channel. The clock
+skew then meets its limit (0.376 ns at ss, 0.141 ns at ff), and the bank pins' late `clk0` do not. The figures
+below therefore remain release 1.1's.
 
 Release 1.1 keeps the pin-row floorplan of the ninth pass, in which every SRAM signal input is driven by a cell of
 its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no placer row lies
@@ -96,9 +100,12 @@ Open:
   stage of commit c59515a does (runs/eco_repeat.rst), but on release 1.1's base it ends at -0.086 ns with 304 cells by
   sign-off's count, because its second routed repair has no cap on the cells that it adds or moves. The new bank
   clock plan is meant to give these paths more room, and no ECO has yet run on a base built with it.
-- Release 1.2's first clean build (runs/release_1_2.rst): the routed repair leaves lane 0's multiplier rows at
-  -0.68 ns, its estimates reading them as met, and the tree spreads from 2.314 to 3.421 ns before the trim, against
-  2.737 to 3.255 ns on release 1.1. The cause is not yet found.
+- Release 1.2's base does not close on its new placement (runs/release_1_2.rst). The best routed trial (s5) ends
+  at -0.638 ns in lane 0's multiplier rows, with 0.35 ns of clock skew against the worst path and two of its nets
+  routed at twice their half-perimeter through the congested lower channel. The placement asks about 5% more of
+  the routing resources than release 1.1's. Routability-driven global placement (trial s7) made the global route
+  overflow four times as much. The global router also does not repeat within one session (two calls on one
+  database moved a spoke by 0.45 ns), which keeps the tree stage's padding passes from converging.
 - Clock insertion and skew (review C5, P3, V4). On release 1.1 the tree reaches 3.251 ns at the registers at ss
   with 0.516 ns of skew, and banks 2 and 3's clk1 pins stand 1.148 and 1.214 ns before the registers' mean against
   their planned 0.600 ns; ff passes, and sign-off's own clock group (port-register skew, clock slew) passes. Release
