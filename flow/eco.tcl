@@ -584,57 +584,64 @@ proc repair_new_paths {label} {
 # Keep the stage within the cell limit
 # Timing repair sizes base cells up, and legalization moves those that no longer fit, which sign-off counts.
 # While the count is over eco_cell_limit, the moved base cells go back to their base master and place, those
-# with the most slack first, and the new cells are legalized again round them. On runs F5 and F6 the second
-# routed repair took the count from 287 to 304, 27 of them such cells. The limit leaves 4 cells of the 300 for
-# the antenna rounds, which can resize a gate.
+# with the most slack first, and the new and resized cells are legalized again round them. On runs F5 and F6
+# the second routed repair took the count from 287 to 304, 27 of them such cells. The limit leaves 4 cells of
+# the 300 for the antenna rounds, which can resize a gate.
 set eco_cell_limit 296
 proc keep_cell_limit {label} {
     set block [ord::get_db_block]
-    set excess [expr {[signoff_count] - $::eco_cell_limit}]
-    if {$excess <= 0} {
-        return
-    }
-    sta::worst_slack_cmd max
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $::cells $name]} continue
-        lassign [dict get $::cells $name] master x y orient
-        if {[$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient} continue
-        set slack 1e9
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-                set value [get_property $pin slack_max]
-                if {[string is double -strict $value]} {
-                    set slack [expr {min($slack, $value)}]
+    set reverted 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set excess [expr {[signoff_count] - $::eco_cell_limit}]
+        if {$excess <= 0} break
+        sta::worst_slack_cmd max
+        set moved {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $::cells $name]} continue
+            lassign [dict get $::cells $name] master x y orient
+            if {[$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient} continue
+            set slack 1e9
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                    set value [get_property $pin slack_max]
+                    if {[string is double -strict $value]} {
+                        set slack [expr {min($slack, $value)}]
+                    }
                 }
             }
+            lappend moved [list $inst $slack $master $x $y $orient]
         }
-        lappend moved [list $inst $slack $master $x $y $orient]
-    }
-    set reverted 0
-    foreach entry [lsort -real -decreasing -index 1 $moved] {
-        if {$reverted >= $excess} break
-        lassign $entry inst slack master x y orient
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        incr reverted
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $::cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        if {![llength $moved]} break
+        foreach entry [lrange [lsort -real -decreasing -index 1 $moved] 0 [expr {$excess - 1}]] {
+            lassign $entry inst slack master x y orient
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            incr reverted
+        }
+
+        # Legalize round the base cells at their base masters
+        # Resized base cells stay free, since one that grew in place can cover the place of a cell put back.
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $::cells $name] && [lindex [dict get $::cells $name] 0] eq [[$inst getMaster] getName] &&
+                [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        legalize
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
         }
     }
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    if {$reverted} {
+        puts "$::stage: $label, $reverted moved base cells put back to keep within $::eco_cell_limit cells,\
+            [signoff_count] by sign-off's count"
     }
-    puts "$::stage: $label, $reverted moved base cells put back to keep within $::eco_cell_limit cells,\
-        [signoff_count] by sign-off's count"
 }
 
 # Count the changed cells
