@@ -321,7 +321,72 @@ The ECO stage on this base stopped in its first repair::
 The stage frees the cells on the new nets and holds the rest, and a base net
 whose driver is free but whose loads are held stays free for sizing; here
 ``repair_design`` chose to buffer one. Such a net is now kept from
-``repair_design`` for that step and the repair runs again.
+``repair_design`` for that step and the repair runs again (commit 0d138c2).
+With that change the stage ran through its repairs on this base (run eco2)
+and then stopped at its last placement check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the ECO stage
+     - eco2: slow setup WNS (ns)
+     - eco2: cells by sign-off's count
+     - s8: slow setup WNS (ns)
+     - s8: cells by sign-off's count
+   * - first routed timing, before its repair
+     - -1.102
+     - 251
+     - -1.519
+     - 240
+   * - after the first routed repair, routed again
+     - -2.598
+     - 296
+     - -1.761
+     - 287
+   * - after the second repair
+     - -0.557
+     - 296
+     - -0.863
+     - 297
+   * - after the third repair
+     - -0.418
+     - 296
+     - not run (no cells left)
+     -
+   * - after the fourth repair
+     - -1.040 (8 slew, 1 capacitance violations)
+     - 296
+     - not run
+     -
+
+Each round's repair read its paths at -0.386 to +0.041 ns on estimates
+and the routed wires took 0.4 to 2.6 ns back, as in the base's routed repair,
+and the fourth round ended worse than the third. Trial s8 also put back
+resized base cells that legalization had carried over 10 um, as the base's
+repair now does; in the ECO that made the second repair's result worse
+(-0.863 against -0.557 ns), so it was not kept. The cell limit held in every
+round (for example ``eco: ECO CELLS ... added or moved 331, 296 by sign-off's
+count``).
+
+Both runs stopped on the same overlap::
+
+    [WARNING DPL-0005] Overlap check failed (2).
+     u_model/place10085 (sky130_fd_sc_hd__buf_6) overlaps u_model/_5018_ (sky130_fd_sc_hd__nor2_4)
+     u_model/rebuffer13012 (sky130_fd_sc_hd__buf_8) overlaps u_model/_4362_ (sky130_fd_sc_hd__xor2_2)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The cell limit had put a carried base cell back onto a place that a resized
+neighbour had grown into, and then locked both for legalization. It now locks
+only the cells at their base masters and repeats while the count is over the
+limit (commit 580e795). A made-up case on release 1.1's base (a cell carried
+20 um, its left neighbour grown into its place, limit 0) fails the placement
+check with the old code and passes with the new.
+
+Sign-off's structure check on clean12's base found ``m_rec_tdata[22]``
+constant: the record packer's change leaves the lower record's pad flag tied
+low, as the record format has it. The output is now listed under
+``[[allow]]`` with that reason (commit 3d7f509), and the check passes on that
+build with the entry.
 
 Routability-driven placement (trial s7)
 ---------------------------------------
