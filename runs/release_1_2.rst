@@ -46,6 +46,11 @@ Builds
      - the routed repair left the base at -2.055 ns, and the closure stage
        stopped on DRT-1231, which only the routed repair could retry then
        (below)
+   * - clean12
+     - 0d138c2
+     - the ECO stage; the base's views and a sign-off run of the base beside it
+     - the base repeats trial s5 and fails setup at -0.639 ns in lane 0
+       (below); the ECO stage was still running at the end of the session
 
 clean8 and clean9 wrote the same detailed route, as every clean build of the
 same base inputs has so far (``detail_route: slow setup WNS -1.325 ns TNS
@@ -387,6 +392,41 @@ constant: the record packer's change leaves the lower record's pad flag tied
 low, as the record format has it. The output is now listed under
 ``[[allow]]`` with that reason (commit 3d7f509), and the check passes on that
 build with the entry.
+
+Sign-off of clean12's base
+--------------------------
+
+clean12 (a clean clone of commit 0d138c2 with ``make signoff``) repeated
+trial s5 round for round (-0.794, -0.701 and -0.724 ns after the routed
+repairs) and ended its closure stage at -0.637 ns with no router violation and
+no net over the antenna ratio. While its ECO stage ran, ``signoff run
+signoff/rans_enc.toml -j 6 --out build/signoff/base_check`` judged the base::
+
+    FAIL  structure    6 of 7 items passed, 20 s
+            fail constant_output: 1 constant outputs not listed under [[allow]] what = "constant_output": m_rec_tdata[22]
+    FAIL  slack        47 of 48 items passed, 76 s
+            fail setup/func/ss_100C_1v60: -0.63892 ns (at least 0), u_lane0/flush_state[23]_reg/Q to u_lane0/divide_rows[39]_reg/D; 22 of 5806 endpoints miss, by 3.755 ns in all
+    PASS  rtl          6 of 6 items passed, 170 s
+    FAIL  record       13 of 16 items passed, 0 s
+            fail cell_area_um2: 2.9413e+05, recorded as 2.8429e+05 (within 5.69e+03)
+            fail setup_slack_ns: -0.63892, recorded as 0.11621 (within 0.267)
+            fail wire_length_um: 2.831e+06, recorded as 2.6916e+06 (within 5.38e+04)
+    SIGNOFF FAIL rans_enc (not signed off): 27 passed; failed: structure, slack, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed, among them drc, lvs, antenna, ir, electrical,
+clocks, hold at ff (+0.056 ns) and the rtl check, which no longer notes
+registers left to random runs, so it proves every register of the base
+revision on a final database. The structure failure is mended in the
+configuration (above). The record check compares the release 1.1 figures in
+runs/signoff.csv: the new base has 3.5% more cell area and 5.2% more wire.
+
+Lane 0 holds most of that growth. Its synthesized logic is the same as
+release 1.1's (9,307 cells against 9,305), but after detailed placement it has
+1,877 buffers from placement repair against 724, and 19% of its cells stand
+outside the lower channel against 13% (detailed placement of clean11 against
+release 1.1's clean build). The extra buffers come from the repairs during and
+after timing-driven global placement, on nets that the new placement made
+longer; why the placer spreads this lane more is not yet known.
 
 Routability-driven placement (trial s7)
 ---------------------------------------
