@@ -35,8 +35,10 @@ sign-off's count is over 296, which only a made-up case on release 1.1's base ha
 the routed repair lost ground with each round, down to -2.055 ns, because legalization carried resized cells up to
 210 µm from their nets; with those cells put back (trial s5) the base reaches -0.638 ns after the closure stage,
 all in lane 0's state loop, whose nets the router detours to twice their length in the lower channel. The clock
-skew then meets its limit (0.376 ns at ss, 0.141 ns at ff), and the bank pins' late `clk0` do not. The figures
-below therefore remain release 1.1's.
+skew then meets its limit (0.376 ns at ss, 0.141 ns at ff), and the bank pins' late `clk0` do not. A clean build
+of commit 0d138c2 (clean12) repeats that trial, and sign-off of its base fails only setup (-0.639 ns), the record
+comparison and a constant output that the RTL change made (now listed); its rtl check proves every register. The
+figures below therefore remain release 1.1's.
 
 Release 1.1 keeps the pin-row floorplan of the ninth pass, in which every SRAM signal input is driven by a cell of
 its own within reach of its 0.06 µm² gate, in rows cut into the keep-outs beside the pins where no placer row lies
@@ -124,8 +126,8 @@ Open:
   the edge columns, where the registers' nets run back into the units. The flow leaves them to the placer, and
   `make check-ports` measures the rule on the final database. The ready inputs and the symbol controls have no register of their own by the RTL.
 - Equivalence to the RTL is not a full proof for six registers on release 1.1 (above). The RTL change of release 1.2
-  removes them, and sign-off's rtl check proves every register of the new netlist on the scan stage's database; no
-  final database of the new netlist exists yet.
+  removes them, and sign-off's rtl check proves every register of the base revision on clean12's final database;
+  no ECO revision of the new netlist has yet passed its stage, so its proof is still to run.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
