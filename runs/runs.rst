@@ -869,3 +869,23 @@ otherwise. Area is the standard-cell area from the stage's report.
      - n/a
      - n/a
      - Release 1.2
+   * - ECO trials eco2 and s8 on base s5
+     - 0d138c2 (eco2); 0d138c2 with carried cells put back (s8)
+     - ECO stage: stopped at its last placement check (DPL-0033)
+     - eco2 -0.418 after the third repair, -1.040 after the fourth; s8 -0.863 after the second
+     - n/a
+     - +0.362 at ss, +0.058 at ff (stage)
+     - router 0 violations
+     - 0 antenna nets; 296 (eco2) and 297 (s8) by sign-off's count
+     - n/a
+     - Release 1.2
+   * - third clean build of release 1.2 (clean clone of 0d138c2, clean12), base
+     - 0d138c2
+     - base views, and sign-off of the base beside the ECO stage
+     - -0.639 (sign-off, lane 0)
+     - 22 endpoints, -3.755 in all
+     - +0.056 at ff (sign-off)
+     - router 0 violations
+     - sign-off drc, lvs and antenna pass
+     - 294,130 (sign-off's figure, without the SRAMs)
+     - Release 1.2
