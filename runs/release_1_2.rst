@@ -387,6 +387,69 @@ limit (commit 580e795). A made-up case on release 1.1's base (a cell carried
 20 um, its left neighbour grown into its place, limit 0) fails the placement
 check with the old code and passes with the new.
 
+Run s10 repeated eco2 with that fix (commit 580e795) and completed the
+stage in 73 minutes::
+
+    eco: after the second repair, slow setup WNS -0.677 ns, 3 slew and 1 capacitance violations
+    eco: after the third repair, slow setup WNS -1.853 ns, 5 slew and 4 capacitance violations
+    eco: after the fourth repair, slow setup WNS -0.764 ns, 3 slew and 3 capacitance violations
+    eco: no repair round left, with 296 cells by sign-off's count
+    eco: 0 nets break the antenna rules (72.5 min)
+    eco_cones: 1669 other sinks of ['u_model', 'u_registers'] proved, 0 of them differ
+
+So the stage now ends within the cell limit and with its own equivalence
+check passing, but the ECO revision misses setup on this base. ``make
+report-banks`` on s10's ECO database against s5's base gives the bank paths by
+revision (setup at ss, hold at ff, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - ``clk1`` advance
+     - Address setup, base and revision 2
+     - Read to update, base and revision 2
+     - Write setup, base
+     - Hold into the bank, base
+     - Hold of the read data, base
+   * - 0
+     - 0.831
+     - 0.359, 0.440
+     - 0.742, -0.424
+     - 2.427
+     - 0.772
+     - 7.056
+   * - 1
+     - 0.905
+     - 0.046, 0.151
+     - 0.525, -0.764
+     - 2.452
+     - 0.889
+     - 7.132
+   * - 2
+     - 0.908
+     - 0.973, 1.051
+     - 1.134, -0.021
+     - 3.418
+     - 0.823
+     - 6.755
+   * - 3
+     - 1.005
+     - 0.049, 0.129
+     - 0.729, -0.514
+     - 3.146
+     - 0.805
+     - 7.061
+
+Against release 1.1 (the table in the specification, section Clocking) the
+advance of about 0.9 ns gave the base's address paths less room (0.046 to
+0.973 ns against 0.122 to 1.145 ns) and its read-to-update paths no more
+(0.525 to 1.134 ns against 0.869 to 2.075 ns), since this placement's wires
+are longer. The revision-2 read-to-update paths fail on every bank after the
+ECO's routed rounds, where release 1.1's passed with 0.010 ns. This is a trial
+base, not a release build, so the table is not the after table that the
+release needs.
+
 Sign-off's structure check on clean12's base found ``m_rec_tdata[22]``
 constant: the record packer's change leaves the lower record's pad flag tied
 low, as the record format has it. The output is now listed under

@@ -889,3 +889,13 @@ otherwise. Area is the standard-cell area from the stage's report.
      - sign-off drc, lvs and antenna pass
      - 294,130 (sign-off's figure, without the SRAMs)
      - Release 1.2
+   * - ECO trial s10 on base s5, with the cell limit's legalization fixed
+     - 580e795
+     - ECO stage, completed in 73 min
+     - -0.764 after the fourth repair (-1.853 after the third)
+     - n/a
+     - +0.362 at ss (stage)
+     - router 0 violations; 3 slew and 3 capacitance violations
+     - 0 antenna nets; 296 by sign-off's count; the stage's equivalence check passes
+     - n/a
+     - Release 1.2
