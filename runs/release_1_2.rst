@@ -442,10 +442,10 @@ revision (setup at ss, hold at ff, ns):
      - 7.061
 
 Against release 1.1 (the table in the specification, section Clocking) the
-advance of about 0.9 ns gave the base's address paths less room (0.046 to
-0.973 ns against 0.122 to 1.145 ns) and its read-to-update paths no more
-(0.525 to 1.134 ns against 0.869 to 2.075 ns), since this placement's wires
-are longer. The revision-2 read-to-update paths fail on every bank after the
+advance of about 0.9 ns left the base's address paths less room (0.046 to
+0.973 ns against 0.122 to 1.145 ns), and its read-to-update paths less room
+too (0.525 to 1.134 ns against 0.869 to 2.075 ns), since this placement's
+wires are longer. The revision-2 read-to-update paths fail on every bank after the
 ECO's routed rounds, where release 1.1's passed with 0.010 ns. This is a trial
 base, not a release build, so the table is not the after table that the
 release needs.
