@@ -126,8 +126,10 @@ Open:
   the edge columns, where the registers' nets run back into the units. The flow leaves them to the placer, and
   `make check-ports` measures the rule on the final database. The ready inputs and the symbol controls have no register of their own by the RTL.
 - Equivalence to the RTL is not a full proof for six registers on release 1.1 (above). The RTL change of release 1.2
-  removes them, and sign-off's rtl check proves every register of the base revision on clean12's final database;
-  no ECO revision of the new netlist has yet passed its stage, so its proof is still to run.
+  removes them, and sign-off's rtl check proves every register of the base revision on clean12's final database.
+  The ECO stage on the trial base s5 now completes within 296 cells (trial s10), but that revision misses setup
+  at -0.764 ns on its bank-read-to-update paths, and sign-off has not yet run on an ECO revision of the new
+  netlist.
 - The lanes spread along their channels (lane 1's flops over 2,051 µm), since each lane reads all four slices.
 - The flow (not the sign-off SDC) lifts the case analysis on scan_en and test_mode during repair and gives paths from
   those two ports three core cycles. Sign-off holds both ports by case analysis, so this never reaches a sign-off
