@@ -50,7 +50,10 @@ Builds
      - 0d138c2
      - the ECO stage; the base's views and a sign-off run of the base beside it
      - the base repeats trial s5 and fails setup at -0.639 ns in lane 0
-       (below); the ECO stage was still running at the end of the session
+       (below). Its ECO stage (the code before commit 580e795) read -0.218 ns
+       after its second repair and -0.211 ns after its third, and was stopped
+       by hand in its fourth round at the end of the session, so neither the
+       ECO's views nor sign-off ran
 
 clean8 and clean9 wrote the same detailed route, as every clean build of the
 same base inputs has so far (``detail_route: slow setup WNS -1.325 ns TNS
@@ -549,6 +552,8 @@ to look at; the closure stage does not yet pass on this database.
 Not run
 -------
 
-No build of these commits reached sign-off, the release runs or the project's
-own checks on a final database, and no ECO stage ran on the new base within
-the session.
+No build of these commits gave SIGNOFF PASS. Sign-off ran on clean12's base
+only. No ECO revision of the new netlist reached sign-off, the release runs or
+the project's own checks, so the after table of the bank paths exists only on
+trial base s5 (above), and the scan shift, four-state reset and utilization
+checks did not run on a release 1.2 database.
