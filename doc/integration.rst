@@ -167,7 +167,8 @@ Clocks and resets
 ``clk`` and ``ring_clk`` run at the frequencies given in *rans_enc
 interface*, section Ports, and are asynchronous to each other. The block
 synchronizes every crossing between them itself, so you can derive them from
-any sources.
+any sources. You can stop ``ring_clk`` while the ring is idle. The streams and
+registers do not need it.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
 low and asynchronous, and the block releases each through its own
@@ -199,8 +200,8 @@ Send each block as ``s_sym`` beats of 32 symbols with ``s_sym_tkeep`` =
 ``s_sym_tkeep`` and the symbols of the last valid byte in
 ``s_sym_tuser[2:1]``. Put the stream tag on ``s_sym_tuser[0]`` of the block's
 first beat. Keep ``s_sym_tvalid`` high for sustained throughput. The block
-takes a beat at most every 16 cycles, since the model issues at most two
-symbols a cycle.
+takes a full beat at most every 16 cycles, since the model issues at most two
+symbols a cycle, and a shorter last beat sooner.
 
 
 DMA
@@ -258,9 +259,11 @@ latency. The ring master must keep to these rules.
 - An error reply means that the core was in reset. Send the request again once
   the core reset has ended.
 
-A request that is pending when a core reset begins is performed after the core
-reset ends, so its reply can come as late as the end of that reset. The master
-can therefore wait for a reply without a time-out, except across a ring reset.
+A request that is pending when a core reset begins is performed before the
+core reset or after it ends, so its reply can come as late as the end of that
+reset. The master can therefore wait for a reply without a time-out, except
+across a ring reset. The whole ring waits with it, so release ``rst_n`` by a
+path that does not need this ring.
 
 
 Scan
@@ -298,10 +301,11 @@ flow gives the paths from these ports three core cycles. The scan check's
 testbench (checks/scan_tb.sv) fails on a capture edge closer to a change.
 
 A capture edge selects the banks, so it can write a scan-loaded word into the
-model's tables. After a scan test, assert ``rst_n`` with ``test_mode`` low
-before functional use, so that the clear sweep writes every word again. Both
-revisions need this to code from the uniform start, and revision 2 also updates
-a word that no clear sweep or update wrote off its rule.
+model's tables. After a scan test, assert ``rst_n`` and ``ring_rst_n`` with
+``test_mode`` low before functional use, so that the clear sweep writes every
+word again. Both revisions need this to code from the uniform start, and
+revision 2 also updates a word that no clear sweep or update wrote off its
+rule.
 
 
 Port timing

@@ -520,8 +520,10 @@ depends on what the node sees when its last byte arrives.
    * - another request pending
      - Discarded, with no access and no reply.
 
-The master keeps at most one request on the ring and waits for its reply
-before it sends the next, so in normal operation a request never meets a
+With the core out of reset and the ring idle, a reply's first byte is on
+``ring_out`` 10 ``ring_clk`` cycles after the request's last byte was on
+``ring_in``. The master keeps at most one request on the ring and waits for its
+reply before it sends the next, so in normal operation a request never meets a
 pending one. The node sees the core's reset through a synchronizer, which sets
 the windows given in section `Where requests meet`_.
 
@@ -570,7 +572,8 @@ changes no register.
      - RO
      - 0
      - Bit 0: the clear sweep of the model is done. Bit 1: the reciprocal fill
-       is done. Bits 31:2 read 0.
+       is done. Bits 31:2 read 0. Section `Resets at the ports`_ gives the
+       edges at which bits 0 and 1 are set.
    * - 0x10
      - ``SYMBOLS_IN``
      - RO
@@ -633,8 +636,10 @@ in *rans_enc specification*, section Resets.
        ``m_code_tvalid`` are low, and so is every other core output. The ring
        node keeps forwarding packets and answers requests for this node as
        section `Where requests meet`_ says.
-     - ``s_sym_tready`` stays low until ``STATUS`` bit 0 is set, and
-       ``s_ret_tready`` until ``STATUS`` bit 1 is set. The model starts from
+     - ``STATUS`` bit 0 is set at the 514th ``clk`` edge after ``rst_n``
+       rises, and ``s_sym_tready`` rises at the 515th. ``STATUS`` bit 1 is set
+       at the 17,394th edge, and ``s_ret_tready`` rises at the 17,395th. The
+       reset synchronizer may add one edge to all four. The model starts from
        the uniform word, and the registers hold their reset values.
    * - ``ring_rst_n``
      - ``ring_out_valid`` and ``ring_out_data`` are low. The node takes no
@@ -692,11 +697,10 @@ rises. A core reset of minimum length may pass unseen.
   reply and is not performed.
 - A request that arrives within one of these windows gets either outcome.
 - A request that is pending when the core reset begins, or that arrives while
-  the node does not yet see the reset, completes as sent once the core leaves
-  reset, and its reply follows. If the core had already performed it before
-  the reset, it may be performed once more after the reset. A write then lands
-  twice with the same data, and a read's reply carries the value of either
-  access.
+  the node does not yet see the reset, is performed before the reset, after it,
+  or both, and its reply follows the last access. A read's reply carries the
+  value of that access. A write performed only before the reset is cleared by
+  it.
 
 Ring request and ring reset
 ---------------------------
@@ -720,8 +724,12 @@ Reply and forwarded packet
 A forwarded packet always leaves with its fixed latency. A reply that is ready
 while the node forwards, or while a packet comes in, waits until the input and
 the output have each been idle for a cycle, and then leaves whole. Its start is
-otherwise free. If a packet arrives while the node sends a reply, which the
-master's single request rules out, that packet is dropped whole.
+otherwise free, apart from the latency that section `Register ring`_ gives. If
+a packet arrives while the node sends a reply, which the master's single
+request rules out, that packet is dropped whole, a request for this node
+included. A packet arrives during the reply when its first byte is on
+``ring_in`` from the cycle before the reply's first byte is on ``ring_out`` to
+the cycle before its last byte is.
 
 Register write and counter event
 --------------------------------

@@ -83,10 +83,15 @@ Symbol input
 
 ``u_symbol_input`` registers every ``s_sym`` beat, unpacks its 32 symbols and
 marks each with its tag and with the flags for a block's first and last symbol.
-It keeps a window of the next symbols for the model and takes a new beat before
-the window runs dry, so the model does not wait while the source keeps
-``s_sym_tvalid`` high. It reports the symbols and blocks it takes to the
-counters. The formats are in *rans_enc interface*, section Symbol stream.
+It holds beats in two entries behind a registered ``s_sym_tready`` and keeps a
+window of the next symbols for the model. It takes a new beat before the window
+runs dry, so the model does not wait while the source keeps ``s_sym_tvalid``
+high, with one exception. A block of 32\ *k* + 1 symbols (*k* ≥ 1) whose last
+two symbols issue as a pair costs one more cycle, because that pair empties both
+beat entries at once. Blocks of every other length, and of 32\ *k* + 1 symbols
+whose last symbol issues alone, take exactly the issue rule's cycles. The symbol
+input reports the symbols and blocks it takes to the counters. The formats are
+in *rans_enc interface*, section Symbol stream.
 
 Context and banks
 -----------------
@@ -268,9 +273,10 @@ The target is at least 0.7 symbols per cycle per lane, sustained on the mixed
 workload. That workload alternates base blocks (tag 0) and quality blocks
 (tag 1) of 1,024 to 8,192 symbols, in equal numbers of symbols. Each base
 repeats the previous one with probability 0.35 and is otherwise drawn
-uniformly. Each quality level repeats the previous one with probability 0.75
-and is otherwise drawn afresh with weights of 5, 10, 15 and 70% for levels 0
-to 3. The testbench draws the stimulus from its own seeded generator.
+uniformly from all four. Each quality level repeats the previous one with
+probability 0.75 and is otherwise drawn afresh with weights of 5, 10, 15 and
+70% for levels 0 to 3. The testbench draws the stimulus from its own seeded
+generator.
 
 The figure ``symbols_per_lane_cycle`` is the smaller of two rates over the
 steady part of that run. One is the symbols taken on ``s_sym`` per cycle,
@@ -279,10 +285,12 @@ block waits to be coded. Every stall counts, whether it comes from conflicts,
 chunk turnarounds, flushes or the testbench's DMA.
 
 The forward pass is the bottleneck. Computed from the statistics of the
-workload, the issue rule gives about 1.75 symbols a cycle on bases and 1.27 on
-quality scores, which is 0.73 symbols per lane cycle with two lanes, only 5%
-above the target. The workload run measures the figure. No stall may be added
-to the forward pass beyond those counted here.
+workload, the issue rule gives about 1.72 symbols a cycle on bases and 1.27 on
+quality scores, which is 0.73 symbols per lane cycle with two lanes, only 4%
+above the target. The workload run measures the figure. Beyond the issue rule's
+cycles, the forward pass loses only the one cycle that section `Symbol input`_
+adds to some blocks of 32\ *k* + 1 symbols. No other stall may be added to the
+forward pass.
 
 The issue rule depends on the symbols only, never on the counts, and each lane
 takes one record a cycle whatever its frequency. Revision 2 therefore has the
@@ -298,10 +306,12 @@ uniform word (256, 512, 768, spare 0) to all 512 addresses of the four banks
 through port 0, which takes 512 cycles. It then sets ``STATUS`` bit 0, and
 ``s_sym_tready`` may rise. The filler computes *r* for frequencies 1 to 1023
 with a digit-serial divider that gives two quotient bits a cycle, 17 cycles an
-entry, and writes ``r_low`` into port 0 of the four slices. This takes about
-17,400 cycles (232 µs). It then sets ``STATUS`` bit 1, ``s_ret_tready`` may
-rise, and the clock of the filler is gated off. Lane 0 takes over port 0 of the
-slices.
+entry, and writes ``r_low`` into port 0 of the four slices. With one cycle for
+entry 0 this takes 17,392 cycles (232 µs). It then sets ``STATUS`` bit 1,
+``s_ret_tready`` may rise, and the clock of the filler is gated off. Lane 0
+takes over port 0 of the slices. The ``clk`` edges at which the ``STATUS`` bits
+are set and the ports open are given in *rans_enc interface*, section Resets at
+the ports.
 
 
 Register ring
@@ -321,10 +331,11 @@ register and raises ``ack``. The ring side synchronizes ``ack``, takes the
 value and drops ``req``, and the core side then drops ``ack``. Only ``req``,
 ``ack`` and the two state machines are reset. The address, data and snapshot
 registers have no reset, so either side can be reset alone without a toggle out
-of step, and a request in flight at either reset completes as sent or not at
-all. The ring side raises a new request only while it sees ``ack`` low, so an
-acknowledge left over from before a ring reset cannot complete the next
-request.
+of step, and a request in flight at either reset is never altered. *rans_enc
+interface*, sections Ring request and core reset and Ring request and ring
+reset, give when such a request is performed. The ring side raises a new
+request only while it sees ``ack`` low, so an acknowledge left over from before
+a ring reset cannot complete the next request.
 
 The node learns whether the core is in reset by passing the internal core reset
 through a two-flop synchronizer on ``ring_clk``, which ``ring_rst_n`` clears
