@@ -520,9 +520,9 @@ depends on what the node sees when its last byte arrives.
    * - another request pending
      - Discarded, with no access and no reply.
 
-With the core out of reset and the ring idle, a reply's first byte is on
-``ring_out`` 10 ``ring_clk`` cycles after the request's last byte was on
-``ring_in``. The master keeps at most one request on the ring and waits for its
+With the core out of reset, ``clk`` at 75 MHz and the ring idle, a request
+whose last byte is on ``ring_in`` in cycle *t* has its reply's first byte on
+``ring_out`` in cycle *t* + 11. The master keeps at most one request on the ring and waits for its
 reply before it sends the next, so in normal operation a request never meets a
 pending one. The node sees the core's reset through a synchronizer, which sets
 the windows given in section `Where requests meet`_.
