@@ -161,7 +161,7 @@
      item.received.delete();
      record_queue.push_back(item);
    endfunction
-@@ -941,7 +965,7 @@
+@@ -944,7 +968,7 @@
  
    task automatic check_identity();
      expect_register(REG_ID, 32'h5241_4E53, "ID");
@@ -170,7 +170,7 @@
    endtask
  
    // Symbol generators
-@@ -1812,6 +1836,186 @@
+@@ -1940,6 +1964,186 @@
      end
    endtask
  
@@ -357,7 +357,7 @@
    // Compare the checksums with those stored for the run's test and seed
    task automatic check_checksums();
      string path;
-@@ -1832,7 +2036,7 @@
+@@ -1960,7 +2164,7 @@
      end
  
      if (!$value$plusargs("checksums=%s", path))
@@ -366,7 +366,7 @@
      file = $fopen(path, "r");
      if (file == 0) begin
        fail($sformatf("cannot read the stored checksums from %s", path));
-@@ -1912,20 +2116,34 @@
+@@ -2040,21 +2244,35 @@
      join
      ring_wait(8);
  
@@ -382,6 +382,7 @@
 -      "core_reset": run_core_reset();
 -      "both_resets": run_both_resets();
 -      "mixed": run_mixed();
+-      "reply_window": run_reply_window();
 -      default: fail($sformatf("no test named %s", test_name));
 -    endcase
 +    // Run the tests of a comma-separated list in turn
@@ -407,6 +408,7 @@
 +          "core_reset": run_core_reset();
 +          "both_resets": run_both_resets();
 +          "mixed": run_mixed();
++          "reply_window": run_reply_window();
 +          "warmup": run_warmup();
 +          "range": run_range();
 +          default: fail($sformatf("no test named %s", tests[i]));

@@ -107,13 +107,15 @@ module ring_node #(
     // Classify the packet at its header
     // A packet that starts while a reply is on the output is dropped whole,
     // because the ring has no backpressure and the two cannot share the link.
+    // A request for this node is dropped the same way: the state is back at
+    // IDLE while the last reply byte is still on the output.
     always_ff @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             forward_packet <= 1'b0;
             accept_packet <= 1'b0;
         end else if (header) begin
             forward_packet <= !own_request && !reply_active;
-            accept_packet <= own_request && (state == IDLE);
+            accept_packet <= own_request && (state == IDLE) && !reply_active;
         end
     end
 
@@ -123,7 +125,7 @@ module ring_node #(
     // These registers cross to the core and have no reset, so a reset on either
     // side can never change a request that the core may still be taking.
     always_ff @(posedge ring_clk) begin
-        if (header && own_request && (state == IDLE)) begin
+        if (header && own_request && (state == IDLE) && !reply_active) begin
             request_write <= !in_data[6];
         end
         if (accept_packet && in_valid && (byte_index == 3'd1)) begin
@@ -180,7 +182,8 @@ module ring_node #(
                         state <= REPLY;
                     end
                 end
-                // REPLY, which also takes the unused codes
+                // REPLY; an unused code, which only a scan shift can load, stays
+                // until a ring reset, since sending needs the REPLY code
                 default: begin
                     if (sending) begin
                         if (reply_count == LAST_REPLY_BYTE) begin

@@ -602,6 +602,7 @@ module rans_enc_tb;
   int ring_previous_kind = 0;
   int forwarded_packets = 0;
   longint forwarded_last_cycle = -10;
+  longint ring_header_cycle = -1;
 
   always @(posedge ring_clk) begin : ring_port
     longint sampled;
@@ -667,8 +668,10 @@ module rans_enc_tb;
     ring_in_valid <= slot.valid;
     ring_in_data <= slot.valid ? slot.data : 8'(ring_random.below(256));
     if (slot.valid) begin
-      if (slot.first)
+      if (slot.first) begin
         ring_cut = !ring_rst_n || ring_cycle < ring_guard_end;
+        ring_header_cycle = ring_cycle;
+      end
       if (!ring_rst_n)
         ring_cut = 1'b1;
       if (slot.forward && !ring_cut)
@@ -1498,6 +1501,131 @@ module rans_enc_tb;
     check_identity();
   endtask
 
+  // Packet bytes as text
+  function automatic string bytes_text(input logic [7:0] bytes[$]);
+    string text;
+    text = "";
+    foreach (bytes[i])
+      text = {text, $sformatf("%s%h", pick(i == 0, "", " "), bytes[i])};
+    return text;
+  endfunction
+
+  function automatic bit same_bytes(input logic [7:0] seen[$], input logic [7:0] expected[$]);
+    if (seen.size() != expected.size())
+      return 1'b0;
+    foreach (seen[i])
+      if (seen[i] !== expected[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Wait for an idle ring, then for a ring cycle at a fixed phase of the core clock
+  // Four ring cycles span fifteen core cycles at the default clocks, so a request sent on a multiple of four meets
+  // the crossing in the same phase every time and its reply comes after the same number of ring cycles.
+  task automatic ring_settle();
+    while (ring_transmit.size() > 0 || reply_bytes.size() > 0 || reply_queue.size() > 0)
+      @(posedge ring_clk);
+    ring_wait(8);
+    while (ring_cycle % 4 != 0)
+      @(posedge ring_clk);
+  endtask
+
+  // A write of SCRATCH for this node with its header from one cycle before to five cycles after the reply header of a read
+  task automatic run_reply_window();
+    logic [7:0] read_packet[$];
+    logic [31:0] value;
+    ring_packet reply;
+    int latency;
+    $display("[%s] writes for this node with their header from 1 cycle before to 5 cycles after a reply header", test_name);
+    ring_read_settled(REG_SCRATCH, value);
+    read_packet = '{{2'b01, NODE}, REG_SCRATCH};
+
+    // Time a read from its header on ring_in to its reply header on ring_out
+    ring_write(REG_SCRATCH, busy_word());
+    ring_settle();
+    ring_pending = 1;
+    ring_queue(read_packet, 1'b0, 1'b1);
+    while (ring_transmit.size() > 0)
+      @(posedge ring_clk);
+    for (int waited = 0; reply_queue.size() == 0 && waited < 150; waited++)
+      @(posedge ring_clk);
+    if (reply_queue.size() == 0)
+      fail("the read of SCRATCH on an idle ring got no reply");
+    reply = reply_queue.pop_front();
+    latency = int'(reply.start - ring_header_cycle);
+    if (!same_bytes(reply.bytes, '{{2'b10, NODE}, REG_SCRATCH, scratch_mirror[7:0], scratch_mirror[15:8], scratch_mirror[23:16], scratch_mirror[31:24]}))
+      fail($sformatf("the read of SCRATCH got the reply %s, SCRATCH holds %h", bytes_text(reply.bytes), scratch_mirror));
+    $display("[%s] on an idle ring the reply header leaves %0d ring cycles after the read header", test_name, latency);
+
+    for (int offset = -1; offset <= 5; offset++) begin
+      logic [31:0] previous;
+      logic [31:0] data;
+      logic [7:0] write_packet[$];
+      string extra;
+      longint write_header;
+      longint reply_header;
+
+      // Give SCRATCH and the write distinct values at each offset
+      previous = busy_word();
+      previous[7:0] = 8'hA1 + 8'(offset);
+      data = busy_word();
+      data[7:0] = 8'h51 + 8'(offset);
+      ring_write(REG_SCRATCH, previous);
+      write_packet = '{{2'b00, NODE}, REG_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24]};
+
+      // Send the read, then the write after a gap that puts its header at the offset
+      ring_settle();
+      ring_pending = 2;
+      ring_queue(read_packet, 1'b0, 1'b1, latency + offset - 2);
+      ring_queue(write_packet, 1'b0, 1'b1);
+      while (ring_transmit.size() > 0)
+        @(posedge ring_clk);
+      write_header = ring_header_cycle;
+      ring_wait(2 * latency + 40);
+      ring_pending = 0;
+
+      // Check the read's reply and where the write header landed
+      if (reply_queue.size() == 0)
+        fail($sformatf("offset %0d: the read got no reply", offset));
+      reply = reply_queue.pop_front();
+      reply_header = reply.start;
+      if (write_header - reply.start != longint'(offset))
+        fail($sformatf("offset %0d: the write header reached ring_in in ring cycle %0d, %0d cycles after the reply header in cycle %0d; the reply did not keep the %0d-cycle latency measured",
+                       offset, write_header, write_header - reply.start, reply.start, latency));
+      if (!same_bytes(reply.bytes, '{{2'b10, NODE}, REG_SCRATCH, previous[7:0], previous[15:8], previous[23:16], previous[31:24]}))
+        fail($sformatf("offset %0d: the read got %s on ring_out, SCRATCH held %h", offset, bytes_text(reply.bytes), previous));
+
+      // Expect one reply to the write after its last byte at offset 5, and nothing from it before
+      if (offset == 5) begin
+        if (reply_queue.size() != 1)
+          fail($sformatf("offset %0d: the write got %0d packets on ring_out, expected one reply", offset, reply_queue.size()));
+        reply = reply_queue.pop_front();
+        if (!same_bytes(reply.bytes, '{{2'b10, NODE}, REG_SCRATCH, data[7:0], data[15:8], data[23:16], data[31:24]}))
+          fail($sformatf("offset %0d: the write of %h got %s on ring_out", offset, data, bytes_text(reply.bytes)));
+        if (reply.start <= write_header + 6)
+          fail($sformatf("offset %0d: the reply to the write started in ring cycle %0d, before the ring was idle after the write", offset, reply.start));
+        expect_register(REG_SCRATCH, data, $sformatf("SCRATCH after a write %0d cycles after the reply header", offset));
+        scratch_mirror = data;
+        if (!failed)
+          $display("[%s] offset %0d: write header in ring cycle %0d, reply header in %0d; written, and answered from cycle %0d",
+                   test_name, offset, write_header, reply_header, reply.start);
+      end else begin
+        extra = "";
+        while (reply_queue.size() > 0) begin
+          reply = reply_queue.pop_front();
+          extra = {extra, $sformatf(" (%s) from ring cycle %0d", bytes_text(reply.bytes), reply.start)};
+        end
+        ring_read(REG_SCRATCH, value);
+        if (extra != "" || value !== previous)
+          fail($sformatf("offset %0d: a write with its header %0d cycles after the reply header was not dropped: SCRATCH reads %h, was %h, write data %h; further packets on ring_out:%s",
+                         offset, offset, value, previous, data, pick(extra == "", " none", extra)));
+        else
+          $display("[%s] offset %0d: write header in ring cycle %0d, reply header in %0d; dropped with no access, reply or forwarded byte",
+                   test_name, offset, write_header, reply_header);
+      end
+    end
+  endtask
+
   // Draw a word with no zero byte
   function automatic logic [31:0] busy_word();
     logic [31:0] word;
@@ -1924,6 +2052,7 @@ module rans_enc_tb;
       "core_reset": run_core_reset();
       "both_resets": run_both_resets();
       "mixed": run_mixed();
+      "reply_window": run_reply_window();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 
