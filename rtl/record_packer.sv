@@ -19,30 +19,29 @@ module record_packer (
     localparam int DEPTH = 5;
     localparam int READY_LEVEL = 1;
 
-    // Only the packer sets the pad flag (bit 22), and only in the upper record
-    // of a beat, so records enter without it and the lower record never has it.
     localparam logic [22:0] PAD_RECORD = 23'h40_0000;
 
-    logic [21:0] record [2];
+    // Records carry no information above bit 22
+    logic [22:0] record [2];
 
-    assign record[0] = record_data[21:0];
-    assign record[1] = record_data[53:32];
+    assign record[0] = record_data[22:0];
+    assign record[1] = record_data[54:32];
 
     // Pair the records of a block, holding an even record until its partner
     logic        pending_valid;
-    logic [21:0] pending_record;
-    logic [44:0] beat [2];
+    logic [22:0] pending_record;
+    logic [45:0] beat [2];
     logic [1:0]  beat_count;
     logic        pending_valid_next;
 
     always_comb begin
         beat[1] = {PAD_RECORD, record[1]};
         if (pending_valid) begin
-            beat[0] = {1'b0, record[0], pending_record};
+            beat[0] = {record[0], pending_record};
             beat_count = !record_valid[0] ? 2'd0 : (record_valid[1] & record[1][21]) ? 2'd2 : 2'd1;
             pending_valid_next = !record_valid[0] | (record_valid[1] & ~record[1][21]);
         end else begin
-            beat[0] = record_valid[1] ? {1'b0, record[1], record[0]} : {PAD_RECORD, record[0]};
+            beat[0] = record_valid[1] ? {record[1], record[0]} : {PAD_RECORD, record[0]};
             beat_count = {1'b0, record_valid[0] & (record_valid[1] | record[0][21])};
             pending_valid_next = record_valid[0] & ~record_valid[1] & ~record[0][21];
         end
@@ -64,7 +63,7 @@ module record_packer (
     end
 
     // Beat queue
-    logic [44:0] queue [DEPTH];
+    logic [45:0] queue [DEPTH];
     logic [2:0]  write_pointer;
     logic [2:0]  write_pointer_second;
     logic [2:0]  read_pointer;
@@ -119,8 +118,8 @@ module record_packer (
     end
 
     // Port register
-    logic [44:0] head;
-    logic [44:0] port_beat;
+    logic [45:0] head;
+    logic [45:0] port_beat;
 
     assign head = queue[read_pointer];
     assign port_beat = queue_pop ? head : beat[0];
@@ -131,8 +130,8 @@ module record_packer (
             m_rec_tlast <= 1'b0;
             m_rec_tvalid <= 1'b0;
         end else if (queue_advance) begin
-            m_rec_tdata <= {9'd0, port_beat[44:22], 10'd0, port_beat[21:0]};
-            m_rec_tlast <= port_beat[43] | port_beat[21];
+            m_rec_tdata <= {9'd0, port_beat[45:23], 9'd0, port_beat[22:0]};
+            m_rec_tlast <= port_beat[44] | port_beat[21];
             m_rec_tvalid <= 1'b1;
         end else if (m_rec_tready) begin
             m_rec_tvalid <= 1'b0;

@@ -60,3 +60,24 @@ record's bit 22, so a queue entry is 45 bits. The port behaviour is unchanged.
    * - synthesis
      - 33,945 cells, 2,721,840 µm² with the macros (33,872 cells and
        2,722,054 µm² before)
+
+The record packer is back at its release 1.1 form
+-------------------------------------------------
+
+The hand-off after the ring node's mend is release 1.1's layout of both
+revisions with that mend added by the ECO stage (runs/ring_mend.rst), so the
+RTL of the tree must be the RTL of those layouts. The packer change above was
+never in a signed-off layout, and the ECO stage's cone takeover cannot remove
+the six registers from the scan chains or tie an output port. The packer is
+therefore back at commit 3215d77's, and sign-off's rtl check leaves the six
+bit-22 registers to random cycles again, as on release 1.1. The constant
+output that the change made (``m_rec_tdata[22]``) is no longer listed.
+
+Change after freeze: a request during the node's own reply
+----------------------------------------------------------
+
+The ring node accepted a request for itself whose header was on ``ring_in``
+four cycles after its own reply header, because its state is back at IDLE while
+the last reply byte is still on the output. The bench's ``reply_window`` run
+shows the fault on the old RTL and passes on the mended one. The stored port
+checksums of the twelve earlier runs are unchanged in both revisions.

@@ -40,12 +40,6 @@ what = "constant_output"
 names = ["m_rec_tdata[23]", "m_rec_tdata[24]", "m_rec_tdata[25]", "m_rec_tdata[26]", "m_rec_tdata[27]", "m_rec_tdata[28]", "m_rec_tdata[29]", "m_rec_tdata[30]", "m_rec_tdata[31]", "m_rec_tdata[55]", "m_rec_tdata[56]", "m_rec_tdata[57]", "m_rec_tdata[58]", "m_rec_tdata[59]", "m_rec_tdata[60]", "m_rec_tdata[61]", "m_rec_tdata[62]", "m_rec_tdata[63]"]
 reason = "A record's bits 31:23 are 0 by the record format (interface, Record stream), so bits 31:23 and 63:55 of m_rec_tdata are tied low."
 
-# The pad flag is set only in the upper record of a beat.
-[[allow]]
-what = "constant_output"
-names = ["m_rec_tdata[22]"]
-reason = "Bit 22 is a record's pad flag, and a pad record only ever fills the upper half of a block's last beat (interface, Record stream), so the lower record's flag, m_rec_tdata[22], is tied low."
-
 # Byte 0 of a beat always holds a valid symbol.
 [[allow]]
 what = "unread_input"
