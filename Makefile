@@ -126,6 +126,12 @@ clean:
 
 FORCE:
 
+# Layouts handed off
+# LAYOUT_BASE names the commit whose base and ECO revision are rebuilt and mended by the ECO stage (release 1.1,
+# with the ring node's mend), and LAYOUT_BASE= builds both revisions with this tree's own flow.
+LAYOUT_BASE ?= 3215d77
+
+include flow/handoff.mk
 include flow/backend.mk
 include checks/checks.mk
 include eco/eco.mk

@@ -5,15 +5,17 @@ CHECK_RESULTS := $(BUILD)/checks
 
 # Scan shift through every chain of the final netlist
 SCAN_DB ?= $(BUILD)/route/$(TOP).odb
+STITCH_LOG ?= $(BUILD)/global_place/global_place.log
+UTILIZATION_DB ?= $(BUILD)/floorplan/$(TOP).odb
 check-scan:
-	python3 checks/scan.py --db $(SCAN_DB) --stitch-log $(BUILD)/global_place/global_place.log --out $(CHECK_RESULTS)/scan
+	python3 checks/scan.py --db $(SCAN_DB) --stitch-log $(STITCH_LOG) --out $(CHECK_RESULTS)/scan
 
 # No unknown control output after reset, on the RTL and the synthesized netlist
 check-xreset: $(BUILD)/synth/$(TOP).v
 	python3 checks/xreset.py --netlist $< --out $(CHECK_RESULTS)/xreset
 
 # Starting utilization of the floorplan
-check-utilization: $(BUILD)/floorplan/$(TOP).odb
+check-utilization: $(UTILIZATION_DB)
 	CHECK_DB=$< $(OPENROAD) checks/utilization.tcl
 
 # A register within reach of every stream port that ends on one

@@ -61,12 +61,24 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/eco_check.tcl flow/eco_cones
 eco: $(ECO_DIR)/$(TOP).odb
 eco-gds: $(ECO_DIR)/$(TOP).gds
 
+ifeq ($(LAYOUT_BASE),)
 $(ECO_DIR)/inputs.sha: $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef $(ECO_DIR)/synth/$(TOP).v FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(DETAIL_ROUTE_ITERATIONS) $(ANTENNA_ROUNDS)" $(ECO_BASE) $(ECO_SPEF)/slow.spef $(ECO_SPEF)/fast.spef \
 	    $(ECO_DIR)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 	ECO_BASE=$(ECO_BASE) ECO_SPEF=$(ECO_SPEF) setarch $(shell uname -m) -R $(OPENROAD) flow/eco.tcl 2>&1 | \
 	    tee $(ECO_DIR)/eco.log
+else
+
+# Mend the base tree's ECO revision as the base, with the cones of the patched netlist
+$(ECO_DIR)/inputs.sha: base-eco $(ECO_DIR)/synth/$(TOP).v FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(LAYOUT_BASE) $(MEND_UNITS)" $(BASE_BUILD)/eco/$(TOP).odb $(BASE_BUILD)/eco/slow.spef \
+	    $(BASE_BUILD)/eco/fast.spef $(ECO_DIR)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
+	ECO_BASE=$(BASE_BUILD)/eco/$(TOP).odb ECO_SPEF=$(BASE_BUILD)/eco ECO_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
+	    ECO_OUT=$(ECO_DIR) ECO_STAGE=mend ECO_PROVE="$(MEND_UNITS)" setarch $(shell uname -m) -R $(OPENROAD) flow/eco.tcl 2>&1 | \
+	    tee $(ECO_DIR)/mend.log
+endif
 $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).v $(ECO_DIR)/$(TOP)_power.v $(ECO_DIR)/slow.spef $(ECO_DIR)/fast.spef: $(ECO_DIR)/$(TOP).odb ;
 
 # GDS of the ECO revision
@@ -114,7 +126,7 @@ signoff: $(ECO_VIEWS)
 eco-signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -D revision=eco -D eco_build=$(ECO_DIR) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-eco
 eco-check-scan:
-	python3 checks/scan.py --db $(ECO_DIR)/$(TOP).odb --stitch-log $(BUILD)/global_place/global_place.log \
+	python3 checks/scan.py --db $(ECO_DIR)/$(TOP).odb --stitch-log $(STITCH_LOG) \
 	    --out $(CHECK_RESULTS)/scan-eco
 
 # Timing of the base and the ECO in both modes on their extracted parasitics

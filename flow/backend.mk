@@ -71,10 +71,22 @@ $(BUILD)/closure/$(TOP).odb: $(BUILD)/closure/inputs.sha
 $(BUILD)/closure/slow.spef $(BUILD)/closure/fast.spef: $(BUILD)/closure/$(TOP).odb ;
 
 # The finish stage writes its database last, after the DEF and the netlists
+ifeq ($(LAYOUT_BASE),)
 $(BUILD)/route/inputs.sha: $(BUILD)/closure/$(TOP).odb FORCE
 	@flow/stamp.sh $@ "$(TOOLS)" $< flow/finish.tcl flow/open.tcl flow/legalize.tcl $(CONSTRAINTS) $(COMMON)
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/route/finish.log
+else
+
+# Mend the base tree's final database by the ECO stage, with the cones of this tree's synthesized netlist
+$(BUILD)/route/inputs.sha: base-route $(BUILD)/synth/$(TOP).v FORCE
+	@flow/stamp.sh $@ "$(TOOLS) $(LAYOUT_BASE) $(MEND_UNITS)" $(BASE_BUILD)/route/$(TOP).odb $(BASE_BUILD)/closure/slow.spef \
+	    $(BASE_BUILD)/closure/fast.spef $(BUILD)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	ECO_BASE=$(BASE_BUILD)/route/$(TOP).odb ECO_SPEF=$(BASE_BUILD)/closure ECO_NETLIST=$(BUILD)/synth/$(TOP).v \
+	    ECO_OUT=$(BUILD)/route ECO_STAGE=mend ECO_PROVE="$(MEND_UNITS)" setarch $(shell uname -m) -R $(OPENROAD) flow/eco.tcl 2>&1 | \
+	    tee $(BUILD)/route/mend.log
+endif
 $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v $(BUILD)/route/$(TOP)_power.v: $(BUILD)/route/$(TOP).odb ;
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts

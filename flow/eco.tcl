@@ -14,6 +14,12 @@ set base_db [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "$build/ro
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) ne "" && $::env(ECO_TRIAL) ne "0"}]
 set out [expr {$trial ? "$build/eco/trial" : "$build/eco"}]
 set stage [expr {$trial ? "eco_trial" : "eco"}]
+if {[info exists ::env(ECO_OUT)] && $::env(ECO_OUT) ne ""} {
+    set out $::env(ECO_OUT)
+}
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+    set stage $::env(ECO_STAGE)
+}
 file mkdir $out
 set start [clock seconds]
 
@@ -124,8 +130,11 @@ write_verilog -remove_cells $physical_cells $out/base.v
 set patched_netlist [expr {[info exists ::env(ECO_NETLIST)] ? $::env(ECO_NETLIST) : "$build/eco/synth/$top.v"}]
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 puts "$stage: cone takeover from $patched_netlist"
+# Random patterns can miss a change that needs a rare input, such as a request for this node during a reply,
+# so the units named in ECO_PROVE have every sink proved with z3.
+set proved_units [expr {[info exists ::env(ECO_PROVE)] ? $::env(ECO_PROVE) : ""}]
 exec $python flow/eco_cones.py --liberty $slow_lib --base $out/base.v --patched $patched_netlist \
-    --patch $out/patch.tcl >@ stdout 2>@ stderr
+    --prove {*}$proved_units --patch $out/patch.tcl >@ stdout 2>@ stderr
 source $out/patch.tcl
 
 # Time the base
@@ -211,6 +220,9 @@ proc eco_net {name} {
 
 # Add the copied cells and their nets
 foreach entry $eco_nets {
+    if {[$block findNet [lindex $entry 0]] ne "NULL"} {
+        error "$stage: the base already has a net named [lindex $entry 0]"
+    }
     odb::dbNet_create $block [lindex $entry 0]
 }
 set added {}
@@ -219,6 +231,9 @@ foreach cell $eco_cells {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
         error "$stage: no master $master_name for $name"
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "$stage: the base already has a cell named $name"
     }
     lappend added [odb::dbInst_create $block $master $name]
 }
@@ -704,7 +719,7 @@ check_placement -verbose
 
 # Check the edited netlist against the patched one
 # Every sink is compared in simulation, and those of the changed units are proved with z3.
-set units [lsort -unique [lmap entry $eco_registers {file dirname [lindex $entry 0]}]]
+set units [lsort -unique [concat $proved_units [lmap entry $eco_registers {file dirname [lindex $entry 0]}]]]
 write_verilog -remove_cells $physical_cells $out/check.v
 exec $python flow/eco_cones.py --liberty $slow_lib --base $out/check.v --patched $patched_netlist --check \
     --prove {*}$units >@ stdout 2>@ stderr
@@ -1056,6 +1071,7 @@ foreach inst [$block getInsts] {
     }
 }
 set new_fill 0
+set fill_name 0
 foreach row [$block getRows] {
     set row_box [$row getBBox]
     set y [$row_box yMin]
@@ -1072,7 +1088,10 @@ foreach row [$block getRows] {
                 lassign $entry width master
                 if {$width <= $span_min - $x} break
             }
-            set inst [odb::dbInst_create $block $master ECO_FILLER_$new_fill]
+            while {[$block findInst ECO_FILLER_$fill_name] ne "NULL"} {
+                incr fill_name
+            }
+            set inst [odb::dbInst_create $block $master ECO_FILLER_$fill_name]
             $inst setOrient [$row getOrient]
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
