@@ -68,8 +68,7 @@
       "+test=core_reset +seed=9",
       "+test=both_resets +seed=10 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mixed +seed=11",
-      "+test=registers +seed=12 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reply_window +seed=13"
+      "+test=registers,reply_window +seed=12 +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -366,54 +366,12 @@
      file = $fopen(path, "r");
      if (file == 0) begin
        fail($sformatf("cannot read the stored checksums from %s", path));
-@@ -2040,21 +2244,35 @@
-     join
-     ring_wait(8);
- 
--    case (test_name)
--      "workload": run_workload();
--      "tandem": run_tandem();
--      "short": run_short();
--      "chunks": run_chunks();
--      "extremes": run_extremes();
--      "backpressure": run_backpressure();
--      "registers": run_registers();
--      "ring_reset": run_ring_reset();
--      "core_reset": run_core_reset();
--      "both_resets": run_both_resets();
--      "mixed": run_mixed();
--      "reply_window": run_reply_window();
--      default: fail($sformatf("no test named %s", test_name));
--    endcase
-+    // Run the tests of a comma-separated list in turn
-+    begin
-+      string tests[$];
-+      int start;
-+      start = 0;
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          tests.push_back(test_name.substr(start, i - 1));
-+          start = i + 1;
-+        end
-+      foreach (tests[i])
-+        case (tests[i])
-+          "workload": run_workload();
-+          "tandem": run_tandem();
-+          "short": run_short();
-+          "chunks": run_chunks();
-+          "extremes": run_extremes();
-+          "backpressure": run_backpressure();
-+          "registers": run_registers();
-+          "ring_reset": run_ring_reset();
-+          "core_reset": run_core_reset();
-+          "both_resets": run_both_resets();
-+          "mixed": run_mixed();
-+          "reply_window": run_reply_window();
+@@ -2064,6 +2268,8 @@
+           "both_resets": run_both_resets();
+           "mixed": run_mixed();
+           "reply_window": run_reply_window();
 +          "warmup": run_warmup();
 +          "range": run_range();
-+          default: fail($sformatf("no test named %s", tests[i]));
-+        endcase
-+    end
- 
-     $display("[%s] %0d blocks, %0d symbols coded and decoded, %0d core resets, %0d ring resets, %0d packets forwarded",
-              test_name, blocks_done, symbols_done, core_resets, ring_resets, forwarded_packets);
+           default: fail($sformatf("no test named %s", tests[i]));
+         endcase
+     end
