@@ -831,7 +831,10 @@ arrival at ss, which is 0.32 ns at ff (useful skew), and each may stand
 0.15 ns (0.06 ns at ff) from that plan, early or late. The amounts are
 ``bank_clock_advance`` and ``bank_clock_tolerance`` in flow/settings.tcl, and
 the choice is made in the base because the ECO freezes the tree. The other six
-SRAMs are clocked at the registers' mean arrival.
+SRAMs are clocked at the registers' mean arrival. The layouts handed off are
+release 1.1's, whose tree was built to an advance of 0.60 ns, so their bank
+pins stand as the table below gives and the project's clock check lists them
+against this plan.
 
 A bank sits inside the model's one-cycle loop. Its read address is captured at
 the rising edge of ``clk1``, and its read data follows the falling edge of the

@@ -71,11 +71,17 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
 else
 
 # Mend the base tree's ECO revision as the base, with the cones of the patched netlist
-$(ECO_DIR)/inputs.sha: base-eco $(ECO_DIR)/synth/$(TOP).v FORCE
+# The mended units take the base synthesis's mapping, so that both revisions get the same cells at the same
+# places, and the ECO revision still differs from the base by revision 2's cells alone.
+$(ECO_DIR)/mend/$(TOP).v: $(ECO_DIR)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v eco/mend_netlist.py
+	mkdir -p $(@D)
+	python3 eco/mend_netlist.py --base $(BUILD)/synth/$(TOP).v --revision $(ECO_DIR)/synth/$(TOP).v \
+	    --instances $(MEND_UNITS) --out $@
+$(ECO_DIR)/inputs.sha: base-eco $(ECO_DIR)/mend/$(TOP).v FORCE
 	@flow/stamp.sh $@ "$(TOOLS) $(LAYOUT_BASE) $(MEND_UNITS)" $(BASE_BUILD)/eco/$(TOP).odb $(BASE_BUILD)/eco/slow.spef \
-	    $(BASE_BUILD)/eco/fast.spef $(ECO_DIR)/synth/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
+	    $(BASE_BUILD)/eco/fast.spef $(ECO_DIR)/mend/$(TOP).v $(ECO_SCRIPTS) $(CONSTRAINTS) $(COMMON) $(RCX_RULES)
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.sha
-	ECO_BASE=$(BASE_BUILD)/eco/$(TOP).odb ECO_SPEF=$(BASE_BUILD)/eco ECO_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
+	ECO_BASE=$(BASE_BUILD)/eco/$(TOP).odb ECO_SPEF=$(BASE_BUILD)/eco ECO_NETLIST=$(ECO_DIR)/mend/$(TOP).v \
 	    ECO_OUT=$(ECO_DIR) ECO_STAGE=mend ECO_PROVE="$(MEND_UNITS)" setarch $(shell uname -m) -R $(OPENROAD) flow/eco.tcl 2>&1 | \
 	    tee $(ECO_DIR)/mend.log
 endif
