@@ -899,3 +899,33 @@ otherwise. Area is the standard-cell area from the stage's report.
      - 0 antenna nets; 296 by sign-off's count; the stage's equivalence check passes
      - n/a
      - Release 1.2
+   * - release 1.1 rebuilt at 3215d77 by its own make (working build), before the mend
+     - 3215d77
+     - base final database and ECO revision
+     - +0.11621 (sign-off slack group on the base)
+     - n/a
+     - +0.039652 at ff (sign-off)
+     - router 0 violations
+     - final base database equal (md5) to the release run's rebuild of it; ECO stage -0.009 ns after its second repair, +0.025 ns after a third, 289 by its count of sign-off's rule
+     - n/a
+     - Ring node mend (release 1.1.1)
+   * - mend of both revisions on that build (working build)
+     - 0620572 (base), 4d170d9 (ECO revision)
+     - ECO stage on both final databases, views, sign-off of both
+     - +0.1218 base, +0.0246 ECO revision (sign-off)
+     - n/a
+     - +0.0452 and +0.0454 at ff (sign-off)
+     - router 0 violations
+     - SIGNOFF PASS rans_enc; rans_enc-eco passes every group but the record comparison (15 resized cells against release 1.1's 17); 289 by sign-off's count
+     - 284,293 and 286,232 (sign-off's figures)
+     - Ring node mend (release 1.1.1)
+   * - release 1.1.1: make signoff in a clean clone (906570e, then 4d170d9), and the release runs
+     - 4d170d9
+     - release 1.1 rebuilt and mended on both revisions, views, sign-off, own checks, release runs
+     - +0.1218 base, +0.0484 ECO revision (sign-off)
+     - n/a
+     - +0.0452 and +0.0453 at ff (sign-off)
+     - router 0 violations
+     - SIGNOFF PASS on both revisions and in both release runs; 292 by sign-off's count; own clock and port-register checks fail
+     - 284,293 and 286,215 (sign-off's figures)
+     - Ring node mend (release 1.1.1)
