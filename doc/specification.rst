@@ -87,11 +87,10 @@ It holds beats in two entries behind a registered ``s_sym_tready`` and keeps a
 window of the next symbols for the model. It takes a new beat before the window
 runs dry, so the model does not wait while the source keeps ``s_sym_tvalid``
 high, with one exception. A block of 32\ *k* + 1 symbols (*k* ≥ 1) whose last
-two symbols issue as a pair costs one more cycle, because that pair empties both
-beat entries at once. Blocks of every other length, and of 32\ *k* + 1 symbols
-whose last symbol issues alone, take exactly the issue rule's cycles. The symbol
-input reports the symbols and blocks it takes to the counters. The formats are
-in *rans_enc interface*, section Symbol stream.
+four symbols issue as two pairs costs one more cycle, because the symbol input
+then frees both beat entries in one cycle. Every other block takes exactly the
+issue rule's cycles. The symbol input reports the symbols and blocks it takes
+to the counters. The formats are in *rans_enc interface*, section Symbol stream.
 
 Context and banks
 -----------------
