@@ -49,7 +49,7 @@ OPENROAD := openroad -no_init -exit
 # Run-time copies of the SRAM views
 sram-views: $(SRAM_LIBS) $(SRAM_LEFS)
 
-.PHONY: all sram-views synth floorplan scan grid pin_cells global_place detail_place ci early check-floorplan image report route-trial report-growth report-channels report-banks power-sources clean FORCE
+.PHONY: all sram-views synth floorplan scan grid pin_cells global_place detail_place ci test-one-lane early check-floorplan image report route-trial report-growth report-channels report-banks power-sources clean FORCE
 all: detail_place
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -111,8 +111,12 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(BUILD)/global_place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early
 
-# Continuous integration: sign-off's quick groups with mutants, the flow through global placement with its
-# own checks, the early checks and the floorplan targets
+# The bench's runs on the one-lane build, which sign-off's bench does not build
+test-one-lane:
+	tests/one_lane.sh
+
+# Continuous integration: sign-off's quick groups with mutants, the one-lane bench, the flow through global
+# placement with its own checks, the early checks and the floorplan targets
 ci:
 	flow/ci.sh
 

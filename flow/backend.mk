@@ -134,7 +134,7 @@ $(FINAL_CONSTRAINTS): $(BUILD)/final/%.sdc: $(BUILD)/final/sdc_%.sha
 VIEWS := $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(VIEW_LIBS) $(VIEW_SPEFS) $(FINAL_NETLISTS) $(FINAL_CONSTRAINTS)
 views: $(VIEWS)
 
-# Sign-off of both revisions, and the project's own checks
+# Sign-off of both revisions, the project's own checks and the one-lane bench
 # The ECO revision is built from the base of the same build (eco/eco.mk adds its views to the prerequisites).
 # The second make runs every check with -k, so that each runs even when another fails and the target fails if
 # any does. Under make -n it only prints them. The configuration names files under build/, so another
@@ -144,7 +144,7 @@ signoff: $(VIEWS)
 	    echo "signoff: $(SIGNOFF_CONFIG) reads build/, not $(BUILD)"; \
 	    exit 1; \
 	fi
-	$(MAKE) --no-print-directory -k signoff-run own-checks eco-signoff-run eco-check-scan
+	$(MAKE) --no-print-directory -k signoff-run own-checks test-one-lane eco-signoff-run eco-check-scan
 
 # Sign-off alone, on the files as they are
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the main figures.

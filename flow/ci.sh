@@ -25,6 +25,9 @@ step "SRAM views" make sram-views
 # Check the lock, the design files, the bench runs, coverage and the mutants
 step "sign-off function" signoff run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# Run the bench on the one-lane build
+step "one-lane bench" make test-one-lane
+
 # Build through global placement; each stage stops on its own checks
 step "flow through global placement" make global_place
 

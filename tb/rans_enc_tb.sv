@@ -5,8 +5,13 @@
 module rans_enc_tb;
   import rans_ref_pkg::*;
 
-  // The bench cannot read the design's parameters, so it states the default lane count here.
+  // The bench cannot read the design's parameters, so it states the lane count here. The one-lane
+  // test (tests/one_lane.sh) defines BENCH_ONE_LANE to build the design and the bench with one lane.
+`ifdef BENCH_ONE_LANE
+  localparam int LANES = 1;
+`else
   localparam int LANES = 2;
+`endif
   localparam logic [5:0] NODE = 6'h0A;
   localparam real RING_PERIOD = 50.0;
   localparam int IMAGE_BYTES = 65536;
@@ -89,7 +94,11 @@ module rans_enc_tb;
   logic        ring_out_valid;
   logic [7:0]  ring_out_data;
 
+`ifdef BENCH_ONE_LANE
+  rans_enc #(.LANES(1)) dut (
+`else
   rans_enc dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),

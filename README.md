@@ -75,7 +75,8 @@ with no difference; it is not a full proof. The ECO database's equivalence to th
 
 Closed: the specification set in doc/, the reference model in both revisions with its rate run and its proof of the
 33-bit reciprocal (runs/model_rate.rst, runs/model_reciprocal.rst), the full RTL (frozen), the self-checking
-testbench (twelve runs, all passing and each matching its port checksums in tests/cases/checksums.txt), coverage
+testbench (twelve runs, all passing and each matching its port checksums in tests/cases/checksums.txt, and the
+same twelve runs on the one-lane build against tests/cases/checksums_one_lane.txt, runs/one_lane.rst), coverage
 (lines 100%, branches 99.7%, in CI), mutants within the bars, constraints for both modes, the flow from synthesis
 through detailed routing, routed repair, antenna repair, closure, fill, GDS and the hand-off views of both revisions
 (`make views`, `make eco-views`: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlists and the SDC of each mode),
@@ -134,13 +135,17 @@ Open:
   at 1, bit 30 of the stall counter held at 0, and the counter clock gate's enable held open by a record step. No
   bench run can catch any of them, and runs/mutant_proofs.rst gives the proofs (`make check-proofs`). Sign-off still
   lists all three, since it judges only bench runs and its own bounded proof.
-- The one-lane build was synthesized only; the top-level testbench runs the two-lane build.
+- The one-lane build (`LANES` = 1) is simulated by the bench's twelve runs in CI (`make test-one-lane`) but was
+  only synthesized in the trial synthesis, never laid out. Sign-off builds the bench with the default of two lanes
+  only, so its coverage and mutant checks never judge the one-lane logic, and the one-lane bench runs the base
+  revision only. Its stored checksums are those of the present RTL, whose outputs the bench checks against the
+  reference model, not of an earlier verified RTL.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the flow through global placement, early sign-off, floorplan and scan targets |
+| `make ci` (called by `.ci/run`) | sign-off function checks with coverage and mutants, the one-lane bench, the flow through global placement, early sign-off, floorplan and scan targets |
 | `make detail_place` | synthesis, floorplan with the pin rows, scan, power grid, the pin step (`make pin_cells`: a cell of its own at every SRAM signal input), global and detailed placement under build/ |
 | `make global_route` | the flow on to the clock tree (`make cts`) and global routing with two rounds of repair on its parasitics, diodes beside the gates that its routes leave over the antenna ratio, and the tree's padding tuned on the final route |
 | `make detail_route`, `make repair_route`, `make repair_route2`, `make repair_route3`, `make antenna`, `make closure`, `make finish`, `make gds`, `make views` | detailed routing with extraction, three rounds of repair of slew, setup and hold on the routed database with rerouting of the changed nets, each on the parasitics extracted after the one before, the third also trimming the clock leaves whose registers are clocked more than 0.4 ns before the latest register, and the bank clock pins before their plan, with a clock buffer or delay cell behind them, each splitting the nets still over the slew limit on their routed wires, two rounds of diodes beside the gates still over the antenna ratio on the routed wires, with every other cell locked (`ANTENNA_ROUNDS=N` sets the rounds, 0 to report only), then larger cells for the gates that found no site for a diode, a last repair stage that sizes up the drivers still over a slew or capacitance limit and gives the gates still over the antenna ratio more diodes and then a buffer of their own, fill and the final database, the GDS, and the hand-off views (LEF, Liberty and SPEF at ss, tt and ff, each corner in a session of its own, netlists, and each mode's SDC written from the final database) under build/final |
@@ -160,6 +165,7 @@ Open:
 | `make report-channels` | for each channel, gap and edge column of the macro placement, the nets that must cross it at its fullest cut against the tracks it offers after the layer adjustments and supply straps, beside the route guides' own crossings (`CHECK_DB`, the global route's by default; runs/channel_widths.rst) |
 | `make report-banks` | each model bank's clock advance and its worst address, read-to-update and write setup at ss and hold at ff, on the routed database and the closure stage's parasitics (`BANKS_DB`, `BANKS_SPEF` for another build, such as the ECO revision's) |
 | `make check-floorplan` | floorplan and scan targets on the placed database, with the pin rows and each SRAM input's distance to its driver |
+| `make test-one-lane` | the bench's twelve runs on the design and bench built with one lane (tests/one_lane.sh, Verilator with the kit's models of the clock gate cell and the SRAMs), each checked against the reference model and tests/cases/checksums_one_lane.txt, about 1.5 minutes; `tests/one_lane.sh --renew` rewrites that file |
 | `tests/renew_checksums.sh` | runs the bench and rewrites the stored port checksums, only after an intended change of the cycle behaviour |
 | `python3 model/rans_model.py selftest` | the reference model's round-trip self-test (also `rate`, `reciprocal`); each takes `--revision 2` for format revision 2 |
 
